@@ -175,9 +175,8 @@ Idle
 The slice's ``idle`` output is registered. It is high only when both skid buffers are empty, no
 token is in progress, the pipeline, combiner and flush engine are empty, no flush is queued, the
 egress queue is empty, all three credits are back, no tracker entry is valid or reserved, no
-tile is filling or open, and the hit register is clear. Note that ``idle`` must also be low in
-the cycle after a port has accepted a beat, because the top may otherwise close the slice's
-clock with that beat in the skid buffer.
+tile is filling or open, the hit register is clear and the ack register is empty. It follows
+the slice's state by one cycle, which the top allows for when it gates the slice.
 
 
 Top
@@ -520,17 +519,23 @@ slice's clock pin. The gate enable is registered, and its next value is high whe
 holds:
 
 - the core reset or the register reload is in progress,
-- ``chunk_valid`` or ``append_valid`` of the slice is high,
+- ``chunk_valid`` or ``append_valid`` of the slice is high, or was high in the previous cycle,
 - a step is pending for the slice,
-- the top's ack register holds an ack for the slice,
+- the top's ack register or the slice's ack lane register holds an ack for the slice,
+- the slice's crossbar input queue holds a beat, a burst or a credit,
 - the slice does not report ``idle``.
+
+The term for the previous cycle's ``valid`` keeps the gate open while ``idle`` still shows the
+state before a beat was taken, to avoid stopping the slice with that beat in its skid buffer.
 
 The slice's ready outputs and its ``step_valid`` are ANDed with the registered enable. A beat is
 therefore accepted only in a cycle in which the slice is clocked, and a step is held until the
 slice is clocked. The first beat offered to a gated slice is accepted one cycle after ``valid``
 rises, when the enable has opened the gate. An ack opens the gate through the top's ack register
 one cycle before it reaches the slice. Credits and gather queries need no such term, because a
-gated slice has all its credits and its hit register is clear, so it answers no hit.
+gated slice has all its credits and holds no page. The top takes an egress beat only when the
+slice was clocked as it was launched, and the gather merge ignores the hit of a slice that was not
+clocked in its compare or hit cycle.
 
 Inside the slice every data register loads only under a valid or enable, and synthesis maps
 these enables onto clock gates, which gives the per-unit gating. Every gate takes ``scan_en`` on
@@ -793,30 +798,51 @@ bursts, which is 9.125 bursts. Back-to-back appends send 5 K and 5 V bursts per 
 
    * - Traffic
      - Bursts per cycle per slice
-     - Egress link busy
+     - Of the credit limit (0.43)
      - Write port busy
    * - Sustained prefill
      - 0.285
-     - 57%
+     - 67%
      - 57%
    * - Back-to-back appends
      - 0.3125
-     - 62.5%
+     - 73%
      - 62.5%
 
-A burst occupies the link for two cycles. The port figure assumes all eight slices and an even
-spread over the four ports, which the address map gives for data bursts.
+A burst occupies the link for two cycles, so the link is busy in 57% and 62.5% of the cycles.
+The credit limit is derived under `Credit loop`_. The port figure assumes all eight slices and an
+even spread over the four ports, which the address map gives for data bursts.
 
 Credit loop
 ~~~~~~~~~~~
 
-A credit that the slice spends in cycle 0 can be spent again in cycle 6 at the earliest: two
-link beats, the top's input register, the queue and grant, the credit register and the slice's
-credit count. With n credits a slice can send at most n/6 bursts per cycle. Two credits would give
-0.333 bursts per cycle, only 7% above the 0.3125 needed by back-to-back appends, and any wait at
-the arbiter would lose throughput. Three credits give 0.5, which equals the link's own limit of
-one burst per two cycles, and they absorb an average wait of up to 3.6 cycles per burst
-(3 / (6 + 3.6) = 0.3125).
+A credit that the slice spends in cycle 0 can be spent again in cycle 7 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - The slice starts a burst and spends a credit
+   * - 1, 2
+     - The two beats are in the slice's egress register
+   * - 2, 3
+     - The two beats are in the top's input register
+   * - 4
+     - The assembled burst requests its write port, and the arbiter decides
+   * - 5
+     - The registered grant pops the burst from the queue
+   * - 6
+     - The credit pulse is registered at the top
+   * - 7
+     - The slice's credit register holds it, and the next burst can start
+
+With n credits a slice sends at most n/7 bursts per cycle. Two credits would give 0.286, below
+the 0.3125 of back-to-back appends. Three credits give 0.43, and they absorb a mean wait at the
+arbiter of up to 2.6 cycles per burst (3 / (7 + 2.6) = 0.3125). The link alone could carry one
+burst per two cycles.
 
 Gather pipeline
 ~~~~~~~~~~~~~~~
@@ -865,19 +891,23 @@ within that, less the time the token's bursts spend in the slice and the top.
 Tile drain and the short-tail bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A full tile fills in 32 x 32 = 1,024 cycles. Its flush reads each kbeat's 32 words in 16 cycles
-and then sends the 8 channel bursts in 16 link cycles, and the 32 scale records take 32 reads and
-8 link cycles, so the tile drains in D = 16 x 32 + 40 = 552 cycles on a free link. The V bursts
-of the tokens that follow take priority and can lengthen this by up to 10 link cycles per 32, to
-about 700 cycles. The drain is well inside the next tile's fill time, so full tiles never stall
-ingress.
+A full tile fills in 32 x 32 = 1,024 cycles. Its flush reads the 32 words of a kbeat in 16
+cycles, needs 2 cycles to capture the last pair and start, and then hands the 8 channel bursts to
+the egress queue in about 13 cycles. The queue takes flush bursts while it holds at most one
+other burst, and the credits spent in one kbeat come back during the next one's reads. A kbeat
+therefore takes about 31 cycles and the data about 496. The 32 scale records and their four
+bursts add about 40, so the tile drains in D = 540 cycles on a free link. Token-major bursts of
+the tokens that follow take priority and lengthen D. The buffer's unit testbench (tests/unit)
+measures 576 cycles from the flush marker to the last burst on sustained full tiles, with the V
+bursts of the following tokens and a credit returned six cycles after each burst. The drain is
+little more than half the next tile's fill time, so full tiles never stall ingress.
 
-A chunk tail of r tokens after a full tile (bound R10) fills the other bank in 32 r cycles. The
-next chunk's first tile needs the first bank, so ingress stalls for D - 32 r cycles when that is
-positive, which is the case for tails of up to about 17 tokens (up to 22 with heavy V traffic).
-The two tile banks in the four macros and the 128-bit egress set this bound, and it is not
-removed within the specification's memories. The full-load figure is measured on sustained
-prefill, where no tail occurs.
+A chunk tail of r tokens after a full tile fills the other bank in 32 r cycles. The next chunk's
+first tile needs the first bank, so ingress stalls for D - 32 r cycles when that is positive.
+With D between 540 and 580 cycles, tails of up to 16 or 17 tokens stall. The two tile banks in
+the four macros and the 128-bit egress set this bound, and it is not removed within the
+specification's memories. The testbench measures the stall of a
+short tail. The full-load figure is measured on sustained prefill, where no tail occurs.
 
 The stall is avoided when the producer flags a page that the chunk does not fill as token-major
 (layout 1). The tail's K bursts then go through the token-major combiner without a bank, the next
