@@ -904,7 +904,8 @@ little more than half the next tile's fill time, so full tiles never stall ingre
 
 A chunk tail of r tokens after a full tile fills the other bank in 32 r cycles. The next chunk's
 first tile needs the first bank, so ingress stalls for D - 32 r cycles when that is positive.
-With D between 540 and 580 cycles, tails of up to 16 or 17 tokens stall. The two tile banks in
+With D between 540 and 580 cycles, tails of up to 16 or 17 tokens stall. Verification holds the
+stall after a tail of r tokens to at most 640 - 32 r cycles, about 10% above the measured drain. The two tile banks in
 the four macros and the 128-bit egress set this bound, and it is not removed within the
 specification's memories. The testbench measures the stall of a
 short tail. The full-load figure is measured on sustained prefill, where no tail occurs.
