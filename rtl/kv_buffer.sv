@@ -90,7 +90,6 @@ module kv_buffer
   logic [5:0]         run_count;
   logic [PAGE_W-1:0]  run_page;
   logic [ENTRY_W-1:0] run_entry;
-  logic [ADDR_W-1:0]  scale_area;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -98,9 +97,39 @@ module kv_buffer
       run_count  <= command_queue[command_read_pointer].count;
       run_page   <= command_queue[command_read_pointer].page;
       run_entry  <= command_queue[command_read_pointer].entry;
-      scale_area <= scale_base + {2'b00, command_queue[command_read_pointer].page, 5'd0};
     end
   end
+
+  // scale area of the page above bit 5, summed in two halves with and without a carry in, because a
+  // 26-bit add does not fit the cycle at SS and the scale bursts follow at least 256 cycles later
+  logic        area_step1;
+  logic        area_step2;
+  logic [13:0] area_low [2];
+  logic [25:0] area [2];
+  logic [5:0]  scale_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      area_step1 <= 1'b0;
+      area_step2 <= 1'b0;
+    end else begin
+      area_step1 <= start;
+      area_step2 <= area_step1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (area_step1) begin
+      area_low[0] <= {1'b0, scale_base[17:5]} + {1'b0, run_page[12:0]};
+      area_low[1] <= {1'b0, scale_base[17:5]} + {1'b0, run_page[12:0]} + 14'd1;
+    end
+    if (area_step2) begin
+      area[0] <= {scale_base[30:18] + {2'b00, run_page[23:13]} + {12'd0, area_low[0][13]}, area_low[0][12:0]};
+      area[1] <= {scale_base[30:18] + {2'b00, run_page[23:13]} + {12'd0, area_low[1][13]}, area_low[1][12:0]};
+    end
+  end
+
+  assign scale_low = {1'b0, scale_base[4:0]} + {4'd0, emit_index[1:0]};
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -284,7 +313,7 @@ module kv_buffer
   end
 
   assign flush_data = scale_phase ? scale_burst : channel_burst;
-  assign flush_addr = scale_phase ? scale_area + {29'd0, emit_index[1:0]} : {run_page, kbeat, emit_index};
+  assign flush_addr = scale_phase ? {area[scale_low[5]], scale_low[4:0]} : {run_page, kbeat, emit_index};
 
   // token-major bursts and egress
   logic               token_valid;

@@ -60,8 +60,31 @@ module kv_token_combiner
   always_ff @(posedge clk) begin
     if (last_block_push) begin
       scale_word  <= {in_scale, scales[2], scales[1], scales[0]};
-      scale_addr  <= scale_base + {2'b00, in_ctrl.page, in_ctrl.slot};
       scale_entry <= in_ctrl.entry;
+    end
+  end
+
+  // the scale address is summed in two halves after the first beat of each half, because a
+  // 31-bit add does not fit the cycle at SS and the half's last beat is at least 15 cycles later
+  logic               half_start;
+  logic               sum_high_load;
+  logic [ADDR_W-1:0]  page_slot;
+  logic [16:0]        sum_low;
+  logic [14:0]        offset_high;
+
+  assign half_start = take & (in_ctrl.half_beat == 4'd0);
+  assign page_slot  = {2'b00, in_ctrl.page, in_ctrl.slot};
+
+  always_ff @(posedge clk) begin
+    if (half_start) begin
+      sum_low     <= {1'b0, scale_base[15:0]} + {1'b0, page_slot[15:0]};
+      offset_high <= page_slot[30:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_high_load) begin
+      scale_addr <= {scale_base[30:16] + offset_high + {14'd0, sum_low[16]}, sum_low[15:0]};
     end
   end
 
@@ -89,11 +112,13 @@ module kv_token_combiner
       held_three      <= 1'b0;
       held_last_block <= 1'b0;
       scale_pending   <= 1'b0;
+      sum_high_load   <= 1'b0;
     end else begin
       partial         <= partial_next;
       held_three      <= held_three_next;
       held_last_block <= held_last_block_next;
       scale_pending   <= last_block_push;
+      sum_high_load   <= half_start;
     end
   end
 

@@ -535,7 +535,7 @@ module kv_buffer_tb;
     flush_push   = 1'b0;
     stage0.valid = 1'b0;
     credit       = 1'b0;
-    scale_base   = 31'h7FFF_F3A5;
+    scale_base   = 31'h7FFF_FFFE;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
 
@@ -570,7 +570,7 @@ module kv_buffer_tb;
     end
 
     // a new scale base, then partial tiles again
-    scale_base = 31'h0000_0040;
+    scale_base = 31'h0000_005D;
     credit_delay_max = 6;
     random_traffic(3, 1);
     drain();
