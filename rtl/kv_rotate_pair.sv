@@ -61,8 +61,7 @@ module kv_rotate_pair (
   end
 
   // alignment, x' = xc - ys and y' = xs + yc
-  logic [1:0][1:0][4:0] term_shift;
-  logic [1:0][1:0] term_sticky;
+  logic [1:0][1:0][17:0] aligned;
   logic [1:0][1:0] term_sign;
   logic [1:0] subtract;
   logic [1:0][9:0] base_exponent;
@@ -91,17 +90,27 @@ module kv_rotate_pair (
       if (!any_zero && !second_later) begin
         second_shift = (forward > 10'd31) ? 5'd31 : forward[4:0];
       end
+      // The bits a product loses in the shift are known before the product itself, because
+      // its trailing zeros are the sum of those of its two significands.
       first_sticky = !any_zero && second_later && (backward > {6'd0, product_trailing[2*o]} + 10'(EXTRA));
       second_sticky = !any_zero && !second_later && (forward > {6'd0, product_trailing[2*o+1]} + 10'(EXTRA));
 
-      term_shift[o][0] = first_shift;
-      term_shift[o][1] = second_shift;
-      term_sticky[o][0] = first_sticky;
-      term_sticky[o][1] = second_sticky;
+      aligned[o][0] = {product[2*o], 2'b00} >> first_shift;
+      aligned[o][1] = {product[2*o+1], 2'b00} >> second_shift;
+      if (product_zero[2*o]) begin
+        aligned[o][0] = '0;
+      end
+      if (product_zero[2*o+1]) begin
+        aligned[o][1] = '0;
+      end
+      aligned[o][0][0] = aligned[o][0][0] | first_sticky;
+      aligned[o][1][0] = aligned[o][1][0] | second_sticky;
 
       term_sign[o][0] = product_sign[2*o];
       term_sign[o][1] = product_sign[2*o+1] ^ (o == 0);
       subtract[o] = term_sign[o][0] ^ term_sign[o][1];
+
+      // exponent of a sum whose leading one is at the top bit of the window
       if (product_zero[2*o] || (!product_zero[2*o+1] && second_later)) begin
         base_exponent[o] = {1'b0, exponent_sum[2*o+1]} - 10'd125;
       end else begin
@@ -112,10 +121,7 @@ module kv_rotate_pair (
 
   // multiply stage
   logic multiply_valid;
-  logic [3:0][15:0] multiply_product;
-  logic [3:0] multiply_zero;
-  logic [1:0][1:0][4:0] multiply_shift;
-  logic [1:0][1:0] multiply_sticky;
+  logic [1:0][1:0][17:0] multiply_aligned;
   logic [1:0][1:0] multiply_sign;
   logic [1:0] multiply_subtract;
   logic [1:0][9:0] multiply_exponent;
@@ -130,17 +136,14 @@ module kv_rotate_pair (
 
   always_ff @(posedge clk) begin
     if (in_valid && advance) begin
-      multiply_product <= product;
-      multiply_zero <= product_zero;
-      multiply_shift <= term_shift;
-      multiply_sticky <= term_sticky;
+      multiply_aligned <= aligned;
       multiply_sign <= term_sign;
       multiply_subtract <= subtract;
       multiply_exponent <= base_exponent;
     end
   end
 
-  // align, sum and count leading zeros
+  // sum and leading zeros
   logic [1:0][WIDE-1:0] magnitude;
   logic [1:0] magnitude_sign;
   logic [1:0][4:0] magnitude_zeros;
@@ -153,16 +156,8 @@ module kv_rotate_pair (
       logic [WIDE:0] difference;
       logic [WIDE:0] reverse;
 
-      first = {2'b00, ({multiply_product[2*o], 2'b00} >> multiply_shift[o][0])};
-      second = {2'b00, ({multiply_product[2*o+1], 2'b00} >> multiply_shift[o][1])};
-      if (multiply_zero[2*o]) begin
-        first = '0;
-      end
-      if (multiply_zero[2*o+1]) begin
-        second = '0;
-      end
-      first[0] = first[0] | multiply_sticky[o][0];
-      second[0] = second[0] | multiply_sticky[o][1];
+      first = {2'b00, multiply_aligned[o][0]};
+      second = {2'b00, multiply_aligned[o][1]};
       total = first + second;
       difference = first - second;
       reverse = second - first;
