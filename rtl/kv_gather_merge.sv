@@ -9,14 +9,12 @@ module kv_gather_merge
   output logic              slice_query_valid,
   output logic [PAGE_W-1:0] slice_query_page,
   input  logic [SLICES-1:0] slice_hit,
-  input  logic [SLICES-1:0] slice_clocked,
   output logic              response_valid,
   output logic              response_hold
 );
 
   logic              compare_valid;
   logic              hit_valid;
-  logic [SLICES-1:0] query_taken;
   logic              merge_valid;
   logic [SLICES-1:0] merge_hit;
 
@@ -43,8 +41,7 @@ module kv_gather_merge
     end
   end
 
-  // a slice whose gate was shut on either edge never saw the query; it was
-  // idle then, holds no page, and its frozen hit register is ignored
+  // a slice gated on these edges was idle, so its frozen hit register is 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
@@ -57,16 +54,10 @@ module kv_gather_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      query_taken <= slice_clocked;
-    end
-  end
-
   // merge register
   always_ff @(posedge clk) begin
     if (hit_valid) begin
-      merge_hit <= slice_hit & query_taken & slice_clocked;
+      merge_hit <= slice_hit;
     end
   end
 

@@ -8,7 +8,6 @@ module kv_slice_clock (
   input  logic step_pending,
   input  logic ack_wake,
   input  logic ack_delivery,
-  input  logic queue_busy,
   input  logic slice_idle,
   output logic gate_enable,
   output logic clocked,
@@ -21,7 +20,7 @@ module kv_slice_clock (
 
   // one more cycle after an ingress valid covers the lag of the registered idle
   assign enable_next = !run | chunk_valid | append_valid | ingress_seen | step_pending
-                     | ack_wake | ack_delivery | queue_busy | !slice_idle;
+                     | ack_wake | ack_delivery | !slice_idle;
 
   // the gate is forced open from the first edge of a core reset until reload is done
   always_ff @(posedge clk) begin
@@ -36,7 +35,8 @@ module kv_slice_clock (
     end
   end
 
-  // clocked is high in a cycle whose slice outputs were launched by a clocked edge
+  // clocked is high in a cycle whose slice outputs were launched by a clocked edge,
+  // so a status pulse frozen in a gated slice is counted once
   always_ff @(posedge clk) begin
     clocked <= gate_enable;
   end

@@ -198,7 +198,6 @@ module kv_write_scheduler
     .slice_query_valid  (slice_query_valid),
     .slice_query_page   (slice_query_page),
     .slice_hit          (slice_hit),
-    .slice_clocked      (clocked),
     .response_valid     (response_valid),
     .response_hold      (response_hold)
   );
@@ -223,7 +222,6 @@ module kv_write_scheduler
   logic [SLICES-1:0][ADDR_W-1:0]     egress_addr;
   logic [SLICES-1:0][ENTRY_W-1:0]    egress_entry;
   logic [SLICES-1:0]                 credit;
-  logic [SLICES-1:0]                 queue_busy;
   logic [SLICES-1:0]                 pop;
 
   logic [SLICES-1:0]                 head_valid;
@@ -250,7 +248,6 @@ module kv_write_scheduler
       .step_pending (step_pending[s]),
       .ack_wake     (ack_wake[s]),
       .ack_delivery (|slice_ack_valid[s]),
-      .queue_busy   (queue_busy[s]),
       .slice_idle   (slice_idle[s]),
       .gate_enable  (gate_enable[s]),
       .clocked      (clocked[s]),
@@ -272,7 +269,6 @@ module kv_write_scheduler
       .beat_data    (egress_data[s]),
       .beat_addr    (egress_addr[s]),
       .beat_entry   (egress_entry[s]),
-      .beat_clocked (clocked[s]),
       .pop          (pop[s]),
       .head_valid   (head_valid[s]),
       .head_port    (head_port[s]),
@@ -280,8 +276,7 @@ module kv_write_scheduler
       .head_addr    (head_addr[s]),
       .head_data    (head_data[s]),
       .head_entry   (head_entry[s]),
-      .credit       (credit[s]),
-      .busy         (queue_busy[s])
+      .credit       (credit[s])
     );
 
   end

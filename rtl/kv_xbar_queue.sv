@@ -8,7 +8,6 @@ module kv_xbar_queue
   input  logic [DATA_W-1:0]  beat_data,
   input  logic [ADDR_W-1:0]  beat_addr,
   input  logic [ENTRY_W-1:0] beat_entry,
-  input  logic               beat_clocked,
   input  logic               pop,
   output logic               head_valid,
   output logic [1:0]         head_port,
@@ -16,8 +15,7 @@ module kv_xbar_queue
   output logic [ADDR_W-1:0]  head_addr,
   output logic [BURST_W-1:0] head_data,
   output logic [ENTRY_W-1:0] head_entry,
-  output logic               credit,
-  output logic               busy
+  output logic               credit
 );
 
   localparam int DEPTH = CREDITS;
@@ -42,18 +40,16 @@ module kv_xbar_queue
   logic [3:0]                     addr_next;
 
   // top side egress register
-  // a frozen output of a gated slice repeats its last beat, so only beats
-  // launched by a clocked edge are taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= beat_valid & beat_clocked;
+      in_valid <= beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_clocked) begin
+    if (beat_valid) begin
       in_last <= beat_last;
       in_data <= beat_data;
       in_addr <= beat_addr;
@@ -150,7 +146,5 @@ module kv_xbar_queue
       end
     end
   end
-
-  assign busy = (|full) | in_valid | credit;
 
 endmodule
