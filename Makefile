@@ -1,0 +1,103 @@
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLACE_DENSITY ?= 0.60
+
+SLICE_DIR := build/kv_slice
+TOP_DIR := build/kv_write_scheduler
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call rtl_files,designs/kv_slice.json)
+TOP_RTL := $(call rtl_files,design.json)
+
+RAMS := fakeram_256x64 fakeram7_256x32
+RAM_LEFS := $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+RAM_LIBS := $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+SLICE_VIEWS := $(SLICE_DIR)/kv_slice.lef $(SLICE_DIR)/kv_slice_slow.lib $(SLICE_DIR)/kv_slice_fast.lib
+
+TOOLS := $(shell yosys -V; openroad -version)
+SETTINGS = $(TOOLS) threads $(NUM_THREADS) density $(PLACE_DENSITY)
+
+# A stage runs again only when the content of its inputs, the tools or the settings change.
+# $(call stage,OUTPUT,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@key=$$( (sha256sum $(2); echo '$(SETTINGS)') | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).key; \
+	  echo "making $(1)"; \
+	  log=$(basename $(1)).log; \
+	  if /usr/bin/time -f "%e s, %M kB" -o $(basename $(1)).time $(3) > $$log 2>&1; then \
+	    echo $$key > $(1).key; \
+	  else \
+	    tail -20 $$log; echo "$(1) failed, see $$log"; exit 1; \
+	  fi; \
+	fi
+endef
+
+OPENROAD := openroad -exit -no_init
+SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) \
+  SDC=constraints/kv_slice.func.sdc SCAN_CHAINS="clk {0 1 2 3}" MACRO_LEFS="$(RAM_LEFS)" \
+  MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
+TOP_ENV := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) \
+  SDC=constraints/kv_write_scheduler.func.sdc SCAN_CHAINS="clk {32 33 34 35} pclk {36}" \
+  MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" \
+  MACRO_LIBS_SLOW="$(SLICE_DIR)/kv_slice_slow.lib" MACRO_LIBS_FAST="$(SLICE_DIR)/kv_slice_fast.lib"
+
+.PHONY: all slice slice-synth slice-floorplan slice-gplace slice-place slice-views \
+  top top-synth top-floorplan top-gplace top-place clean
+
+all: top-place
+
+slice: slice-place
+
+slice-synth:
+	$(call stage,$(SLICE_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(SLICE_RTL),\
+	  $(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" MACROS="$(RAMS)" BLACKBOXES="" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
+
+slice-floorplan: slice-synth
+	$(call stage,$(SLICE_DIR)/2_floorplan.odb,$(SLICE_DIR)/1_synth.v.key flow/load.tcl flow/report.tcl \
+	  flow/scan.tcl flow/slice_floorplan.tcl constraints/kv_slice.func.sdc,$(SLICE_ENV) $(OPENROAD) flow/slice_floorplan.tcl)
+
+slice-gplace: slice-floorplan
+	$(call stage,$(SLICE_DIR)/3_gplace.odb,$(SLICE_DIR)/2_floorplan.odb.key flow/gplace.tcl,\
+	  $(SLICE_ENV) $(OPENROAD) flow/gplace.tcl)
+
+slice-place: slice-gplace
+	$(call stage,$(SLICE_DIR)/4_place.odb,$(SLICE_DIR)/3_gplace.odb.key flow/place.tcl,\
+	  $(SLICE_ENV) $(OPENROAD) flow/place.tcl)
+
+# views of the placed slice for the top, one corner a session
+slice-views: slice-place
+	$(call stage,$(SLICE_DIR)/kv_slice_slow.lib,$(SLICE_DIR)/4_place.odb.key flow/views.tcl constraints/kv_slice.view.sdc,\
+	  $(SLICE_ENV) CORNER=slow VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
+	$(call stage,$(SLICE_DIR)/kv_slice_fast.lib,$(SLICE_DIR)/4_place.odb.key flow/views.tcl constraints/kv_slice.view.sdc,\
+	  $(SLICE_ENV) CORNER=fast VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
+
+top: top-place
+
+top-synth:
+	$(call stage,$(TOP_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(TOP_RTL),\
+	  $(TOP_ENV) RTL_FILES="$(TOP_RTL)" MACROS="" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
+
+top-floorplan: top-synth slice-views
+	$(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v.key $(SLICE_DIR)/kv_slice_slow.lib.key \
+	  $(SLICE_DIR)/kv_slice_fast.lib.key flow/load.tcl flow/report.tcl flow/scan.tcl flow/top_floorplan.tcl \
+	  constraints/kv_write_scheduler.func.sdc,$(TOP_ENV) $(OPENROAD) flow/top_floorplan.tcl)
+
+top-gplace: top-floorplan
+	$(call stage,$(TOP_DIR)/3_gplace.odb,$(TOP_DIR)/2_floorplan.odb.key flow/gplace.tcl,\
+	  $(TOP_ENV) $(OPENROAD) flow/gplace.tcl)
+
+top-place: top-gplace
+	$(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_gplace.odb.key flow/place.tcl,\
+	  $(TOP_ENV) $(OPENROAD) flow/place.tcl)
+
+clean:
+	rm -rf $(SLICE_DIR) $(TOP_DIR)
+
+-include model/model.mk
