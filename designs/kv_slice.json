@@ -9,7 +9,7 @@
   "model": null,
   "macros": ["fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/kv_slice.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/kv_slice.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
