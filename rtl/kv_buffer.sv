@@ -129,8 +129,6 @@ module kv_buffer
     end
   end
 
-  assign scale_low = {1'b0, scale_base[4:0]} + {4'd0, emit_index[1:0]};
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_busy[b] = active & (run_bank == b[0]);
@@ -147,8 +145,10 @@ module kv_buffer
   logic [4:0] read_index;
   logic [3:0] kbeat;
   logic [2:0] emit_index;
-  logic       capture_valid;
-  logic [4:0] capture_index;
+  logic [7:0] byte_select;
+  logic [3:0] record_select;
+  logic [15:0] pair_capture;
+  logic [31:0] record_capture;
   logic       capture_even;
   logic       capture_odd;
   logic       flush_valid;
@@ -170,7 +170,7 @@ module kv_buffer
   // record writes win the scale macro, so a record read waits for a free cycle
   assign record_read = active & reading & scale_phase & ~record_write;
 
-  assign last_capture = capture_valid & (scale_phase ? (capture_index == 5'd31) : (capture_index[3:0] == 4'd15));
+  assign last_capture = pair_capture[15] | record_capture[31];
   assign flush_valid  = emitting;
   assign flush_taken  = flush_valid & flush_ready;
   assign last_emit    = flush_taken & (scale_phase ? (emit_index == 3'd3) : (emit_index == 3'd7));
@@ -184,9 +184,13 @@ module kv_buffer
       read_index    <= 5'd0;
       kbeat         <= 4'd0;
       emit_index    <= 3'd0;
-      capture_valid <= 1'b0;
+      byte_select   <= 8'd0;
+      record_select <= 4'd0;
+      pair_capture   <= '0;
+      record_capture <= '0;
     end else begin
-      capture_valid <= pair_read | record_read;
+      pair_capture   <= pair_read ? 16'(1) << read_index[3:0] : '0;
+      record_capture <= record_read ? 32'(1) << read_index : '0;
 
       if (start) begin
         active      <= 1'b1;
@@ -211,12 +215,16 @@ module kv_buffer
       end
 
       if (last_capture) begin
-        emitting   <= 1'b1;
-        emit_index <= 3'd0;
+        emitting      <= 1'b1;
+        emit_index    <= 3'd0;
+        byte_select   <= scale_phase ? 8'd0 : 8'd1;
+        record_select <= scale_phase ? 4'd1 : 4'd0;
       end
 
       if (flush_taken) begin
-        emit_index <= emit_index + 3'd1;
+        emit_index    <= emit_index + 3'd1;
+        byte_select   <= {byte_select[6:0], 1'b0};
+        record_select <= {record_select[2:0], 1'b0};
       end
 
       if (last_emit) begin
@@ -237,9 +245,8 @@ module kv_buffer
 
   always_ff @(posedge clk) begin
     if (pair_read || record_read) begin
-      capture_index <= read_index;
-      capture_even  <= scale_phase ? record_present : even_present;
-      capture_odd   <= odd_present;
+      capture_even <= scale_phase ? record_present : even_present;
+      capture_odd  <= odd_present;
     end
   end
 
@@ -285,37 +292,41 @@ module kv_buffer
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 32; t++) begin
-      if (capture_valid && !scale_phase && capture_index[3:0] == t[4:1]) begin
+      if (pair_capture[t/2]) begin
         if (t[0]) begin
           corner[t] <= capture_odd ? odd_word : 64'd0;
         end else begin
           corner[t] <= capture_even ? even_word : 64'd0;
         end
-      end else if (capture_valid && scale_phase && capture_index == t[4:0]) begin
+      end else if (record_capture[t]) begin
         corner[t][31:0] <= capture_even ? record_read_data : 32'd0;
       end
     end
   end
 
-  // flush bursts
-  logic [BURST_W-1:0] channel_burst;
-  logic [BURST_W-1:0] scale_burst;
+  // flush bursts, selected by one-hot registers to keep the select fanout off the decode
   logic [BURST_W-1:0] flush_data;
   logic [ADDR_W-1:0]  flush_addr;
 
   always_comb begin
+    flush_data = '0;
     for (int t = 0; t < 32; t++) begin
-      channel_burst[8*t +: 8] = corner[t][8*emit_index +: 8];
+      for (int e = 0; e < 8; e++) begin
+        flush_data[8*t +: 8] = flush_data[8*t +: 8] | ({8{byte_select[e]}} & corner[t][8*e +: 8]);
+      end
     end
-    for (int u = 0; u < 8; u++) begin
-      scale_burst[32*u +: 32] = corner[{emit_index[1:0], u[2:0]}][31:0];
+    for (int k = 0; k < 4; k++) begin
+      for (int u = 0; u < 8; u++) begin
+        flush_data[32*u +: 32] = flush_data[32*u +: 32] | ({32{record_select[k]}} & corner[8*k+u][31:0]);
+      end
     end
   end
 
-  assign flush_data = scale_phase ? scale_burst : channel_burst;
+  assign scale_low  = {1'b0, scale_base[4:0]} + {4'd0, emit_index[1:0]};
   assign flush_addr = scale_phase ? {area[scale_low[5]], scale_low[4:0]} : {run_page, kbeat, emit_index};
 
   // token-major bursts and egress
+  logic               token_request;
   logic               token_valid;
   logic [BURST_W-1:0] token_data;
   logic [ADDR_W-1:0]  token_addr;
@@ -325,25 +336,27 @@ module kv_buffer
   logic               egress_busy;
 
   kv_token_combiner u_combiner (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .advance    (advance),
-    .in_valid   (in_valid),
-    .in_fp8     (in_fp8),
-    .in_scale   (in_scale),
-    .in_ctrl    (in_ctrl),
-    .scale_base (scale_base),
-    .push_valid (token_valid),
-    .push_data  (token_data),
-    .push_addr  (token_addr),
-    .push_entry (token_entry),
-    .reserve    (token_reserve),
-    .busy       (combiner_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .advance      (advance),
+    .in_valid     (in_valid),
+    .in_fp8       (in_fp8),
+    .in_scale     (in_scale),
+    .in_ctrl      (in_ctrl),
+    .scale_base   (scale_base),
+    .push_request (token_request),
+    .push_valid   (token_valid),
+    .push_data    (token_data),
+    .push_addr    (token_addr),
+    .push_entry   (token_entry),
+    .reserve      (token_reserve),
+    .busy         (combiner_busy)
   );
 
   kv_egress u_egress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .token_request (token_request),
     .token_valid   (token_valid),
     .token_data    (token_data),
     .token_addr    (token_addr),

@@ -3,6 +3,7 @@ module kv_egress
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               token_request,
   input  logic               token_valid,
   input  logic [BURST_W-1:0] token_data,
   input  logic [ADDR_W-1:0]  token_addr,
@@ -29,7 +30,7 @@ module kv_egress
   logic [BURST_W-1:0] queue_data  [DEPTH];
   logic [ADDR_W-1:0]  queue_addr  [DEPTH];
   logic [ENTRY_W-1:0] queue_entry [DEPTH];
-  logic [1:0]         write_pointer;
+  logic [DEPTH-1:0]   write_select;
   logic [1:0]         read_pointer;
   logic [2:0]         occupancy;
   logic               second_beat;
@@ -43,16 +44,21 @@ module kv_egress
   logic start;
 
   assign pop         = second_beat;
-  assign flush_ready = ~token_valid & ((occupancy - {2'b00, pop}) <= 3'd1);
+  assign flush_ready = ~token_request & ((occupancy - {2'b00, pop}) <= 3'd1);
   assign push        = token_valid | (flush_valid & flush_ready);
 
-  // queue
+  // the free entry at the write pointer takes any offered burst, and the pointer moves only on a
+  // push, so the wide load enable depends on early signals and not on the push decision
+  logic offer;
+
+  assign offer = (token_request | flush_valid) & ~occupancy[2];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_pointer == i[1:0]) begin
-        queue_data[i]  <= token_valid ? token_data : flush_data;
-        queue_addr[i]  <= token_valid ? token_addr : flush_addr;
-        queue_entry[i] <= token_valid ? token_entry : flush_entry;
+      if (offer && write_select[i]) begin
+        queue_data[i]  <= token_request ? token_data : flush_data;
+        queue_addr[i]  <= token_request ? token_addr : flush_addr;
+        queue_entry[i] <= token_request ? token_entry : flush_entry;
       end
     end
   end
@@ -63,31 +69,39 @@ module kv_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
+      write_select  <= DEPTH'(1);
       read_pointer  <= 2'd0;
       occupancy     <= 3'd0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, push};
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
       read_pointer  <= read_pointer + {1'b0, pop};
       occupancy     <= occupancy_next;
     end
   end
 
   // link beats and credits
-  assign start = ~second_beat & (occupancy != 3'd0) & ((credits != 2'd0) | credit_returned);
+  // start is decided a cycle ahead from the next queue and credit state, because it loads the
+  // whole output register and must not wait for the push decision
+  logic [1:0] credits_next;
+
+  assign credits_next = credits - {1'b0, start} + {1'b0, credit_returned};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start           <= 1'b0;
       second_beat     <= 1'b0;
       egress_valid    <= 1'b0;
       egress_last     <= 1'b0;
       credits         <= 2'(CREDITS);
       credit_returned <= 1'b0;
     end else begin
+      start           <= ~start & (occupancy_next != 3'd0) & ((credits_next != 2'd0) | credit);
       second_beat     <= start;
       egress_valid    <= start | second_beat;
       egress_last     <= second_beat;
-      credits         <= credits - {1'b0, start} + {1'b0, credit_returned};
+      credits         <= credits_next;
       credit_returned <= credit;
     end
   end
@@ -114,6 +128,7 @@ module kv_egress
   assign credits_full = credits == 2'(CREDITS);
   assign busy         = (occupancy != 3'd0) | egress_valid;
 
+  token_offered: assert property (@(posedge clk) disable iff (!rst_n) !(token_valid && !token_request));
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(token_valid && occupancy == 3'(DEPTH)));
   no_credit_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(credit_returned && credits == 2'(CREDITS)));
 
