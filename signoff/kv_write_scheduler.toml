@@ -15,8 +15,7 @@ lib = { slow = "build/kv_slice/kv_slice_slow.lib", fast = "build/kv_slice/kv_sli
 
 [files]
 synth = "build/kv_write_scheduler/1_synth.v"
-odb = "build/kv_write_scheduler/7_final.odb"
-gds = "build/kv_write_scheduler/7_final.gds"
+odb = "build/kv_write_scheduler/3_place.odb"
 
 [[mode]]
 name = "func"
@@ -30,4 +29,4 @@ sdc = ["constraints/kv_write_scheduler.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by placement after global placement, and the RTL ties scan_out low"
+reason = "the top's own flops become scan flops at the floorplan and are stitched after global placement, the slices' chains are joined to their ports there, and the RTL ties scan_out low"

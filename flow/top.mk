@@ -1,0 +1,37 @@
+TOP_THREADS := 4
+TOP_SDC := constraints/kv_write_scheduler.func.sdc
+TOP_SHIFT_SDC := constraints/kv_write_scheduler.shift.sdc
+
+# abstract of the placed slice; another abstract can be given on the command line
+SLICE_LEF ?= $(SLICE_DIR)/kv_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_DIR)/kv_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_DIR)/kv_slice_fast.lib
+SLICE_ABSTRACT := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+TOP_SLICE_VIEWS := $(if $(filter $(SLICE_DIR)/%,$(SLICE_ABSTRACT)),slice-views)
+
+TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  MACRO_LEFS="$(SLICE_LEF)" MACRO_LIBS_SLOW="$(SLICE_LIB_SLOW)" MACRO_LIBS_FAST="$(SLICE_LIB_FAST)"
+
+# the root stage rule keys on SETTINGS, which here holds the top's pinned thread count
+top-synth top-floorplan top-place: private SETTINGS = $(TOOLS) threads $(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth:
+	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call stage,$(TOP_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(TOP_RTL),\
+	  $(TOP_RUN) RTL_FILES="$(TOP_RTL)" MACROS="" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
+	$(call stage,$(TOP_DIR)/1_link.odb,$(TOP_DIR)/1_synth.v.key $(SLICE_ABSTRACT) flow/load.tcl \
+	  flow/report.tcl flow/top_checks.tcl flow/top_link.tcl $(TOP_SDC),$(TOP_RUN) $(OPENROAD) flow/top_link.tcl)
+
+top-synth: $(TOP_SLICE_VIEWS)
+
+top-floorplan: top-synth
+	$(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_link.odb.key flow/scan.tcl flow/top_floorplan.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_floorplan.tcl)
+
+top-place: top-floorplan
+	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
+	  $(TOP_RUN) $(OPENROAD) flow/top_place.tcl)
+

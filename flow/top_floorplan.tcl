@@ -1,0 +1,263 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/top_checks.tcl
+source $::env(FLOW_DIR)/scan.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/1_link.odb
+flow_settings
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set slices {}
+for {set s 0} {$s < 8} {incr s} {
+  lappend slices [$block findInst u_slice$s]
+}
+
+# reset registers
+# synthesis merges the eight equal slice reset registers with one of the core, so every slice
+# gets its own register and inverter back, to be placed beside its clock pin
+foreach slice $slices {
+  set slice_pin [$slice findITerm rst_n]
+  set shared [$slice_pin getNet]
+  if {[llength [$shared getITerms]] <= 2} {
+    continue
+  }
+  set inverter [[$shared getFirstOutput] getInst]
+  set register [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+  set name [$slice getName]_reset
+  set copy [odb::dbInst_create $block [$register getMaster] $name]
+  [$copy findITerm CLK] connect [[$register findITerm CLK] getNet]
+  [$copy findITerm D] connect [[$register findITerm D] getNet]
+  set inverted [odb::dbNet_create $block ${name}_n]
+  [$copy findITerm QN] connect $inverted
+  set copy_inverter [odb::dbInst_create $block [$inverter getMaster] ${name}_inverter]
+  [$copy_inverter findITerm A] connect $inverted
+  set reset [odb::dbNet_create $block $name]
+  [$copy_inverter findITerm Y] connect $reset
+  $slice_pin disconnect
+  $slice_pin connect $reset
+}
+
+swap_scan_flops
+
+# strip outline from the slice abstract
+# north to south: north band, slices 0 to 3 with channels, center band, slices 4 to 7 with channels
+set master [[lindex $slices 0] getMaster]
+set slice_width [expr {[$master getWidth] / double($dbu)}]
+set slice_height [expr {[$master getHeight] / double($dbu)}]
+set site_width 0.054
+set row_height 0.27
+set io_column [expr {80 * $site_width}]
+set channel [expr {30 * $row_height}]
+set north_band [expr {45 * $row_height}]
+
+# the center band holds nearly all of the top's cells at the slices' utilization, and
+# never less than the 2.5 tracks a pin that its 1,232 east pins need on M4 and M6
+set utilization 0.54
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set cell [$inst getMaster]
+  if {![$cell isBlock]} {
+    set cell_area [expr {$cell_area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+  }
+}
+set margin 1.08
+set slice_x [expr {ceil(($margin + $io_column) / 0.048) * 0.048}]
+set core_width [expr {ceil(($slice_x - $margin + $slice_width) / $site_width) * $site_width}]
+set east_pins [llength [get_ports {wr_* ack_*}]]
+set pin_height [expr {2.5 * $east_pins / (1 / 0.048 + 1 / 0.064)}]
+set center_band [expr {max($cell_area / ($utilization * $core_width), $pin_height)}]
+set center_band [expr {ceil($center_band / $row_height) * $row_height}]
+set slice_rows [expr {int(ceil($slice_height / $row_height))}]
+set slice_pitch [expr {$slice_rows * $row_height + $channel}]
+set core_height [expr {$north_band + 8 * $slice_rows * $row_height + 6 * $channel + $center_band}]
+puts [format "strip: cells %.0f um2, center band %.2f um (pins need %.1f), core %.3f x %.3f um, aspect %.1f" \
+  $cell_area $center_band $pin_height $core_width $core_height [expr {$core_height / $core_width}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# slices, flush with the east edge of the core, with their M5 pins on the top's tracks
+# the northern four keep their center-facing south edge, the southern four are mirrored about x
+set north_top [expr {$margin + $core_height - $north_band}]
+set center_top [expr {$north_top - 4 * $slice_pitch + $channel}]
+set center_bottom [expr {$center_top - $center_band}]
+for {set s 0} {$s < 8} {incr s} {
+  if {$s < 4} {
+    set y [expr {$north_top - ($s + 1) * $slice_pitch + $channel}]
+    set orient R0
+  } else {
+    set y [expr {$center_bottom - ($s - 3) * $slice_pitch + $channel}]
+    set orient MX
+  }
+  if {$orient eq "R0"} {
+    place_macro -macro_name u_slice$s -location [list $slice_x $y] -orientation R0
+  } else {
+    # no origin puts a mirrored slice's M4 and M6 west pins on the tracks together
+    place_macro -macro_name u_slice$s -location [list $slice_x $y] -orientation MX -exact
+  }
+  [lindex $slices $s] setPlacementStatus FIRM
+}
+puts [format "center band %.2f to %.2f um" $center_bottom $center_top]
+
+# every slice inside the core and apart from the others
+set core [$block getCoreArea]
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    error "[$slice getName] lies outside the core"
+  }
+  foreach other $slices {
+    set other_box [$other getBBox]
+    if {$other ne $slice && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "[$slice getName] overlaps [$other getName]"
+    }
+  }
+}
+
+set halo 1.08
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# clock gate and reset register of each slice, in the channel or band outside its clock pin
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+for {set s 0} {$s < 8} {incr s} {
+  set slice [lindex $slices $s]
+  set pin [[$slice findITerm clk] getBBox]
+  set box [$slice getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  if {$s < 4} {
+    set y [expr {[$box yMin] - round(($halo + 2 * $row_height) * $dbu)}]
+  } else {
+    set y [expr {[$box yMax] + round(($halo + $row_height) * $dbu)}]
+  }
+  set y [expr {$core_bottom + ($y - $core_bottom) / $row_dbu * $row_dbu}]
+  set gate [[[[$slice findITerm clk] getNet] getFirstOutput] getInst]
+  set inverter [[[$slice findITerm rst_n] getNet] getFirstOutput]
+  set inverter [$inverter getInst]
+  set register [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+  set left $x
+  foreach inst [list $gate $register $inverter] {
+    set width [[$inst getMaster] getWidth]
+    if {$inst eq $gate} {
+      set left [expr {$x - $width}]
+      set left [expr {$core_left + ($left - $core_left) / $site_dbu * $site_dbu}]
+      set next [expr {$left + $width}]
+    } else {
+      set left $next
+      set next [expr {$left + $width}]
+    }
+    $inst setOrient [expr {(($y - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
+    $inst setLocation $left $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# pins beside the slice pin that each one feeds or is fed by
+# ingress and scan of slice s sit at its west edge, so their top pins are placed level with them
+proc slice_pin_of {port} {
+  if {![regexp {^(chunk|append|scan)_([a-z]+)(?:\[([0-9]+)\])?$} $port -> prefix field bit]} {
+    return ""
+  }
+  set bus [get_ports -quiet ${prefix}_${field}*]
+  set width [expr {[llength $bus] > 0 ? [llength $bus] : 1}]
+  if {$prefix eq "scan"} {
+    if {$field ni {in out} || $bit >= 32} {
+      return ""
+    }
+    return [list [expr {$bit / 4}] "scan_$field\[[expr {$bit % 4}]\]"]
+  }
+  set per_slice [expr {$width / 8}]
+  if {$per_slice == 1} {
+    return [list $bit ${prefix}_$field]
+  }
+  return [list [expr {$bit / $per_slice}] "${prefix}_$field\[[expr {$bit % $per_slice}]\]"]
+}
+
+set beside 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set target [slice_pin_of $name]
+  if {$target eq ""} {
+    continue
+  }
+  lassign $target s pin_name
+  set iterm [[lindex $slices $s] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set layer [[[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] getTechLayer]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set thickness [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+  place_pin -pin_name $name -layer [$layer getName] -location [list 0.25 $y] -pin_size [list 0.5 $thickness] -force_to_die_boundary
+  incr beside
+}
+puts "pins level with their slice pins: $beside"
+
+# other pins: gather, clocks, resets and top scan chains at the west middle, write ports and
+# acks at the east middle, apb and the pclk chain at the north end
+set band_low [expr {$center_bottom + 2.0}]
+set band_high [expr {$center_top - 2.0}]
+set_io_pin_constraint -region left:$band_low-$band_high \
+  -pin_names [get_ports {gather_* clk rst_n scan_en scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set_io_pin_constraint -region right:$band_low-$band_high -pin_names [get_ports {wr_* ack_*}]
+set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* pclk presetn scan_in[36] scan_out[36]}]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# power grid
+# M1 and M2 rails feed M7 straps directly, M7 meets the slices' M6 pins, and M8 and M9 carry the
+# bump current; a VDD and VSS pair of M7 lies in the I/O column, whose rows the slices cut short
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.9 -pitch 12.8 -offset 0.6
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name slice -macro -cells kv_slice
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# M7 tracks that the straps take over a slice
+set slice_box [[lindex $slices 0] getBBox]
+set straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      if {[$wire xMin] >= [$slice_box xMin] && [$wire xMax] <= [$slice_box xMax] &&
+          [$wire yMin] <= [$slice_box yMin] && [$wire yMax] >= [$slice_box yMax]} {
+        incr straps
+      }
+    }
+  }
+}
+set tracks [expr {$slice_width / 0.064}]
+puts [format "M7 straps over a slice: %d, %.1f%% of its tracks" $straps [expr {100.0 * $straps * (0.544 + 0.064) / 0.064 / $tracks}]]
+
+# every supply pin on its net
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+
+report_stage $out/2_floorplan
+write_db $out/2_floorplan.odb
