@@ -13,7 +13,7 @@
   "model": null,
   "macros": ["fakeram_256x64", "fakeram7_256x32", "kv_slice"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/kv_write_scheduler.func.sdc"]},
+  "flow": {"config": "flow/top.mk", "sdc": ["constraints/kv_write_scheduler.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
