@@ -42,18 +42,14 @@ SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) \
   SDC=constraints/kv_slice.func.sdc SCAN_CHAINS="clk {0 1 2 3}" MACRO_LEFS="$(RAM_LEFS)" \
   MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
-TOP_ENV := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
-  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) \
-  SDC=constraints/kv_write_scheduler.func.sdc SCAN_CHAINS="clk {32 33 34 35} pclk {36}" \
-  MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" \
-  MACRO_LIBS_SLOW="$(SLICE_DIR)/kv_slice_slow.lib" MACRO_LIBS_FAST="$(SLICE_DIR)/kv_slice_fast.lib"
 
-.PHONY: all slice slice-synth slice-floorplan slice-gplace slice-place slice-views \
-  top top-synth top-floorplan top-gplace top-place clean
+.PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-views clean
 
 all: top-place
 
 slice: slice-place
+
+top: top-place
 
 slice-synth:
 	$(call stage,$(SLICE_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(SLICE_RTL),\
@@ -78,26 +74,8 @@ slice-views: slice-place
 	$(call stage,$(SLICE_DIR)/kv_slice_fast.lib,$(SLICE_DIR)/4_place.odb.key flow/views.tcl constraints/kv_slice.view.sdc,\
 	  $(SLICE_ENV) CORNER=fast VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
 
-top: top-place
-
-top-synth:
-	$(call stage,$(TOP_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(TOP_RTL),\
-	  $(TOP_ENV) RTL_FILES="$(TOP_RTL)" MACROS="" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
-
-top-floorplan: top-synth slice-views
-	$(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v.key $(SLICE_DIR)/kv_slice_slow.lib.key \
-	  $(SLICE_DIR)/kv_slice_fast.lib.key flow/load.tcl flow/report.tcl flow/scan.tcl flow/top_floorplan.tcl \
-	  constraints/kv_write_scheduler.func.sdc,$(TOP_ENV) $(OPENROAD) flow/top_floorplan.tcl)
-
-top-gplace: top-floorplan
-	$(call stage,$(TOP_DIR)/3_gplace.odb,$(TOP_DIR)/2_floorplan.odb.key flow/gplace.tcl,\
-	  $(TOP_ENV) $(OPENROAD) flow/gplace.tcl)
-
-top-place: top-gplace
-	$(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_gplace.odb.key flow/place.tcl,\
-	  $(TOP_ENV) $(OPENROAD) flow/place.tcl)
-
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
 
+include flow/top.mk
 -include model/model.mk

@@ -1,11 +1,21 @@
 # The scan twin has two more pins than the flop, so each flop is rebuilt rather than swapped.
-proc swap_scan_flops {} {
+# Flops that match a pattern in exclude (synchronizers) stay out of the chains.
+proc swap_scan_flops {{exclude {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_enable [$block findNet scan_en]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set kept 0
+    foreach pattern $exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
       lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$vt]
     }
   }

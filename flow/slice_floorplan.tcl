@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-swap_scan_flops
+swap_scan_flops {}
 
 # outline from cell area at the target utilization
 set utilization 0.54
