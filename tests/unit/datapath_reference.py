@@ -150,8 +150,43 @@ def rotation_pairs(rng):
             values[(index + 1) % 4] = bf16(rng.getrandbits(1), 0, rng.getrandbits(7))
         pairs.append(tuple(values))
 
+    # the smaller product 3 to 18 binades down, where one step less in its aligned value
+    # would change the rounded sum
+    sensitive = 0
+    while sensitive < 400:
+        values = [random_bf16(rng, 100, 150) for _ in range(4)]
+        values[1] = bf16(values[1] >> 15, rng.randint(80, 150), values[1] & 0x7F)
+        if lost_step_matters(*values):
+            pairs.append(tuple(values))
+            sensitive += 1
+
     rng.shuffle(pairs)
     return pairs
+
+
+def lost_step_matters(x, y, cos, sin):
+    terms = [(x, cos, 1, y, sin, -1), (x, sin, 1, y, cos, 1)]
+    for a, b, sign_first, c, d, sign_second in terms:
+        first_exponent = ((a >> 7) & 0xFF) + ((b >> 7) & 0xFF)
+        second_exponent = ((c >> 7) & 0xFF) + ((d >> 7) & 0xFF)
+        first = sign_first * bf16_value(a) * bf16_value(b)
+        second = sign_second * bf16_value(c) * bf16_value(d)
+        if first_exponent >= second_exponent:
+            large, small, distance = first, second, first_exponent - second_exponent
+            step = Fraction(2) ** (first_exponent - 270)
+        else:
+            large, small, distance = second, first, second_exponent - first_exponent
+            step = Fraction(2) ** (second_exponent - 270)
+        if not 3 <= distance <= 18 or small == 0:
+            continue
+        steps = abs(small) / step
+        below = Fraction(int(steps) - 1)
+        if steps.denominator != 1:
+            below += Fraction(1, 2)
+        moved = below * step if small > 0 else -below * step
+        if round_bf16(large + moved) != round_bf16(large + small):
+            return True
+    return False
 
 
 def rotation_vectors(rng):

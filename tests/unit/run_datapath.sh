@@ -3,7 +3,7 @@
 # tests/unit/datapath_reference.py. The vectors it generates go to build/datapath/vectors.
 set -e
 cd "$(dirname "$0")/../.."
-out=build/datapath
+out=${BUILD_DIR:-build/datapath}
 mkdir -p $out/vectors $out/sim
 
 python3 tests/unit/datapath_reference.py $out/vectors ${SEED:-1}
