@@ -1,6 +1,6 @@
 #!/bin/bash
 # Unit tests of the rotator (at 4, 3 and 2 pair units) and the quantizer against
-# tests/unit/datapath_reference.py. The vectors it generates go to build/datapath/vectors.
+# tests/unit/datapath_reference.py. The vectors it generates go to build/datapath/vectors, or under BUILD_DIR when that is set.
 set -e
 cd "$(dirname "$0")/../.."
 out=${BUILD_DIR:-build/datapath}
