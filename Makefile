@@ -79,3 +79,4 @@ clean:
 
 include flow/top.mk
 -include model/model.mk
+include ci.mk

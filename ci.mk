@@ -1,0 +1,48 @@
+CI_DIR := build/ci
+
+.PHONY: ci ci-function ci-slice-flow ci-floorplan ci-early check-floorplan check-floorplan-fault
+
+CI_STEPS := ci-function ci-slice-flow ci-floorplan ci-early
+
+# every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# function: lock, design description and bench at both levels
+ci-function:
+	signoff run signoff/kv_write_scheduler.toml --only lock,design,bench --out $(CI_DIR)/kv_write_scheduler.function
+	signoff run signoff/kv_slice.toml --only lock,design,bench --out $(CI_DIR)/kv_slice.function
+
+# the slice through global placement
+ci-slice-flow: slice-gplace
+
+# the top's own synthesis, with the slice as a black box
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc_delay.script
+	$(call stage,$(TOP_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(TOP_RTL),\
+	  $(TOP_RUN) RTL_FILES="$(TOP_RTL)" MACROS="" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
+
+ci-early: slice-gplace $(TOP_DIR)/1_synth.v
+	signoff run signoff/kv_slice.toml --early $(SLICE_DIR)/3_gplace.odb --out $(CI_DIR)/kv_slice.early
+	signoff run signoff/kv_write_scheduler.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/kv_write_scheduler.early
+
+# floorplan and scan targets on the placed slice, and once on a damaged copy that must fail
+CHECK_SLICE := env DESIGN=kv_slice PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(RAM_LEFS)"
+
+check-floorplan: slice-gplace
+	$(CHECK_SLICE) STAGE=gplace ODB=$(SLICE_DIR)/3_gplace.odb $(OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan-fault: slice-gplace
+	@mkdir -p $(CI_DIR)
+	$(CHECK_SLICE) ODB=$(SLICE_DIR)/3_gplace.odb DAMAGED=$(CI_DIR)/damaged.odb $(OPENROAD) tests/cases/damage_floorplan.tcl
+	@if $(CHECK_SLICE) STAGE=gplace ODB=$(CI_DIR)/damaged.odb $(OPENROAD) flow/check_floorplan.tcl > $(CI_DIR)/damaged.log 2>&1; then \
+	  cat $(CI_DIR)/damaged.log; echo "the floorplan check passed a damaged floorplan"; exit 1; fi
+	@grep -c '^FAIL' $(CI_DIR)/damaged.log | xargs echo "damaged floorplan: failures found:"
+	@grep '^FAIL' $(CI_DIR)/damaged.log
+
+ci-floorplan: check-floorplan check-floorplan-fault
