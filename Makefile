@@ -43,7 +43,7 @@ SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(
   SDC=constraints/kv_slice.func.sdc SCAN_CHAINS="clk {0 1 2 3}" MACRO_LEFS="$(RAM_LEFS)" \
   MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
 
-.PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-views clean
+.PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-views slice-image clean
 
 all: top-place
 
@@ -73,6 +73,12 @@ slice-views: slice-place
 	  $(SLICE_ENV) CORNER=slow VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
 	$(call stage,$(SLICE_DIR)/kv_slice_fast.lib,$(SLICE_DIR)/4_place.odb.key flow/views.tcl constraints/kv_slice.view.sdc,\
 	  $(SLICE_ENV) CORNER=fast VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
+
+# picture of the placed slice: cells by threshold voltage, macros, keep-outs
+slice-image: slice-place
+	$(call stage,$(SLICE_DIR)/4_place.png,$(SLICE_DIR)/4_place.odb.key flow/image.tcl flow/image.py,\
+	  sh -c 'ODB=$(SLICE_DIR)/4_place.odb BOXES=$(SLICE_DIR)/4_place.boxes $(OPENROAD) flow/image.tcl && \
+	  BOXES=$(SLICE_DIR)/4_place.boxes PNG=$(CURDIR)/$(SLICE_DIR)/4_place.png klayout -zz -r flow/image.py')
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

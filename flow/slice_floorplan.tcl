@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-swap_scan_flops {}
+swap_scan_flops
 
 # outline from cell area at the target utilization
 set utilization 0.54
@@ -117,10 +117,12 @@ proc add_blockage {x0 y0 x1 y1 soft} {
   }
 }
 
-# keep-outs over the pin channels, and room for hold buffers at their mouths and beside the scale store
+# the macro row band holds no cells, and room for hold buffers is kept at the mouths of the pin
+# channels and beside the scale store
+add_blockage $core_left [expr {$row_bottom - $halo}] $core_right $core_top 0
+add_blockage [expr {$core_right - $scale_width - $halo}] [expr {$scale_bottom - $halo}] $core_right $row_bottom 0
 foreach span $channels {
   lassign $span x0 x1
-  add_blockage $x0 $row_bottom $x1 $core_top 0
   add_blockage [expr {$x0 - 2.0}] [expr {$row_bottom - $halo - 4.0}] [expr {$x1 + 2.0}] [expr {$row_bottom - $halo}] 1
 }
 add_blockage [expr {$core_right - $scale_width - $halo - 3.0}] $scale_bottom \
