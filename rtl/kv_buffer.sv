@@ -326,6 +326,7 @@ module kv_buffer
   assign flush_addr = scale_phase ? {area[scale_low[5]], scale_low[4:0]} : {run_page, kbeat, emit_index};
 
   // token-major bursts and egress
+  logic               token_possible;
   logic               token_request;
   logic               token_valid;
   logic [BURST_W-1:0] token_data;
@@ -336,46 +337,48 @@ module kv_buffer
   logic               egress_busy;
 
   kv_token_combiner u_combiner (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .advance      (advance),
-    .in_valid     (in_valid),
-    .in_fp8       (in_fp8),
-    .in_scale     (in_scale),
-    .in_ctrl      (in_ctrl),
-    .scale_base   (scale_base),
-    .push_request (token_request),
-    .push_valid   (token_valid),
-    .push_data    (token_data),
-    .push_addr    (token_addr),
-    .push_entry   (token_entry),
-    .reserve      (token_reserve),
-    .busy         (combiner_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .advance       (advance),
+    .in_valid      (in_valid),
+    .in_fp8        (in_fp8),
+    .in_scale      (in_scale),
+    .in_ctrl       (in_ctrl),
+    .scale_base    (scale_base),
+    .push_possible (token_possible),
+    .push_request  (token_request),
+    .push_valid    (token_valid),
+    .push_data     (token_data),
+    .push_addr     (token_addr),
+    .push_entry    (token_entry),
+    .reserve       (token_reserve),
+    .busy          (combiner_busy)
   );
 
   kv_egress u_egress (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .token_request (token_request),
-    .token_valid   (token_valid),
-    .token_data    (token_data),
-    .token_addr    (token_addr),
-    .token_entry   (token_entry),
-    .token_reserve (token_reserve),
-    .flush_valid   (flush_valid),
-    .flush_data    (flush_data),
-    .flush_addr    (flush_addr),
-    .flush_entry   (run_entry),
-    .flush_ready   (flush_ready),
-    .credit        (credit),
-    .egress_valid  (egress_valid),
-    .egress_last   (egress_last),
-    .egress_data   (egress_data),
-    .egress_addr   (egress_addr),
-    .egress_entry  (egress_entry),
-    .advance       (advance),
-    .credits_full  (credits_full),
-    .busy          (egress_busy)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .token_possible (token_possible),
+    .token_request  (token_request),
+    .token_valid    (token_valid),
+    .token_data     (token_data),
+    .token_addr     (token_addr),
+    .token_entry    (token_entry),
+    .token_reserve  (token_reserve),
+    .flush_valid    (flush_valid),
+    .flush_data     (flush_data),
+    .flush_addr     (flush_addr),
+    .flush_entry    (run_entry),
+    .flush_ready    (flush_ready),
+    .credit         (credit),
+    .egress_valid   (egress_valid),
+    .egress_last    (egress_last),
+    .egress_data    (egress_data),
+    .egress_addr    (egress_addr),
+    .egress_entry   (egress_entry),
+    .advance        (advance),
+    .credits_full   (credits_full),
+    .busy           (egress_busy)
   );
 
   assign busy = (|command_valid) | active | combiner_busy | egress_busy;

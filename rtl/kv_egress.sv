@@ -3,6 +3,7 @@ module kv_egress
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               token_possible,
   input  logic               token_request,
   input  logic               token_valid,
   input  logic [BURST_W-1:0] token_data,
@@ -31,7 +32,9 @@ module kv_egress
   logic [ADDR_W-1:0]  queue_addr  [DEPTH];
   logic [ENTRY_W-1:0] queue_entry [DEPTH];
   logic [DEPTH-1:0]   write_select;
-  logic [1:0]         read_pointer;
+  logic [DEPTH-1:0]   read_select;
+  logic [DEPTH-1:0]   read_select_next;
+  logic [2*DEPTH-1:0] half_select;
   logic [2:0]         occupancy;
   logic               second_beat;
   logic [1:0]         credits;
@@ -47,11 +50,11 @@ module kv_egress
   assign flush_ready = ~token_request & ((occupancy - {2'b00, pop}) <= 3'd1);
   assign push        = token_valid | (flush_valid & flush_ready);
 
-  // the free entry at the write pointer takes any offered burst, and the pointer moves only on a
-  // push, so the wide load enable depends on early signals and not on the push decision
+  // the free entry at the write pointer loads whenever a burst may be offered, and the pointer moves
+  // only on a push, so the wide load enable comes from registers and not from the push decision
   logic offer;
 
-  assign offer = (token_request | flush_valid) & ~occupancy[2];
+  assign offer = (token_possible | flush_valid) & ~occupancy[2];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -65,18 +68,25 @@ module kv_egress
 
   logic [2:0] occupancy_next;
 
+  assign read_select_next = pop ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+
   assign occupancy_next = occupancy + {2'b00, push} - {2'b00, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select  <= DEPTH'(1);
-      read_pointer  <= 2'd0;
+      read_select   <= DEPTH'(1);
+      half_select   <= (2*DEPTH)'(1);
       occupancy     <= 3'd0;
     end else begin
       if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
-      read_pointer  <= read_pointer + {1'b0, pop};
+      read_select   <= read_select_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        half_select[2*i]   <= read_select_next[i] & ~start;
+        half_select[2*i+1] <= read_select_next[i] & start;
+      end
       occupancy     <= occupancy_next;
     end
   end
@@ -106,13 +116,28 @@ module kv_egress
     end
   end
 
+  logic [127:0]       head_half;
+  logic [ADDR_W-1:0]  head_addr;
+  logic [ENTRY_W-1:0] head_entry;
+
+  always_comb begin
+    head_half  = '0;
+    head_addr  = '0;
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_half  = head_half | ({128{half_select[2*i]}} & queue_data[i][127:0]) | ({128{half_select[2*i+1]}} & queue_data[i][255:128]);
+      head_addr  = head_addr | ({ADDR_W{read_select[i]}} & queue_addr[i]);
+      head_entry = head_entry | ({ENTRY_W{read_select[i]}} & queue_entry[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (start || second_beat) begin
+      egress_data <= head_half;
+    end
     if (start) begin
-      egress_data  <= queue_data[read_pointer][127:0];
-      egress_addr  <= queue_addr[read_pointer];
-      egress_entry <= queue_entry[read_pointer];
-    end else if (second_beat) begin
-      egress_data  <= queue_data[read_pointer][255:128];
+      egress_addr  <= head_addr;
+      egress_entry <= head_entry;
     end
   end
 

@@ -9,6 +9,7 @@ module kv_token_combiner
   input  logic [7:0]         in_scale,
   input  beat_ctrl_t         in_ctrl,
   input  logic [ADDR_W-1:0]  scale_base,
+  output logic               push_possible,
   output logic               push_request,
   output logic               push_valid,
   output logic [BURST_W-1:0] push_data,
@@ -125,17 +126,19 @@ module kv_token_combiner
 
   // the scale burst always goes out in the cycle after the last data burst of its half, because the
   // next block's fourth beat is at least three beats away and the egress keeps a slot for it
-  assign push_request = scale_pending | (in_valid & ~(in_ctrl.key & in_ctrl.cm) & (word_index == 2'd3));
-  assign push_valid   = data_push | scale_pending;
-  assign push_data    = scale_pending ? {224'd0, scale_word} : {in_fp8, words[2], words[1], words[0]};
-  assign push_addr    = scale_pending ? scale_addr : {in_ctrl.page, in_ctrl.slot, block};
-  assign push_entry   = scale_pending ? scale_entry : in_ctrl.entry;
+  assign push_possible = held_three | scale_pending;
+  assign push_request  = scale_pending | (in_valid & ~(in_ctrl.key & in_ctrl.cm) & (word_index == 2'd3));
+  assign push_valid    = data_push | scale_pending;
+  assign push_data     = scale_pending ? {224'd0, scale_word} : {in_fp8, words[2], words[1], words[0]};
+  assign push_addr     = scale_pending ? scale_addr : {in_ctrl.page, in_ctrl.slot, block};
+  assign push_entry    = scale_pending ? scale_entry : in_ctrl.entry;
 
   // slots that may be claimed from the next cycle on
   assign reserve = {1'b0, last_block_push} + {1'b0, held_three_next} + {1'b0, held_three_next & held_last_block_next};
 
   assign busy = partial | scale_pending;
 
+  push_foreseen: assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && !push_possible));
   no_double_push: assert property (@(posedge clk) disable iff (!rst_n) !(data_push && scale_pending));
 
 endmodule
