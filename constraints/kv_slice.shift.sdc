@@ -13,7 +13,7 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# scan shift
+# scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -9,7 +9,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift
+# scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
