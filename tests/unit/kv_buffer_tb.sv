@@ -110,6 +110,7 @@ module kv_buffer_tb;
   int          bank_waits = 0;
   int          link_beats = 0;
   int          longest_flush = 0;
+  int          shortest_flush = 1 << 30;
   int          decode_macro_enables = 0;
   bit          count_stalls = 0;
   bit          decode_only = 0;
@@ -388,6 +389,9 @@ module kv_buffer_tb;
       if (count_stalls && duration > longest_flush) begin
         longest_flush = duration;
       end
+      if (count_stalls && duration < shortest_flush) begin
+        shortest_flush = duration;
+      end
     end
   endtask
 
@@ -549,6 +553,11 @@ module kv_buffer_tb;
     $display("FIGURE sustained_pipe_stalls %0d", pipe_stalls);
     $display("FIGURE sustained_bank_waits %0d", bank_waits);
     $display("FIGURE longest_flush_cycles %0d", longest_flush);
+    $display("FIGURE shortest_flush_cycles %0d", shortest_flush);
+    $display("FIGURE sustained_link_beats %0d in %0d cycles", link_beats, cycle);
+    if (pipe_stalls != 0 || bank_waits != 0 || longest_flush > 1024) begin
+      fail("sustained tiles stalled or a flush overran the next fill");
+    end
 
     // random tiles with credit stalls
     credit_delay_max = 12;
