@@ -112,6 +112,7 @@ module kv_buffer_tb;
   int          longest_flush = 0;
   int          shortest_flush = 1 << 30;
   int          decode_macro_enables = 0;
+  int          record_collisions = 0;
   bit          count_stalls = 0;
   bit          decode_only = 0;
 
@@ -403,6 +404,9 @@ module kv_buffer_tb;
       if (pipe[STAGES-1].valid && !advance && count_stalls) begin
         pipe_stalls++;
       end
+      if (dut.record_write && dut.active && dut.reading && dut.scale_phase) begin
+        record_collisions++;
+      end
       if (decode_only) begin
         decode_macro_enables += int'(dut.g_tile_ram[0].u_ram.enable);
         decode_macro_enables += int'(dut.g_tile_ram[1].u_ram.enable);
@@ -591,6 +595,7 @@ module kv_buffer_tb;
       fail("buffer not idle at the end");
     end
 
+    $display("FIGURE record_collisions %0d", record_collisions);
     $display("SUMMARY token_bursts=%0d flush_bursts=%0d flush_commands=%0d link_beats=%0d cycles=%0d errors=%0d",
              token_bursts, flush_bursts, commands_checked, link_beats, cycle, errors);
     if (errors == 0) begin
