@@ -138,3 +138,91 @@ Placement and repair read the ``func`` SDC with ``scan_en`` released, so that th
 through the ``SI`` pins and the ``SE`` pins are timed and get hold repair. The setup of paths from
 ``scan_en`` is left to the ``shift`` mode, because its functional input delay does not apply to a
 signal that is static in that mode.
+
+
+Top exceptions
+--------------
+
+The top's only exceptions are the bounds on its asynchronous inputs and on its crossings between
+``clk`` and ``pclk``. Each is a ``set_max_delay`` of 1,176 ps with ``-ignore_clock_latency`` and a
+``set_false_path -hold`` on the same points. No clock groups and no full false paths are used, so
+every crossing keeps a bound, and a path that is added between the clocks later is timed as a
+synchronous path rather than ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - From
+     - To
+     - Reason
+   * - ``rst_n``, ``presetn``
+     - ``kv_reset_sync`` (three instances)
+     - The resets are asserted asynchronously and released through two stages, so the path has no
+       fixed relation to either clock.
+   * - ``transfer_request`` (``pclk``)
+     - First stage of ``u_config_core.u_request_sync``
+     - Two-flop synchronizer.
+   * - ``transfer_period``, ``transfer_budget``, ``transfer_scale_base``, ``transfer_clear``,
+       ``transfer_reload`` (``pclk``)
+     - ``clk`` registers of ``kv_config_core``
+     - The transfer register is loaded before the request rises and is held until the synchronized
+       acknowledge falls. The core captures it no earlier than two ``clk`` edges after the request
+       reached the synchronizer.
+   * - ``clk`` registers
+     - First stages of ``u_ack_sync``, ``u_reload_sync``, ``u_epoch_sync`` and the 17
+       ``u_status_sync`` in ``u_apb_regs``
+     - One synchronizer per bit. The epoch crosses in Gray code and the status bits are sticky
+       levels, so a bit that is caught a cycle late is read correctly.
+
+The bound of one core period is shorter than the two synchronizer stages that the request passes
+before the capture, so the held data has settled whenever it is captured. On the synchronizer
+chains it keeps the wire from eating into the resolution time of the first stage.
+
+The exceptions name registers by their RTL names as Yosys keeps them (``u_apb_regs.u_ack_sync.meta``,
+``transfer_period`` and so on), and the flow stops when a query in either SDC matches nothing, so
+a rename in the RTL cannot silently drop an exception.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. The slice instances have slow and fast
+views, so they take the 5% derate like the cells. The SRAMs lie inside the slices and are derated
+by the slice's own constraints, and the top has no instance with a typical view only.
+
+
+Top paths inside the block
+--------------------------
+
+What the budgets leave for the top at the slow corner, after the 35 ps of setup uncertainty, is
+listed below. Port delays count from the mean arrival of the clock at the registers, so clock skew
+between a port register and the mean comes out of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Path
+     - Inside (ps)
+     - Placed as
+   * - ``gather_query_`` port to query register
+     - 501
+     - Register in the center band beside the west middle pins
+   * - Response register to ``gather_resp_`` port
+     - 551
+     - Register in the center band beside the west middle pins
+   * - ``ack_`` port to top ack register, ``wr_ready`` to the write port registers
+     - 671
+     - Registers in the center band beside the east pins
+   * - Write port register to ``wr_`` port
+     - 611
+     - Output register of each port beside the east pins
+   * - Slice ``chunk_ready`` to port, through the AND with the registered enable
+     - 611
+     - Gate and port buffer in the west I/O column beside the slice
+   * - ``chunk_`` and ``append_`` ports to the slice pins
+     - 671
+     - One port buffer in the west I/O column, level with the slice pin
+   * - APB ports to and from ``pclk`` registers
+     - 5,965
+     - North band
+
+The ingress figure is shared with the slice, whose own budget for those pins is derived under
+`Slice budgets`_.

@@ -14,9 +14,9 @@ TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_H
   MACRO_LEFS="$(SLICE_LEF)" MACRO_LIBS_SLOW="$(SLICE_LIB_SLOW)" MACRO_LIBS_FAST="$(SLICE_LIB_FAST)"
 
 # the root stage rule keys on SETTINGS, which here holds the top's pinned thread count
-top-synth top-floorplan top-place: private SETTINGS = $(TOOLS) threads $(TOP_THREADS)
+top-synth top-floorplan top-place top-image: private SETTINGS = $(TOOLS) threads $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-image
 
 top-synth:
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -35,3 +35,9 @@ top-place: top-floorplan
 	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
 	  $(TOP_RUN) $(OPENROAD) flow/top_place.tcl)
 
+
+# picture of the placed top: cells by threshold voltage, slices, taps and pins
+top-image: top-place
+	$(call stage,$(TOP_DIR)/3_place_image.png,$(TOP_DIR)/3_place.odb.key flow/image.tcl flow/image.py,\
+	  sh -c 'ODB=$(TOP_DIR)/3_place.odb BOXES=$(TOP_DIR)/3_place.boxes $(OPENROAD) flow/image.tcl && \
+	  BOXES=$(TOP_DIR)/3_place.boxes PNG=$(CURDIR)/$(TOP_DIR)/3_place_image.png WIDTH=160 HEIGHT=2200 klayout -zz -r flow/image.py')
