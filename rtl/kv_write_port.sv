@@ -3,7 +3,8 @@ module kv_write_port
 (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic [SLICES-1:0]                 grant,
+  input  logic [SLICES-1:0]                 select,
+  input  logic                              granted,
   input  logic [SLICES-1:0][ADDR_W-1:0]     head_addr,
   input  logic [SLICES-1:0][BURST_W-1:0]    head_data,
   input  logic [SLICES-1:0][ENTRY_W-1:0]    head_entry,
@@ -16,7 +17,6 @@ module kv_write_port
   output logic [TAG_W-1:0]                  wr_tag
 );
 
-  logic                 load;
   logic [ADDR_W-1:0]    load_addr;
   logic [BURST_W-1:0]   load_data;
   logic [TAG_W-1:0]     load_tag;
@@ -30,22 +30,20 @@ module kv_write_port
   logic                 output_free;
   logic [1:0]           committed;
 
-  // crossbar select, the grant is one-hot
+  // crossbar, the select is one-hot
   always_comb begin
     load_addr = '0;
     load_data = '0;
     load_tag = '0;
     for (int s = 0; s < SLICES; s++) begin
-      load_addr = load_addr | ({ADDR_W{grant[s]}} & head_addr[s]);
-      load_data = load_data | ({BURST_W{grant[s]}} & head_data[s]);
-      load_tag = load_tag | ({TAG_W{grant[s]}} & {epoch, SLICE_W'(s), head_entry[s]});
+      load_addr = load_addr | ({ADDR_W{select[s]}} & head_addr[s]);
+      load_data = load_data | ({BURST_W{select[s]}} & head_data[s]);
+      load_tag = load_tag | ({TAG_W{select[s]}} & {epoch, SLICE_W'(s), head_entry[s]});
     end
   end
 
-  assign load = |grant;
-
   // a grant lands one cycle after it is decided, so room counts the burst in flight
-  assign committed = 2'(wr_valid) + 2'(skid_valid) + 2'(load);
+  assign committed = 2'(wr_valid) + 2'(skid_valid) + 2'(granted);
   assign taken = wr_valid & wr_ready;
   assign room = (committed <= 2'd1) | (committed == 2'd2 & taken);
 
@@ -57,10 +55,10 @@ module kv_write_port
       skid_valid <= 1'b0;
     end else begin
       if (output_free) begin
-        wr_valid <= skid_valid | load;
-        skid_valid <= skid_valid & load;
+        wr_valid <= skid_valid | granted;
+        skid_valid <= skid_valid & granted;
       end else begin
-        skid_valid <= skid_valid | load;
+        skid_valid <= skid_valid | granted;
       end
     end
   end
@@ -71,7 +69,7 @@ module kv_write_port
       wr_addr <= skid_addr;
       wr_data <= skid_data;
       wr_tag <= skid_tag;
-    end else if (output_free && load) begin
+    end else if (output_free && granted) begin
       wr_addr <= load_addr;
       wr_data <= load_data;
       wr_tag <= load_tag;
@@ -80,7 +78,7 @@ module kv_write_port
 
   // skid register
   always_ff @(posedge clk) begin
-    if (load && (skid_valid || !output_free)) begin
+    if (granted && (skid_valid || !output_free)) begin
       skid_addr <= load_addr;
       skid_data <= load_data;
       skid_tag <= load_tag;

@@ -224,9 +224,8 @@ module kv_write_scheduler
   logic [SLICES-1:0]                 credit;
   logic [SLICES-1:0]                 pop;
 
-  logic [SLICES-1:0]                 head_valid;
-  logic [SLICES-1:0][1:0]            head_port;
-  logic [SLICES-1:0][1:0]            head_group;
+  logic [SLICES-1:0][PORTS-1:0]      head_request;
+  logic [SLICES-1:0][3:0]            head_group;
   logic [SLICES-1:0][ADDR_W-1:0]     head_addr;
   logic [SLICES-1:0][BURST_W-1:0]    head_data;
   logic [SLICES-1:0][ENTRY_W-1:0]    head_entry;
@@ -270,8 +269,7 @@ module kv_write_scheduler
       .beat_addr    (egress_addr[s]),
       .beat_entry   (egress_entry[s]),
       .pop          (pop[s]),
-      .head_valid   (head_valid[s]),
-      .head_port    (head_port[s]),
+      .head_request (head_request[s]),
       .head_group   (head_group[s]),
       .head_addr    (head_addr[s]),
       .head_data    (head_data[s]),
@@ -563,16 +561,16 @@ module kv_write_scheduler
 
   // crossbar and write ports
   logic [PORTS-1:0][SLICES-1:0]      request;
-  logic [PORTS-1:0][2*SLICES-1:0]    bank_group;
   logic [PORTS-1:0][SLICES-1:0]      grant;
+  logic [PORTS-1:0][SLICES-1:0]      select;
+  logic [PORTS-1:0]                  granted;
   logic [PORTS-1:0]                  room;
   logic [PORTS-1:0]                  port_valid;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLICES; s++) begin
-        request[p][s] = head_valid[s] & (head_port[s] == 2'(p));
-        bank_group[p][2*s +: 2] = head_group[s];
+        request[p][s] = head_request[s][p];
       end
     end
   end
@@ -591,15 +589,18 @@ module kv_write_scheduler
       .clk        (clk),
       .rst_n      (live),
       .request    (request[p]),
-      .bank_group (bank_group[p]),
+      .group      (head_group),
       .room       (room[p]),
-      .grant      (grant[p])
+      .grant      (grant[p]),
+      .select     (select[p]),
+      .granted    (granted[p])
     );
 
     kv_write_port u_write_port (
       .clk        (clk),
       .rst_n      (live),
-      .grant      (grant[p]),
+      .select     (select[p]),
+      .granted    (granted[p]),
       .head_addr  (head_addr),
       .head_data  (head_data),
       .head_entry (head_entry),

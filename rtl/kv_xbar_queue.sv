@@ -9,9 +9,8 @@ module kv_xbar_queue
   input  logic [ADDR_W-1:0]  beat_addr,
   input  logic [ENTRY_W-1:0] beat_entry,
   input  logic               pop,
-  output logic               head_valid,
-  output logic [1:0]         head_port,
-  output logic [1:0]         head_group,
+  output logic [PORTS-1:0]   head_request,
+  output logic [3:0]         head_group,
   output logic [ADDR_W-1:0]  head_addr,
   output logic [BURST_W-1:0] head_data,
   output logic [ENTRY_W-1:0] head_entry,
@@ -117,19 +116,18 @@ module kv_xbar_queue
     end
   end
 
-  // the arbiters read the head port and bank group from registers, not through the head select
+  // the arbiters read the head request per port and the bank group one-hot, from registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      head_request <= '0;
     end else begin
-      head_valid <= full_next[read_next];
+      head_request <= {PORTS{full_next[read_next]}} & (PORTS'(1) << addr_next[1:0]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (full_next[read_next]) begin
-      head_port <= addr_next[1:0];
-      head_group <= addr_next[3:2];
+      head_group <= 4'b0001 << addr_next[3:2];
     end
   end
 

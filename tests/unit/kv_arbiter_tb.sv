@@ -6,6 +6,16 @@ module kv_arbiter_tb;
   logic [15:0] bank_group = '0;
   logic        room = 1'b0;
   logic [7:0]  grant;
+  logic [7:0]  select;
+  logic        granted;
+  logic [7:0][3:0] group;
+
+  // the queues deliver the bank group one-hot
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      group[i] = 4'b0001 << bank_group[2*i +: 2];
+    end
+  end
 
   int errors = 0;
   int checks = 0;
@@ -20,9 +30,11 @@ module kv_arbiter_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (request),
-    .bank_group (bank_group),
+    .group      (group),
     .room       (room),
-    .grant      (grant)
+    .grant      (grant),
+    .select     (select),
+    .granted    (granted)
   );
 
   always #5 clk = ~clk;
@@ -94,6 +106,10 @@ module kv_arbiter_tb;
       if (grant !== model_grant) begin
         errors++;
         if (errors < 10) $display("mismatch at %0t: grant %b, expected %b", $time, grant, model_grant);
+      end
+      if ((granted && select !== grant) || granted !== (grant != 0)) begin
+        errors++;
+        if (errors < 10) $display("copies differ at %0t: grant %b, select %b, granted %b", $time, grant, select, granted);
       end
       if ($countones(grant) > 1) begin
         errors++;
