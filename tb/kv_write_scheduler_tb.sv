@@ -1,0 +1,1400 @@
+module kv_write_scheduler_tb;
+  import kv_ref_pkg::*;
+
+  localparam logic [11:0] REG_STEP_PERIOD  = 12'h000;
+  localparam logic [11:0] REG_STEP_BUDGET  = 12'h004;
+  localparam logic [11:0] REG_SCALE_BASE   = 12'h008;
+  localparam logic [11:0] REG_STATUS       = 12'h00C;
+  localparam logic [11:0] REG_STATUS_CLEAR = 12'h010;
+  localparam logic [11:0] REG_EPOCH        = 12'h014;
+  localparam int CHUNK = 0;
+  localparam int APPEND = 1;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts out of phase and never lines up with clk
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ports
+  logic [7:0] chunk_valid = '0;
+  logic [7:0] chunk_ready;
+  logic [1023:0] chunk_data = '0;
+  logic [1023:0] chunk_rope = '0;
+  logic [319:0] chunk_header = '0;
+  logic [7:0] append_valid = '0;
+  logic [7:0] append_ready;
+  logic [1023:0] append_data = '0;
+  logic [1023:0] append_rope = '0;
+  logic [319:0] append_header = '0;
+  logic [3:0] wr_valid;
+  logic [3:0] wr_ready = '0;
+  logic [123:0] wr_addr;
+  logic [1023:0] wr_data;
+  logic [35:0] wr_tag;
+  logic [3:0] ack_valid = '0;
+  logic [35:0] ack_tag = '0;
+  logic gather_query_valid = 1'b0;
+  logic [23:0] gather_query_page = '0;
+  logic gather_query_ready;
+  logic gather_resp_valid;
+  logic gather_resp_hold;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [36:0] scan_in = '0;
+  logic [36:0] scan_out;
+
+  kv_write_scheduler dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .chunk_valid(chunk_valid),
+    .chunk_ready(chunk_ready),
+    .chunk_data(chunk_data),
+    .chunk_rope(chunk_rope),
+    .chunk_header(chunk_header),
+    .append_valid(append_valid),
+    .append_ready(append_ready),
+    .append_data(append_data),
+    .append_rope(append_rope),
+    .append_header(append_header),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data),
+    .wr_tag(wr_tag),
+    .ack_valid(ack_valid),
+    .ack_tag(ack_tag),
+    .gather_query_valid(gather_query_valid),
+    .gather_query_page(gather_query_page),
+    .gather_query_ready(gather_query_ready),
+    .gather_resp_valid(gather_resp_valid),
+    .gather_resp_hold(gather_resp_hold),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name;
+  int cycle;
+  int errors;
+  int max_cycles;
+  kv_ref_model model;
+
+  // ingress drivers, port 0 is chunk_ and port 1 is append_
+  kv_token tokens [8][2][$];
+  int beat_of [8][2];
+  bit offering [8][2];
+  int pace [8][2];
+  int next_offer [8][2];
+  int beats_accepted [8][2];
+  int page_counter [8];
+
+  // dropped tokens leave their pages in a skid buffer for an unknown time
+  int unsure [int];
+  int unsure_page [8][2][$];
+  int unsure_until [8][2][$];
+
+  // write ports and acks
+  typedef struct {
+    int due;
+    logic [8:0] tag;
+    int page;
+    bit scale;
+    bit stale;
+  } ack_t;
+  ack_t acks_waiting [$];
+  ack_t lane_ack [4];
+  bit lane_busy [4];
+  int wr_ready_permille;
+  int wr_stall_until;
+  int ack_latency_min;
+  int ack_latency_max;
+  int scale_ack_extra;
+  bit hold_acks [8];
+  bit stale_in_reset;
+  logic [255:0] memory [int];
+  int first_write [int];
+  int entry_users [8][16];
+  int entry_page [8][16];
+  int page_entry [int];
+  int page_unacked [int];
+  int page_unacked_scale [int];
+  bit previous_offer [4];
+  logic [30:0] previous_addr [4];
+  logic [255:0] previous_data [4];
+  logic [8:0] previous_tag [4];
+  int writes_seen;
+  ack_t injected [$];
+
+  // gathers
+  typedef struct {
+    int accepted;
+    int page;
+    int acked_before;
+    bit known;
+    bit hold;
+  } query_t;
+  query_t queries [$];
+  typedef struct {
+    int at;
+    int page;
+  } ack_event_t;
+  ack_event_t recent_acks [$];
+  int query_page_list [$];
+  int query_every;
+  int next_query;
+  bit query_offered;
+  int query_page_now;
+  int query_direct [$];
+  int gather_latency_max;
+  int hold_answers [int];
+  int free_answers [int];
+  int scale_only_holds [int];
+  int last_hold [int];
+  int last_write [int];
+
+  // resets, steps and registers
+  bit core_running;
+  int reset_first_edge;
+  int release_edge;
+  int core_run_edge;
+  int epoch;
+  logic [31:0] status_expected;
+  int step_period;
+  int step_budget;
+  int next_step;
+  bit presetn_was_low;
+  int presetn_release_edges;
+
+  // figure windows
+  real window_start_ns;
+  real window_end_ns;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // tokens
+
+  function automatic int new_page(int s);
+    page_counter[s]++;
+    return ((s + 1) << 12) + page_counter[s];
+  endfunction
+
+  function automatic kv_token make_token(bit chunk, int kpage, int kslot, int vpage, int vslot, bit last, bit layout);
+    kv_token token;
+    token = new();
+    token.chunk = chunk;
+    token.kpage = kpage;
+    token.kslot = kslot;
+    token.vpage = vpage;
+    token.vslot = vslot;
+    token.last = last;
+    token.layout = layout;
+    token.first_accept = -1;
+    token.last_accept = -1;
+    token.fill(100, 150);
+    return token;
+  endfunction
+
+  function automatic kv_token send_chunk(int s, int kpage, int vpage, int first, int count, bit last, bit layout);
+    kv_token token;
+    for (int i = 0; i < count; i++) begin
+      token = make_token(1, kpage, first + i, vpage, first + i, last && i == count - 1, layout);
+      tokens[s][CHUNK].push_back(token);
+    end
+    return token;
+  endfunction
+
+  function automatic kv_token send_appends(int s, int kpage, int vpage, int first, int count);
+    kv_token token;
+    for (int i = 0; i < count; i++) begin
+      token = make_token(0, kpage, first + i, vpage, first + i, 0, 0);
+      tokens[s][APPEND].push_back(token);
+    end
+    return token;
+  endfunction
+
+  function automatic bit ingress_empty();
+    for (int s = 0; s < 8; s++) for (int p = 0; p < 2; p++) if (tokens[s][p].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  // per edge: resets and steps
+
+  function automatic void check_quiet_ports(string when);
+    if (chunk_ready != 0 || append_ready != 0) fail($sformatf("ingress ready %h/%h %s", chunk_ready, append_ready, when));
+    if (wr_valid != 0) fail($sformatf("wr_valid %b %s", wr_valid, when));
+    if (gather_resp_valid) fail($sformatf("gather_resp_valid %s", when));
+    if (gather_query_ready) fail($sformatf("gather_query_ready %s", when));
+  endfunction
+
+  function automatic void track_core();
+    if (!rst_n && cycle > reset_first_edge) check_quiet_ports("during core reset");
+    if (rst_n && cycle <= release_edge + 2) check_quiet_ports("right after core reset release");
+
+    if (gather_query_ready && !core_running && rst_n && cycle > release_edge) begin
+      core_running = 1;
+      core_run_edge = cycle;
+      for (int s = 0; s < 8; s++) model.step(s, step_budget);
+      next_step = cycle + step_period;
+    end else if (core_running && cycle == next_step) begin
+      for (int s = 0; s < 8; s++) model.step(s, step_budget);
+      next_step = cycle + step_period;
+    end
+  endfunction
+
+  // per edge: ingress
+
+  function automatic void take_ingress();
+    logic [7:0] valid;
+    logic [7:0] ready;
+    kv_token token;
+    int beat;
+    int increment;
+    for (int p = 0; p < 2; p++) begin
+      valid = p == CHUNK ? chunk_valid : append_valid;
+      ready = p == CHUNK ? chunk_ready : append_ready;
+      for (int s = 0; s < 8; s++) begin
+        if (!(valid[s] && ready[s])) continue;
+        if (cycle == reset_first_edge) continue;
+        if (!offering[s][p]) begin
+          fail($sformatf("slice %0d port %0d handshake without an offer", s, p));
+          continue;
+        end
+        offering[s][p] = 0;
+        token = tokens[s][p][0];
+        beat = beat_of[s][p];
+        beats_accepted[s][p]++;
+
+        while (unsure_until[s][p].size() != 0 && unsure_until[s][p][0] <= beats_accepted[s][p]) begin
+          unsure[unsure_page[s][p][0]]--;
+          void'(unsure_page[s][p].pop_front());
+          void'(unsure_until[s][p].pop_front());
+        end
+
+        if (beat == 0) begin
+          token.first_accept = cycle;
+          increment = model.offer(s, token);
+          if (token.dropped) begin
+            status_expected[16 + s] = 1'b1;
+            mark_unsure(s, p, token.kpage, beats_accepted[s][p] + 18);
+          end
+        end
+        if (beat == 16) begin
+          if (token.dropped) mark_unsure(s, p, token.vpage, beats_accepted[s][p] + 18);
+          else model.add_owed(token.vpage, TOKEN_BURSTS);
+        end
+        beat_of[s][p]++;
+        if (beat_of[s][p] == 32) begin
+          token.last_accept = cycle;
+          beat_of[s][p] = 0;
+          void'(tokens[s][p].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void mark_unsure(int s, int p, int page, int release_count);
+    if (!unsure.exists(page)) unsure[page] = 0;
+    unsure[page]++;
+    unsure_page[s][p].push_back(page);
+    unsure_until[s][p].push_back(release_count);
+  endfunction
+
+  function automatic void plan_ingress();
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (offering[s][p] || tokens[s][p].size() == 0 || cycle < next_offer[s][p]) continue;
+        offering[s][p] = 1;
+        if (pace[s][p] > 1) next_offer[s][p] = cycle + pace[s][p];
+      end
+    end
+  endfunction
+
+  // per edge: write ports
+
+  function automatic void take_writes();
+    logic [30:0] address;
+    logic [255:0] data;
+    logic [8:0] tag;
+    burst_t burst;
+    ack_t ack;
+    int s;
+    int e;
+    for (int p = 0; p < 4; p++) begin
+      address = wr_addr[31*p +: 31];
+      data = wr_data[256*p +: 256];
+      tag = wr_tag[9*p +: 9];
+      if (previous_offer[p] && rst_n && cycle != reset_first_edge) begin
+        if (!wr_valid[p]) fail($sformatf("port %0d withdrew a write", p));
+        else if (address != previous_addr[p] || data != previous_data[p] || tag != previous_tag[p])
+          fail($sformatf("port %0d changed an offered write", p));
+      end
+      previous_offer[p] = wr_valid[p] && !wr_ready[p];
+      previous_addr[p] = address;
+      previous_data[p] = data;
+      previous_tag[p] = tag;
+      if (!(wr_valid[p] && wr_ready[p])) continue;
+      if (cycle == reset_first_edge) continue;
+
+      writes_seen++;
+      if (address[1:0] != 2'(p)) fail($sformatf("address %h on port %0d", address, p));
+      if (!model.expected.exists(int'(address)) || model.expected[int'(address)].size() == 0) begin
+        fail($sformatf("unexpected write to %h tag %h", address, tag));
+        continue;
+      end
+      burst = model.expected[int'(address)].pop_front();
+      model.pending_bursts--;
+      model.unwritten[burst.page]--;
+      if (data !== burst.data) fail($sformatf("write %h page %h: data %h, expected %h", address, burst.page, data, burst.data));
+      s = int'(tag[6:4]);
+      e = int'(tag[3:0]);
+      if (s != burst.slice) fail($sformatf("write %h of slice %0d carries slice %0d", address, burst.slice, s));
+      if (int'(tag[8:7]) != epoch) fail($sformatf("write %h carries epoch %0d, current %0d", address, tag[8:7], epoch));
+      if (entry_users[s][e] > 0 && entry_page[s][e] != burst.page)
+        fail($sformatf("slice %0d entry %0d holds page %h and %h", s, e, entry_page[s][e], burst.page));
+      if (page_unacked.exists(burst.page) && page_unacked[burst.page] > 0 && page_entry[burst.page] != e)
+        fail($sformatf("page %h moved from entry %0d to %0d", burst.page, page_entry[burst.page], e));
+      entry_users[s][e]++;
+      entry_page[s][e] = burst.page;
+      if (!page_unacked.exists(burst.page)) begin
+        page_unacked[burst.page] = 0;
+        page_unacked_scale[burst.page] = 0;
+      end
+      page_unacked[burst.page]++;
+      if (burst.scale) page_unacked_scale[burst.page]++;
+      page_entry[burst.page] = e;
+      memory[int'(address)] = data;
+      if (!first_write.exists(burst.page)) first_write[burst.page] = cycle;
+      last_write[burst.page] = cycle;
+
+      ack.tag = tag;
+      ack.page = burst.page;
+      ack.scale = burst.scale;
+      ack.stale = 0;
+      ack.due = cycle + ack_latency_min + int'($urandom % (ack_latency_max - ack_latency_min + 1));
+      if (burst.scale) ack.due += scale_ack_extra;
+      acks_waiting.push_back(ack);
+    end
+  endfunction
+
+  // per edge: acks
+
+  function automatic void take_acks();
+    ack_t ack;
+    int s;
+    int e;
+    while (recent_acks.size() != 0 && recent_acks[0].at < cycle - 3) void'(recent_acks.pop_front());
+    for (int l = 0; l < 4; l++) begin
+      if (!lane_busy[l]) continue;
+      lane_busy[l] = 0;
+      ack = lane_ack[l];
+      if (cycle == reset_first_edge || !rst_n) continue;
+      s = int'(ack.tag[6:4]);
+      e = int'(ack.tag[3:0]);
+      if (ack.stale) begin
+        if (core_running) status_expected[0] = 1'b1;
+        continue;
+      end
+      if (ack.page < 0) begin
+        status_expected[8 + s] = 1'b1;
+        continue;
+      end
+      if (!model.acked.exists(ack.page)) model.acked[ack.page] = 0;
+      model.acked[ack.page]++;
+      recent_acks.push_back('{at: cycle, page: ack.page});
+      entry_users[s][e]--;
+      page_unacked[ack.page]--;
+      if (ack.scale) page_unacked_scale[ack.page]--;
+    end
+  endfunction
+
+  function automatic bit stale_allowed();
+    if (stale_in_reset) return !rst_n && cycle > reset_first_edge + 2;
+    return core_running && cycle > core_run_edge + 4;
+  endfunction
+
+  function automatic void plan_acks();
+    int lane;
+    int start;
+    ack_t ack;
+    start = int'($urandom % 4);
+    lane = 0;
+    while (lane < 4 && injected.size() != 0) begin
+      lane_ack[(start + lane) % 4] = injected.pop_front();
+      lane_busy[(start + lane) % 4] = 1;
+      lane++;
+    end
+    for (int i = 0; i < acks_waiting.size() && lane < 4; i++) begin
+      ack = acks_waiting[i];
+      if (ack.due > cycle) continue;
+      if (ack.stale && !stale_allowed()) continue;
+      if (!ack.stale && (hold_acks[int'(ack.tag[6:4])] || !core_running)) continue;
+      if ($urandom % 4 == 0) continue;
+      lane_ack[(start + lane) % 4] = ack;
+      lane_busy[(start + lane) % 4] = 1;
+      lane++;
+      acks_waiting.delete(i);
+      i--;
+    end
+  endfunction
+
+  // per edge: gathers
+
+  function automatic int acks_since(int page, int from);
+    int count;
+    count = 0;
+    foreach (recent_acks[i]) if (recent_acks[i].page == page && recent_acks[i].at >= from) count++;
+    return count;
+  endfunction
+
+  function automatic void take_gathers();
+    query_t query;
+    int owed;
+    if (gather_query_valid && gather_query_ready && query_offered) begin
+      query_offered = 0;
+      if (cycle != reset_first_edge) begin
+        query.accepted = cycle;
+        query.page = query_page_now;
+        query.acked_before = (model.acked.exists(query.page) ? model.acked[query.page] : 0) - acks_since(query.page, cycle - 1);
+        query.known = 0;
+        query.hold = 0;
+        queries.push_back(query);
+      end
+    end
+
+    foreach (queries[i]) begin
+      if (queries[i].known || queries[i].accepted + 1 != cycle) continue;
+      owed = (model.owed.exists(queries[i].page) ? model.owed[queries[i].page] : 0)
+           + (model.waiting.exists(queries[i].page) ? model.waiting[queries[i].page] : 0)
+           - queries[i].acked_before;
+      if (owed < 0) fail($sformatf("page %h acknowledged more often than written", queries[i].page));
+      if (owed == 0 && unsure.exists(queries[i].page) && unsure[queries[i].page] > 0)
+        fail($sformatf("query of page %h while a dropped token may name it", queries[i].page));
+      queries[i].known = 1;
+      queries[i].hold = owed > 0;
+      if (owed > 0) begin
+        if (!hold_answers.exists(queries[i].page)) hold_answers[queries[i].page] = 0;
+        hold_answers[queries[i].page]++;
+        last_hold[queries[i].page] = queries[i].accepted;
+        if (model.unwritten.exists(queries[i].page) && model.unwritten[queries[i].page] == 0 &&
+            page_unacked.exists(queries[i].page) && page_unacked[queries[i].page] == page_unacked_scale[queries[i].page] &&
+            page_unacked[queries[i].page] > 0) begin
+          if (!scale_only_holds.exists(queries[i].page)) scale_only_holds[queries[i].page] = 0;
+          scale_only_holds[queries[i].page]++;
+        end
+      end else begin
+        if (!free_answers.exists(queries[i].page)) free_answers[queries[i].page] = 0;
+        free_answers[queries[i].page]++;
+      end
+    end
+
+    if (gather_resp_valid && cycle != reset_first_edge) begin
+      if (queries.size() == 0) begin
+        fail("gather response without a query");
+      end else begin
+        query = queries.pop_front();
+        if (cycle - query.accepted > gather_latency_max) gather_latency_max = cycle - query.accepted;
+        if (cycle - query.accepted != 5)
+          fail($sformatf("gather of page %h answered after %0d cycles", query.page, cycle - query.accepted));
+        else if (gather_resp_hold !== query.hold)
+          fail($sformatf("gather of page %h accepted at %0d: hold %b, expected %b", query.page, query.accepted, gather_resp_hold, query.hold));
+      end
+    end
+    if (queries.size() != 0 && queries[0].accepted + 5 < cycle) begin
+      fail($sformatf("gather of page %h accepted at %0d was never answered", queries[0].page, queries[0].accepted));
+      void'(queries.pop_front());
+    end
+  endfunction
+
+  function automatic void plan_gathers();
+    if (query_offered) return;
+    if (query_direct.size() != 0) begin
+      query_page_now = query_direct.pop_front();
+      query_offered = 1;
+    end else if (query_every > 0 && cycle >= next_query && query_page_list.size() != 0) begin
+      query_page_now = query_page_list[$urandom % query_page_list.size()];
+      if (unsure.exists(query_page_now) && unsure[query_page_now] > 0) return;
+      query_offered = 1;
+      next_query = cycle + query_every;
+    end
+  endfunction
+
+  // clock edge
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > max_cycles) begin
+      fail("watchdog");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    track_core();
+    take_acks();
+    take_ingress();
+    take_writes();
+    take_gathers();
+    plan_ingress();
+    plan_acks();
+    plan_gathers();
+  end
+
+  // inputs change at the falling edge, away from every sampling edge
+  always @(negedge clk) begin
+    kv_token token;
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (offering[s][p]) begin
+          token = tokens[s][p][0];
+          if (p == CHUNK) begin
+            chunk_valid[s] <= 1'b1;
+            chunk_data[128*s +: 128] <= token.data[beat_of[s][p]];
+            chunk_rope[128*s +: 128] <= token.rope[beat_of[s][p]];
+            chunk_header[40*s +: 40] <= token.header(beat_of[s][p]);
+          end else begin
+            append_valid[s] <= 1'b1;
+            append_data[128*s +: 128] <= token.data[beat_of[s][p]];
+            append_rope[128*s +: 128] <= token.rope[beat_of[s][p]];
+            append_header[40*s +: 40] <= token.header(beat_of[s][p]);
+          end
+        end else if (p == CHUNK) begin
+          chunk_valid[s] <= 1'b0;
+        end else begin
+          append_valid[s] <= 1'b0;
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) wr_ready[p] <= cycle >= wr_stall_until && int'($urandom % 1000) < wr_ready_permille;
+    for (int l = 0; l < 4; l++) begin
+      ack_valid[l] <= lane_busy[l];
+      ack_tag[9*l +: 9] <= lane_ack[l].tag;
+    end
+    gather_query_valid <= query_offered;
+    gather_query_page <= 24'(query_page_now);
+  end
+
+  // apb
+
+  always @(posedge pclk) begin
+    if (!presetn && presetn_was_low && apb_pready) fail("apb_pready during APB reset");
+    if (presetn && presetn_release_edges < 1 && apb_pready) fail("apb_pready in the first pclk cycle after APB reset");
+    if (presetn && presetn_release_edges < 8) presetn_release_edges++;
+    presetn_was_low = !presetn;
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] read_value, output bit error, output int waits);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    read_value = apb_prdata;
+    error = apb_pslverr;
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 0);
+    logic [31:0] read_value;
+    bit error;
+    int waits;
+    apb_access(1, address, value, read_value, error, waits);
+    if (waits != 0 && presetn) fail($sformatf("APB write to %h took %0d wait states", address, waits));
+    if (error != expect_error) fail($sformatf("APB write to %h: pslverr %b", address, error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 0);
+    bit error;
+    int waits;
+    apb_access(0, address, 0, value, error, waits);
+    if (waits != 0 && presetn) fail($sformatf("APB read of %h took %0d wait states", address, waits));
+    if (error != expect_error) fail($sformatf("APB read of %h: pslverr %b", address, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) !== (expected & mask)) fail($sformatf("APB %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // register values need a few pclk cycles to reach the core
+  task automatic settle();
+    repeat (12) @(posedge pclk);
+  endtask
+
+  task automatic set_scale_base(input int base);
+    apb_write(REG_SCALE_BASE, base);
+    settle();
+    model.scale_base = base;
+  endtask
+
+  task automatic set_budget(input int budget);
+    apb_write(REG_STEP_BUDGET, budget);
+    step_budget = budget;
+  endtask
+
+  task automatic check_status();
+    settle();
+    apb_expect(REG_STATUS, status_expected);
+    apb_expect(REG_EPOCH, epoch, 32'h3);
+  endtask
+
+  task automatic clear_status();
+    apb_write(REG_STATUS_CLEAR, 1);
+    settle();
+    status_expected = 0;
+    apb_expect(REG_STATUS, 0);
+  endtask
+
+  // waiting
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input int target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  task automatic wait_ingress(input int s, input int p);
+    while (tokens[s][p].size() != 0) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    while (!ingress_empty() || model.pending_bursts != 0 || acks_waiting.size() != 0 || queries.size() != 0 ||
+           query_offered || query_direct.size() != 0 || injected.size() != 0 || lane_busy[0] || lane_busy[1] ||
+           lane_busy[2] || lane_busy[3])
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // resets
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    release_edge = cycle + 1;
+    wait_core();
+  endtask
+
+  task automatic wait_core();
+    int limit;
+    limit = cycle + 2000;
+    while (!core_running && cycle < limit) @(posedge clk);
+    if (!core_running) fail("core never left reset");
+  endtask
+
+  task automatic abandon_work();
+    model.core_reset();
+    queries.delete();
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        tokens[s][p].delete();
+        offering[s][p] = 0;
+        beat_of[s][p] = 0;
+        unsure_page[s][p].delete();
+        unsure_until[s][p].delete();
+      end
+      for (int e = 0; e < 16; e++) entry_users[s][e] = 0;
+    end
+    unsure.delete();
+    page_unacked.delete();
+    page_unacked_scale.delete();
+    foreach (acks_waiting[i]) acks_waiting[i].stale = 1;
+  endtask
+
+  task automatic core_reset_begin(input int period = 0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_first_edge = cycle + 1;
+    core_running = 0;
+    epoch = (epoch + 1) % 4;
+    status_expected = 0;
+    if (period != 0) step_period = period < 64 ? 64 : period;
+    abandon_work();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_edge = cycle + 1;
+  endtask
+
+  task automatic core_reset(input int length, input int period = 0);
+    core_reset_begin(period);
+    wait_cycles(length);
+    core_reset_end();
+    wait_core();
+  endtask
+
+  // runs
+
+  task automatic common_start();
+    power_on();
+    apb_expect(REG_STEP_PERIOD, 4096);
+    apb_expect(REG_STEP_BUDGET, 4095);
+    apb_expect(REG_SCALE_BASE, 0);
+    apb_expect(REG_STATUS, 0);
+    apb_expect(REG_EPOCH, 0, 32'h3);
+    set_scale_base(32'h0200_0000);
+  endtask
+
+  function automatic void figure_window(string name, real start_ns, real end_ns);
+    $display("FIGURE %s_start_ns %0d", name, longint'(start_ns));
+    $display("FIGURE %s_end_ns %0d", name, longint'(end_ns));
+  endfunction
+
+  task automatic finish_run();
+    int mismatches;
+    query_every = 0;
+    wait_quiet();
+    check_status();
+    foreach (model.expected[address])
+      if (model.expected[address].size() != 0) fail($sformatf("write to %h never came", address));
+    foreach (model.owed[page])
+      if (model.outstanding(page) != 0) fail($sformatf("page %h still owes %0d acks", page, model.outstanding(page)));
+    mismatches = 0;
+    foreach (model.final_image[address]) begin
+      if (!memory.exists(address) || memory[address] !== model.final_image[address]) mismatches++;
+    end
+    if (mismatches != 0) fail($sformatf("%0d bursts differ from the model in the final memory image", mismatches));
+    $display("writes %0d, pages %0d, queries answered %0d", writes_seen, model.owed.size(), hold_answers.size() + free_answers.size());
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    model = new();
+    max_cycles = 60000;
+    wr_ready_permille = 1000;
+    ack_latency_min = 10;
+    ack_latency_max = 60;
+    step_period = 4096;
+    step_budget = 4095;
+    reset_first_edge = 3;
+    release_edge = 1 << 30;
+    for (int s = 0; s < 8; s++) for (int p = 0; p < 2; p++) pace[s][p] = 1;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("run %s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "appends": run_appends();
+      "tiles": run_tiles();
+      "steps": run_steps();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "gating": run_gating();
+      "numbers": run_numbers();
+      "mixed": run_mixed();
+      default: begin
+        fail({"unknown test ", test_name});
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+  // workload
+
+  task automatic run_workload();
+    int start_cycle;
+    int start_beats;
+    int beats;
+    int kpage;
+    int vpage;
+    real start_ns;
+    max_cycles = 20000;
+    common_start();
+    ack_latency_min = 20;
+    ack_latency_max = 80;
+
+    start_ns = $realtime;
+    wait_cycles(1000);
+    figure_window("idle", start_ns, $realtime);
+
+    for (int s = 0; s < 8; s++) begin
+      for (int tile = 0; tile < 3; tile++) begin
+        kpage = new_page(s);
+        vpage = new_page(s);
+        void'(send_chunk(s, kpage, vpage, 0, 32, 0, 0));
+        query_page_list.push_back(kpage);
+        query_page_list.push_back(vpage);
+      end
+      query_page_list.push_back(new_page(s));
+    end
+    query_every = 6;
+    next_query = cycle;
+    wait_cycles(128);
+    start_cycle = cycle;
+    start_ns = $realtime;
+    start_beats = 0;
+    for (int s = 0; s < 8; s++) start_beats += beats_accepted[s][CHUNK];
+    wait_cycles(2560);
+    beats = -start_beats;
+    for (int s = 0; s < 8; s++) beats += beats_accepted[s][CHUNK];
+    figure_window("full_load", start_ns, $realtime);
+    $display("FIGURE prefill_beats_permille %0d", beats * 1000 / (8 * (cycle - start_cycle)));
+    wait_ingress_all();
+    query_every = 0;
+    wait_quiet();
+
+    for (int s = 0; s < 8; s++) begin
+      pace[s][APPEND] = 8;
+      void'(send_appends(s, new_page(s), new_page(s), 0, 8));
+    end
+    start_ns = $realtime;
+    wait_cycles(2048);
+    figure_window("decode", start_ns, $realtime);
+    wait_quiet();
+    $display("FIGURE gather_latency_cycles %0d", gather_latency_max);
+  endtask
+
+  task automatic wait_ingress_all();
+    while (!ingress_empty()) @(posedge clk);
+  endtask
+
+  // appends
+
+  task automatic run_appends();
+    int start_cycle;
+    int start_beats;
+    int beats;
+    int kpages [8];
+    int vpages [8];
+    int beats_before;
+    kv_token blocked;
+    max_cycles = 12000;
+    common_start();
+    ack_latency_min = 20;
+    ack_latency_max = 60;
+
+    for (int s = 0; s < 8; s++) void'(send_appends(s, new_page(s), new_page(s), 0, 32));
+    wait_cycles(64);
+    start_cycle = cycle;
+    start_beats = 0;
+    for (int s = 0; s < 8; s++) start_beats += beats_accepted[s][APPEND];
+    wait_cycles(768);
+    beats = -start_beats;
+    for (int s = 0; s < 8; s++) beats += beats_accepted[s][APPEND];
+    beats = beats * 1000 / (8 * (cycle - start_cycle));
+    $display("FIGURE append_beats_permille %0d", beats);
+    if (beats < 990) fail($sformatf("back-to-back appends reach %0d beats per 1000 cycles", beats));
+    wait_quiet();
+
+    // fifteen tracker entries, then a token that matches one and needs the last
+    hold_acks[0] = 1;
+    for (int i = 0; i < 7; i++) begin
+      kpages[i] = new_page(0);
+      vpages[i] = new_page(0);
+      void'(send_appends(0, kpages[i], vpages[i], 0, 1));
+    end
+    kpages[7] = new_page(0);
+    void'(send_appends(0, kpages[7], vpages[0], 1, 1));
+    wait_ingress(0, APPEND);
+    wait_written(400);
+    void'(send_appends(0, kpages[0], new_page(0), 1, 1));
+    wait_ingress(0, APPEND);
+    wait_written(400);
+    if (model.pending_bursts != 0) fail("a token whose K page matches an entry was not admitted with one entry free");
+
+    beats_before = beats_accepted[0][APPEND];
+    blocked = send_appends(0, new_page(0), new_page(0), 0, 1);
+    wait_cycles(300);
+    if (beats_accepted[0][APPEND] - beats_before > 3)
+      fail($sformatf("%0d beats of a token taken with the tracker full", beats_accepted[0][APPEND] - beats_before));
+    if (first_write.exists(blocked.kpage) || first_write.exists(blocked.vpage)) fail("token admitted with the tracker full");
+    hold_acks[0] = 0;
+  endtask
+
+  task automatic wait_written(input int limit);
+    int stop;
+    stop = cycle + limit;
+    while (model.pending_bursts != 0 && cycle < stop) @(posedge clk);
+  endtask
+
+  // partial tiles and budgets
+
+  task automatic run_tiles();
+    int start;
+    int kpage [3];
+    int vpage [3];
+    int append_k [2];
+    int append_v [2];
+    int xk;
+    int xv;
+    int yk;
+    int yv;
+    int free_in_step;
+    max_cycles = 16000;
+    common_start();
+    wr_ready_permille = 900;
+    apb_write(REG_STEP_PERIOD, 1400);
+    set_budget(32);
+    settle();
+    core_reset(16, 1400);
+    start = core_run_edge;
+    for (int i = 0; i < 2; i++) begin
+      kpage[i] = new_page(i);
+      vpage[i] = new_page(i);
+      append_k[i] = new_page(i);
+      append_v[i] = new_page(i);
+    end
+    xk = new_page(2);
+    xv = new_page(2);
+    yk = new_page(2);
+    yv = new_page(2);
+
+    // step 0: slice 1 is cut at slot 26, slice 2 gets a closed page resumed
+    wait_until_cycle(start + 40);
+    void'(send_appends(1, append_k[1], append_v[1], 0, 5));
+    void'(send_chunk(2, xk, xv, 0, 10, 1, 0));
+    void'(send_chunk(2, yk, yv, 0, 4, 0, 0));
+    tokens[2][CHUNK].push_back(make_token(1, xk, 10, new_page(2), 10, 0, 0));
+    void'(send_chunk(2, yk, yv, 4, 2, 1, 0));
+    query_page_list = '{kpage[1], vpage[1], yk, yv};
+    query_every = 9;
+    next_query = cycle;
+    wait_ingress(1, APPEND);
+    void'(send_chunk(1, kpage[1], vpage[1], 0, 27, 0, 0));
+    wait_until_cycle(start + 700);
+    set_budget(0);
+
+    // step 1: no budget, the partial tile drains and its page reads free
+    wait_until_cycle(start + 1400 + 40);
+    void'(send_appends(1, append_k[1], append_v[1], 5, 2));
+    query_page_list = '{kpage[1]};
+    query_every = 5;
+    wait_until_cycle(start + 2100);
+    set_budget(32);
+    wait_until_cycle(start + 2800 - 20);
+    free_in_step = free_answers.exists(kpage[1]) ? free_answers[kpage[1]] : 0;
+    if (free_in_step == 0) fail("the acknowledged partial tile still reads held in the zero-budget step");
+    if (!hold_answers.exists(kpage[1])) fail("the partial tile never read held");
+
+    // step 2: slice 1 resumes, slice 0 is cut at slot 26
+    wait_until_cycle(start + 2800 + 40);
+    void'(send_chunk(1, kpage[1], vpage[1], 27, 5, 0, 0));
+    void'(send_appends(0, append_k[0], append_v[0], 0, 5));
+    query_page_list = '{kpage[0], vpage[0], kpage[1], vpage[1]};
+    query_every = 7;
+    wait_ingress(0, APPEND);
+    void'(send_chunk(0, kpage[0], vpage[0], 0, 32, 0, 0));
+
+    // step 3: the waiting token resumes slice 0's tile
+    wait_until_cycle(start + 4200 + 40);
+    query_every = 0;
+    wait_quiet();
+    if (!model.final_image.exists(xk << 7)) fail("closed page has no image");
+  endtask
+
+  task automatic run_steps();
+    int start;
+    int accepted;
+    int index;
+    int stall [2];
+    kv_token tail [2];
+    kv_token next [2];
+    max_cycles = 16000;
+    common_start();
+    apb_write(REG_STEP_PERIOD, 2600);
+    set_budget(64);
+    settle();
+    core_reset(16, 2600);
+    start = core_run_edge;
+    wait_until_cycle(start + 40);
+
+    // slice 3: twenty appends leave 44 chunk tokens
+    void'(send_appends(3, new_page(3), new_page(3), 0, 20));
+
+    // slices 4 and 5: a short tail after a full tile, channel-major and token-major
+    for (int i = 0; i < 2; i++) begin
+      void'(send_chunk(4 + i, new_page(4 + i), new_page(4 + i), 0, 32, 0, 0));
+      tail[i] = send_chunk(4 + i, new_page(4 + i), new_page(4 + i), 0, 4, 1, i);
+      index = tokens[4 + i][CHUNK].size();
+      void'(send_chunk(4 + i, new_page(4 + i), new_page(4 + i), 0, 16, 1, 0));
+      next[i] = tokens[4 + i][CHUNK][index];
+    end
+
+    wait_ingress(3, APPEND);
+    accepted = beats_accepted[3][CHUNK];
+    void'(send_chunk(3, new_page(3), new_page(3), 0, 32, 0, 0));
+    void'(send_chunk(3, new_page(3), new_page(3), 0, 28, 1, 0));
+    wait_until_cycle(start + 2600 - 30);
+    accepted = beats_accepted[3][CHUNK] - accepted;
+    $display("slice 3 took %0d chunk beats in a step of budget 64 after 20 appends", accepted);
+    if (accepted < 44 * 32 || accepted > 44 * 32 + 3) fail($sformatf("%0d chunk beats in the step, expected 44 tokens", accepted));
+
+    for (int i = 0; i < 2; i++) begin
+      if (next[i].last_accept < 0) fail("tail measurement incomplete");
+      stall[i] = next[i].last_accept - tail[i].last_accept - 32;
+    end
+    $display("FIGURE tail_stall_cycles_channel_major %0d", stall[0]);
+    $display("FIGURE tail_stall_cycles_token_major %0d", stall[1]);
+    if (stall[1] != 0) fail($sformatf("token-major tail stalled the next chunk %0d cycles", stall[1]));
+    if (stall[0] > 264) fail($sformatf("channel-major tail stalled the next chunk %0d cycles", stall[0]));
+    wait_until_cycle(start + 2600 + 40);
+  endtask
+
+  // resets
+
+  task automatic run_core_reset();
+    int pages [$];
+    int page;
+    max_cycles = 16000;
+    common_start();
+    ack_latency_min = 150;
+    ack_latency_max = 150;
+
+    // mid-traffic reset of 16 cycles, with late acks of the old epoch
+    void'(send_appends(0, new_page(0), new_page(0), 0, 16));
+    void'(send_chunk(1, new_page(1), new_page(1), 0, 32, 0, 0));
+    void'(send_chunk(2, new_page(2), new_page(2), 0, 16, 0, 1));
+    void'(send_appends(3, new_page(3), new_page(3), 0, 16));
+    query_page_list = '{};
+    for (int s = 0; s < 4; s++) for (int i = 1; i <= page_counter[s]; i++) query_page_list.push_back(((s + 1) << 12) + i);
+    query_every = 5;
+    next_query = cycle;
+    wait_cycles(700);
+    core_reset_begin();
+    pages = '{new_page(0), new_page(0), new_page(1), new_page(1), new_page(4), new_page(4), new_page(2), new_page(2)};
+    void'(send_appends(0, pages[0], pages[1], 0, 4));
+    void'(send_chunk(1, pages[2], pages[3], 0, 8, 1, 0));
+    void'(send_chunk(4, pages[4], pages[5], 0, 8, 1, 0));
+    void'(send_appends(2, pages[6], pages[7], 0, 4));
+    query_page_list = pages;
+    query_every = 3;
+    wait_cycles(16);
+    core_reset_end();
+    wait_core();
+    wait_cycles(400);
+    query_every = 0;
+    wait_quiet();
+    if (status_expected[0] !== 1'b1) fail("no stale ack reached the core after the reset");
+    check_status();
+    clear_status();
+
+    // acks for free entries, one for a slice whose clock is gated
+    ack_latency_min = 10;
+    ack_latency_max = 40;
+    wait_cycles(200);
+    injected.push_back('{due: 0, tag: {2'(epoch), 3'd0, 4'd5}, page: -1, scale: 0, stale: 0});
+    wait_cycles(60);
+    injected.push_back('{due: 0, tag: {2'(epoch), 3'd7, 4'd3}, page: -1, scale: 0, stale: 0});
+    wait_cycles(20);
+    check_status();
+    clear_status();
+
+    // reset while every slice is idle and chunk_valid is high
+    wait_cycles(200);
+    core_reset_begin();
+    for (int s = 0; s < 8; s++) void'(send_chunk(s, new_page(s), new_page(s), 0, 2, 1, 0));
+    wait_cycles(16);
+    core_reset_end();
+    wait_core();
+    wait_quiet();
+
+    // held reset with APB writes, late acks arrive inside it
+    for (int s = 4; s < 8; s++) begin
+      void'(send_appends(s, new_page(s), new_page(s), 0, 8));
+      void'(send_chunk(s, new_page(s), new_page(s), 0, 12, 1, 0));
+    end
+    wait_cycles(300);
+    stale_in_reset = 1;
+    core_reset_begin();
+    apb_write(REG_SCALE_BASE, 32'h0500_0000);
+    apb_write(REG_STEP_BUDGET, 4000);
+    step_budget = 4000;
+    model.scale_base = 32'h0500_0000;
+    wait_until_cycle(reset_first_edge + 300);
+    void'(send_chunk(4, new_page(4), new_page(4), 0, 32, 0, 0));
+    void'(send_appends(5, new_page(5), new_page(5), 0, 4));
+    core_reset_end();
+    wait_core();
+    stale_in_reset = 0;
+    wait_quiet();
+    apb_expect(REG_SCALE_BASE, 32'h0500_0000);
+    apb_expect(REG_STEP_BUDGET, 4000);
+  endtask
+
+  task automatic apb_reset_pulse(input int length);
+    @(negedge pclk);
+    presetn = 1'b0;
+    presetn_release_edges = 0;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    max_cycles = 16000;
+    common_start();
+
+    // registers
+    apb_write(REG_STEP_PERIOD, 5000);
+    set_budget(4000);
+    apb_expect(REG_STEP_PERIOD, 5000);
+    apb_expect(REG_STEP_BUDGET, 4000);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 1);
+    apb_write(REG_EPOCH, 3, 1);
+    apb_read(12'h018, value, 1);
+    if (value != 0) fail("unmapped offset reads nonzero");
+    apb_write(12'h100, 1, 1);
+    set_scale_base(32'h0300_0000);
+    apb_expect(REG_SCALE_BASE, 32'h0300_0000);
+    apb_expect(REG_STATUS, 0);
+
+    // APB reset in mid-traffic, with a read held across its release
+    for (int s = 0; s < 4; s++) void'(send_chunk(s, new_page(s), new_page(s), 0, 20, 1, 0));
+    for (int s = 4; s < 8; s++) void'(send_appends(s, new_page(s), new_page(s), 0, 12));
+    wait_cycles(500);
+    fork
+      apb_reset_pulse(6);
+      begin
+        @(negedge presetn);
+        apb_access(0, REG_STEP_PERIOD, 0, value, error, waits);
+      end
+    join
+    if (value != 4096 || error) fail($sformatf("read across APB reset returned %0d", value));
+    if (waits == 0) fail("read completed while APB reset was asserted");
+
+    // an access in the first cycle after release
+    apb_reset_pulse(3);
+    apb_access(0, REG_SCALE_BASE, 0, value, error, waits);
+    if (value != 0 || error) fail($sformatf("SCALE_BASE reads %h after APB reset", value));
+
+    // the core keeps the base it had
+    for (int s = 0; s < 4; s++) void'(send_chunk(s, new_page(s), new_page(s), 0, 6, 1, 0));
+    wait_quiet();
+    apb_expect(REG_STEP_PERIOD, 4096);
+    apb_expect(REG_STEP_BUDGET, 4095);
+    step_budget = 4095;
+
+    // a write moves the whole set
+    set_scale_base(32'h0400_0000);
+    void'(send_chunk(6, new_page(6), new_page(6), 0, 5, 1, 0));
+    void'(send_appends(7, new_page(7), new_page(7), 0, 2));
+  endtask
+
+  // clock gating
+
+  task automatic run_gating();
+    int kpage;
+    int vpage;
+    max_cycles = 16000;
+    common_start();
+
+    // a gated slice still answers for its page while the acks are away
+    ack_latency_min = 200;
+    ack_latency_max = 200;
+    kpage = new_page(3);
+    vpage = new_page(3);
+    void'(send_appends(3, kpage, vpage, 0, 1));
+    query_page_list = '{kpage, vpage};
+    query_every = 15;
+    next_query = cycle;
+    wait_quiet();
+    query_every = 0;
+    if (!last_hold.exists(kpage) || !last_write.exists(kpage) || last_hold[kpage] < last_write[kpage] + 100)
+      fail("no held answer while the slice was idle");
+
+    // the first beat to a gated slice
+    ack_latency_min = 10;
+    ack_latency_max = 40;
+    for (int s = 0; s < 8; s++) begin
+      wait_cycles(60);
+      void'(send_appends(s, new_page(s), new_page(s), 0, 1));
+      wait_quiet();
+      wait_cycles(60);
+      void'(send_chunk(s, new_page(s), new_page(s), 0, 1, 1, 1));
+      wait_quiet();
+    end
+
+    // slow appends to one value page, scale acks late
+    scale_ack_extra = 120;
+    pace[5][APPEND] = 12;
+    vpage = new_page(5);
+    void'(send_appends(5, new_page(5), vpage, 0, 3));
+    query_page_list = '{vpage};
+    query_every = 4;
+    next_query = cycle;
+    wait_quiet();
+    query_every = 0;
+    scale_ack_extra = 0;
+    if (!scale_only_holds.exists(vpage)) fail("no gather asked while only scale bursts were unacknowledged");
+
+    // write ports stalled for 300 cycles in decode-only traffic
+    for (int s = 0; s < 8; s++) begin
+      pace[s][APPEND] = 8;
+      void'(send_appends(s, new_page(s), new_page(s), 0, 4));
+    end
+    wait_cycles(300);
+    wr_stall_until = cycle + 300;
+    wait_quiet();
+  endtask
+
+  // number formats
+
+  task automatic check_value(input string what, input logic [31:0] got, input logic [31:0] expected);
+    if (got !== expected) fail($sformatf("reference %s gives %h, expected %h", what, got, expected));
+  endtask
+
+  task automatic check_reference();
+    logic [511:0] block;
+    logic [255:0] codes;
+    logic [7:0] scale;
+    check_value("1*1", 32'(bf16_dot(16'h3F80, 16'h3F80, 16'h0000, 16'h3F80, 1)), 32'h3F80);
+    check_value("1*1-1*1", 32'(bf16_dot(16'h3F80, 16'h3F80, 16'h3F80, 16'h3F80, 1)), 32'h0000);
+    check_value("-1*1-(-1*-1)... sign", 32'(bf16_dot(16'hBF80, 16'h3F80, 16'h3F80, 16'h0000, 1)), 32'hBF80);
+    check_value("1+1", 32'(bf16_dot(16'h3F80, 16'h3F80, 16'h3F80, 16'h3F80, 0)), 32'h4000);
+    check_value("tie to even", 32'(bf16_dot(16'h3F80, 16'h3F80, 16'h3B80, 16'h3F80, 0)), 32'h3F80);
+    check_value("tie up", 32'(bf16_dot(16'h3F81, 16'h3F80, 16'h3B80, 16'h3F80, 0)), 32'h3F82);
+    check_value("saturation", 32'(bf16_dot(16'h7F7F, 16'h3F80, 16'h7F7F, 16'h3F80, 0)), 32'h7F7F);
+    check_value("negative saturation", 32'(bf16_dot(16'hFF7F, 16'h3F80, 16'h7F7F, 16'h3F80, 1)), 32'hFF7F);
+    check_value("flush", 32'(bf16_dot(16'h0080, 16'h3F00, 16'h0000, 16'h0000, 0)), 32'h0000);
+    check_value("subnormal input", 32'(bf16_dot(16'h0040, 16'h3F80, 16'h3F80, 16'h3F80, 0)), 32'h3F80);
+    check_value("far operands", 32'(bf16_dot(16'h7000, 16'h3F80, 16'h1000, 16'h3F80, 1)), 32'h7000);
+    check_value("e4m3 one", 32'(e4m3(16'h3F80, 127)), 32'h38);
+    check_value("e4m3 448", 32'(e4m3(16'h43E0, 127)), 32'h7E);
+    check_value("e4m3 saturation", 32'(e4m3(16'h43F0, 127)), 32'h7E);
+    check_value("e4m3 smallest", 32'(e4m3(16'h3B00, 127)), 32'h01);
+    check_value("e4m3 signed zero", 32'(e4m3(16'h9200, 127)), 32'h80);
+    for (int j = 0; j < 32; j++) block[16*j +: 16] = 16'h3F80;
+    quantize_block(block, codes, scale);
+    check_value("scale of ones", 32'(scale), 32'd119);
+    check_value("code of ones", 32'(codes[7:0]), 32'h78);
+    for (int j = 0; j < 32; j++) block[16*j +: 16] = 16'h0380;
+    quantize_block(block, codes, scale);
+    check_value("scale below 2^-119", 32'(scale), 32'd0);
+    check_value("code below 2^-119", 32'(codes[15:8]), 32'h70);
+  endtask
+
+  function automatic kv_token special_token(bit chunk, int kpage, int kslot, int vpage, bit layout);
+    kv_token token;
+    token = make_token(chunk, kpage, kslot, vpage, kslot, 0, layout);
+    token.fill_special();
+    return token;
+  endfunction
+
+  task automatic run_numbers();
+    int kpage [4];
+    int vpage [4];
+    max_cycles = 12000;
+    check_reference();
+    common_start();
+    for (int s = 0; s < 4; s++) begin
+      kpage[s] = new_page(s);
+      vpage[s] = new_page(s);
+    end
+    for (int t = 0; t < 12; t++) begin
+      tokens[0][APPEND].push_back(special_token(0, kpage[0], t, vpage[0], 0));
+      tokens[1][CHUNK].push_back(special_token(1, kpage[1], t, vpage[1], 0));
+      tokens[3][CHUNK].push_back(special_token(1, kpage[3], t, vpage[3], 1));
+    end
+    tokens[1][CHUNK][$].last = 1;
+    for (int t = 0; t < 8; t++) begin
+      kv_token token;
+      token = make_token(0, kpage[2], t, vpage[2], t, 0, 0);
+      token.fill(1, 254);
+      tokens[2][APPEND].push_back(token);
+    end
+  endtask
+
+  // random traffic
+
+  task automatic run_mixed();
+    int length;
+    int choice;
+    max_cycles = 20000;
+    common_start();
+    wr_ready_permille = 700;
+    ack_latency_min = 5;
+    ack_latency_max = 300;
+    for (int s = 0; s < 8; s++) begin
+      kv_token tile_end;
+      tile_end = null;
+      pace[s][CHUNK] = 1 + $urandom % 3;
+      pace[s][APPEND] = 1 + $urandom % 6;
+      for (int item = 0; item < 5; item++) begin
+        choice = $urandom % 3;
+        length = 1 + $urandom % 12;
+        if (choice == 0) tile_end = send_chunk(s, new_page(s), new_page(s), 0, length, $urandom % 2, 0);
+        else if (choice == 1) void'(send_chunk(s, new_page(s), new_page(s), 0, length, $urandom % 2, 1));
+        else void'(send_appends(s, new_page(s), new_page(s), 0, length));
+        query_page_list.push_back(((s + 1) << 12) + page_counter[s] - 1);
+        query_page_list.push_back(((s + 1) << 12) + page_counter[s]);
+      end
+
+      // an unfinished tile waits for more tokens, so every slice ends its chunk
+      if (tile_end != null) tile_end.last = 1;
+    end
+    query_every = 5;
+    next_query = cycle;
+    wait_ingress_all();
+    query_every = 0;
+  endtask
+endmodule
