@@ -76,9 +76,9 @@ slice-views: slice-place
 
 # picture of the placed slice: cells by threshold voltage, macros, keep-outs
 slice-image: slice-place
-	$(call stage,$(SLICE_DIR)/4_place.png,$(SLICE_DIR)/4_place.odb.key flow/image.tcl flow/image.py,\
+	$(call stage,$(SLICE_DIR)/4_place_image.png,$(SLICE_DIR)/4_place.odb.key flow/image.tcl flow/image.py,\
 	  sh -c 'ODB=$(SLICE_DIR)/4_place.odb BOXES=$(SLICE_DIR)/4_place.boxes $(OPENROAD) flow/image.tcl && \
-	  BOXES=$(SLICE_DIR)/4_place.boxes PNG=$(CURDIR)/$(SLICE_DIR)/4_place.png klayout -zz -r flow/image.py')
+	  BOXES=$(SLICE_DIR)/4_place.boxes PNG=$(CURDIR)/$(SLICE_DIR)/4_place_image.png klayout -zz -r flow/image.py')
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

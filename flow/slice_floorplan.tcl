@@ -98,12 +98,22 @@ set scale_bottom [expr {$row_bottom - $halo - $ram_height}]
 set scale_bottom [expr {floor(($scale_bottom - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 place_fixed [lindex $scale_rams 0] [expr {$core_right - $scale_width}] $scale_bottom R0
 
-# rows end under the macro row, so the channels and the gap hold no cells
+# rows end under the macro row, except between the pairs where a wide outline leaves room
+set gap_left [expr {[lindex $channels 0 1] + $ram_width + $halo}]
+set gap_right [expr {[lindex $channels 1 0] - $ram_width - $halo}]
+set gap_sites [expr {int(($gap_right - $gap_left) / $site_width)}]
 set row_limit [expr {round(($row_bottom - $halo) * $dbu)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $row_limit} {
-    odb::dbRow_destroy $row
+  set box [$row getBBox]
+  if {[$box yMax] <= $row_limit} {
+    continue
   }
+  if {$gap_sites >= 100} {
+    set x [expr {round(ceil($gap_left / $site_width) * $site_width * $dbu)}]
+    odb::dbRow_create $block [$row getName]_gap [$row getSite] $x [$box yMin] [$row getOrient] \
+      HORIZONTAL $gap_sites [expr {round($site_width * $dbu)}]
+  }
+  odb::dbRow_destroy $row
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
@@ -117,9 +127,15 @@ proc add_blockage {x0 y0 x1 y1 soft} {
   }
 }
 
-# the macro row band holds no cells, and room for hold buffers is kept at the mouths of the pin
-# channels and beside the scale store
-add_blockage $core_left [expr {$row_bottom - $halo}] $core_right $core_top 0
+# the pairs and their channels hold no cells, and room for hold buffers is kept at the channel
+# mouths and beside the scale store
+set band_bottom [expr {$row_bottom - $halo}]
+if {$gap_sites >= 100} {
+  add_blockage $core_left $band_bottom $gap_left $core_top 0
+  add_blockage $gap_right $band_bottom $core_right $core_top 0
+} else {
+  add_blockage $core_left $band_bottom $core_right $core_top 0
+}
 add_blockage [expr {$core_right - $scale_width - $halo}] [expr {$scale_bottom - $halo}] $core_right $row_bottom 0
 foreach span $channels {
   lassign $span x0 x1
