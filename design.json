@@ -55,6 +55,7 @@
       "+test=apb_reset",
       "+test=gating",
       "+test=numbers",
+      "+test=findings",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2"
     ]

@@ -52,6 +52,7 @@
       "+test=apb_reset",
       "+test=gating",
       "+test=numbers",
+      "+test=findings",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2"
     ]

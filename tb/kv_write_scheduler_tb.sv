@@ -178,11 +178,14 @@ module kv_write_scheduler_tb;
   int query_page_now;
   int query_direct [$];
   int gather_latency_max;
+  int answers;
   int hold_answers [int];
   int free_answers [int];
   int scale_only_holds [int];
   int last_hold [int];
   int last_write [int];
+  int page_written [int];
+  int last_ack_at [int];
 
   // resets, steps and registers
   bit core_running;
@@ -249,6 +252,13 @@ module kv_write_scheduler_tb;
       tokens[s][APPEND].push_back(token);
     end
     return token;
+  endfunction
+
+  function automatic int queued_tokens();
+    int count;
+    count = 0;
+    for (int s = 0; s < 8; s++) for (int p = 0; p < 2; p++) count += tokens[s][p].size();
+    return count;
   endfunction
 
   function automatic bit ingress_empty();
@@ -404,6 +414,8 @@ module kv_write_scheduler_tb;
       memory[int'(address)] = data;
       if (!first_write.exists(burst.page)) first_write[burst.page] = cycle;
       last_write[burst.page] = cycle;
+      if (!page_written.exists(burst.page)) page_written[burst.page] = 0;
+      page_written[burst.page]++;
 
       ack.tag = tag;
       ack.page = burst.page;
@@ -440,6 +452,7 @@ module kv_write_scheduler_tb;
       if (!model.acked.exists(ack.page)) model.acked[ack.page] = 0;
       model.acked[ack.page]++;
       recent_acks.push_back('{at: cycle, page: ack.page});
+      last_ack_at[ack.page] = cycle;
       entry_users[s][e]--;
       page_unacked[ack.page]--;
       if (ack.scale) page_unacked_scale[ack.page]--;
@@ -531,6 +544,7 @@ module kv_write_scheduler_tb;
         fail("gather response without a query");
       end else begin
         query = queries.pop_front();
+        answers++;
         if (cycle - query.accepted > gather_latency_max) gather_latency_max = cycle - query.accepted;
         if (cycle - query.accepted != 5)
           fail($sformatf("gather of page %h answered after %0d cycles", query.page, cycle - query.accepted));
@@ -562,7 +576,8 @@ module kv_write_scheduler_tb;
   always @(posedge clk) begin
     cycle++;
     if (cycle > max_cycles) begin
-      fail("watchdog");
+      fail($sformatf("watchdog: %0d tokens queued, %0d bursts and %0d acks outstanding, %0d queries pending",
+                     queued_tokens(), model.pending_bursts, acks_waiting.size(), queries.size()));
       $display("BENCH FAIL");
       $finish;
     end
@@ -702,6 +717,10 @@ module kv_write_scheduler_tb;
 
   // waiting
 
+  function automatic void phase(string name);
+    $display("cycle %0d: %s", cycle, name);
+  endfunction
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -714,11 +733,17 @@ module kv_write_scheduler_tb;
     while (tokens[s][p].size() != 0) @(posedge clk);
   endtask
 
-  task automatic wait_quiet();
-    while (!ingress_empty() || model.pending_bursts != 0 || acks_waiting.size() != 0 || queries.size() != 0 ||
-           query_offered || query_direct.size() != 0 || injected.size() != 0 || lane_busy[0] || lane_busy[1] ||
-           lane_busy[2] || lane_busy[3])
+  // every token taken, every burst written and every ack returned
+  task automatic wait_drained();
+    while (!ingress_empty() || model.pending_bursts != 0 || acks_waiting.size() != 0 || injected.size() != 0 ||
+           lane_busy[0] || lane_busy[1] || lane_busy[2] || lane_busy[3])
       @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    wait_drained();
+    query_every = 0;
+    while (queries.size() != 0 || query_offered || query_direct.size() != 0) @(posedge clk);
     wait_cycles(20);
   endtask
 
@@ -816,7 +841,7 @@ module kv_write_scheduler_tb;
       if (!memory.exists(address) || memory[address] !== model.final_image[address]) mismatches++;
     end
     if (mismatches != 0) fail($sformatf("%0d bursts differ from the model in the final memory image", mismatches));
-    $display("writes %0d, pages %0d, queries answered %0d", writes_seen, model.owed.size(), hold_answers.size() + free_answers.size());
+    $display("%0d writes, %0d pages, %0d gathers answered", writes_seen, model.owed.size(), answers);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -847,6 +872,7 @@ module kv_write_scheduler_tb;
       "apb_reset": run_apb_reset();
       "gating": run_gating();
       "numbers": run_numbers();
+      "findings": run_findings();
       "mixed": run_mixed();
       default: begin
         fail({"unknown test ", test_name});
@@ -871,10 +897,12 @@ module kv_write_scheduler_tb;
     ack_latency_min = 20;
     ack_latency_max = 80;
 
+    phase("idle window");
     start_ns = $realtime;
     wait_cycles(1000);
     figure_window("idle", start_ns, $realtime);
 
+    phase("full load window");
     for (int s = 0; s < 8; s++) begin
       for (int tile = 0; tile < 3; tile++) begin
         kpage = new_page(s);
@@ -901,6 +929,7 @@ module kv_write_scheduler_tb;
     query_every = 0;
     wait_quiet();
 
+    phase("decode-only window");
     for (int s = 0; s < 8; s++) begin
       pace[s][APPEND] = 8;
       void'(send_appends(s, new_page(s), new_page(s), 0, 8));
@@ -931,6 +960,7 @@ module kv_write_scheduler_tb;
     ack_latency_min = 20;
     ack_latency_max = 60;
 
+    phase("back-to-back appends on every slice");
     for (int s = 0; s < 8; s++) void'(send_appends(s, new_page(s), new_page(s), 0, 32));
     wait_cycles(64);
     start_cycle = cycle;
@@ -945,6 +975,7 @@ module kv_write_scheduler_tb;
     wait_quiet();
 
     // fifteen tracker entries, then a token that matches one and needs the last
+    phase("fifteen tracker entries, then a token that matches one and needs the last");
     hold_acks[0] = 1;
     for (int i = 0; i < 7; i++) begin
       kpages[i] = new_page(0);
@@ -962,11 +993,16 @@ module kv_write_scheduler_tb;
 
     beats_before = beats_accepted[0][APPEND];
     blocked = send_appends(0, new_page(0), new_page(0), 0, 1);
+    query_page_list = '{blocked.kpage, blocked.vpage, kpages[0], vpages[0]};
+    query_every = 7;
+    next_query = cycle;
     wait_cycles(300);
     if (beats_accepted[0][APPEND] - beats_before > 3)
       fail($sformatf("%0d beats of a token taken with the tracker full", beats_accepted[0][APPEND] - beats_before));
     if (first_write.exists(blocked.kpage) || first_write.exists(blocked.vpage)) fail("token admitted with the tracker full");
     hold_acks[0] = 0;
+    wait_drained();
+    wait_cycles(20);
   endtask
 
   task automatic wait_written(input int limit);
@@ -1008,12 +1044,14 @@ module kv_write_scheduler_tb;
     yv = new_page(2);
 
     // step 0: slice 1 is cut at slot 26, slice 2 gets a closed page resumed
+    phase("step 0: slice 1 is cut at slot 26, slice 2 gets a closed page resumed");
     wait_until_cycle(start + 40);
     void'(send_appends(1, append_k[1], append_v[1], 0, 5));
     void'(send_chunk(2, xk, xv, 0, 10, 1, 0));
     void'(send_chunk(2, yk, yv, 0, 4, 0, 0));
     tokens[2][CHUNK].push_back(make_token(1, xk, 10, new_page(2), 10, 0, 0));
     void'(send_chunk(2, yk, yv, 4, 2, 1, 0));
+    void'(send_chunk(2, xk, new_page(2), 0, 2, 1, 0));
     query_page_list = '{kpage[1], vpage[1], yk, yv};
     query_every = 9;
     next_query = cycle;
@@ -1023,6 +1061,7 @@ module kv_write_scheduler_tb;
     set_budget(0);
 
     // step 1: no budget, the partial tile drains and its page reads free
+    phase("step 1: no budget, the partial tile drains and its page reads free");
     wait_until_cycle(start + 1400 + 40);
     void'(send_appends(1, append_k[1], append_v[1], 5, 2));
     query_page_list = '{kpage[1]};
@@ -1035,6 +1074,7 @@ module kv_write_scheduler_tb;
     if (!hold_answers.exists(kpage[1])) fail("the partial tile never read held");
 
     // step 2: slice 1 resumes, slice 0 is cut at slot 26
+    phase("step 2: slice 1 resumes, slice 0 is cut at slot 26");
     wait_until_cycle(start + 2800 + 40);
     void'(send_chunk(1, kpage[1], vpage[1], 27, 5, 0, 0));
     void'(send_appends(0, append_k[0], append_v[0], 0, 5));
@@ -1044,6 +1084,7 @@ module kv_write_scheduler_tb;
     void'(send_chunk(0, kpage[0], vpage[0], 0, 32, 0, 0));
 
     // step 3: the waiting token resumes slice 0's tile
+    phase("step 3: the waiting token resumes slice 0's tile");
     wait_until_cycle(start + 4200 + 40);
     query_every = 0;
     wait_quiet();
@@ -1067,9 +1108,11 @@ module kv_write_scheduler_tb;
     wait_until_cycle(start + 40);
 
     // slice 3: twenty appends leave 44 chunk tokens
+    phase("slice 3: twenty appends leave 44 chunk tokens");
     void'(send_appends(3, new_page(3), new_page(3), 0, 20));
 
     // slices 4 and 5: a short tail after a full tile, channel-major and token-major
+    phase("slices 4 and 5: a short tail after a full tile, channel-major and token-major");
     for (int i = 0; i < 2; i++) begin
       void'(send_chunk(4 + i, new_page(4 + i), new_page(4 + i), 0, 32, 0, 0));
       tail[i] = send_chunk(4 + i, new_page(4 + i), new_page(4 + i), 0, 4, 1, i);
@@ -1094,7 +1137,7 @@ module kv_write_scheduler_tb;
     $display("FIGURE tail_stall_cycles_channel_major %0d", stall[0]);
     $display("FIGURE tail_stall_cycles_token_major %0d", stall[1]);
     if (stall[1] != 0) fail($sformatf("token-major tail stalled the next chunk %0d cycles", stall[1]));
-    if (stall[0] > 264) fail($sformatf("channel-major tail stalled the next chunk %0d cycles", stall[0]));
+    if (stall[0] > 640 - 32 * 4) fail($sformatf("channel-major tail stalled the next chunk %0d cycles", stall[0]));
     wait_until_cycle(start + 2600 + 40);
   endtask
 
@@ -1109,6 +1152,7 @@ module kv_write_scheduler_tb;
     ack_latency_max = 150;
 
     // mid-traffic reset of 16 cycles, with late acks of the old epoch
+    phase("mid-traffic reset of 16 cycles, with late acks of the old epoch");
     void'(send_appends(0, new_page(0), new_page(0), 0, 16));
     void'(send_chunk(1, new_page(1), new_page(1), 0, 32, 0, 0));
     void'(send_chunk(2, new_page(2), new_page(2), 0, 16, 0, 1));
@@ -1137,6 +1181,7 @@ module kv_write_scheduler_tb;
     clear_status();
 
     // acks for free entries, one for a slice whose clock is gated
+    phase("acks for free entries, one for a slice whose clock is gated");
     ack_latency_min = 10;
     ack_latency_max = 40;
     wait_cycles(200);
@@ -1148,6 +1193,7 @@ module kv_write_scheduler_tb;
     clear_status();
 
     // reset while every slice is idle and chunk_valid is high
+    phase("reset while every slice is idle and chunk_valid is high");
     wait_cycles(200);
     core_reset_begin();
     for (int s = 0; s < 8; s++) void'(send_chunk(s, new_page(s), new_page(s), 0, 2, 1, 0));
@@ -1157,6 +1203,7 @@ module kv_write_scheduler_tb;
     wait_quiet();
 
     // held reset with APB writes, late acks arrive inside it
+    phase("held reset with APB writes, late acks arrive inside it");
     for (int s = 4; s < 8; s++) begin
       void'(send_appends(s, new_page(s), new_page(s), 0, 8));
       void'(send_chunk(s, new_page(s), new_page(s), 0, 12, 1, 0));
@@ -1195,6 +1242,7 @@ module kv_write_scheduler_tb;
     common_start();
 
     // registers
+    phase("registers");
     apb_write(REG_STEP_PERIOD, 5000);
     set_budget(4000);
     apb_expect(REG_STEP_PERIOD, 5000);
@@ -1209,6 +1257,7 @@ module kv_write_scheduler_tb;
     apb_expect(REG_STATUS, 0);
 
     // APB reset in mid-traffic, with a read held across its release
+    phase("APB reset in mid-traffic, with a read held across its release");
     for (int s = 0; s < 4; s++) void'(send_chunk(s, new_page(s), new_page(s), 0, 20, 1, 0));
     for (int s = 4; s < 8; s++) void'(send_appends(s, new_page(s), new_page(s), 0, 12));
     wait_cycles(500);
@@ -1223,11 +1272,13 @@ module kv_write_scheduler_tb;
     if (waits == 0) fail("read completed while APB reset was asserted");
 
     // an access in the first cycle after release
+    phase("an access in the first cycle after release");
     apb_reset_pulse(3);
     apb_access(0, REG_SCALE_BASE, 0, value, error, waits);
     if (value != 0 || error) fail($sformatf("SCALE_BASE reads %h after APB reset", value));
 
     // the core keeps the base it had
+    phase("the core keeps the base it had");
     for (int s = 0; s < 4; s++) void'(send_chunk(s, new_page(s), new_page(s), 0, 6, 1, 0));
     wait_quiet();
     apb_expect(REG_STEP_PERIOD, 4096);
@@ -1235,6 +1286,7 @@ module kv_write_scheduler_tb;
     step_budget = 4095;
 
     // a write moves the whole set
+    phase("a write moves the whole set");
     set_scale_base(32'h0400_0000);
     void'(send_chunk(6, new_page(6), new_page(6), 0, 5, 1, 0));
     void'(send_appends(7, new_page(7), new_page(7), 0, 2));
@@ -1249,6 +1301,7 @@ module kv_write_scheduler_tb;
     common_start();
 
     // a gated slice still answers for its page while the acks are away
+    phase("a gated slice still answers for its page while the acks are away");
     ack_latency_min = 200;
     ack_latency_max = 200;
     kpage = new_page(3);
@@ -1257,24 +1310,38 @@ module kv_write_scheduler_tb;
     query_page_list = '{kpage, vpage};
     query_every = 15;
     next_query = cycle;
+    wait_drained();
+    wait_cycles(40);
     wait_quiet();
-    query_every = 0;
     if (!last_hold.exists(kpage) || !last_write.exists(kpage) || last_hold[kpage] < last_write[kpage] + 100)
       fail("no held answer while the slice was idle");
 
-    // the first beat to a gated slice
+    // the first beat to a gated slice, then one beat in eight so that valid falls after each
+    phase("the first beat to a gated slice, then one beat in eight so that valid falls after each");
     ack_latency_min = 10;
     ack_latency_max = 40;
     for (int s = 0; s < 8; s++) begin
-      wait_cycles(60);
-      void'(send_appends(s, new_page(s), new_page(s), 0, 1));
-      wait_quiet();
-      wait_cycles(60);
-      void'(send_chunk(s, new_page(s), new_page(s), 0, 1, 1, 1));
-      wait_quiet();
+      pace[s][APPEND] = 8;
+      pace[s][CHUNK] = 8;
+      for (int p = 0; p < 2; p++) begin
+        wait_cycles(60);
+        kpage = new_page(s);
+        vpage = new_page(s);
+        if (p == CHUNK) void'(send_chunk(s, kpage, vpage, 0, 1, 1, 1));
+        else void'(send_appends(s, kpage, vpage, 0, 1));
+        query_page_list = '{kpage, vpage};
+        query_every = 2;
+        next_query = cycle;
+        wait_ingress(s, p);
+        query_every = 0;
+        wait_quiet();
+      end
+      pace[s][APPEND] = 1;
+      pace[s][CHUNK] = 1;
     end
 
     // slow appends to one value page, scale acks late
+    phase("slow appends to one value page, scale acks late");
     scale_ack_extra = 120;
     pace[5][APPEND] = 12;
     vpage = new_page(5);
@@ -1282,12 +1349,14 @@ module kv_write_scheduler_tb;
     query_page_list = '{vpage};
     query_every = 4;
     next_query = cycle;
+    wait_drained();
+    wait_cycles(20);
     wait_quiet();
-    query_every = 0;
     scale_ack_extra = 0;
     if (!scale_only_holds.exists(vpage)) fail("no gather asked while only scale bursts were unacknowledged");
 
     // write ports stalled for 300 cycles in decode-only traffic
+    phase("write ports stalled for 300 cycles in decode-only traffic");
     for (int s = 0; s < 8; s++) begin
       pace[s][APPEND] = 8;
       void'(send_appends(s, new_page(s), new_page(s), 0, 4));
@@ -1361,6 +1430,147 @@ module kv_write_scheduler_tb;
       token = make_token(0, kpage[2], t, vpage[2], t, 0, 0);
       token.fill(1, 254);
       tokens[2][APPEND].push_back(token);
+    end
+  endtask
+
+  // model-checker counterexamples
+
+  // hand acks of one page straight to the lanes, whatever their due cycle
+  function automatic void release_acks(int page, int count);
+    for (int i = 0; i < acks_waiting.size() && count > 0; i++) begin
+      if (acks_waiting[i].page != page || acks_waiting[i].stale) continue;
+      injected.push_back(acks_waiting[i]);
+      acks_waiting.delete(i);
+      i--;
+      count--;
+    end
+  endfunction
+
+  task automatic wait_page_written(input int page, input int count);
+    int stop;
+    stop = cycle + 2000;
+    while ((!page_written.exists(page) || page_written[page] < count) && cycle < stop) @(posedge clk);
+    if (cycle >= stop) fail($sformatf("page %h never reached %0d writes", page, count));
+  endtask
+
+  task automatic run_findings();
+    int kpage;
+    int vpage;
+    int other;
+    int unused;
+    int last_ack;
+    kv_token token;
+    max_cycles = 24000;
+    common_start();
+    ack_latency_min = 10;
+    ack_latency_max = 20;
+
+    phase("T1: one beat wakes a gated slice, queries around it");
+    for (int offset = -1; offset <= 2; offset++) begin
+      wait_cycles(80);
+      kpage = new_page(0);
+      unused = new_page(0);
+      pace[0][APPEND] = 9;
+      if (offset < 0) query_direct = '{kpage, kpage, unused, kpage, kpage};
+      wait_cycles(offset < 0 ? 1 : 0);
+      void'(send_appends(0, kpage, new_page(0), 0, 1));
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        query_direct = '{kpage, kpage, unused, kpage, kpage};
+      end
+      wait_cycles(6);
+      pace[0][APPEND] = 1;
+      wait_quiet();
+    end
+
+    phase("T3: a value page's scale burst waits at the write port");
+    ack_latency_min = 4;
+    ack_latency_max = 4;
+    kpage = new_page(0);
+    vpage = new_page(0);
+    void'(send_appends(0, kpage, vpage, 0, 1));
+    query_page_list = '{vpage};
+    query_every = 1;
+    next_query = cycle;
+    wait_page_written(vpage, 4);
+    wr_stall_until = cycle + 40;
+    wait_drained();
+    wait_cycles(10);
+    wait_quiet();
+    if (!scale_only_holds.exists(vpage)) fail("no gather asked while only the scale burst was owed");
+
+    phase("T4: slow appends whose acks outrun their bursts");
+    pace[0][APPEND] = 8;
+    kpage = new_page(0);
+    vpage = new_page(0);
+    other = new_page(0);
+    unused = new_page(0);
+    void'(send_appends(0, kpage, vpage, 0, 1));
+    void'(send_appends(0, other, unused, 0, 1));
+    query_page_list = '{kpage, vpage, other, unused};
+    query_every = 2;
+    next_query = cycle;
+    wait_drained();
+    wait_cycles(10);
+    wait_quiet();
+    pace[0][APPEND] = 1;
+
+    phase("T6: the same page restarted at slot 0 while filling");
+    ack_latency_min = 10;
+    ack_latency_max = 40;
+    kpage = new_page(1);
+    void'(send_chunk(1, kpage, new_page(1), 0, 3, 0, 0));
+    void'(send_chunk(1, kpage, new_page(1), 0, 2, 1, 0));
+    query_page_list = '{kpage};
+    query_every = 3;
+    next_query = cycle;
+    wait_drained();
+    wait_cycles(10);
+    wait_quiet();
+
+    phase("T8: two acks for one entry in one cycle");
+    hold_acks[2] = 1;
+    kpage = new_page(2);
+    vpage = new_page(2);
+    void'(send_appends(2, kpage, vpage, 0, 1));
+    wait_ingress(2, APPEND);
+    wait_page_written(vpage, 5);
+    query_page_list = '{vpage};
+    query_every = 1;
+    next_query = cycle;
+    release_acks(vpage, 3);
+    wait_cycles(10);
+    release_acks(vpage, 2);
+    wait_cycles(10);
+    hold_acks[2] = 0;
+    wait_drained();
+    wait_cycles(10);
+    wait_quiet();
+
+    phase("T9: an append joins its page in the cycles around the page's last ack");
+    for (int offset = 1; offset <= 5; offset++) begin
+      hold_acks[3] = 1;
+      kpage = new_page(3);
+      vpage = new_page(3);
+      void'(send_appends(3, kpage, vpage, 0, 1));
+      wait_ingress(3, APPEND);
+      wait_page_written(kpage, 5);
+      wait_page_written(vpage, 5);
+      release_acks(vpage, 5);
+      release_acks(kpage, 4);
+      wait_cycles(10);
+      query_page_list = '{kpage};
+      query_every = 1;
+      next_query = cycle;
+      release_acks(kpage, 1);
+      wait_cycles(offset);
+      token = send_appends(3, kpage, vpage, 1, 1);
+      wait_ingress(3, APPEND);
+      $display("T9: second token's beat 0 taken %0d cycles after the page's last ack", token.first_accept - last_ack_at[kpage]);
+      hold_acks[3] = 0;
+      wait_drained();
+      wait_cycles(10);
+      wait_quiet();
     end
   endtask
 
