@@ -1,7 +1,31 @@
+# a flop is gated when its clock, through buffers and inverters, comes from a clock gate
+proc clock_is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set name [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $name]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      return 0
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc report_stage {prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set counts [dict create cells 0 flops 0 gates 0 taps 0 macros 0 L 0 R 0 SL 0]
+  set counts [dict create cells 0 flops 0 gated_flops 0 gates 0 taps 0 macros 0 L 0 R 0 SL 0]
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
@@ -23,6 +47,9 @@ proc report_stage {prefix} {
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^(DFF|SDF)} $name]} {
       dict incr counts flops
+      if {[clock_is_gated $inst]} {
+        dict incr counts gated_flops
+      }
     }
     if {[string match ICG* $name]} {
       dict incr counts gates
