@@ -1,0 +1,31 @@
+#!/bin/sh
+# usage: scan_check.sh LEVEL ODB OUT [SLICE_ODB]
+set -e
+level=$1
+odb=$2
+out=$3
+slice_odb=$4
+here=$(dirname "$0")
+mkdir -p "$out"
+rm -f "$out/response.hex" "$out/chains.json"
+
+netlists="$out/$level.v"
+ODB=$odb NETLIST=$out/$level.v openroad -exit -no_init -threads 3 "$here/write_netlist.tcl" > "$out/netlist.log" 2>&1
+if [ -n "$slice_odb" ]; then
+  ODB=$slice_odb NETLIST=$out/kv_slice.v openroad -exit -no_init -threads 3 "$here/write_netlist.tcl" >> "$out/netlist.log" 2>&1
+  netlists="$netlists $out/kv_slice.v"
+fi
+
+PLATFORM_DIR=$PLATFORM_DIR MODELS=$out/cells.v yosys -q -l "$out/models.log" -c "$here/cell_models.tcl"
+models="$out/cells.v $here/ICGx1_ASAP7_75t_R.v $here/fakeram_256x64.v $here/fakeram7_256x32.v"
+
+python3 "$here/scan_chains.py" prepare --out "$out" --top "$level" --netlist $netlists --models $models
+
+verilator --binary --timing --timescale 1ns/1ps --top-module scan_tb --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style -j 3 --build-jobs 3 -Mdir "$out/obj" \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  $models $netlists "$out/scan_tb.sv" > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; exit 1; }
+
+(cd "$out" && ./obj/Vscan_tb +verilator+rand+reset+2 +verilator+seed+7 > sim.log 2>&1) || true
+
+python3 "$here/scan_chains.py" compare --out "$out"
