@@ -13,7 +13,7 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 100
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 100
 
 detailed_placement
 optimize_mirroring
