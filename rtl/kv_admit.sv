@@ -1,0 +1,558 @@
+module kv_admit
+  import kv_pkg::*;
+#(
+  parameter int ROTATOR_PAIRS = 4
+)
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   advance,
+
+  input  logic                   step_valid,
+  input  logic [BUDGET_W-1:0]    step_budget,
+
+  input  logic                   chunk_head_valid,
+  input  logic [DATA_W-1:0]      chunk_head_data,
+  input  logic [ROPE_W-1:0]      chunk_head_rope,
+  input  logic [HEADER_W-1:0]    chunk_head_header,
+  output logic                   chunk_pop,
+  input  logic                   append_head_valid,
+  input  logic [DATA_W-1:0]      append_head_data,
+  input  logic [ROPE_W-1:0]      append_head_rope,
+  input  logic [HEADER_W-1:0]    append_head_header,
+  output logic                   append_pop,
+
+  output logic [1:0]             wait_valid,
+  output logic [2*PAGE_W-1:0]    wait_page,
+
+  output logic [PAGE_W-1:0]      lookup_page,
+  input  logic                   lookup_hit,
+  input  logic [ENTRY_W-1:0]     lookup_entry,
+  input  logic                   guard,
+  input  logic                   free_one,
+  input  logic                   free_two,
+  input  logic [ENTRY_W-1:0]     free_low,
+  input  logic [ENTRY_W-1:0]     free_high,
+  output logic                   add_valid,
+  output logic                   add_alloc,
+  output logic [ENTRY_W-1:0]     add_entry,
+  output logic [PAGE_W-1:0]      add_page,
+  output logic                   add_tile,
+  output logic                   reserve_valid,
+  output logic [ENTRY_W-1:0]     reserve_entry,
+  output logic                   release_reserved,
+
+  output logic                   rot_valid,
+  output logic [DATA_W-1:0]      rot_data,
+  output logic [ROPE_W-1:0]      rot_rope,
+  output beat_ctrl_t             rot_ctrl,
+
+  input  logic [1:0]             bank_busy,
+  output logic                   flush_push,
+  output flush_cmd_t             flush_cmd,
+
+  output logic                   token_dropped,
+  output logic                   busy
+);
+
+  localparam int GAP    = (4 + ROTATOR_PAIRS - 1) / ROTATOR_PAIRS - 1;
+  localparam int GAP_W  = 2;
+  localparam int CHUNK  = 0;
+  localparam int APPEND = 1;
+
+  typedef enum logic [1:0] {
+    TILE_NONE    = 2'd0,
+    TILE_FILLING = 2'd1,
+    TILE_OPEN    = 2'd2
+  } tile_state_t;
+
+  // port side
+  logic                  head_valid  [2];
+  logic [DATA_W-1:0]     head_data   [2];
+  logic [ROPE_W-1:0]     head_rope   [2];
+  logic [HEADER_W-1:0]   head_header [2];
+  logic                  pop         [2];
+  logic [4:0]            pop_beat    [2];
+
+  assign head_valid[CHUNK]   = chunk_head_valid;
+  assign head_data[CHUNK]    = chunk_head_data;
+  assign head_rope[CHUNK]    = chunk_head_rope;
+  assign head_header[CHUNK]  = chunk_head_header;
+  assign head_valid[APPEND]  = append_head_valid;
+  assign head_data[APPEND]   = append_head_data;
+  assign head_rope[APPEND]   = append_head_rope;
+  assign head_header[APPEND] = append_head_header;
+  assign chunk_pop           = pop[CHUNK];
+  assign append_pop          = pop[APPEND];
+
+  // held beat of each port
+  logic                  held_valid  [2];
+  logic [4:0]            held_beat   [2];
+  logic                  held_first  [2];
+  logic                  held_middle [2];
+  logic                  held_last   [2];
+  logic [DATA_W-1:0]     held_data   [2];
+  logic [ROPE_W-1:0]     held_rope   [2];
+  logic [HEADER_W-1:0]   held_header [2];
+  logic                  leave       [2];
+
+  // token at the issue point
+  logic                  token_active;
+  logic                  token_port;
+  logic                  dropping;
+  logic                  token_cm;
+  logic                  token_bank;
+  logic [PAGE_W-1:0]     k_page;
+  logic [SLOT_W-1:0]     k_slot;
+  logic [ENTRY_W-1:0]    k_entry;
+  logic [PAGE_W-1:0]     v_page;
+  logic [SLOT_W-1:0]     v_slot;
+  logic [ENTRY_W-1:0]    v_entry;
+  logic [ENTRY_W-1:0]    reserved_entry;
+  logic                  last_flush;
+  flush_cmd_t            last_cmd;
+
+  // tile kept by admission
+  tile_state_t           tile_state;
+  logic                  tile_bank;
+  logic [PAGE_W-1:0]     tile_page;
+  logic [5:0]            tile_fill;
+  logic [ENTRY_W-1:0]    tile_entry;
+
+  logic [BUDGET_W-1:0]   allowance;
+  logic [GAP_W-1:0]      gap;
+  logic                  gap_clear;
+
+  assign gap_clear = gap == '0;
+
+  // verdict, worked out one cycle ahead
+  logic                  verdict_start;
+  logic                  verdict_drop;
+  logic                  verdict_v;
+  logic                  verdict_port;
+  logic                  verdict_cm;
+  logic                  verdict_join;
+  logic                  verdict_alloc;
+  logic [ENTRY_W-1:0]    verdict_entry;
+  logic [ENTRY_W-1:0]    verdict_reserve;
+  logic                  verdict_bank;
+  logic                  verdict_first_flush;
+
+  // ingress to held registers
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    assign pop[p] = advance & head_valid[p] & (~held_valid[p] | leave[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pop_beat[p]   <= '0;
+        held_valid[p] <= 1'b0;
+      end else begin
+        if (pop[p]) begin
+          pop_beat[p] <= pop_beat[p] + 1'b1;
+        end
+        if (pop[p]) begin
+          held_valid[p] <= 1'b1;
+        end else if (leave[p]) begin
+          held_valid[p] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[p]) begin
+        held_beat[p]   <= pop_beat[p];
+        held_first[p]  <= pop_beat[p] == 5'd0;
+        held_middle[p] <= pop_beat[p] == 5'd16;
+        held_last[p]   <= pop_beat[p] == 5'd31;
+        held_data[p]   <= head_data[p];
+        held_header[p] <= head_header[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[p] & ~pop_beat[p][4]) begin
+        held_rope[p] <= head_rope[p];
+      end
+    end
+
+    assign wait_valid[p]                 = held_valid[p];
+    assign wait_page[p*PAGE_W +: PAGE_W] = held_header[p][HDR_PAGE_LSB +: PAGE_W];
+  end
+
+  // beat at the issue point
+  logic                  sel_port;
+  logic                  sel_valid;
+  logic [4:0]            sel_beat;
+  logic [HEADER_W-1:0]   sel_header;
+  logic [PAGE_W-1:0]     sel_page;
+  logic [SLOT_W-1:0]     sel_slot;
+  logic                  sel_end;
+  logic                  sel_first;
+  logic                  sel_v_first;
+  logic                  sel_last;
+
+  assign sel_port    = token_active ? token_port : verdict_port;
+  assign sel_valid   = held_valid[sel_port];
+  assign sel_beat    = held_beat[sel_port];
+  assign sel_header  = held_header[sel_port];
+  assign sel_page    = sel_header[HDR_PAGE_LSB +: PAGE_W];
+  assign sel_slot    = sel_header[HDR_SLOT_LSB +: SLOT_W];
+  assign sel_end     = sel_header[HDR_END_BIT];
+  assign sel_first   = held_first[sel_port];
+  assign sel_v_first = held_middle[sel_port];
+  assign sel_last    = held_last[sel_port];
+
+  logic                  start;
+  logic                  start_drop;
+  logic                  v_take;
+  logic                  issue;
+  logic                  discard;
+
+  assign start      = advance & ~token_active & sel_valid & sel_first & verdict_start & gap_clear;
+  assign start_drop = advance & ~token_active & sel_valid & sel_first & verdict_drop;
+  assign v_take     = advance & token_active & ~dropping & sel_valid & sel_v_first & verdict_v & gap_clear;
+  assign issue      = start | v_take | (advance & token_active & ~dropping & sel_valid & ~sel_v_first & gap_clear);
+  assign discard    = start_drop | (advance & token_active & dropping & sel_valid);
+
+  assign leave[CHUNK]  = (issue | discard) & ~sel_port;
+  assign leave[APPEND] = (issue | discard) & sel_port;
+
+  // The verdict is computed for the beat that will be at the issue point in the next
+  // cycle. In the cycle between, only acks and finished flushes change what it reads,
+  // and both can only free resources. A flush pushed by a last beat leaving now shows
+  // in bank_busy only from the next cycle, so it is counted here already.
+  logic                  cand_held   [2];
+  logic                  cand_valid  [2];
+  logic                  cand_first  [2];
+  logic                  cand_middle [2];
+  logic [HEADER_W-1:0]   cand_header [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_candidate
+    assign cand_held[p]   = held_valid[p] & (held_first[p] | held_middle[p]);
+    assign cand_valid[p]  = cand_held[p] | head_valid[p];
+    assign cand_first[p]  = cand_held[p] ? held_first[p] : pop_beat[p] == 5'd0;
+    assign cand_middle[p] = cand_held[p] ? held_middle[p] : pop_beat[p] == 5'd16;
+    assign cand_header[p] = cand_held[p] ? held_header[p] : head_header[p];
+  end
+
+  logic                  boundary;
+  logic                  append_first;
+  logic                  chunk_first;
+  logic                  cand_port;
+  logic                  cand_start;
+  logic                  cand_v;
+  logic [PAGE_W-1:0]     cand_page;
+  logic [SLOT_W-1:0]     cand_slot;
+  logic                  cand_layout;
+
+  assign boundary     = ~token_active | (sel_valid & sel_last);
+  assign append_first = cand_valid[APPEND] & cand_first[APPEND];
+  assign chunk_first  = cand_valid[CHUNK] & cand_first[CHUNK];
+  assign cand_port    = boundary ? append_first : token_port;
+  assign cand_start   = boundary & (append_first | chunk_first);
+  assign cand_v       = ~boundary & ~dropping & cand_valid[token_port] & cand_middle[token_port];
+  assign cand_page    = cand_header[cand_port][HDR_PAGE_LSB +: PAGE_W];
+  assign cand_slot    = cand_header[cand_port][HDR_SLOT_LSB +: SLOT_W];
+  assign cand_layout  = cand_header[cand_port][HDR_LAYOUT_BIT];
+  assign lookup_page  = cand_page;
+
+  logic                  push_soon;
+  logic [1:0]            bank_blocked;
+
+  assign push_soon       = token_active & ~dropping & sel_valid & sel_last & last_flush;
+  assign bank_blocked[0] = bank_busy[0] | (push_soon & ~last_cmd.bank);
+  assign bank_blocked[1] = bank_busy[1] | (push_soon & last_cmd.bank);
+
+  // tile rules
+  logic                  cand_cm;
+  logic                  same_page;
+  logic                  same_fill;
+  logic                  rule_join;
+  logic                  rule_resume;
+  logic                  rule_fresh;
+  logic                  rule_drop;
+  logic                  fresh_bank;
+  logic                  fresh_bank_free;
+  logic                  tile_ready;
+
+  assign cand_cm     = ~cand_port & ~cand_layout;
+  assign same_page   = tile_page == cand_page;
+  assign same_fill   = tile_fill == {1'b0, cand_slot};
+  assign rule_join   = (tile_state == TILE_FILLING) & same_page & same_fill;
+  assign rule_resume = (tile_state == TILE_OPEN) & same_page & same_fill;
+  assign rule_fresh  = ~rule_join & ~rule_resume & (cand_slot == '0);
+  assign rule_drop   = ~rule_join & ~rule_resume & ~rule_fresh;
+
+  always_comb begin
+    if (tile_state == TILE_NONE) begin
+      fresh_bank      = bank_blocked[0];
+      fresh_bank_free = ~(bank_blocked[0] & bank_blocked[1]);
+    end else begin
+      fresh_bank      = ~tile_bank;
+      fresh_bank_free = ~bank_blocked[~tile_bank];
+    end
+  end
+
+  assign tile_ready = rule_join | (rule_resume & ~bank_blocked[tile_bank]) | (rule_fresh & fresh_bank_free);
+
+  // admission checks
+  logic [BUDGET_W-1:0]   allowance_soon;
+  logic                  allowance_ok;
+  logic                  tracker_ok;
+
+  assign allowance_soon = step_valid ? step_budget : allowance;
+  assign allowance_ok   = cand_port | (allowance_soon != '0);
+  // Any count above the guard blocks a start, because the V entry is not known yet.
+  assign tracker_ok     = ~guard & (lookup_hit ? free_one : free_two);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_start <= 1'b0;
+      verdict_drop  <= 1'b0;
+      verdict_v     <= 1'b0;
+      verdict_port  <= 1'b0;
+    end else begin
+      verdict_start <= cand_start & allowance_ok & (cand_cm ? tile_ready : 1'b1) & tracker_ok;
+      verdict_drop  <= cand_start & allowance_ok & cand_cm & rule_drop;
+      verdict_v     <= cand_v;
+      verdict_port  <= cand_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_start | cand_v) begin
+      verdict_cm          <= cand_cm;
+      verdict_join        <= cand_cm & rule_join;
+      verdict_alloc       <= ~lookup_hit;
+      verdict_reserve     <= lookup_hit ? free_low : free_high;
+      verdict_bank        <= rule_fresh ? fresh_bank : tile_bank;
+      verdict_first_flush <= cand_cm & rule_fresh & (tile_state == TILE_FILLING);
+      if (cand_v) begin
+        verdict_entry <= lookup_hit ? lookup_entry : reserved_entry;
+      end else if (cand_cm & rule_join) begin
+        verdict_entry <= tile_entry;
+      end else if (lookup_hit) begin
+        verdict_entry <= lookup_entry;
+      end else begin
+        verdict_entry <= free_low;
+      end
+    end
+  end
+
+  // tracker requests
+  assign add_valid        = (start & ~verdict_join) | v_take;
+  assign add_alloc        = verdict_alloc;
+  assign add_entry        = verdict_entry;
+  assign add_page         = sel_page;
+  assign add_tile         = ~token_active & verdict_cm;
+  assign reserve_valid    = start;
+  assign reserve_entry    = verdict_reserve;
+  assign release_reserved = v_take;
+
+  // control of the beat at the issue point
+  beat_ctrl_t            sel_ctrl;
+
+  always_comb begin
+    sel_ctrl.key       = ~sel_beat[4];
+    sel_ctrl.half_beat = sel_beat[3:0];
+    sel_ctrl.cm        = token_active ? token_cm & ~sel_beat[4] : verdict_cm;
+    sel_ctrl.bank      = token_active ? token_bank : verdict_bank;
+    sel_ctrl.flush     = token_active ? sel_last & last_flush : verdict_first_flush;
+    if (~token_active | sel_v_first) begin
+      sel_ctrl.page  = sel_page;
+      sel_ctrl.slot  = sel_slot;
+      sel_ctrl.entry = verdict_entry;
+    end else if (sel_beat[4]) begin
+      sel_ctrl.page  = v_page;
+      sel_ctrl.slot  = v_slot;
+      sel_ctrl.entry = v_entry;
+    end else begin
+      sel_ctrl.page  = k_page;
+      sel_ctrl.slot  = k_slot;
+      sel_ctrl.entry = k_entry;
+    end
+  end
+
+  // rotator input stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rot_valid <= 1'b0;
+    end else if (advance) begin
+      rot_valid <= issue;
+    end
+  end
+
+  // Data and control load whenever a beat is at the issue point, so the admission
+  // decision drives only the valid bit.
+  always_ff @(posedge clk) begin
+    if (advance & sel_valid) begin
+      rot_data <= held_data[sel_port];
+      rot_ctrl <= sel_ctrl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & sel_valid & ~sel_beat[4]) begin
+      rot_rope <= held_rope[sel_port];
+    end
+  end
+
+  // token registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_active <= 1'b0;
+      dropping     <= 1'b0;
+    end else if (start | start_drop) begin
+      token_active <= 1'b1;
+      dropping     <= start_drop;
+    end else if ((issue | discard) & sel_last) begin
+      token_active <= 1'b0;
+      dropping     <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start | start_drop) begin
+      token_port <= verdict_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      token_cm       <= verdict_cm;
+      token_bank     <= verdict_bank;
+      k_page         <= sel_page;
+      k_slot         <= sel_slot;
+      k_entry        <= verdict_entry;
+      reserved_entry <= verdict_reserve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_take) begin
+      v_page  <= sel_page;
+      v_slot  <= sel_slot;
+      v_entry <= verdict_entry;
+    end
+  end
+
+  // flush planned at the start of a token
+  logic                  allowance_empty;
+  logic                  tile_last;
+  logic                  plan_flush;
+  logic                  plan_keep;
+
+  assign allowance_empty = step_valid ? (step_budget == '0) : (allowance <= BUDGET_W'(1));
+  assign tile_last       = sel_slot == 5'd31;
+
+  always_comb begin
+    if (verdict_cm) begin
+      plan_flush = tile_last | sel_end | allowance_empty;
+      plan_keep  = ~tile_last;
+    end else begin
+      plan_flush = (tile_state == TILE_FILLING) & allowance_empty;
+      plan_keep  = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_flush <= 1'b0;
+    end else if (start) begin
+      last_flush <= plan_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start & plan_flush) begin
+      if (verdict_cm) begin
+        last_cmd.bank  <= verdict_bank;
+        last_cmd.count <= {1'b0, sel_slot} + 1'b1;
+        last_cmd.page  <= sel_page;
+        last_cmd.entry <= verdict_entry;
+      end else begin
+        last_cmd.bank  <= tile_bank;
+        last_cmd.count <= tile_fill;
+        last_cmd.page  <= tile_page;
+        last_cmd.entry <= tile_entry;
+      end
+      last_cmd.keep <= plan_keep;
+    end
+  end
+
+  // flush command push
+  always_comb begin
+    flush_push = issue & sel_ctrl.flush;
+    if (token_active) begin
+      flush_cmd = last_cmd;
+    end else begin
+      flush_cmd.bank  = tile_bank;
+      flush_cmd.count = tile_fill;
+      flush_cmd.page  = tile_page;
+      flush_cmd.entry = tile_entry;
+      flush_cmd.keep  = 1'b0;
+    end
+  end
+
+  // tile state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_state <= TILE_NONE;
+    end else if (start & verdict_cm) begin
+      if (tile_last) begin
+        tile_state <= TILE_NONE;
+      end else if (plan_flush) begin
+        tile_state <= TILE_OPEN;
+      end else begin
+        tile_state <= TILE_FILLING;
+      end
+    end else if (start & plan_flush) begin
+      tile_state <= TILE_OPEN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start & verdict_cm) begin
+      tile_bank  <= verdict_bank;
+      tile_page  <= sel_page;
+      tile_fill  <= {1'b0, sel_slot} + 1'b1;
+      tile_entry <= verdict_entry;
+    end
+  end
+
+  // step allowance, the step load wins over a token started in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allowance <= '0;
+    end else if (step_valid) begin
+      allowance <= step_budget;
+    end else if (start & (allowance != '0)) begin
+      allowance <= allowance - 1'b1;
+    end
+  end
+
+  // rotator throttle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= '0;
+    end else if (advance) begin
+      if (issue & sel_ctrl.key & (GAP != 0)) begin
+        gap <= GAP_W'(GAP);
+      end else if (!gap_clear) begin
+        gap <= gap - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_dropped <= 1'b0;
+    end else begin
+      token_dropped <= start_drop;
+    end
+  end
+
+  assign busy = held_valid[CHUNK] | held_valid[APPEND] | (pop_beat[CHUNK] != '0) | (pop_beat[APPEND] != '0)
+              | token_active | rot_valid | (tile_state != TILE_NONE);
+
+endmodule
