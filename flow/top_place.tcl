@@ -17,8 +17,8 @@ set dbu [$block getDbUnitsPerMicron]
 # signals on M2 to M7, and only M7 over the slices, whose abstract blocks M1 to M6
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# routability-driven inflation diverged near the end of placement on this strip, so the top is
-# placed for timing alone and its congestion is judged at global routing
+# placed for timing alone, since routability-driven inflation left the same overflow of about 0.2
+# when the placer reverted, and the top's congestion is judged at global routing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # scan chains: four clk chains and the pclk chain of the top's own flops
