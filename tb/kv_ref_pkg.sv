@@ -176,6 +176,12 @@ package kv_ref_pkg;
     logic [127:0] data [32];
     logic [127:0] rope [32];
 
+    function new();
+      dropped = 0;
+      first_accept = -1;
+      last_accept = -1;
+    endfunction
+
     function logic [39:0] header(int beat);
       logic [39:0] value;
       value = '0;
@@ -185,10 +191,6 @@ package kv_ref_pkg;
       value[34] = last;
       value[35] = layout;
       return value;
-    endfunction
-
-    function int page_of(int beat);
-      return (beat < 16) ? kpage : vpage;
     endfunction
 
     function void fill(int low_exponent, int high_exponent);
@@ -279,10 +281,8 @@ package kv_ref_pkg;
     int unwritten [int];
     int acked [int];
     int waiting [int];
-    int page_slice [int];
 
     int scale_base;
-    int token_drops [8];
 
     // per slice admission state
     int allowance [8];
@@ -294,9 +294,9 @@ package kv_ref_pkg;
     logic [63:0] tile_word [8][32][16];
     logic [31:0] tile_scale [8][32];
     kv_token parked [8][$];
-    int parked_k_increment [8][$];
 
     function new();
+      scale_base = 0;
       clear();
     endfunction
 
@@ -313,7 +313,6 @@ package kv_ref_pkg;
         tile_open[s] = 0;
         tile_armed[s] = 0;
         parked[s].delete();
-        parked_k_increment[s].delete();
       end
     endfunction
 
@@ -333,7 +332,6 @@ package kv_ref_pkg;
       unwritten[page]++;
       expected[address].push_back(burst);
       final_image[address] = data;
-      page_slice[page] = slice;
       pending_bursts++;
     endfunction
 
@@ -436,7 +434,6 @@ package kv_ref_pkg;
           increment = TILE_BURSTS;
           joined = 1;
         end else begin
-          token_drops[slice]++;
           token.dropped = 1;
           return -1;
         end
@@ -482,11 +479,6 @@ package kv_ref_pkg;
         increment = admit(slice, token);
         if (increment > 0) add_owed(token.kpage, increment);
       end
-    endfunction
-
-    function bit is_parked(kv_token token);
-      foreach (parked[s]) foreach (parked[s][i]) if (parked[s][i] == token) return 1;
-      return 0;
     endfunction
 
     function int outstanding(int page);

@@ -200,10 +200,6 @@ module kv_write_scheduler_tb;
   bit presetn_was_low;
   int presetn_release_edges;
 
-  // figure windows
-  real window_start_ns;
-  real window_end_ns;
-
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
@@ -230,8 +226,6 @@ module kv_write_scheduler_tb;
     token.vslot = vslot;
     token.last = last;
     token.layout = layout;
-    token.first_accept = -1;
-    token.last_accept = -1;
     token.fill(100, 150);
     return token;
   endfunction
@@ -831,6 +825,11 @@ module kv_write_scheduler_tb;
     int mismatches;
     query_every = 0;
     wait_quiet();
+
+    // every page written in the run must now read free
+    unsure.delete();
+    foreach (page_written[page]) if (query_direct.size() < 128) query_direct.push_back(page);
+    wait_quiet();
     check_status();
     foreach (model.expected[address])
       if (model.expected[address].size() != 0) fail($sformatf("write to %h never came", address));
@@ -848,18 +847,62 @@ module kv_write_scheduler_tb;
     $finish;
   endtask
 
-  initial begin
-    int seed;
-    model = new();
+  // Gate-level runs start from random or all-ones variables, so every piece of bench state
+  // is set here before the first clock edge.
+  function automatic void clear_bench();
+    cycle = 0;
+    errors = 0;
     max_cycles = 60000;
+    for (int s = 0; s < 8; s++) begin
+      page_counter[s] = 0;
+      hold_acks[s] = 0;
+      for (int p = 0; p < 2; p++) begin
+        beat_of[s][p] = 0;
+        offering[s][p] = 0;
+        pace[s][p] = 1;
+        next_offer[s][p] = 0;
+        beats_accepted[s][p] = 0;
+      end
+      for (int e = 0; e < 16; e++) begin
+        entry_users[s][e] = 0;
+        entry_page[s][e] = -1;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      lane_busy[l] = 0;
+      lane_ack[l] = '{due: 0, tag: '0, page: -1, scale: 0, stale: 0};
+      previous_offer[l] = 0;
+    end
     wr_ready_permille = 1000;
+    wr_stall_until = 0;
     ack_latency_min = 10;
     ack_latency_max = 60;
-    step_period = 4096;
-    step_budget = 4095;
+    scale_ack_extra = 0;
+    stale_in_reset = 0;
+    writes_seen = 0;
+    query_every = 0;
+    next_query = 0;
+    query_offered = 0;
+    query_page_now = 0;
+    gather_latency_max = 0;
+    answers = 0;
+    core_running = 0;
     reset_first_edge = 3;
     release_edge = 1 << 30;
-    for (int s = 0; s < 8; s++) for (int p = 0; p < 2; p++) pace[s][p] = 1;
+    core_run_edge = 0;
+    epoch = 0;
+    status_expected = 0;
+    step_period = 4096;
+    step_budget = 4095;
+    next_step = 0;
+    presetn_was_low = 1;
+    presetn_release_edges = 8;
+  endfunction
+
+  initial begin
+    int seed;
+    clear_bench();
+    model = new();
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("run %s", test_name);
@@ -1124,7 +1167,10 @@ module kv_write_scheduler_tb;
     wait_ingress(3, APPEND);
     accepted = beats_accepted[3][CHUNK];
     void'(send_chunk(3, new_page(3), new_page(3), 0, 32, 0, 0));
-    void'(send_chunk(3, new_page(3), new_page(3), 0, 28, 1, 0));
+    void'(send_chunk(3, new_page(3), new_page(3), 0, 32, 0, 0));
+    void'(send_chunk(3, new_page(3), new_page(3), 0, 6, 1, 0));
+    wait_until_cycle(start + 1300);
+    set_budget(23);
     wait_until_cycle(start + 2600 - 30);
     accepted = beats_accepted[3][CHUNK] - accepted;
     $display("slice 3 took %0d chunk beats in a step of budget 64 after 20 appends", accepted);
@@ -1138,7 +1184,14 @@ module kv_write_scheduler_tb;
     $display("FIGURE tail_stall_cycles_token_major %0d", stall[1]);
     if (stall[1] != 0) fail($sformatf("token-major tail stalled the next chunk %0d cycles", stall[1]));
     if (stall[0] > 640 - 32 * 4) fail($sformatf("channel-major tail stalled the next chunk %0d cycles", stall[0]));
-    wait_until_cycle(start + 2600 + 40);
+
+    // step 1 has a budget of 23
+    phase("step 1: budget 23");
+    accepted = beats_accepted[3][CHUNK];
+    wait_until_cycle(start + 2 * 2600 - 30);
+    accepted = beats_accepted[3][CHUNK] - accepted;
+    if (accepted < 23 * 32 - 3 || accepted > 23 * 32 + 3) fail($sformatf("%0d chunk beats in a step of budget 23", accepted));
+    wait_until_cycle(start + 2 * 2600 + 40);
   endtask
 
   // resets
@@ -1161,7 +1214,9 @@ module kv_write_scheduler_tb;
     for (int s = 0; s < 4; s++) for (int i = 1; i <= page_counter[s]; i++) query_page_list.push_back(((s + 1) << 12) + i);
     query_every = 5;
     next_query = cycle;
-    wait_cycles(700);
+    wait_cycles(690);
+    query_every = 1;
+    wait_cycles(10);
     core_reset_begin();
     pages = '{new_page(0), new_page(0), new_page(1), new_page(1), new_page(4), new_page(4), new_page(2), new_page(2)};
     void'(send_appends(0, pages[0], pages[1], 0, 4));
@@ -1185,10 +1240,10 @@ module kv_write_scheduler_tb;
     ack_latency_min = 10;
     ack_latency_max = 40;
     wait_cycles(200);
-    injected.push_back('{due: 0, tag: {2'(epoch), 3'd0, 4'd5}, page: -1, scale: 0, stale: 0});
-    wait_cycles(60);
-    injected.push_back('{due: 0, tag: {2'(epoch), 3'd7, 4'd3}, page: -1, scale: 0, stale: 0});
-    wait_cycles(20);
+    for (int s = 0; s < 8; s++) begin
+      injected.push_back('{due: 0, tag: {2'(epoch), 3'(s), 4'(5 + s)}, page: -1, scale: 0, stale: 0});
+      wait_cycles(40);
+    end
     check_status();
     clear_status();
 
@@ -1446,9 +1501,9 @@ module kv_write_scheduler_tb;
     end
   endfunction
 
-  task automatic wait_page_written(input int page, input int count);
+  task automatic wait_page_written(input int page, input int count, input int limit = 2000);
     int stop;
-    stop = cycle + 2000;
+    stop = cycle + limit;
     while ((!page_written.exists(page) || page_written[page] < count) && cycle < stop) @(posedge clk);
     if (cycle >= stop) fail($sformatf("page %h never reached %0d writes", page, count));
   endtask
@@ -1460,7 +1515,7 @@ module kv_write_scheduler_tb;
     int unused;
     int last_ack;
     kv_token token;
-    max_cycles = 24000;
+    max_cycles = 30000;
     common_start();
     ack_latency_min = 10;
     ack_latency_max = 20;
@@ -1515,13 +1570,16 @@ module kv_write_scheduler_tb;
     wait_quiet();
     pace[0][APPEND] = 1;
 
-    phase("T6: the same page restarted at slot 0 while filling");
+    phase("T6: the same page restarted at slot 0 while filling, on every slice");
     ack_latency_min = 10;
     ack_latency_max = 40;
-    kpage = new_page(1);
-    void'(send_chunk(1, kpage, new_page(1), 0, 3, 0, 0));
-    void'(send_chunk(1, kpage, new_page(1), 0, 2, 1, 0));
-    query_page_list = '{kpage};
+    query_page_list = '{};
+    for (int s = 0; s < 8; s++) begin
+      kpage = new_page(s);
+      void'(send_chunk(s, kpage, new_page(s), 0, 1 + s % 4, 0, 0));
+      void'(send_chunk(s, kpage, new_page(s), 0, 2, 1, 0));
+      query_page_list.push_back(kpage);
+    end
     query_every = 3;
     next_query = cycle;
     wait_drained();
@@ -1543,6 +1601,22 @@ module kv_write_scheduler_tb;
     release_acks(vpage, 2);
     wait_cycles(10);
     hold_acks[2] = 0;
+    wait_drained();
+    wait_cycles(10);
+    wait_quiet();
+
+    phase("count guard: a tile page resumed until it owes more than 880 bursts");
+    hold_acks[4] = 1;
+    kpage = new_page(4);
+    vpage = new_page(4);
+    void'(send_chunk(4, kpage, vpage, 0, 7, 0, 0));
+    foreach (tokens[4][CHUNK][i]) tokens[4][CHUNK][i].last = 1;
+    token = send_chunk(4, kpage, vpage, 7, 1, 1, 0);
+    wait_page_written(kpage, 7 * 132, 6000);
+    wait_cycles(300);
+    if (first_write.exists(vpage) && page_written[vpage] > 7 * 5)
+      fail("a token was admitted onto a page that owes more than 880 bursts");
+    hold_acks[4] = 0;
     wait_drained();
     wait_cycles(10);
     wait_quiet();
