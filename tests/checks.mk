@@ -1,6 +1,6 @@
 CHECKS_DIR := build/checks
 
-.PHONY: scan-check scan-check-level scan-check-fault xcheck xcheck-fault
+.PHONY: scan-check scan-check-level scan-check-fault xcheck xcheck-rtl xcheck-fault
 
 # scan shift through every chain of a placed database, then once through a broken chain
 LEVEL ?= kv_slice
@@ -25,3 +25,17 @@ scan-check-fault: $(SLICE_DIR)/3_gplace.odb
 	@grep 'SI moved' $(CHECKS_DIR)/scan_fault/damage.log
 	@grep 'FAIL' $(CHECKS_DIR)/scan_fault/check.log
 	@echo "broken chain: the scan check failed as it must"
+
+# four-state run of the top RTL from power-up, then once with an ingress that has lost a reset
+xcheck: xcheck-rtl xcheck-fault
+
+xcheck-rtl:
+	tests/xcheck/xcheck.sh $(CHECKS_DIR)/xcheck $(TOP_RTL)
+
+xcheck-fault:
+	@files=$$(python3 tests/cases/unreset_ingress.py $(CHECKS_DIR)/xcheck_fault/rtl) && \
+	if tests/xcheck/xcheck.sh $(CHECKS_DIR)/xcheck_fault $$files > $(CHECKS_DIR)/xcheck_fault/check.log 2>&1; then \
+	  cat $(CHECKS_DIR)/xcheck_fault/check.log; echo "the four-state check passed an ingress without reset"; exit 1; fi
+	@grep -q '^XCHECK FAIL' $(CHECKS_DIR)/xcheck_fault/check.log || { cat $(CHECKS_DIR)/xcheck_fault/check.log; exit 1; }
+	@cat $(CHECKS_DIR)/xcheck_fault/check.log
+	@echo "ingress without reset: the four-state check failed as it must"
