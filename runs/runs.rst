@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow, at the slow corner with the 5% derates. Until the clock tree is
+built the clock is ideal and parasitics are estimated from placement, and hold misses at the
+SRAM inputs are left to hold repair after the tree. Overflow is global placement's final density
+overflow. Cell area excludes taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 9 9 9 9 7 11 8
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``kv_slice`` first placement, margin 0
+     - 320211c
+     - 4_place
+     - -3.9
+     - -3.9
+     - -11.1
+     - 0.099
+     - not run
+     - 7,634
+     - `kv_slice_first_placement`_
+   * - ``kv_slice`` first placement, margin 20 ps
+     - 320211c
+     - 4_place
+     - +17.0
+     - 0
+     - -11.1
+     - 0.099
+     - not run
+     - 7,634
+     - `kv_slice_first_placement`_
+
+.. _kv_slice_first_placement: kv_slice_first_placement.rst
