@@ -69,12 +69,13 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # register transfer from pclk to clk
-# the request crosses through a kv_sync chain, so it is bounded to one core period and has no hold check
-set_max_delay 1176 -ignore_clock_latency -to [get_cells u_config_core.u_request_sync.meta*]
-set_false_path -hold -to [get_cells u_config_core.u_request_sync.meta*]
+# the request crosses through a kv_sync chain, bounded to one core period with no hold check,
+# and the scan path into its first stage keeps its own checks
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_config_core.u_request_sync.meta*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_config_core.u_request_sync.meta*]
 # the transfer register is held stable from before the request rises until the synchronized
-# acknowledge falls, so the core captures it at least two core cycles after it settled;
-# the bound keeps its wires shorter than the request's path and the hold check is not needed
+# acknowledge falls, and the core captures it two core cycles after the request is synchronized,
+# so the bound keeps its wires shorter than the request's path and no hold check is needed
 set transfer [get_cells {transfer_period* transfer_budget* transfer_scale_base* transfer_clear* transfer_reload*}]
 set_max_delay 1176 -ignore_clock_latency -from $transfer -to [get_clocks clk]
 set_false_path -hold -from $transfer -to [get_clocks clk]
@@ -83,5 +84,5 @@ set_false_path -hold -from $transfer -to [get_clocks clk]
 # each bit crosses through its own kv_sync chain, the epoch in Gray code and the status as sticky
 # levels, so the first stages are bounded to one core period and have no hold check
 set apb_sync [get_cells {u_apb_regs.u_ack_sync.meta* u_apb_regs.u_reload_sync.meta* u_apb_regs.g_status_sync*.meta* u_apb_regs.u_epoch_sync.meta*}]
-set_max_delay 1176 -ignore_clock_latency -to $apb_sync
-set_false_path -hold -to $apb_sync
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
+set_false_path -hold -from [get_clocks clk] -to $apb_sync

@@ -46,8 +46,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # register transfer from pclk to clk
 # the chains never mix the clocks, but the functional crossings stay in the netlist and keep
 # the bounds of the functional mode
-set_max_delay 1176 -ignore_clock_latency -to [get_cells u_config_core.u_request_sync.meta*]
-set_false_path -hold -to [get_cells u_config_core.u_request_sync.meta*]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_config_core.u_request_sync.meta*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_config_core.u_request_sync.meta*]
 # held stable under the handshake, captured two core cycles after the request is synchronized
 set transfer [get_cells {transfer_period* transfer_budget* transfer_scale_base* transfer_clear* transfer_reload*}]
 set_max_delay 1176 -ignore_clock_latency -from $transfer -to [get_clocks clk]
@@ -56,5 +56,5 @@ set_false_path -hold -from $transfer -to [get_clocks clk]
 # acknowledge, reload request, status and epoch from clk to pclk
 # one kv_sync chain per bit, the epoch in Gray code and the status as sticky levels
 set apb_sync [get_cells {u_apb_regs.u_ack_sync.meta* u_apb_regs.u_reload_sync.meta* u_apb_regs.g_status_sync*.meta* u_apb_regs.u_epoch_sync.meta*}]
-set_max_delay 1176 -ignore_clock_latency -to $apb_sync
-set_false_path -hold -to $apb_sync
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
+set_false_path -hold -from [get_clocks clk] -to $apb_sync
