@@ -102,6 +102,9 @@ The worst paths are the broadcasts from the center band to the southern slices. 
 ``scale_base[4]`` to ``u_slice7`` runs through an inverter and 12 buffers to 1,101 ps, and the estimated view
 asks for a setup time of 653 ps at that pin. Placement estimates every wire with the platform's
 average signal resistance (32 ohm/um), while these wires are meant to run on M7 (12.5 ohm/um).
+Timed again on the same placement with every signal wire taken as M7 (``set_wire_rc -signal
+-layer M7``, optimistic for the short wires), WNS is -197.9 ps and TNS -1,098 ps, and the five
+worst endpoints are ``scale_base`` pins of slices 6 and 7.
 
 The top has 38,743 cells at the floorplan and 49,545 placed, of which 6,181 are port buffers and
 about 4,570 are buffers that timing-driven placement put on long wires. It has 11,633 flops, of
