@@ -135,9 +135,8 @@ proc check_scan {chains} {
     return
   }
   foreach chain $chains {
-    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {$driver eq "" || [string match port:* $driver] || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
       fail "scan_out\[$chain\] is not driven by a scan flop"
       continue
     }
@@ -147,12 +146,12 @@ proc check_scan {chains} {
     while {$length < 100000} {
       incr length
       dict set seen [$inst getName] 1
-      set source [[$inst findITerm SI] getNet]
-      if {[llength [$source getBTerms]] > 0} {
+      set previous [driver_through_buffers [[$inst findITerm SI] getNet]]
+      if {[string match port:* $previous]} {
         break
       }
-      set previous [$source getFirstOutput]
-      if {$previous eq "NULL" || [dict exists $seen [[$previous getInst] getName]]} {
+      if {$previous eq "" || ![string match SDF* [[[$previous getInst] getMaster] getName]] ||
+          [dict exists $seen [[$previous getInst] getName]]} {
         fail "scan chain $chain is broken at [$inst getName]"
         set length -1
         break
@@ -160,7 +159,7 @@ proc check_scan {chains} {
       set inst [$previous getInst]
     }
     if {$length > 0} {
-      set start [[lindex [$source getBTerms] 0] getName]
+      set start [string range $previous 5 end]
       if {$start ne "scan_in\[$chain\]"} {
         fail "scan chain $chain starts at $start"
       } else {
@@ -168,6 +167,30 @@ proc check_scan {chains} {
       }
     }
   }
+}
+
+# the driving pin of a net, looking back through buffers; a port is returned as port:NAME
+proc driver_through_buffers {net} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port:[$bterm getName]"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
 }
 
 if {$design eq "kv_slice"} {
@@ -235,28 +258,31 @@ if {$design eq "kv_slice"} {
     }
     set scale [lindex $scale 0]
     set box [$scale getBBox]
-    if {[$box xMax] != [$core xMax] || [$scale getOrient] ne "R0" || [$box yMax] > [[lindex $row 0 0] getBBox] yMin]} {
+    if {[$box xMax] != [$core xMax] || [$scale getOrient] ne "R0" || [$box yMax] > [[[lindex $row 0 0] getBBox] yMin]} {
       fail "[$scale getName] is not at the east edge under the row with its pins facing west ([$scale getOrient])"
     } else {
       pass "scale store at the east edge under the row, pins facing west"
     }
   }
 
-  # keep-outs: no cell on a macro or within its halo
+  # keep-outs: no cell on a macro or within its halo, once cells are legalized
+  if {$stage eq "gplace"} {
+    puts "skip halo check: global placement leaves cells unlegalized over the macros"
+  }
   set halo [expr {round(1.0 * $dbu)}]
   set intruders 0
   foreach inst $macros {
     set box [$inst getBBox]
     set keepout [odb::Rect x [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     foreach cell $cells {
-      if {[$cell isPlaced] && [overlaps [$cell getBBox] $keepout]} {
+      if {$stage ne "gplace" && [$cell isPlaced] && [overlaps [$cell getBBox] $keepout]} {
         incr intruders
       }
     }
   }
   if {$intruders > 0} {
     fail "$intruders cells inside a macro halo"
-  } else {
+  } elseif {$stage ne "gplace"} {
     pass "no cell inside a macro or its halo"
   }
 
