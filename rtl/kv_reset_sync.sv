@@ -7,6 +7,9 @@ module kv_reset_sync (
   logic stage;
 
   // the only flops in the design with an asynchronous reset
+  // keep stops synthesis from merging copies that share a reset input, because each copy
+  // is placed beside the logic that it resets
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage <= 1'b0;

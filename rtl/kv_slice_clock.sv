@@ -7,7 +7,6 @@ module kv_slice_clock (
   input  logic append_valid,
   input  logic step_pending,
   input  logic ack_wake,
-  input  logic ack_delivery,
   input  logic slice_idle,
   output logic gate_enable,
   output logic clocked,
@@ -20,7 +19,7 @@ module kv_slice_clock (
 
   // one more cycle after an ingress valid covers the lag of the registered idle
   assign enable_next = !run | chunk_valid | append_valid | ingress_seen | step_pending
-                     | ack_wake | ack_delivery | !slice_idle;
+                     | ack_wake | !slice_idle;
 
   // the gate is forced open from the first edge of a core reset until reload is done
   always_ff @(posedge clk) begin

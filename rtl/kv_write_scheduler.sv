@@ -98,6 +98,8 @@ module kv_write_scheduler
 
   logic [SLICES-1:0]     slice_ack_dropped;
   logic [SLICES-1:0]     slice_token_dropped;
+  logic [SLICES-1:0]     status_ack_dropped;
+  logic [SLICES-1:0]     status_token_dropped;
   logic [SLICES-1:0]     clocked;
 
   kv_apb_regs u_apb_regs (
@@ -140,8 +142,8 @@ module kv_write_scheduler
     .step_budget         (step_budget),
     .scale_base          (scale_base),
     .stale_dropped       (stale_dropped),
-    .ack_dropped         (slice_ack_dropped & clocked),
-    .token_dropped       (slice_token_dropped & clocked),
+    .ack_dropped         (status_ack_dropped),
+    .token_dropped       (status_token_dropped),
     .status              (core_status),
     .epoch               (epoch),
     .epoch_gray          (epoch_gray)
@@ -208,7 +210,6 @@ module kv_write_scheduler
   assign gather_resp_hold = response_hold & core_rst_n;
 
   // slices
-  logic [SLICES-1:0]                 slice_rst_n;
   logic [SLICES-1:0]                 slice_clk;
   logic [SLICES-1:0]                 ingress_open;
   logic [SLICES-1:0]                 slice_chunk_ready;
@@ -230,23 +231,59 @@ module kv_write_scheduler
   logic [SLICES-1:0][BURST_W-1:0]    head_data;
   logic [SLICES-1:0][ENTRY_W-1:0]    head_entry;
 
-  // slice reset, one register stage in the channel beside each slice
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {SLICES{core_rst_n}};
-  end
+  // channel beside each slice
+  // The far slices are up to 700 um from the center band. Everything in this block is placed
+  // in the channel beside its slice, so a slice pin sees a register or one gate after it.
+  for (genvar s = 0; s < SLICES; s++) begin : g_channel
+    logic                reset_n;
+    logic                run;
+    logic                slice_rst_n;
+    logic                ack_dropped;
+    logic                token_dropped;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    // own synchronizer, so the ready outputs fall at the assertion of rst_n
+    kv_reset_sync u_reset (
+      .clk          (clk),
+      .reset_n      (rst_n),
+      .sync_reset_n (reset_n)
+    );
 
+    // the eight copies have the same inputs, and keep stops synthesis from merging them
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n <= reset_n;
+      if (!reset_n) begin
+        run <= 1'b0;
+      end else begin
+        run <= core_run;
+      end
+    end
+
+    // status pulses
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        ack_dropped <= 1'b0;
+        token_dropped <= 1'b0;
+      end else begin
+        ack_dropped <= slice_ack_dropped[s] & clocked[s];
+        token_dropped <= slice_token_dropped[s] & clocked[s];
+      end
+    end
+
+    assign status_ack_dropped[s] = ack_dropped;
+    assign status_token_dropped[s] = token_dropped;
+
+    // The two ack terms are joined before the port, because synthesis would otherwise name the
+    // wake register after it, and that register belongs in the center band.
     kv_slice_clock u_clock (
       .clk          (clk),
-      .rst_n        (core_rst_n),
-      .run          (core_run),
+      .rst_n        (reset_n),
+      .run          (run),
       .scan_en      (scan_en),
       .chunk_valid  (chunk_valid[s]),
       .append_valid (append_valid[s]),
       .step_pending (step_pending[s]),
-      .ack_wake     (ack_wake[s]),
-      .ack_delivery (|slice_ack_valid[s]),
+      .ack_wake     (ack_wake[s] | (|slice_ack_valid[s])),
       .slice_idle   (slice_idle[s]),
       .gate_enable  (gate_enable[s]),
       .clocked      (clocked[s]),
@@ -257,8 +294,12 @@ module kv_write_scheduler
     // ingress handshake
     // valid is masked as well as ready, because the slice sees the raw port
     // while its gate is held open during reload
-    assign chunk_ready[s] = slice_chunk_ready[s] & ingress_open[s] & core_rst_n;
-    assign append_ready[s] = slice_append_ready[s] & ingress_open[s] & core_rst_n;
+    assign chunk_ready[s] = slice_chunk_ready[s] & ingress_open[s] & reset_n;
+    assign append_ready[s] = slice_append_ready[s] & ingress_open[s] & reset_n;
+
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
     kv_xbar_queue u_queue (
       .clk          (clk),
@@ -281,7 +322,7 @@ module kv_write_scheduler
 
   kv_slice u_slice0 (
     .clk                (slice_clk[0]),
-    .rst_n              (slice_rst_n[0]),
+    .rst_n              (g_channel[0].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
     .scan_out           (slice_scan_out[0]),
@@ -316,7 +357,7 @@ module kv_write_scheduler
 
   kv_slice u_slice1 (
     .clk                (slice_clk[1]),
-    .rst_n              (slice_rst_n[1]),
+    .rst_n              (g_channel[1].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
     .scan_out           (slice_scan_out[1]),
@@ -351,7 +392,7 @@ module kv_write_scheduler
 
   kv_slice u_slice2 (
     .clk                (slice_clk[2]),
-    .rst_n              (slice_rst_n[2]),
+    .rst_n              (g_channel[2].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
     .scan_out           (slice_scan_out[2]),
@@ -386,7 +427,7 @@ module kv_write_scheduler
 
   kv_slice u_slice3 (
     .clk                (slice_clk[3]),
-    .rst_n              (slice_rst_n[3]),
+    .rst_n              (g_channel[3].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
     .scan_out           (slice_scan_out[3]),
@@ -421,7 +462,7 @@ module kv_write_scheduler
 
   kv_slice u_slice4 (
     .clk                (slice_clk[4]),
-    .rst_n              (slice_rst_n[4]),
+    .rst_n              (g_channel[4].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[19:16]),
     .scan_out           (slice_scan_out[4]),
@@ -456,7 +497,7 @@ module kv_write_scheduler
 
   kv_slice u_slice5 (
     .clk                (slice_clk[5]),
-    .rst_n              (slice_rst_n[5]),
+    .rst_n              (g_channel[5].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[23:20]),
     .scan_out           (slice_scan_out[5]),
@@ -491,7 +532,7 @@ module kv_write_scheduler
 
   kv_slice u_slice6 (
     .clk                (slice_clk[6]),
-    .rst_n              (slice_rst_n[6]),
+    .rst_n              (g_channel[6].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[27:24]),
     .scan_out           (slice_scan_out[6]),
@@ -526,7 +567,7 @@ module kv_write_scheduler
 
   kv_slice u_slice7 (
     .clk                (slice_clk[7]),
-    .rst_n              (slice_rst_n[7]),
+    .rst_n              (g_channel[7].slice_rst_n),
     .scan_en            (scan_en),
     .scan_in            (scan_in[31:28]),
     .scan_out           (slice_scan_out[7]),
