@@ -5,6 +5,7 @@ module kv_slice_clock (
   input  logic scan_en,
   input  logic chunk_valid,
   input  logic append_valid,
+  input  logic step_wake,
   input  logic step_pending,
   input  logic ack_wake,
   input  logic slice_idle,
@@ -18,7 +19,8 @@ module kv_slice_clock (
   logic enable_next;
 
   // one more cycle after an ingress valid covers the lag of the registered idle
-  assign enable_next = !run | chunk_valid | append_valid | ingress_seen | step_pending
+  // step_wake comes a cycle before step_valid, so the gate is open for its delivery
+  assign enable_next = !run | chunk_valid | append_valid | ingress_seen | step_wake | step_pending
                      | ack_wake | !slice_idle;
 
   // the gate is forced open from the first edge of a core reset until reload is done

@@ -5,10 +5,8 @@ module kv_step_scheduler
   input  logic                rst_n,
   input  logic [PERIOD_W-1:0] step_period,
   input  logic [BUDGET_W-1:0] step_budget,
-  input  logic [SLICES-1:0]   gate_enable,
-  output logic [SLICES-1:0]   step_pending,
-  output logic [SLICES-1:0]   step_valid,
-  output logic [BUDGET_W-1:0] broadcast_budget
+  output logic [BUDGET_W-1:0] broadcast_budget,
+  output logic                budget_latched
 );
 
   localparam logic [PERIOD_W-1:0] SHORTEST_PERIOD = PERIOD_W'(64);
@@ -43,16 +41,12 @@ module kv_step_scheduler
     end
   end
 
-  // a step waits for its slice gate, so the slice sees step_valid on a clocked edge
-  assign step_valid = step_pending & gate_enable;
-
+  // the channel copies load from broadcast_budget while this is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_pending <= '0;
-    end else if (boundary) begin
-      step_pending <= '1;
+      budget_latched <= 1'b0;
     end else begin
-      step_pending <= step_pending & ~gate_enable;
+      budget_latched <= boundary;
     end
   end
 

@@ -88,8 +88,8 @@ module kv_write_scheduler
   logic                  transfer_reload;
   logic                  transfer_ack;
   logic                  reload_request;
-  logic [PERIOD_W-1:0]   step_period;
-  logic [BUDGET_W-1:0]   step_budget;
+  logic [PERIOD_W-1:0]   core_step_period;
+  logic [BUDGET_W-1:0]   core_step_budget;
   logic [ADDR_W-1:0]     scale_base;
   logic [2*SLICES:0]     core_status;
   logic [EPOCH_W-1:0]    epoch;
@@ -138,8 +138,8 @@ module kv_write_scheduler
     .transfer_ack        (transfer_ack),
     .reload_request      (reload_request),
     .core_run            (core_run),
-    .step_period         (step_period),
-    .step_budget         (step_budget),
+    .step_period         (core_step_period),
+    .step_budget         (core_step_budget),
     .scale_base          (scale_base),
     .stale_dropped       (stale_dropped),
     .ack_dropped         (status_ack_dropped),
@@ -150,20 +150,16 @@ module kv_write_scheduler
   );
 
   // step scheduler
-  logic [SLICES-1:0]     gate_enable;
-  logic [SLICES-1:0]     step_pending;
-  logic [SLICES-1:0]     step_valid;
   logic [BUDGET_W-1:0]   broadcast_budget;
+  logic                  budget_latched;
 
   kv_step_scheduler u_step_scheduler (
     .clk              (clk),
     .rst_n            (live),
-    .step_period      (step_period),
-    .step_budget      (step_budget),
-    .gate_enable      (gate_enable),
-    .step_pending     (step_pending),
-    .step_valid       (step_valid),
-    .broadcast_budget (broadcast_budget)
+    .step_period      (core_step_period),
+    .step_budget      (core_step_budget),
+    .broadcast_budget (broadcast_budget),
+    .budget_latched   (budget_latched)
   );
 
   // ack return
@@ -211,6 +207,8 @@ module kv_write_scheduler
 
   // slices
   logic [SLICES-1:0]                 slice_clk;
+  logic [SLICES-1:0]                 gate_enable;
+  logic [SLICES-1:0]                 step_valid;
   logic [SLICES-1:0]                 ingress_open;
   logic [SLICES-1:0]                 slice_chunk_ready;
   logic [SLICES-1:0]                 slice_append_ready;
@@ -238,6 +236,8 @@ module kv_write_scheduler
     logic                reset_n;
     logic                run;
     logic                slice_rst_n;
+    logic [BUDGET_W-1:0] step_budget;
+    logic                step_pending;
     logic                ack_dropped;
     logic                token_dropped;
 
@@ -258,6 +258,29 @@ module kv_write_scheduler
         run <= core_run;
       end
     end
+
+    // step delivery
+    // step_valid follows the budget copy by a cycle, so the allowance never loads from the
+    // center band in one cycle
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (budget_latched) begin
+        step_budget <= broadcast_budget;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!run) begin
+        step_pending <= 1'b0;
+      end else if (budget_latched) begin
+        step_pending <= 1'b1;
+      end else if (gate_enable[s]) begin
+        step_pending <= 1'b0;
+      end
+    end
+
+    // a step waits for its slice gate, so the slice sees step_valid on a clocked edge
+    assign step_valid[s] = step_pending & gate_enable[s];
 
     // status pulses
     always_ff @(posedge clk) begin
@@ -282,7 +305,8 @@ module kv_write_scheduler
       .scan_en      (scan_en),
       .chunk_valid  (chunk_valid[s]),
       .append_valid (append_valid[s]),
-      .step_pending (step_pending[s]),
+      .step_wake    (budget_latched),
+      .step_pending (step_pending),
       .ack_wake     (ack_wake[s] | (|slice_ack_valid[s])),
       .slice_idle   (slice_idle[s]),
       .gate_enable  (gate_enable[s]),
@@ -348,7 +372,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[0]),
     .step_valid         (step_valid[0]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[0].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[0]),
     .ack_dropped        (slice_ack_dropped[0]),
@@ -383,7 +407,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[1]),
     .step_valid         (step_valid[1]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[1].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[1]),
     .ack_dropped        (slice_ack_dropped[1]),
@@ -418,7 +442,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[2]),
     .step_valid         (step_valid[2]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[2].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[2]),
     .ack_dropped        (slice_ack_dropped[2]),
@@ -453,7 +477,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[3]),
     .step_valid         (step_valid[3]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[3].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[3]),
     .ack_dropped        (slice_ack_dropped[3]),
@@ -488,7 +512,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[4]),
     .step_valid         (step_valid[4]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[4].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[4]),
     .ack_dropped        (slice_ack_dropped[4]),
@@ -523,7 +547,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[5]),
     .step_valid         (step_valid[5]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[5].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[5]),
     .ack_dropped        (slice_ack_dropped[5]),
@@ -558,7 +582,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[6]),
     .step_valid         (step_valid[6]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[6].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[6]),
     .ack_dropped        (slice_ack_dropped[6]),
@@ -593,7 +617,7 @@ module kv_write_scheduler
     .gather_query_page  (slice_query_page),
     .gather_hit         (slice_hit[7]),
     .step_valid         (step_valid[7]),
-    .step_budget        (broadcast_budget),
+    .step_budget        (g_channel[7].step_budget),
     .scale_base         (scale_base),
     .idle               (slice_idle[7]),
     .ack_dropped        (slice_ack_dropped[7]),

@@ -245,6 +245,51 @@ module kv_write_scheduler_tb;
     end
   end
 
+  // step delivery from the channel copies
+  // a step reaches every slice exactly two cycles after its boundary, with the budget latched
+  // there
+  longint      live_cycles = 0;
+  logic        boundary_at [longint];
+  logic [11:0] budget_at [longint];
+
+  function automatic logic [11:0] slice_budget(int s);
+    case (s)
+      0: return dut.u_slice0.step_budget;
+      1: return dut.u_slice1.step_budget;
+      2: return dut.u_slice2.step_budget;
+      3: return dut.u_slice3.step_budget;
+      4: return dut.u_slice4.step_budget;
+      5: return dut.u_slice5.step_budget;
+      6: return dut.u_slice6.step_budget;
+      default: return dut.u_slice7.step_budget;
+    endcase
+  endfunction
+
+  int step_offset;
+  int steps_delivered = 0;
+
+  always @(negedge clk) begin
+    step_offset = 2 - broken("offset");
+    live_cycles = (rst_n && dut.live) ? live_cycles + 1 : 0;
+    boundary_at[cycle] = dut.live && dut.u_step_scheduler.boundary;
+    budget_at[cycle] = dut.core_step_budget;
+    if (live_cycles > 2) begin
+      checks++;
+      if (dut.step_valid !== (boundary_at[cycle - step_offset] ? 8'hff : 8'h00)) begin
+        fail($sformatf("step_valid %b, boundary two cycles before %0d", dut.step_valid, boundary_at[cycle - step_offset]));
+      end
+      if (boundary_at[cycle - step_offset]) begin
+        steps_delivered++;
+        for (int s = 0; s < 8; s++) begin
+          check(slice_budget(s) === budget_at[cycle - step_offset],
+                $sformatf("slice %0d step budget %0d, latched %0d", s, slice_budget(s), budget_at[cycle - step_offset]));
+        end
+      end
+    end
+    boundary_at.delete(cycle - 3);
+    budget_at.delete(cycle - 3);
+  end
+
   // APB master
   task automatic apb_access(logic write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output logic error, output int waits);
@@ -531,6 +576,8 @@ module kv_write_scheduler_tb;
       apb_expect(12'h014, 32'd2);
     end
 
+    $display("steps delivered %0d", steps_delivered);
+    check(steps_delivered > 0, "no step was delivered");
     $display("test %s: %0d checks, %0d writes, %0d beats accepted", test, checks, writes, accepted_total);
     if (errors == 0 && checks > 10) begin
       $display("BENCH PASS");
