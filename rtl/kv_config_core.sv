@@ -13,6 +13,7 @@ module kv_config_core
   output logic                transfer_ack,
   output logic                reload_request,
   output logic                core_run,
+  output logic                config_loaded,
   output logic [PERIOD_W-1:0] step_period,
   output logic [BUDGET_W-1:0] step_budget,
   output logic [ADDR_W-1:0]   scale_base,
@@ -57,6 +58,11 @@ module kv_config_core
       step_budget <= transfer_budget;
       scale_base <= transfer_scale_base;
     end
+  end
+
+  // load enable of the copies beside the slices
+  always_ff @(posedge clk) begin
+    config_loaded <= capture;
   end
 
   // sticky status, a new event wins over a clear

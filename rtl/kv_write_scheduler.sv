@@ -88,9 +88,10 @@ module kv_write_scheduler
   logic                  transfer_reload;
   logic                  transfer_ack;
   logic                  reload_request;
+  logic                  config_loaded;
   logic [PERIOD_W-1:0]   core_step_period;
   logic [BUDGET_W-1:0]   core_step_budget;
-  logic [ADDR_W-1:0]     scale_base;
+  logic [ADDR_W-1:0]     core_scale_base;
   logic [2*SLICES:0]     core_status;
   logic [EPOCH_W-1:0]    epoch;
   logic [EPOCH_W-1:0]    epoch_gray;
@@ -138,9 +139,10 @@ module kv_write_scheduler
     .transfer_ack        (transfer_ack),
     .reload_request      (reload_request),
     .core_run            (core_run),
+    .config_loaded       (config_loaded),
     .step_period         (core_step_period),
     .step_budget         (core_step_budget),
-    .scale_base          (scale_base),
+    .scale_base          (core_scale_base),
     .stale_dropped       (stale_dropped),
     .ack_dropped         (status_ack_dropped),
     .token_dropped       (status_token_dropped),
@@ -236,6 +238,7 @@ module kv_write_scheduler
     logic                reset_n;
     logic                run;
     logic                slice_rst_n;
+    logic [ADDR_W-1:0]   scale_base;
     logic [BUDGET_W-1:0] step_budget;
     logic                step_pending;
     logic                ack_dropped;
@@ -256,6 +259,14 @@ module kv_write_scheduler
         run <= 1'b0;
       end else begin
         run <= core_run;
+      end
+    end
+
+    // scale base one cycle behind the core copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (config_loaded) begin
+        scale_base <= core_scale_base;
       end
     end
 
@@ -373,7 +384,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[0]),
     .step_valid         (step_valid[0]),
     .step_budget        (g_channel[0].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[0].scale_base),
     .idle               (slice_idle[0]),
     .ack_dropped        (slice_ack_dropped[0]),
     .token_dropped      (slice_token_dropped[0])
@@ -408,7 +419,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[1]),
     .step_valid         (step_valid[1]),
     .step_budget        (g_channel[1].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[1].scale_base),
     .idle               (slice_idle[1]),
     .ack_dropped        (slice_ack_dropped[1]),
     .token_dropped      (slice_token_dropped[1])
@@ -443,7 +454,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[2]),
     .step_valid         (step_valid[2]),
     .step_budget        (g_channel[2].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[2].scale_base),
     .idle               (slice_idle[2]),
     .ack_dropped        (slice_ack_dropped[2]),
     .token_dropped      (slice_token_dropped[2])
@@ -478,7 +489,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[3]),
     .step_valid         (step_valid[3]),
     .step_budget        (g_channel[3].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[3].scale_base),
     .idle               (slice_idle[3]),
     .ack_dropped        (slice_ack_dropped[3]),
     .token_dropped      (slice_token_dropped[3])
@@ -513,7 +524,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[4]),
     .step_valid         (step_valid[4]),
     .step_budget        (g_channel[4].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[4].scale_base),
     .idle               (slice_idle[4]),
     .ack_dropped        (slice_ack_dropped[4]),
     .token_dropped      (slice_token_dropped[4])
@@ -548,7 +559,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[5]),
     .step_valid         (step_valid[5]),
     .step_budget        (g_channel[5].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[5].scale_base),
     .idle               (slice_idle[5]),
     .ack_dropped        (slice_ack_dropped[5]),
     .token_dropped      (slice_token_dropped[5])
@@ -583,7 +594,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[6]),
     .step_valid         (step_valid[6]),
     .step_budget        (g_channel[6].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[6].scale_base),
     .idle               (slice_idle[6]),
     .ack_dropped        (slice_ack_dropped[6]),
     .token_dropped      (slice_token_dropped[6])
@@ -618,7 +629,7 @@ module kv_write_scheduler
     .gather_hit         (slice_hit[7]),
     .step_valid         (step_valid[7]),
     .step_budget        (g_channel[7].step_budget),
-    .scale_base         (scale_base),
+    .scale_base         (g_channel[7].scale_base),
     .idle               (slice_idle[7]),
     .ack_dropped        (slice_ack_dropped[7]),
     .token_dropped      (slice_token_dropped[7])

@@ -245,12 +245,13 @@ module kv_write_scheduler_tb;
     end
   end
 
-  // step delivery from the channel copies
+  // step and scale base delivery from the channel copies
   // a step reaches every slice exactly two cycles after its boundary, with the budget latched
-  // there
+  // there, and each slice's scale base is one cycle behind the core copy
   longint      live_cycles = 0;
   logic        boundary_at [longint];
   logic [11:0] budget_at [longint];
+  logic [30:0] scale_at [longint];
 
   function automatic logic [11:0] slice_budget(int s);
     case (s)
@@ -265,14 +266,31 @@ module kv_write_scheduler_tb;
     endcase
   endfunction
 
+  function automatic logic [30:0] slice_scale_base(int s);
+    case (s)
+      0: return dut.u_slice0.scale_base;
+      1: return dut.u_slice1.scale_base;
+      2: return dut.u_slice2.scale_base;
+      3: return dut.u_slice3.scale_base;
+      4: return dut.u_slice4.scale_base;
+      5: return dut.u_slice5.scale_base;
+      6: return dut.u_slice6.scale_base;
+      default: return dut.u_slice7.scale_base;
+    endcase
+  endfunction
+
   int step_offset;
+  int scale_offset;
   int steps_delivered = 0;
+  int scale_changes = 0;
 
   always @(negedge clk) begin
     step_offset = 2 - broken("offset");
+    scale_offset = 1 - broken("scale");
     live_cycles = (rst_n && dut.live) ? live_cycles + 1 : 0;
     boundary_at[cycle] = dut.live && dut.u_step_scheduler.boundary;
     budget_at[cycle] = dut.core_step_budget;
+    scale_at[cycle] = dut.core_scale_base;
     if (live_cycles > 2) begin
       checks++;
       if (dut.step_valid !== (boundary_at[cycle - step_offset] ? 8'hff : 8'h00)) begin
@@ -285,9 +303,15 @@ module kv_write_scheduler_tb;
                 $sformatf("slice %0d step budget %0d, latched %0d", s, slice_budget(s), budget_at[cycle - step_offset]));
         end
       end
+      if (scale_at[cycle - 1] !== scale_at[cycle - 2]) scale_changes++;
+      for (int s = 0; s < 8; s++) begin
+        check(slice_scale_base(s) === scale_at[cycle - scale_offset],
+              $sformatf("slice %0d scale base %h, core copy %h a cycle before", s, slice_scale_base(s), scale_at[cycle - scale_offset]));
+      end
     end
     boundary_at.delete(cycle - 3);
     budget_at.delete(cycle - 3);
+    scale_at.delete(cycle - 3);
   end
 
   // APB master
@@ -469,7 +493,7 @@ module kv_write_scheduler_tb;
       apb_write(12'h00c, 32'hffff_ffff, 1'b1);
       apb_write(12'h014, 32'h3, 1'b1);
       clocks(400);
-      check(dut.scale_base == 31'h1234567, $sformatf("core scale base %h", dut.scale_base));
+      check(dut.core_scale_base == 31'h1234567, $sformatf("core scale base %h", dut.core_scale_base));
       begin
         int s0;
         longint t0;
@@ -494,7 +518,7 @@ module kv_write_scheduler_tb;
       core_release();
       $display("reload after a core reset took %0d cycles", reload_cycles);
       clocks(6);
-      check(dut.scale_base == (broken("reload") ? 31'h1234567 : 31'h55), $sformatf("reloaded scale base %h", dut.scale_base));
+      check(dut.core_scale_base == (broken("reload") ? 31'h1234567 : 31'h55), $sformatf("reloaded scale base %h", dut.core_scale_base));
       check(dut.u_slice4.last_budget == 200, $sformatf("first step after reload had budget %0d", dut.u_slice4.last_budget));
       check(dut.u_slice0.steps == first_steps + 1, "one step must follow the reload");
       apb_expect(12'h014, 32'd1 + 32'(broken("epoch")));
@@ -552,7 +576,7 @@ module kv_write_scheduler_tb;
           if (dut.u_apb_regs.transfer_request) transfer_seen = 1'b1;
         end
         check(transfer_seen == 1'(broken("transfer")), "the APB reset started a transfer");
-        check(dut.scale_base == 31'h55, "core lost its scale base in an APB reset");
+        check(dut.core_scale_base == 31'h55, "core lost its scale base in an APB reset");
         check(dut.u_slice1.steps > steps_before && dut.u_slice1.last_budget == 200, "core lost its budget in an APB reset");
       end
 
@@ -576,8 +600,9 @@ module kv_write_scheduler_tb;
       apb_expect(12'h014, 32'd2);
     end
 
-    $display("steps delivered %0d", steps_delivered);
+    $display("steps delivered %0d, scale base changes while running %0d", steps_delivered, scale_changes);
     check(steps_delivered > 0, "no step was delivered");
+    if (test == "config") check(scale_changes > 0, "the scale base never changed while the core ran");
     $display("test %s: %0d checks, %0d writes, %0d beats accepted", test, checks, writes, accepted_total);
     if (errors == 0 && checks > 10) begin
       $display("BENCH PASS");
