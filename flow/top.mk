@@ -21,7 +21,7 @@ top-synth top-floorplan top-place top-image: private SETTINGS = $(TOOLS) threads
 top-synth:
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL files"; exit 1; }
 	$(call stage,$(TOP_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(TOP_RTL),\
-	  $(TOP_RUN) RTL_FILES="$(TOP_RTL)" MACROS="" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
+	  $(TOP_RUN) RTL_FILES="$(TOP_RTL)" MACROS="$(RAMS)" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
 	$(call stage,$(TOP_DIR)/1_link.odb,$(TOP_DIR)/1_synth.v.key $(SLICE_ABSTRACT) flow/load.tcl \
 	  flow/report.tcl flow/top_checks.tcl flow/top_link.tcl $(TOP_SDC),$(TOP_RUN) $(OPENROAD) flow/top_link.tcl)
 

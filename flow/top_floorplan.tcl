@@ -89,15 +89,10 @@ set center_bottom [expr {$center_top - $center_band}]
 for {set s 0} {$s < 8} {incr s} {
   if {$s < 4} {
     set y [expr {$north_top - ($s + 1) * $slice_pitch + $channel}]
-    set orient R0
-  } else {
-    set y [expr {$center_bottom - ($s - 3) * $slice_pitch + $channel}]
-    set orient MX
-  }
-  if {$orient eq "R0"} {
     place_macro -macro_name u_slice$s -location [list $slice_x $y] -orientation R0
   } else {
     # no origin puts a mirrored slice's M4 and M6 west pins on the tracks together
+    set y [expr {$center_bottom - ($s - 3) * $slice_pitch + $channel}]
     place_macro -macro_name u_slice$s -location [list $slice_x $y] -orientation MX -exact
   }
   [lindex $slices $s] setPlacementStatus FIRM
@@ -141,23 +136,16 @@ for {set s 0} {$s < 8} {incr s} {
   }
   set y [expr {$core_bottom + ($y - $core_bottom) / $row_dbu * $row_dbu}]
   set gate [[[[$slice findITerm clk] getNet] getFirstOutput] getInst]
-  set inverter [[[$slice findITerm rst_n] getNet] getFirstOutput]
-  set inverter [$inverter getInst]
+  set inverter [[[[$slice findITerm rst_n] getNet] getFirstOutput] getInst]
   set register [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
-  set left $x
+  set left [expr {$x - [[$gate getMaster] getWidth]}]
+  set left [expr {$core_left + ($left - $core_left) / $site_dbu * $site_dbu}]
+  set orient [expr {(($y - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
   foreach inst [list $gate $register $inverter] {
-    set width [[$inst getMaster] getWidth]
-    if {$inst eq $gate} {
-      set left [expr {$x - $width}]
-      set left [expr {$core_left + ($left - $core_left) / $site_dbu * $site_dbu}]
-      set next [expr {$left + $width}]
-    } else {
-      set left $next
-      set next [expr {$left + $width}]
-    }
-    $inst setOrient [expr {(($y - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
+    $inst setOrient $orient
     $inst setLocation $left $y
     $inst setPlacementStatus FIRM
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
   }
 }
 
