@@ -129,9 +129,11 @@ moments, rather than accept either answer.
 - Acks of an old epoch are presented only while ``rst_n`` is asserted (from its third cycle) or
   from the fifth cycle after ``core_run`` rises, never at the edges of the reset.
 - ``SCALE_BASE`` is changed only when no burst is owed, or while a core reset is asserted.
-- Transfers in the first cycle of a core reset are not checked, because the reset takes effect
-  at that edge. From the next cycle every ready, ``wr_valid`` and ``gather_resp_valid`` must be
-  low until three cycles after the release.
+- Queries taken before a core reset get no response, and the bench drops them at the
+  assertion. From the first rising edge after the assertion every ready, ``wr_valid`` and
+  ``gather_resp_valid`` must be low until three cycles after the release, and ``apb_pready``
+  must be low at every ``pclk`` edge while ``presetn`` is asserted and at the first edge after
+  its release.
 
 
 Runs
@@ -153,7 +155,7 @@ Runs
      -
    * - ``appends``
      - Back-to-back appends on all slices, 32 tokens each, with ``append_beats_permille`` over 768
-       cycles, which must be at least 990. Then slice 0 with acks held: 15 tracker entries, a
+       cycles, which must be at least 990. Then every slice with acks held: 15 tracker entries, a
        token whose K page matches an entry (must be admitted with one entry free), and a token
        with two new pages (at most three beats taken and nothing written until the acks return).
      - R8, R9
@@ -166,14 +168,15 @@ Runs
      - R4, second review 1
    * - ``steps``
      - Budget 64, step period 2600. Slice 3: 20 appends, then 60 chunk tokens, of which exactly
-       44 are taken in the step. Slices 4 and 5: a full tile, a 4-token tail (channel-major and
-       token-major) and the next chunk. Prints both tail stalls. Slices 6 and 7 stay unused
-       through the step boundaries.
+       44 are taken in the step, and exactly 23 in the next step, whose budget is 23. Slices 4
+       and 5: a full tile, a 4-token tail (channel-major and token-major) and the next chunk.
+       Prints both tail stalls. Slices 6 and 7 stay unused through the step boundaries.
      - R10, second review 4 and 5
    * - ``core_reset``
-     - Acks at 150 cycles. A 16-cycle ``rst_n`` in mid-traffic with tokens and queries offered
-       from the first cycle after release, gathers of the first new pages, and late acks of the
-       old epoch (``STATUS`` bit 0). Acks for free entries of gated slices 0 and 7. A reset with
+     - Acks at 150 cycles. A 16-cycle ``rst_n`` in mid-traffic with a query in every cycle up to
+       the assertion, tokens and queries offered from the first cycle after release, gathers of
+       the first new pages, and late acks of the old epoch (``STATUS`` bit 0). An ack for every
+       free entry of every slice, the first to slice 0 after 200 idle cycles. A reset with
        every slice idle and ``chunk_valid`` high. A 300-cycle reset with APB writes, during which
        the late acks arrive and are ignored, followed by a tile whose scale bursts must use the
        new ``SCALE_BASE``.
@@ -200,7 +203,9 @@ Runs
        single beat that wakes a gated slice with queries from one cycle before to two cycles
        after it, a V scale burst held 40 cycles at the write port, slow appends whose acks
        outrun their bursts, a page restarted at slot 0 while filling, two acks for one entry
-       in one cycle, and a second append admitted 1 to 5 cycles after its page's last ack.
+       in one cycle, and a second append admitted 1 to 5 cycles after its page's last ack. On
+       every slice, a channel-major page resumed seven times with its acks held, so that it owes
+       924 bursts: the eighth token must wait for the acks.
        Closed-page resume, the full tracker and late acks across a reset are in ``tiles``,
        ``appends`` and ``core_reset``.
      - R1, R2, R9, second review 1 and 3
@@ -211,7 +216,8 @@ Runs
      -
 
 Every run also checks, at its end, that every expected burst was written, that every page's
-count has returned to zero, the final memory image, ``STATUS`` and ``EPOCH``.
+count has returned to zero, the final memory image, ``STATUS`` and ``EPOCH``, and it queries
+every page written in the run (up to 128), each of which must answer no hold.
 
 
 What the model leaves out

@@ -197,7 +197,6 @@ module kv_write_scheduler_tb;
   int step_period;
   int step_budget;
   int next_step;
-  bit presetn_was_low;
   int presetn_release_edges;
 
   function automatic void fail(string message);
@@ -270,7 +269,7 @@ module kv_write_scheduler_tb;
   endfunction
 
   function automatic void track_core();
-    if (!rst_n && cycle > reset_first_edge) check_quiet_ports("during core reset");
+    if (!rst_n && cycle >= reset_first_edge) check_quiet_ports("during core reset");
     if (rst_n && cycle <= release_edge + 2) check_quiet_ports("right after core reset release");
 
     if (gather_query_ready && !core_running && rst_n && cycle > release_edge) begin
@@ -622,10 +621,9 @@ module kv_write_scheduler_tb;
   // apb
 
   always @(posedge pclk) begin
-    if (!presetn && presetn_was_low && apb_pready) fail("apb_pready during APB reset");
+    if (!presetn && apb_pready) fail("apb_pready during APB reset");
     if (presetn && presetn_release_edges < 1 && apb_pready) fail("apb_pready in the first pclk cycle after APB reset");
     if (presetn && presetn_release_edges < 8) presetn_release_edges++;
-    presetn_was_low = !presetn;
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
@@ -895,7 +893,6 @@ module kv_write_scheduler_tb;
     step_period = 4096;
     step_budget = 4095;
     next_step = 0;
-    presetn_was_low = 1;
     presetn_release_edges = 8;
   endfunction
 
@@ -996,8 +993,8 @@ module kv_write_scheduler_tb;
     int beats;
     int kpages [8];
     int vpages [8];
-    int beats_before;
-    kv_token blocked;
+    int beats_before [8];
+    kv_token blocked [8];
     max_cycles = 12000;
     common_start();
     ack_latency_min = 20;
@@ -1017,33 +1014,38 @@ module kv_write_scheduler_tb;
     if (beats < 990) fail($sformatf("back-to-back appends reach %0d beats per 1000 cycles", beats));
     wait_quiet();
 
-    // fifteen tracker entries, then a token that matches one and needs the last
+    // fifteen tracker entries on every slice, then a token that matches one and needs the last
     phase("fifteen tracker entries, then a token that matches one and needs the last");
-    hold_acks[0] = 1;
-    for (int i = 0; i < 7; i++) begin
-      kpages[i] = new_page(0);
-      vpages[i] = new_page(0);
-      void'(send_appends(0, kpages[i], vpages[i], 0, 1));
+    for (int s = 0; s < 8; s++) begin
+      hold_acks[s] = 1;
+      for (int i = 0; i < 7; i++) begin
+        kpages[i] = new_page(s);
+        vpages[i] = new_page(s);
+        void'(send_appends(s, kpages[i], vpages[i], 0, 1));
+      end
+      void'(send_appends(s, new_page(s), vpages[0], 1, 1));
+      void'(send_appends(s, kpages[0], new_page(s), 1, 1));
     end
-    kpages[7] = new_page(0);
-    void'(send_appends(0, kpages[7], vpages[0], 1, 1));
-    wait_ingress(0, APPEND);
-    wait_written(400);
-    void'(send_appends(0, kpages[0], new_page(0), 1, 1));
-    wait_ingress(0, APPEND);
-    wait_written(400);
+    wait_ingress_all();
+    wait_written(600);
     if (model.pending_bursts != 0) fail("a token whose K page matches an entry was not admitted with one entry free");
 
-    beats_before = beats_accepted[0][APPEND];
-    blocked = send_appends(0, new_page(0), new_page(0), 0, 1);
-    query_page_list = '{blocked.kpage, blocked.vpage, kpages[0], vpages[0]};
+    // sixteen entries in use: the next token waits for acks
+    for (int s = 0; s < 8; s++) begin
+      beats_before[s] = beats_accepted[s][APPEND];
+      blocked[s] = send_appends(s, new_page(s), new_page(s), 0, 1);
+    end
+    query_page_list = '{blocked[0].kpage, blocked[0].vpage, blocked[7].kpage, blocked[7].vpage, kpages[0], vpages[0]};
     query_every = 7;
     next_query = cycle;
     wait_cycles(300);
-    if (beats_accepted[0][APPEND] - beats_before > 3)
-      fail($sformatf("%0d beats of a token taken with the tracker full", beats_accepted[0][APPEND] - beats_before));
-    if (first_write.exists(blocked.kpage) || first_write.exists(blocked.vpage)) fail("token admitted with the tracker full");
-    hold_acks[0] = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (beats_accepted[s][APPEND] - beats_before[s] > 3)
+        fail($sformatf("%0d beats of a token taken with the tracker of slice %0d full", beats_accepted[s][APPEND] - beats_before[s], s));
+      if (first_write.exists(blocked[s].kpage) || first_write.exists(blocked[s].vpage))
+        fail($sformatf("token admitted with the tracker of slice %0d full", s));
+      hold_acks[s] = 0;
+    end
     wait_drained();
     wait_cycles(20);
   endtask
@@ -1240,10 +1242,12 @@ module kv_write_scheduler_tb;
     ack_latency_min = 10;
     ack_latency_max = 40;
     wait_cycles(200);
+    injected.push_back('{due: 0, tag: {2'(epoch), 3'd0, 4'd5}, page: -1, scale: 0, stale: 0});
+    wait_cycles(40);
     for (int s = 0; s < 8; s++) begin
-      injected.push_back('{due: 0, tag: {2'(epoch), 3'(s), 4'(5 + s)}, page: -1, scale: 0, stale: 0});
-      wait_cycles(40);
+      for (int e = 0; e < 16; e++) injected.push_back('{due: 0, tag: {2'(epoch), 3'(s), 4'(e)}, page: -1, scale: 0, stale: 0});
     end
+    wait_cycles(60);
     check_status();
     clear_status();
 
@@ -1509,6 +1513,8 @@ module kv_write_scheduler_tb;
   endtask
 
   task automatic run_findings();
+    int guard_k [8];
+    int guard_v [8];
     int kpage;
     int vpage;
     int other;
@@ -1605,18 +1611,20 @@ module kv_write_scheduler_tb;
     wait_cycles(10);
     wait_quiet();
 
-    phase("count guard: a tile page resumed until it owes more than 880 bursts");
-    hold_acks[4] = 1;
-    kpage = new_page(4);
-    vpage = new_page(4);
-    void'(send_chunk(4, kpage, vpage, 0, 7, 0, 0));
-    foreach (tokens[4][CHUNK][i]) tokens[4][CHUNK][i].last = 1;
-    token = send_chunk(4, kpage, vpage, 7, 1, 1, 0);
-    wait_page_written(kpage, 7 * 132, 6000);
+    phase("count guard: a tile page resumed until it owes more than 880 bursts, on every slice");
+    for (int s = 0; s < 8; s++) begin
+      hold_acks[s] = 1;
+      guard_k[s] = new_page(s);
+      guard_v[s] = new_page(s);
+      void'(send_chunk(s, guard_k[s], guard_v[s], 0, 8, 0, 0));
+      foreach (tokens[s][CHUNK][i]) tokens[s][CHUNK][i].last = 1;
+    end
+    for (int s = 0; s < 8; s++) wait_page_written(guard_k[s], 7 * 132, 6000);
     wait_cycles(300);
-    if (first_write.exists(vpage) && page_written[vpage] > 7 * 5)
-      fail("a token was admitted onto a page that owes more than 880 bursts");
-    hold_acks[4] = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (page_written[guard_v[s]] > 7 * 5) fail($sformatf("slice %0d admitted a token onto a page that owes more than 880 bursts", s));
+      hold_acks[s] = 0;
+    end
     wait_drained();
     wait_cycles(10);
     wait_quiet();
