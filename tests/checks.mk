@@ -13,11 +13,14 @@ SCAN_RUN := env PLATFORM_DIR=$(PLATFORM_DIR) tests/scan/scan_check.sh
 scan-check: scan-check-level scan-check-fault
 
 scan-check-level: $(ODB) $(SLICE_ODB)
+	$(if $(SLICE_ODB),$(SCAN_RUN) kv_slice $(SLICE_ODB) $(CHECKS_DIR)/$(LEVEL)_slice)
 	$(SCAN_RUN) $(LEVEL) $(ODB) $(CHECKS_DIR)/$(LEVEL) $(SLICE_ODB)
 
-scan-check-fault: $(SLICE_DIR)/3_gplace.odb
+FAULT_ODB ?= $(SLICE_DIR)/3_gplace.odb
+
+scan-check-fault: $(FAULT_ODB)
 	@mkdir -p $(CHECKS_DIR)/scan_fault
-	env ODB=$(SLICE_DIR)/3_gplace.odb DAMAGED=$(CHECKS_DIR)/scan_fault/damaged.odb \
+	env ODB=$(FAULT_ODB) DAMAGED=$(CHECKS_DIR)/scan_fault/damaged.odb \
 	  $(OPENROAD) tests/cases/break_scan_chain.tcl > $(CHECKS_DIR)/scan_fault/damage.log 2>&1
 	@if $(SCAN_RUN) kv_slice $(CHECKS_DIR)/scan_fault/damaged.odb $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/check.log 2>&1; then \
 	  cat $(CHECKS_DIR)/scan_fault/check.log; echo "the scan check passed a broken chain"; exit 1; fi

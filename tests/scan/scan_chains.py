@@ -89,8 +89,8 @@ def parse_range(statement, index):
     return None, index
 
 
+# a net, a bit, a constant or a concatenation, as bit names from the MSB down
 def parse_reference(statement, index):
-    """A net, a bit of a net, a constant or a concatenation; returns a list of names, MSB first."""
     token = statement[index]
     if token == "{":
         names = []
@@ -144,8 +144,6 @@ def parse_statement(module, statement):
 
 
 class Netlist:
-    """Connectivity of one module, with its cells' pin directions."""
-
     def __init__(self, module, library):
         self.module = module
         self.parent = {}
@@ -185,8 +183,8 @@ class Netlist:
             self.parent[a] = b
 
 
+# walk back from scan_out to a scan_in through flops, buffers, inverters and hardened blocks
 def trace_chain(netlists, level, chain):
-    """Walk back from scan_out[chain] to its scan_in; returns flops, inversions, start and a fault."""
     netlist = netlists[level]
     net = netlist.find(f"scan_out[{chain}]")
     flops, inversions = [], 0
@@ -275,6 +273,8 @@ def prepare(args):
                "chains": chains, "streams": streams}
     (out / "chains.json").write_text(json.dumps(summary))
     write_bench(out / "scan_tb.sv", top, width, cycles)
+    for name in args.abstract:
+        write_abstract(out / f"{name}_scan.v", netlists, name)
     print(f"{len(chains)} chains, longest {longest} flops, {cycles} shift cycles")
 
 
@@ -324,6 +324,37 @@ def write_bench(path, top, width, cycles):
 
 endmodule
 """)
+
+
+# shift-only model of a hardened block, one register of the traced length per chain
+def write_abstract(path, netlists, name):
+    module = netlists[name].module
+    lines = [f"module {name} ("]
+    declarations = []
+    for port in module.ports:
+        width_range = module.ranges.get(port)
+        size = f"[{width_range[0]}:{width_range[1]}] " if width_range else ""
+        declarations.append(f"  {module.directions[port]} {size}{port}")
+    lines.append(",\n".join(declarations))
+    lines.append(");")
+    lines.append("")
+    width = len(bit_names("scan_in", module.ranges["scan_in"]))
+    for chain in range(width):
+        flops, inversions, start, fault = trace_chain(netlists, name, chain)
+        if fault or start != chain or not flops:
+            sys.exit(f"{name} chain {chain}: {fault or 'starts at scan_in[%s]' % start}")
+        length = len(flops)
+        shifted = f"{{chain{chain}[{length - 2}:0], scan_in[{chain}]}}" if length > 1 else f"scan_in[{chain}]"
+        invert = "~" if inversions % 2 else ""
+        lines.append(f"  reg [{length - 1}:0] chain{chain};")
+        lines.append(f"  always @(posedge clk) if (scan_en) chain{chain} <= {shifted};")
+        lines.append(f"  assign scan_out[{chain}] = {invert}chain{chain}[{length - 1}];")
+    for port in module.ports:
+        if module.directions[port] == "output" and port != "scan_out":
+            lines.append(f"  assign {port} = '0;")
+    lines.append("")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def compare(args):
@@ -385,6 +416,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--netlist", nargs="*", default=[])
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--abstract", nargs="*", default=[])
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     if args.step == "prepare":

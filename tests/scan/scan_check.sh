@@ -14,12 +14,23 @@ ODB=$odb NETLIST=$out/$level.v openroad -exit -no_init -threads 3 "$here/write_n
 if [ -n "$slice_odb" ]; then
   ODB=$slice_odb NETLIST=$out/kv_slice.v openroad -exit -no_init -threads 3 "$here/write_netlist.tcl" >> "$out/netlist.log" 2>&1
   netlists="$netlists $out/kv_slice.v"
+  abstract="--abstract kv_slice"
+fi
+renamed=$(grep -c ' renamed ' "$out/netlist.log" || true)
+if [ "$renamed" -gt 0 ]; then
+  echo "note: $renamed nets renamed in the written netlist, listed in $out/netlist.log"
 fi
 
 PLATFORM_DIR=$PLATFORM_DIR MODELS=$out/cells.v yosys -q -l "$out/models.log" -c "$here/cell_models.tcl"
 models="$out/cells.v $here/ICGx1_ASAP7_75t_R.v $here/fakeram_256x64.v $here/fakeram7_256x32.v"
 
-python3 "$here/scan_chains.py" prepare --out "$out" --top "$level" --netlist $netlists --models $models
+python3 "$here/scan_chains.py" prepare --out "$out" --top "$level" --netlist $netlists --models $models $abstract
+
+# Verilator needed over 20 minutes for the top with eight slice netlists, so the slices are
+# simulated as shift registers of their traced chains and checked on their own netlist first.
+if [ -n "$slice_odb" ]; then
+  netlists="$out/$level.v $out/kv_slice_scan.v"
+fi
 
 verilator --binary --timing --timescale 1ns/1ps --top-module scan_tb --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -j 3 --build-jobs 3 -Mdir "$out/obj" \

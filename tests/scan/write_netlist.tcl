@@ -17,4 +17,15 @@ foreach inst [$block getInsts] {
 }
 puts "physical-only cells removed: $removed"
 
+# Verilog would read a net named like an instance, or like a port bit that it does not reach,
+# as that object, so such nets are renamed in the written netlist only.
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($port ne "NULL" && [$port getNet] ne $net)} {
+    $net rename "${name}_net"
+    puts "net $name renamed ${name}_net"
+  }
+}
+
 write_verilog $::env(NETLIST)
