@@ -13,7 +13,8 @@ TOP_RTL := $(call rtl_files,design.json)
 RAMS := fakeram_256x64 fakeram7_256x32
 RAM_LEFS := $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
 RAM_LIBS := $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
-SLICE_VIEWS := $(SLICE_DIR)/kv_slice.lef $(SLICE_DIR)/kv_slice_slow.lib $(SLICE_DIR)/kv_slice_fast.lib
+SLICE_VIEWS := $(SLICE_DIR)/kv_slice.lef $(SLICE_DIR)/kv_slice_slow.lib $(SLICE_DIR)/kv_slice_typical.lib \
+  $(SLICE_DIR)/kv_slice_fast.lib
 
 TOOLS := $(shell yosys -V; openroad -version)
 SETTINGS = $(TOOLS) threads $(NUM_THREADS) density $(PLACE_DENSITY)
@@ -41,13 +42,14 @@ OPENROAD := openroad -exit -no_init
 SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) \
   SDC=constraints/kv_slice.func.sdc SCAN_CHAINS="clk {0 1 2 3}" MACRO_LEFS="$(RAM_LEFS)" \
-  MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
+  MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_TYPICAL="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
 
-.PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-views slice-image clean
+.PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route \
+  slice-finish slice-gds slice-views slice-image slice-layout-image clean
 
 all: top-place
 
-slice: slice-place
+slice: slice-gds slice-views
 
 top: top-place
 
@@ -67,12 +69,37 @@ slice-place: slice-gplace
 	$(call stage,$(SLICE_DIR)/4_place.odb,$(SLICE_DIR)/3_gplace.odb.key flow/place.tcl,\
 	  $(SLICE_ENV) $(OPENROAD) flow/place.tcl)
 
-# views of the placed slice for the top, one corner a session
-slice-views: slice-place
-	$(call stage,$(SLICE_DIR)/kv_slice_slow.lib,$(SLICE_DIR)/4_place.odb.key flow/views.tcl constraints/kv_slice.view.sdc,\
-	  $(SLICE_ENV) CORNER=slow VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
-	$(call stage,$(SLICE_DIR)/kv_slice_fast.lib,$(SLICE_DIR)/4_place.odb.key flow/views.tcl constraints/kv_slice.view.sdc,\
-	  $(SLICE_ENV) CORNER=fast VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl)
+slice-cts: slice-place
+	$(call stage,$(SLICE_DIR)/5_cts.odb,$(SLICE_DIR)/4_place.odb.key flow/cts.tcl,\
+	  $(SLICE_ENV) $(OPENROAD) flow/cts.tcl)
+
+slice-groute: slice-cts
+	$(call stage,$(SLICE_DIR)/6_groute.odb,$(SLICE_DIR)/5_cts.odb.key flow/groute.tcl,\
+	  $(SLICE_ENV) $(OPENROAD) flow/groute.tcl)
+
+slice-route: slice-groute
+	$(call stage,$(SLICE_DIR)/7_route.odb,$(SLICE_DIR)/6_groute.odb.key flow/route.tcl,\
+	  $(SLICE_ENV) $(OPENROAD) flow/route.tcl)
+
+# fill, final netlist, DEF, extracted parasitics and timing at both corners
+slice-finish: slice-route
+	$(call stage,$(SLICE_DIR)/8_final.odb,$(SLICE_DIR)/7_route.odb.key flow/finish.tcl,\
+	  $(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
+
+# cells stay instances of the kit's layouts, and the SRAMs are left as empty cells
+slice-gds: slice-finish
+	$(call stage,$(SLICE_DIR)/kv_slice.gds,$(SLICE_DIR)/8_final.odb.key flow/gds.py,\
+	  env DEF=$(SLICE_DIR)/8_final.def GDS=$(SLICE_DIR)/kv_slice.gds DESIGN=kv_slice PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(RAM_LEFS)" klayout -zz -r flow/gds.py)
+
+# views of the routed slice for the top, one corner a session
+VIEW_INPUTS := $(SLICE_DIR)/8_final.odb.key flow/views.tcl constraints/kv_slice.view.sdc
+VIEW_RUN := VIEW_SDC=constraints/kv_slice.view.sdc $(OPENROAD) flow/views.tcl
+
+slice-views: slice-finish
+	$(call stage,$(SLICE_DIR)/kv_slice_slow.lib,$(VIEW_INPUTS),$(SLICE_ENV) CORNER=slow $(VIEW_RUN))
+	$(call stage,$(SLICE_DIR)/kv_slice_typical.lib,$(VIEW_INPUTS),$(SLICE_ENV) CORNER=typical $(VIEW_RUN))
+	$(call stage,$(SLICE_DIR)/kv_slice_fast.lib,$(VIEW_INPUTS),$(SLICE_ENV) CORNER=fast $(VIEW_RUN))
 
 # picture of the placed slice: cells by threshold voltage, macros, keep-outs
 slice-image: slice-place
@@ -80,9 +107,16 @@ slice-image: slice-place
 	  sh -c 'ODB=$(SLICE_DIR)/4_place.odb BOXES=$(SLICE_DIR)/4_place.boxes $(OPENROAD) flow/image.tcl && \
 	  BOXES=$(SLICE_DIR)/4_place.boxes PNG=$(CURDIR)/$(SLICE_DIR)/4_place_image.png klayout -zz -r flow/image.py')
 
+# picture of the routed slice from its GDS
+slice-layout-image: slice-gds
+	$(call stage,$(SLICE_DIR)/kv_slice_image.png,$(SLICE_DIR)/kv_slice.gds.key flow/layout_image.py,\
+	  env GDS=$(SLICE_DIR)/kv_slice.gds PNG=$(SLICE_DIR)/kv_slice_image.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/layout_image.py)
+
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
 
 include flow/top.mk
 -include model/model.mk
 include ci.mk
+include tests/checks.mk
