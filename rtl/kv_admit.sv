@@ -15,27 +15,29 @@ module kv_admit
   input  logic [DATA_W-1:0]      chunk_head_data,
   input  logic [ROPE_W-1:0]      chunk_head_rope,
   input  logic [HEADER_W-1:0]    chunk_head_header,
+  input  logic [HEADER_W-1:0]    chunk_head_header_next,
   output logic                   chunk_pop,
   input  logic                   append_head_valid,
   input  logic [DATA_W-1:0]      append_head_data,
   input  logic [ROPE_W-1:0]      append_head_rope,
   input  logic [HEADER_W-1:0]    append_head_header,
+  input  logic [HEADER_W-1:0]    append_head_header_next,
   output logic                   append_pop,
 
   output logic [1:0]             wait_valid,
   output logic [2*PAGE_W-1:0]    wait_page,
 
-  output logic [PAGE_W-1:0]      lookup_page,
-  input  logic                   lookup_hit,
-  input  logic [ENTRY_W-1:0]     lookup_entry,
+  output logic [2*PAGE_W-1:0]    lookup_page,
+  input  logic [1:0]             lookup_hit,
+  input  logic [2*ENTRY_W-1:0]   lookup_entry,
   input  logic                   guard,
   input  logic                   free_one,
   input  logic                   free_two,
   input  logic [ENTRY_W-1:0]     free_low,
   input  logic [ENTRY_W-1:0]     free_high,
   output logic                   add_valid,
-  output logic                   add_alloc,
   output logic [ENTRY_W-1:0]     add_entry,
+  output logic                   page_write,
   output logic [PAGE_W-1:0]      add_page,
   output logic                   add_tile,
   output logic                   reserve_valid,
@@ -71,6 +73,7 @@ module kv_admit
   logic [DATA_W-1:0]     head_data   [2];
   logic [ROPE_W-1:0]     head_rope   [2];
   logic [HEADER_W-1:0]   head_header [2];
+  logic [HEADER_W-1:0]   head_header_next [2];
   logic                  pop         [2];
   logic [4:0]            pop_beat    [2];
 
@@ -78,10 +81,12 @@ module kv_admit
   assign head_data[CHUNK]    = chunk_head_data;
   assign head_rope[CHUNK]    = chunk_head_rope;
   assign head_header[CHUNK]  = chunk_head_header;
+  assign head_header_next[CHUNK] = chunk_head_header_next;
   assign head_valid[APPEND]  = append_head_valid;
   assign head_data[APPEND]   = append_head_data;
   assign head_rope[APPEND]   = append_head_rope;
   assign head_header[APPEND] = append_head_header;
+  assign head_header_next[APPEND] = append_head_header_next;
   assign chunk_pop           = pop[CHUNK];
   assign append_pop          = pop[APPEND];
 
@@ -91,6 +96,7 @@ module kv_admit
   logic                  held_first  [2];
   logic                  held_middle [2];
   logic                  held_last   [2];
+  logic                  held_decision [2];
   logic [DATA_W-1:0]     held_data   [2];
   logic [ROPE_W-1:0]     held_rope   [2];
   logic [HEADER_W-1:0]   held_header [2];
@@ -144,16 +150,19 @@ module kv_admit
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pop_beat[p]   <= '0;
-        held_valid[p] <= 1'b0;
+        pop_beat[p]      <= '0;
+        held_valid[p]    <= 1'b0;
+        held_decision[p] <= 1'b0;
       end else begin
         if (pop[p]) begin
           pop_beat[p] <= pop_beat[p] + 1'b1;
         end
         if (pop[p]) begin
-          held_valid[p] <= 1'b1;
+          held_valid[p]    <= 1'b1;
+          held_decision[p] <= (pop_beat[p] == 5'd0) | (pop_beat[p] == 5'd16);
         end else if (leave[p]) begin
-          held_valid[p] <= 1'b0;
+          held_valid[p]    <= 1'b0;
+          held_decision[p] <= 1'b0;
         end
       end
     end
@@ -191,7 +200,6 @@ module kv_admit
   logic                  sel_v_first;
   logic                  sel_last;
 
-  assign sel_port    = token_active ? token_port : verdict_port;
   assign sel_valid   = held_valid[sel_port];
   assign sel_beat    = held_beat[sel_port];
   assign sel_header  = held_header[sel_port];
@@ -208,31 +216,60 @@ module kv_admit
   logic                  issue;
   logic                  discard;
 
-  assign start      = advance & ~token_active & sel_valid & sel_first & verdict_start & gap_clear;
-  assign start_drop = advance & ~token_active & sel_valid & sel_first & verdict_drop;
-  assign v_take     = advance & token_active & ~dropping & sel_valid & sel_v_first & verdict_v & gap_clear;
-  assign issue      = start | v_take | (advance & token_active & ~dropping & sel_valid & ~sel_v_first & gap_clear);
-  assign discard    = start_drop | (advance & token_active & dropping & sel_valid);
+  // Each port's held beat is judged on its own registers and the port choice comes
+  // last, because leave drives the pop and with it every held data enable.
+  logic [1:0]            go_start;
+  logic [1:0]            go_drop;
+  logic [1:0]            go_v;
+  logic [1:0]            go_issue;
+  logic [1:0]            go_discard;
+  logic [1:0]            selected;
 
-  assign leave[CHUNK]  = (issue | discard) & ~sel_port;
-  assign leave[APPEND] = (issue | discard) & sel_port;
+  for (genvar p = 0; p < 2; p++) begin : g_go
+    assign selected[p]   = sel_port == p[0];
+    assign go_start[p]   = ~token_active & held_valid[p] & held_first[p] & verdict_start & gap_clear;
+    assign go_drop[p]    = ~token_active & held_valid[p] & held_first[p] & verdict_drop;
+    assign go_v[p]       = token_active & ~dropping & held_valid[p] & held_middle[p] & verdict_v & gap_clear;
+    assign go_issue[p]   = go_start[p] | go_v[p] | (token_active & ~dropping & held_valid[p] & ~held_middle[p] & gap_clear);
+    assign go_discard[p] = go_drop[p] | (token_active & dropping & held_valid[p]);
+    assign leave[p]      = advance & selected[p] & (go_issue[p] | go_discard[p]);
+  end
+
+  assign start      = advance & |(selected & go_start);
+  assign start_drop = advance & |(selected & go_drop);
+  assign v_take     = advance & |(selected & go_v);
+  assign issue      = advance & |(selected & go_issue);
+  assign discard    = advance & |(selected & go_discard);
 
   // The verdict is computed for the beat that will be at the issue point in the next
   // cycle. In the cycle between, only acks and finished flushes change what it reads,
   // and both can only free resources. A flush pushed by a last beat leaving now shows
   // in bank_busy only from the next cycle, so it is counted here already.
-  logic                  cand_held   [2];
+  // Each port's candidate is looked up on its own, so the port choice is made on the
+  // results and stays off the compare path. The candidate header of each port is
+  // registered: the held header if the held beat is a decision beat, else the head.
   logic                  cand_valid  [2];
   logic                  cand_first  [2];
   logic                  cand_middle [2];
   logic [HEADER_W-1:0]   cand_header [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_candidate
-    assign cand_held[p]   = held_valid[p] & (held_first[p] | held_middle[p]);
-    assign cand_valid[p]  = cand_held[p] | head_valid[p];
-    assign cand_first[p]  = cand_held[p] ? held_first[p] : pop_beat[p] == 5'd0;
-    assign cand_middle[p] = cand_held[p] ? held_middle[p] : pop_beat[p] == 5'd16;
-    assign cand_header[p] = cand_held[p] ? held_header[p] : head_header[p];
+    logic keep_held;
+
+    assign keep_held = pop[p] ? (pop_beat[p] == 5'd0) | (pop_beat[p] == 5'd16) : held_decision[p] & ~leave[p];
+
+    always_ff @(posedge clk) begin
+      if (keep_held & pop[p]) begin
+        cand_header[p] <= head_header[p];
+      end else if (~keep_held) begin
+        cand_header[p] <= head_header_next[p];
+      end
+    end
+
+    assign cand_valid[p]  = held_decision[p] | head_valid[p];
+    assign cand_first[p]  = held_decision[p] ? held_first[p] : pop_beat[p] == 5'd0;
+    assign cand_middle[p] = held_decision[p] ? held_middle[p] : pop_beat[p] == 5'd16;
+    assign lookup_page[p*PAGE_W +: PAGE_W] = cand_header[p][HDR_PAGE_LSB +: PAGE_W];
   end
 
   logic                  boundary;
@@ -241,9 +278,11 @@ module kv_admit
   logic                  cand_port;
   logic                  cand_start;
   logic                  cand_v;
-  logic [PAGE_W-1:0]     cand_page;
-  logic [SLOT_W-1:0]     cand_slot;
-  logic                  cand_layout;
+  logic                  cand_hit;
+  logic [ENTRY_W-1:0]    cand_entry;
+  logic [PAGE_W-1:0]     chunk_page;
+  logic [SLOT_W-1:0]     chunk_slot;
+  logic                  chunk_layout;
 
   assign boundary     = ~token_active | (sel_valid & sel_last);
   assign append_first = cand_valid[APPEND] & cand_first[APPEND];
@@ -251,10 +290,23 @@ module kv_admit
   assign cand_port    = boundary ? append_first : token_port;
   assign cand_start   = boundary & (append_first | chunk_first);
   assign cand_v       = ~boundary & ~dropping & cand_valid[token_port] & cand_middle[token_port];
-  assign cand_page    = cand_header[cand_port][HDR_PAGE_LSB +: PAGE_W];
-  assign cand_slot    = cand_header[cand_port][HDR_SLOT_LSB +: SLOT_W];
-  assign cand_layout  = cand_header[cand_port][HDR_LAYOUT_BIT];
-  assign lookup_page  = cand_page;
+  assign cand_hit     = lookup_hit[cand_port];
+  assign cand_entry   = lookup_entry[cand_port*ENTRY_W +: ENTRY_W];
+  assign chunk_page   = cand_header[CHUNK][HDR_PAGE_LSB +: PAGE_W];
+  assign chunk_slot   = cand_header[CHUNK][HDR_SLOT_LSB +: SLOT_W];
+  assign chunk_layout = cand_header[CHUNK][HDR_LAYOUT_BIT];
+
+  // sel_port equals token_active ? token_port : verdict_port, kept as its own register
+  // because it selects every data bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_port <= 1'b0;
+    end else if (start | start_drop) begin
+      sel_port <= verdict_port;
+    end else if (~token_active | ((issue | discard) & sel_last)) begin
+      sel_port <= cand_port;
+    end
+  end
 
   logic                  push_soon;
   logic [1:0]            bank_blocked;
@@ -263,7 +315,7 @@ module kv_admit
   assign bank_blocked[0] = bank_busy[0] | (push_soon & ~last_cmd.bank);
   assign bank_blocked[1] = bank_busy[1] | (push_soon & last_cmd.bank);
 
-  // tile rules
+  // tile rules, for a chunk candidate only
   logic                  cand_cm;
   logic                  same_page;
   logic                  same_fill;
@@ -275,12 +327,12 @@ module kv_admit
   logic                  fresh_bank_free;
   logic                  tile_ready;
 
-  assign cand_cm     = ~cand_port & ~cand_layout;
-  assign same_page   = tile_page == cand_page;
-  assign same_fill   = tile_fill == {1'b0, cand_slot};
+  assign cand_cm     = ~cand_port & ~chunk_layout;
+  assign same_page   = tile_page == chunk_page;
+  assign same_fill   = tile_fill == {1'b0, chunk_slot};
   assign rule_join   = (tile_state == TILE_FILLING) & same_page & same_fill;
   assign rule_resume = (tile_state == TILE_OPEN) & same_page & same_fill;
-  assign rule_fresh  = ~rule_join & ~rule_resume & (cand_slot == '0);
+  assign rule_fresh  = ~rule_join & ~rule_resume & (chunk_slot == '0);
   assign rule_drop   = ~rule_join & ~rule_resume & ~rule_fresh;
 
   always_comb begin
@@ -303,7 +355,7 @@ module kv_admit
   assign allowance_soon = step_valid ? step_budget : allowance;
   assign allowance_ok   = cand_port | (allowance_soon != '0);
   // Any count above the guard blocks a start, because the V entry is not known yet.
-  assign tracker_ok     = ~guard & (lookup_hit ? free_one : free_two);
+  assign tracker_ok     = ~guard & (cand_hit ? free_one : free_two);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,16 +375,16 @@ module kv_admit
     if (cand_start | cand_v) begin
       verdict_cm          <= cand_cm;
       verdict_join        <= cand_cm & rule_join;
-      verdict_alloc       <= ~lookup_hit;
-      verdict_reserve     <= lookup_hit ? free_low : free_high;
+      verdict_alloc       <= ~cand_hit;
+      verdict_reserve     <= cand_hit ? free_low : free_high;
       verdict_bank        <= rule_fresh ? fresh_bank : tile_bank;
       verdict_first_flush <= cand_cm & rule_fresh & (tile_state == TILE_FILLING);
       if (cand_v) begin
-        verdict_entry <= lookup_hit ? lookup_entry : reserved_entry;
+        verdict_entry <= cand_hit ? cand_entry : reserved_entry;
       end else if (cand_cm & rule_join) begin
         verdict_entry <= tile_entry;
-      end else if (lookup_hit) begin
-        verdict_entry <= lookup_entry;
+      end else if (cand_hit) begin
+        verdict_entry <= cand_entry;
       end else begin
         verdict_entry <= free_low;
       end
@@ -341,7 +393,7 @@ module kv_admit
 
   // tracker requests
   assign add_valid        = (start & ~verdict_join) | v_take;
-  assign add_alloc        = verdict_alloc;
+  assign page_write       = verdict_alloc & (verdict_start | verdict_v);
   assign add_entry        = verdict_entry;
   assign add_page         = sel_page;
   assign add_tile         = ~token_active & verdict_cm;

@@ -15,6 +15,7 @@ module kv_ingress
   output logic [DATA_W-1:0]      head_data,
   output logic [ROPE_W-1:0]      head_rope,
   output logic [HEADER_W-1:0]    head_header,
+  output logic [HEADER_W-1:0]    head_header_next,
 
   output logic [1:0]             entry_valid,
   output logic [2*PAGE_W-1:0]    entry_page,
@@ -73,11 +74,31 @@ module kv_ingress
     end
   end
 
+  // The head header is kept in its own register, so the admission compare starts from a
+  // flop instead of the read pointer, which also selects all data and rope bits.
+  logic                other_valid;
+  logic                head_load;
+
+  assign other_valid = slot_valid[~read_pointer];
+  assign head_load   = take ? (other_valid | push) : (~|slot_valid & push);
+
+  always_comb begin
+    head_header_next = head_header;
+    if (head_load) begin
+      head_header_next = (take & other_valid) ? slot_header[~read_pointer] : header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_header <= head_header_next;
+    end
+  end
+
   // head and gather view
-  assign head_valid  = slot_valid[read_pointer];
+  assign head_valid  = |slot_valid;
   assign head_data   = slot_data[read_pointer];
   assign head_rope   = slot_rope[read_pointer];
-  assign head_header = slot_header[read_pointer];
 
   assign entry_valid = slot_valid;
   assign entry_page  = {slot_header[1][HDR_PAGE_LSB +: PAGE_W], slot_header[0][HDR_PAGE_LSB +: PAGE_W]};

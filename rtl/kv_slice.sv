@@ -57,6 +57,7 @@ module kv_slice
   logic [DATA_W-1:0]      chunk_head_data;
   logic [ROPE_W-1:0]      chunk_head_rope;
   logic [HEADER_W-1:0]    chunk_head_header;
+  logic [HEADER_W-1:0]    chunk_head_header_next;
   logic                   chunk_pop;
   logic [1:0]             chunk_entry_valid;
   logic [2*PAGE_W-1:0]    chunk_entry_page;
@@ -66,6 +67,7 @@ module kv_slice
   logic [DATA_W-1:0]      append_head_data;
   logic [ROPE_W-1:0]      append_head_rope;
   logic [HEADER_W-1:0]    append_head_header;
+  logic [HEADER_W-1:0]    append_head_header_next;
   logic                   append_pop;
   logic [1:0]             append_entry_valid;
   logic [2*PAGE_W-1:0]    append_entry_page;
@@ -84,6 +86,7 @@ module kv_slice
     .head_data   (chunk_head_data),
     .head_rope   (chunk_head_rope),
     .head_header (chunk_head_header),
+    .head_header_next (chunk_head_header_next),
     .entry_valid (chunk_entry_valid),
     .entry_page  (chunk_entry_page),
     .busy        (chunk_busy)
@@ -102,23 +105,24 @@ module kv_slice
     .head_data   (append_head_data),
     .head_rope   (append_head_rope),
     .head_header (append_head_header),
+    .head_header_next (append_head_header_next),
     .entry_valid (append_entry_valid),
     .entry_page  (append_entry_page),
     .busy        (append_busy)
   );
 
   // admission and tracker
-  logic [PAGE_W-1:0]      lookup_page;
-  logic                   lookup_hit;
-  logic [ENTRY_W-1:0]     lookup_entry;
+  logic [2*PAGE_W-1:0]    lookup_page;
+  logic [1:0]             lookup_hit;
+  logic [2*ENTRY_W-1:0]   lookup_entry;
   logic                   guard;
   logic                   free_one;
   logic                   free_two;
   logic [ENTRY_W-1:0]     free_low;
   logic [ENTRY_W-1:0]     free_high;
   logic                   add_valid;
-  logic                   add_alloc;
   logic [ENTRY_W-1:0]     add_entry;
+  logic                   page_write;
   logic [PAGE_W-1:0]      add_page;
   logic                   add_tile;
   logic [1:0]             wait_valid;
@@ -148,11 +152,13 @@ module kv_slice
     .chunk_head_data    (chunk_head_data),
     .chunk_head_rope    (chunk_head_rope),
     .chunk_head_header  (chunk_head_header),
+    .chunk_head_header_next (chunk_head_header_next),
     .chunk_pop          (chunk_pop),
     .append_head_valid  (append_head_valid),
     .append_head_data   (append_head_data),
     .append_head_rope   (append_head_rope),
     .append_head_header (append_head_header),
+    .append_head_header_next (append_head_header_next),
     .append_pop         (append_pop),
     .wait_valid         (wait_valid),
     .wait_page          (wait_page),
@@ -165,8 +171,8 @@ module kv_slice
     .free_low           (free_low),
     .free_high          (free_high),
     .add_valid          (add_valid),
-    .add_alloc          (add_alloc),
     .add_entry          (add_entry),
+    .page_write         (page_write),
     .add_page           (add_page),
     .add_tile           (add_tile),
     .reserve_valid      (reserve_valid),
@@ -217,8 +223,8 @@ module kv_slice
     .free_low           (free_low),
     .free_high          (free_high),
     .add_valid          (add_valid),
-    .add_alloc          (add_alloc),
     .add_entry          (add_entry),
+    .page_write         (page_write),
     .add_page           (add_page),
     .add_tile           (add_tile),
     .reserve_valid      (reserve_valid),

@@ -4,9 +4,9 @@ module kv_tracker
   input  logic                     clk,
   input  logic                     rst_n,
 
-  input  logic [PAGE_W-1:0]        lookup_page,
-  output logic                     lookup_hit,
-  output logic [ENTRY_W-1:0]       lookup_entry,
+  input  logic [2*PAGE_W-1:0]      lookup_page,
+  output logic [1:0]               lookup_hit,
+  output logic [2*ENTRY_W-1:0]     lookup_entry,
   output logic                     guard,
   output logic                     free_one,
   output logic                     free_two,
@@ -14,8 +14,8 @@ module kv_tracker
   output logic [ENTRY_W-1:0]       free_high,
 
   input  logic                     add_valid,
-  input  logic                     add_alloc,
   input  logic [ENTRY_W-1:0]       add_entry,
+  input  logic                     page_write,
   input  logic [PAGE_W-1:0]        add_page,
   input  logic                     add_tile,
   input  logic                     reserve_valid,
@@ -44,7 +44,7 @@ module kv_tracker
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] over;
-  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] match [2];
   logic [ENTRIES-1:0] short;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -55,7 +55,8 @@ module kv_tracker
     assign valid[e] = count[e] != '0;
     assign free[e]  = ~valid[e] & ~reserved[e];
     assign over[e]  = valid[e] & (count[e] > COUNT_W'(COUNT_GUARD));
-    assign match[e] = valid[e] & (page[e] == lookup_page);
+    assign match[0][e] = valid[e] & (page[e] == lookup_page[0 +: PAGE_W]);
+    assign match[1][e] = valid[e] & (page[e] == lookup_page[PAGE_W +: PAGE_W]);
 
     // acks to this entry, any number of lanes
     always_comb begin
@@ -85,8 +86,11 @@ module kv_tracker
       end
     end
 
+    // The page of a chosen free entry is written before admission is certain. A free
+    // entry's page is never compared, so a write that is not followed by the add is
+    // harmless, and the enable stays clear of the late start decision.
     always_ff @(posedge clk) begin
-      if (add_here & add_alloc) begin
+      if (page_write & ~valid[e] & (add_entry == ENTRY_W'(e))) begin
         page[e] <= add_page;
       end
     end
@@ -102,12 +106,14 @@ module kv_tracker
     end
   end
 
-  // admission lookup
+  // admission lookup, one per port, at most one match each
   always_comb begin
     lookup_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (match[e]) begin
-        lookup_entry = lookup_entry | ENTRY_W'(e);
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (match[p][e]) begin
+          lookup_entry[p*ENTRY_W +: ENTRY_W] = lookup_entry[p*ENTRY_W +: ENTRY_W] | ENTRY_W'(e);
+        end
       end
     end
   end
@@ -127,7 +133,7 @@ module kv_tracker
     end
   end
 
-  assign lookup_hit = |match;
+  assign lookup_hit = {|match[1], |match[0]};
   assign guard      = |over;
   assign free_one   = |free;
   assign free_two   = free_one & (free_low != free_high);

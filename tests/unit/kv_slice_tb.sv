@@ -560,7 +560,7 @@ module kv_slice_tb;
 
   // coverage of an add to an entry in the cycle of its last ack
   always @(posedge clk) begin
-    if (rst_n && dut.u_tracker.add_valid && !dut.u_tracker.add_alloc) begin
+    if (rst_n && dut.u_tracker.add_valid && !dut.u_admit.verdict_alloc) begin
       int entry;
       int acks;
       entry = int'(dut.u_tracker.add_entry);
