@@ -1,4 +1,7 @@
 TOP_THREADS := 4
+
+# the center band is sized at the slices' 54%, so the placer's target must stand well above it
+TOP_PLACE_DENSITY := 0.75
 TOP_SDC := constraints/kv_write_scheduler.func.sdc
 TOP_SHIFT_SDC := constraints/kv_write_scheduler.shift.sdc
 
@@ -10,11 +13,11 @@ SLICE_ABSTRACT := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 TOP_SLICE_VIEWS := $(if $(filter $(SLICE_DIR)/%,$(SLICE_ABSTRACT)),slice-views)
 
 TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
-  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   MACRO_LEFS="$(SLICE_LEF)" MACRO_LIBS_SLOW="$(SLICE_LIB_SLOW)" MACRO_LIBS_FAST="$(SLICE_LIB_FAST)"
 
-# the root stage rule keys on SETTINGS, which here holds the top's pinned thread count
-top-synth top-floorplan top-place top-image: private SETTINGS = $(TOOLS) threads $(TOP_THREADS)
+# the root stage rule keys on SETTINGS, which here holds the top's own thread count and density
+top-synth top-floorplan top-place top-image: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
 
 .PHONY: top-synth top-floorplan top-place top-image
 

@@ -17,9 +17,9 @@ set dbu [$block getDbUnitsPerMicron]
 # signals on M2 to M7, and only M7 over the slices, whose abstract blocks M1 to M6
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# placed for timing alone, since routability-driven inflation left the same overflow of about 0.2
-# when the placer reverted, and the top's congestion is judged at global routing
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# placed for wirelength alone, because the timing-driven placer diverged on this strip in every
+# run, and the repairs after it buffer the long wires; congestion is judged at global routing
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # scan chains: four clk chains and the pclk chain of the top's own flops
 stitch_scan_chains clk {32 33 34 35}
