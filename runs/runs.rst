@@ -40,5 +40,16 @@ overflow. Cell area excludes taps and macros.
      - not run
      - 7,634
      - `kv_slice_first_placement`_
+   * - ``kv_write_scheduler`` placement, estimated slice abstract
+     - uncommitted
+     - 3_place
+     - -613.2
+     - -23,680
+     - +0.4
+     - 0.213
+     - not run
+     - 7,841
+     - `top_place_estimate`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
+.. _top_place_estimate: top_place_estimate.rst
