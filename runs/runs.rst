@@ -50,6 +50,17 @@ overflow. Cell area excludes taps and macros.
      - not run
      - 7,841
      - `top_place_estimate`_
+   * - ``kv_write_scheduler`` placement, placed slice's views, in setup repair
+     - 8ceee2f
+     - 3_place, repair
+     - -2,269.1
+     - -405,986
+     - not run
+     - 0.099
+     - not run
+     - not run
+     - `top_place_slice_views`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
+.. _top_place_slice_views: top_place_slice_views.rst
