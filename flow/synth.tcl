@@ -41,6 +41,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# OpenROAD's reader stops on a parameter left on a black-boxed instance (STA-0171)
+foreach module $::env(BLACKBOXES) {
+  setparam -unset ROTATOR_PAIRS t:$module
+}
+
 # the stock adder map is left out because ABC maps the adders faster on its own
 synth -top $design -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
