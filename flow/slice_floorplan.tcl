@@ -152,8 +152,11 @@ set_io_pin_constraint -region left:[expr {$west_middle + 1.0}]-$west_top -pin_na
 set_io_pin_constraint -region left:$core_bottom-[expr {$west_middle - 1.0}] -pin_names [get_ports {append_*}]
 set_io_pin_constraint -region left:[expr {$west_middle - 1.0}]-[expr {$west_middle + 1.0}] -pin_names [get_ports {scan_*}]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {egress_* credit ack_valid* ack_entry* gather_* step_* scale_base* idle *_dropped rst_n}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2.0}] 0] -pin_size {0.024 0.5}
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2.0}] 0] -pin_size {0.024 0.5} \
+  -force_to_die_boundary
+
+# west pins on M4 alone, because M4 and M6 tracks never both line up on a slice that the top mirrors
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on the M6 straps
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -38,6 +38,7 @@ foreach module $::env(BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
+chformal -remove
 setattr -unset init
 hierarchy -check -top $design
 
