@@ -25,7 +25,7 @@ ci-slice-flow: slice-gplace
 # the top's own synthesis, with the slice as a black box
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth.tcl flow/abc_delay.script
 	$(call stage,$(TOP_DIR)/1_synth.v,flow/synth.tcl flow/abc_delay.script $(TOP_RTL),\
-	  $(TOP_RUN) RTL_FILES="$(TOP_RTL)" MACROS="" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
+	  $(TOP_RUN) RTL_FILES="$(TOP_RTL)" MACROS="$(RAMS)" BLACKBOXES="kv_slice" CLOCK_PERIOD_PS=1176 yosys -c flow/synth.tcl)
 
 ci-early: slice-gplace $(TOP_DIR)/1_synth.v
 	signoff run signoff/kv_slice.toml --early $(SLICE_DIR)/3_gplace.odb --out $(CI_DIR)/kv_slice.early
