@@ -167,25 +167,28 @@ Runs
        resumed, whose token must be dropped and counted in ``STATUS`` while the earlier keys stay.
      - R4, second review 1
    * - ``steps``
-     - Budget 64, step period 2600. Slice 3: 20 appends, then 60 chunk tokens, of which exactly
-       44 are taken in the step, and exactly 23 in the next step, whose budget is 23. Slices 4
-       and 5: a full tile, a 4-token tail (channel-major and token-major) and the next chunk.
-       Prints both tail stalls. Slices 6 and 7 stay unused through the step boundaries.
+     - Budget 64, step period 3000. Slice 3: 20 appends, then chunk tokens, of which exactly 44
+       are taken in the step. Slices 4 and 5: a full tile, a 4-token tail (channel-major and
+       token-major) and the next chunk, with both tail stalls printed. Every slice then keeps
+       chunk tokens waiting, and must take exactly 64 (44 on slice 3) in the first step and 63 in
+       the second, whose budget is 63.
      - R10, second review 4 and 5
    * - ``core_reset``
      - Acks at 150 cycles. A 16-cycle ``rst_n`` in mid-traffic with a query in every cycle up to
        the assertion, tokens and queries offered from the first cycle after release, gathers of
        the first new pages, and late acks of the old epoch (``STATUS`` bit 0). An ack for every
-       free entry of every slice, the first to slice 0 after 200 idle cycles. A reset with
+       free entry of every slice, the first to slice 0 after 200 idle cycles, followed by
+       appends on every slice to show that the trackers are unchanged. A reset with
        every slice idle and ``chunk_valid`` high. A 300-cycle reset with APB writes, during which
        the late acks arrive and are ignored, followed by a tile whose scale bursts must use the
        new ``SCALE_BASE``.
      - R1, R2, R3, R7
    * - ``apb_reset``
      - Register defaults, read-back, ``apb_pslverr`` on read-only and unmapped offsets.
-       ``presetn`` alone in mid-traffic with a read held across the release, and a read in the
-       first cycle after a second release. Traffic keeps the core's ``SCALE_BASE`` until the next
-       write moves the whole register set.
+       A ``STATUS`` bit set before ``presetn`` that must read the same after it. ``presetn``
+       alone in mid-traffic with a read held across the release, and a read in the first cycle
+       after a second release. Traffic keeps the core's ``SCALE_BASE`` until the next write
+       moves the whole register set.
      - R3
    * - ``gating``
      - A slice that has written its page and is idle while its acks take 200 cycles must answer
@@ -217,7 +220,7 @@ Runs
 
 Every run also checks, at its end, that every expected burst was written, that every page's
 count has returned to zero, the final memory image, ``STATUS`` and ``EPOCH``, and it queries
-every page written in the run (up to 128), each of which must answer no hold.
+every page written in the run, each of which must answer no hold.
 
 
 What the model leaves out

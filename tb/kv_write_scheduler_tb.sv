@@ -826,7 +826,7 @@ module kv_write_scheduler_tb;
 
     // every page written in the run must now read free
     unsure.delete();
-    foreach (page_written[page]) if (query_direct.size() < 128) query_direct.push_back(page);
+    foreach (page_written[page]) query_direct.push_back(page);
     wait_quiet();
     check_status();
     foreach (model.expected[address])
@@ -1138,19 +1138,21 @@ module kv_write_scheduler_tb;
 
   task automatic run_steps();
     int start;
-    int accepted;
     int index;
     int stall [2];
+    int expected;
+    int counted [8];
     kv_token tail [2];
     kv_token next [2];
-    max_cycles = 16000;
+    max_cycles = 20000;
     common_start();
-    apb_write(REG_STEP_PERIOD, 2600);
+    apb_write(REG_STEP_PERIOD, 3000);
     set_budget(64);
     settle();
-    core_reset(16, 2600);
+    core_reset(16, 3000);
     start = core_run_edge;
     wait_until_cycle(start + 40);
+    for (int s = 0; s < 8; s++) counted[s] = beats_accepted[s][CHUNK];
 
     // slice 3: twenty appends leave 44 chunk tokens
     phase("slice 3: twenty appends leave 44 chunk tokens");
@@ -1166,17 +1168,21 @@ module kv_write_scheduler_tb;
       next[i] = tokens[4 + i][CHUNK][index];
     end
 
+    // every slice keeps chunk tokens waiting through two steps
     wait_ingress(3, APPEND);
-    accepted = beats_accepted[3][CHUNK];
-    void'(send_chunk(3, new_page(3), new_page(3), 0, 32, 0, 0));
-    void'(send_chunk(3, new_page(3), new_page(3), 0, 32, 0, 0));
-    void'(send_chunk(3, new_page(3), new_page(3), 0, 6, 1, 0));
-    wait_until_cycle(start + 1300);
-    set_budget(23);
-    wait_until_cycle(start + 2600 - 30);
-    accepted = beats_accepted[3][CHUNK] - accepted;
-    $display("slice 3 took %0d chunk beats in a step of budget 64 after 20 appends", accepted);
-    if (accepted < 44 * 32 || accepted > 44 * 32 + 3) fail($sformatf("%0d chunk beats in the step, expected 44 tokens", accepted));
+    for (int s = 0; s < 8; s++) begin
+      for (int page = 0; page < 4; page++) void'(send_chunk(s, new_page(s), new_page(s), 0, 32, page == 3, 0));
+    end
+    wait_until_cycle(start + 1500);
+    set_budget(63);
+    wait_until_cycle(start + 3000 - 30);
+    for (int s = 0; s < 8; s++) begin
+      counted[s] = beats_accepted[s][CHUNK] - counted[s];
+      expected = s == 3 ? 44 : 64;
+      if (counted[s] < expected * 32 || counted[s] > expected * 32 + 3)
+        fail($sformatf("slice %0d took %0d chunk beats in a step of budget 64, expected %0d tokens", s, counted[s], expected));
+      counted[s] = beats_accepted[s][CHUNK];
+    end
 
     for (int i = 0; i < 2; i++) begin
       if (next[i].last_accept < 0) fail("tail measurement incomplete");
@@ -1187,13 +1193,14 @@ module kv_write_scheduler_tb;
     if (stall[1] != 0) fail($sformatf("token-major tail stalled the next chunk %0d cycles", stall[1]));
     if (stall[0] > 640 - 32 * 4) fail($sformatf("channel-major tail stalled the next chunk %0d cycles", stall[0]));
 
-    // step 1 has a budget of 23
-    phase("step 1: budget 23");
-    accepted = beats_accepted[3][CHUNK];
-    wait_until_cycle(start + 2 * 2600 - 30);
-    accepted = beats_accepted[3][CHUNK] - accepted;
-    if (accepted < 23 * 32 - 3 || accepted > 23 * 32 + 3) fail($sformatf("%0d chunk beats in a step of budget 23", accepted));
-    wait_until_cycle(start + 2 * 2600 + 40);
+    // step 1 has a budget of 63, every low bit of the count set
+    phase("step 1: budget 63");
+    wait_until_cycle(start + 2 * 3000 - 30);
+    for (int s = 0; s < 8; s++) begin
+      counted[s] = beats_accepted[s][CHUNK] - counted[s];
+      if (counted[s] < 63 * 32 - 3 || counted[s] > 63 * 32 + 3)
+        fail($sformatf("slice %0d took %0d chunk beats in a step of budget 63", s, counted[s]));
+    end
   endtask
 
   // resets
@@ -1248,6 +1255,10 @@ module kv_write_scheduler_tb;
       for (int e = 0; e < 16; e++) injected.push_back('{due: 0, tag: {2'(epoch), 3'(s), 4'(e)}, page: -1, scale: 0, stale: 0});
     end
     wait_cycles(60);
+
+    // the trackers must be as they were
+    for (int s = 0; s < 8; s++) void'(send_appends(s, new_page(s), new_page(s), 0, 2));
+    wait_quiet();
     check_status();
     clear_status();
 
@@ -1314,6 +1325,11 @@ module kv_write_scheduler_tb;
     set_scale_base(32'h0300_0000);
     apb_expect(REG_SCALE_BASE, 32'h0300_0000);
     apb_expect(REG_STATUS, 0);
+    apb_expect(REG_STATUS_CLEAR, 0);
+
+    // a status bit set before the APB reset must survive it
+    injected.push_back('{due: 0, tag: {2'(epoch), 3'd6, 4'd9}, page: -1, scale: 0, stale: 0});
+    check_status();
 
     // APB reset in mid-traffic, with a read held across its release
     phase("APB reset in mid-traffic, with a read held across its release");
