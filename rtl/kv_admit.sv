@@ -69,44 +69,45 @@ module kv_admit
   } tile_state_t;
 
   // port side
-  logic                  head_valid  [2];
-  logic [DATA_W-1:0]     head_data   [2];
-  logic [ROPE_W-1:0]     head_rope   [2];
-  logic [HEADER_W-1:0]   head_header [2];
+  logic                  head_valid       [2];
+  logic [DATA_W-1:0]     head_data        [2];
+  logic [ROPE_W-1:0]     head_rope        [2];
+  logic [HEADER_W-1:0]   head_header      [2];
   logic [HEADER_W-1:0]   head_header_next [2];
-  logic                  pop         [2];
-  logic [4:0]            pop_beat    [2];
+  logic                  pop              [2];
+  logic [4:0]            pop_beat         [2];
 
-  assign head_valid[CHUNK]   = chunk_head_valid;
-  assign head_data[CHUNK]    = chunk_head_data;
-  assign head_rope[CHUNK]    = chunk_head_rope;
-  assign head_header[CHUNK]  = chunk_head_header;
-  assign head_header_next[CHUNK] = chunk_head_header_next;
-  assign head_valid[APPEND]  = append_head_valid;
-  assign head_data[APPEND]   = append_head_data;
-  assign head_rope[APPEND]   = append_head_rope;
-  assign head_header[APPEND] = append_head_header;
+  assign head_valid[CHUNK]        = chunk_head_valid;
+  assign head_data[CHUNK]         = chunk_head_data;
+  assign head_rope[CHUNK]         = chunk_head_rope;
+  assign head_header[CHUNK]       = chunk_head_header;
+  assign head_header_next[CHUNK]  = chunk_head_header_next;
+  assign head_valid[APPEND]       = append_head_valid;
+  assign head_data[APPEND]        = append_head_data;
+  assign head_rope[APPEND]        = append_head_rope;
+  assign head_header[APPEND]      = append_head_header;
   assign head_header_next[APPEND] = append_head_header_next;
-  assign chunk_pop           = pop[CHUNK];
-  assign append_pop          = pop[APPEND];
+  assign chunk_pop                = pop[CHUNK];
+  assign append_pop               = pop[APPEND];
 
   // held beat of each port
-  logic                  held_valid  [2];
-  logic [4:0]            held_beat   [2];
-  logic                  held_first  [2];
-  logic                  held_middle [2];
-  logic                  held_last   [2];
+  logic                  held_valid    [2];
+  logic [4:0]            held_beat     [2];
+  logic                  held_first    [2];
+  logic                  held_middle   [2];
+  logic                  held_last     [2];
   logic                  held_decision [2];
-  logic [DATA_W-1:0]     held_data   [2];
-  logic [ROPE_W-1:0]     held_rope   [2];
-  logic [HEADER_W-1:0]   held_header [2];
-  logic                  leave       [2];
+  logic [DATA_W-1:0]     held_data     [2];
+  logic [ROPE_W-1:0]     held_rope     [2];
+  logic [HEADER_W-1:0]   held_header   [2];
+  logic                  leave         [2];
+  logic                  leave_ready   [2];
 
   // token at the issue point
   logic                  token_active;
   logic                  token_port;
   logic                  dropping;
-  logic                  token_cm;
+  logic                  token_tile;
   logic                  token_bank;
   logic [PAGE_W-1:0]     k_page;
   logic [SLOT_W-1:0]     k_slot;
@@ -136,7 +137,7 @@ module kv_admit
   logic                  verdict_drop;
   logic                  verdict_v;
   logic                  verdict_port;
-  logic                  verdict_cm;
+  logic                  verdict_tile;
   logic                  verdict_join;
   logic                  verdict_alloc;
   logic [ENTRY_W-1:0]    verdict_entry;
@@ -146,7 +147,7 @@ module kv_admit
 
   // ingress to held registers
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign pop[p] = advance & head_valid[p] & (~held_valid[p] | leave[p]);
+    assign pop[p] = advance & head_valid[p] & (~held_valid[p] | leave_ready[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -189,26 +190,26 @@ module kv_admit
   end
 
   // beat at the issue point
-  logic                  sel_port;
-  logic                  sel_valid;
-  logic [4:0]            sel_beat;
-  logic [HEADER_W-1:0]   sel_header;
-  logic [PAGE_W-1:0]     sel_page;
-  logic [SLOT_W-1:0]     sel_slot;
-  logic                  sel_end;
-  logic                  sel_first;
-  logic                  sel_v_first;
-  logic                  sel_last;
+  logic                  front_port;
+  logic                  front_valid;
+  logic [4:0]            front_beat;
+  logic [HEADER_W-1:0]   front_header;
+  logic [PAGE_W-1:0]     front_page;
+  logic [SLOT_W-1:0]     front_slot;
+  logic                  front_end;
+  logic                  front_first;
+  logic                  front_middle;
+  logic                  front_last;
 
-  assign sel_valid   = held_valid[sel_port];
-  assign sel_beat    = held_beat[sel_port];
-  assign sel_header  = held_header[sel_port];
-  assign sel_page    = sel_header[HDR_PAGE_LSB +: PAGE_W];
-  assign sel_slot    = sel_header[HDR_SLOT_LSB +: SLOT_W];
-  assign sel_end     = sel_header[HDR_END_BIT];
-  assign sel_first   = held_first[sel_port];
-  assign sel_v_first = held_middle[sel_port];
-  assign sel_last    = held_last[sel_port];
+  assign front_valid   = held_valid[front_port];
+  assign front_beat    = held_beat[front_port];
+  assign front_header  = held_header[front_port];
+  assign front_page    = front_header[HDR_PAGE_LSB +: PAGE_W];
+  assign front_slot    = front_header[HDR_SLOT_LSB +: SLOT_W];
+  assign front_end     = front_header[HDR_END_BIT];
+  assign front_first   = held_first[front_port];
+  assign front_middle  = held_middle[front_port];
+  assign front_last    = held_last[front_port];
 
   logic                  start;
   logic                  start_drop;
@@ -217,7 +218,8 @@ module kv_admit
   logic                  discard;
 
   // Each port's held beat is judged on its own registers and the port choice comes
-  // last, because leave drives the pop and with it every held data enable.
+  // last, because leave drives the pop and with it every held data enable. advance
+  // has the largest fanout in the slice and arrives late, so it enters last.
   logic [1:0]            go_start;
   logic [1:0]            go_drop;
   logic [1:0]            go_v;
@@ -226,13 +228,14 @@ module kv_admit
   logic [1:0]            selected;
 
   for (genvar p = 0; p < 2; p++) begin : g_go
-    assign selected[p]   = sel_port == p[0];
-    assign go_start[p]   = ~token_active & held_valid[p] & held_first[p] & verdict_start & gap_clear;
-    assign go_drop[p]    = ~token_active & held_valid[p] & held_first[p] & verdict_drop;
-    assign go_v[p]       = token_active & ~dropping & held_valid[p] & held_middle[p] & verdict_v & gap_clear;
-    assign go_issue[p]   = go_start[p] | go_v[p] | (token_active & ~dropping & held_valid[p] & ~held_middle[p] & gap_clear);
-    assign go_discard[p] = go_drop[p] | (token_active & dropping & held_valid[p]);
-    assign leave[p]      = advance & selected[p] & (go_issue[p] | go_discard[p]);
+    assign selected[p]    = front_port == p[0];
+    assign go_start[p]    = ~token_active & held_valid[p] & held_first[p] & verdict_start & gap_clear;
+    assign go_drop[p]     = ~token_active & held_valid[p] & held_first[p] & verdict_drop;
+    assign go_v[p]        = token_active & ~dropping & held_valid[p] & held_middle[p] & verdict_v & gap_clear;
+    assign go_issue[p]    = go_start[p] | go_v[p] | (token_active & ~dropping & held_valid[p] & ~held_middle[p] & gap_clear);
+    assign go_discard[p]  = go_drop[p] | (token_active & dropping & held_valid[p]);
+    assign leave_ready[p] = selected[p] & (go_issue[p] | go_discard[p]);
+    assign leave[p]       = advance & leave_ready[p];
   end
 
   assign start      = advance & |(selected & go_start);
@@ -248,10 +251,10 @@ module kv_admit
   // Each port's candidate is looked up on its own, so the port choice is made on the
   // results and stays off the compare path. The candidate header of each port is
   // registered: the held header if the held beat is a decision beat, else the head.
-  logic                  cand_valid  [2];
-  logic                  cand_first  [2];
-  logic                  cand_middle [2];
-  logic [HEADER_W-1:0]   cand_header [2];
+  logic                  candidate_valid  [2];
+  logic                  candidate_first  [2];
+  logic                  candidate_middle [2];
+  logic [HEADER_W-1:0]   candidate_header [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_candidate
     logic keep_held;
@@ -260,63 +263,63 @@ module kv_admit
 
     always_ff @(posedge clk) begin
       if (keep_held & pop[p]) begin
-        cand_header[p] <= head_header[p];
+        candidate_header[p] <= head_header[p];
       end else if (~keep_held) begin
-        cand_header[p] <= head_header_next[p];
+        candidate_header[p] <= head_header_next[p];
       end
     end
 
-    assign cand_valid[p]  = held_decision[p] | head_valid[p];
-    assign cand_first[p]  = held_decision[p] ? held_first[p] : pop_beat[p] == 5'd0;
-    assign cand_middle[p] = held_decision[p] ? held_middle[p] : pop_beat[p] == 5'd16;
-    assign lookup_page[p*PAGE_W +: PAGE_W] = cand_header[p][HDR_PAGE_LSB +: PAGE_W];
+    assign candidate_valid[p]  = held_decision[p] | head_valid[p];
+    assign candidate_first[p]  = held_decision[p] ? held_first[p] : pop_beat[p] == 5'd0;
+    assign candidate_middle[p] = held_decision[p] ? held_middle[p] : pop_beat[p] == 5'd16;
+    assign lookup_page[p*PAGE_W +: PAGE_W] = candidate_header[p][HDR_PAGE_LSB +: PAGE_W];
   end
 
   logic                  boundary;
   logic                  append_first;
   logic                  chunk_first;
-  logic                  cand_port;
-  logic                  cand_start;
-  logic                  cand_v;
-  logic                  cand_hit;
-  logic [ENTRY_W-1:0]    cand_entry;
+  logic                  candidate_port;
+  logic                  candidate_start;
+  logic                  candidate_v;
+  logic                  candidate_hit;
+  logic [ENTRY_W-1:0]    candidate_entry;
   logic [PAGE_W-1:0]     chunk_page;
   logic [SLOT_W-1:0]     chunk_slot;
   logic                  chunk_layout;
 
-  assign boundary     = ~token_active | (sel_valid & sel_last);
-  assign append_first = cand_valid[APPEND] & cand_first[APPEND];
-  assign chunk_first  = cand_valid[CHUNK] & cand_first[CHUNK];
-  assign cand_port    = boundary ? append_first : token_port;
-  assign cand_start   = boundary & (append_first | chunk_first);
-  assign cand_v       = ~boundary & ~dropping & cand_valid[token_port] & cand_middle[token_port];
-  assign cand_hit     = lookup_hit[cand_port];
-  assign cand_entry   = lookup_entry[cand_port*ENTRY_W +: ENTRY_W];
-  assign chunk_page   = cand_header[CHUNK][HDR_PAGE_LSB +: PAGE_W];
-  assign chunk_slot   = cand_header[CHUNK][HDR_SLOT_LSB +: SLOT_W];
-  assign chunk_layout = cand_header[CHUNK][HDR_LAYOUT_BIT];
+  assign boundary        = ~token_active | (front_valid & front_last);
+  assign append_first    = candidate_valid[APPEND] & candidate_first[APPEND];
+  assign chunk_first     = candidate_valid[CHUNK] & candidate_first[CHUNK];
+  assign candidate_port  = boundary ? append_first : token_port;
+  assign candidate_start = boundary & (append_first | chunk_first);
+  assign candidate_v     = ~boundary & ~dropping & candidate_valid[token_port] & candidate_middle[token_port];
+  assign candidate_hit   = lookup_hit[candidate_port];
+  assign candidate_entry = lookup_entry[candidate_port*ENTRY_W +: ENTRY_W];
+  assign chunk_page      = candidate_header[CHUNK][HDR_PAGE_LSB +: PAGE_W];
+  assign chunk_slot      = candidate_header[CHUNK][HDR_SLOT_LSB +: SLOT_W];
+  assign chunk_layout    = candidate_header[CHUNK][HDR_LAYOUT_BIT];
 
-  // sel_port equals token_active ? token_port : verdict_port, kept as its own register
-  // because it selects every data bit
+  // front_port always equals token_active ? token_port : verdict_port. It is a register
+  // of its own because it selects every data bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sel_port <= 1'b0;
+      front_port <= 1'b0;
     end else if (start | start_drop) begin
-      sel_port <= verdict_port;
-    end else if (~token_active | ((issue | discard) & sel_last)) begin
-      sel_port <= cand_port;
+      front_port <= verdict_port;
+    end else if (~token_active | ((issue | discard) & front_last)) begin
+      front_port <= candidate_port;
     end
   end
 
   logic                  push_soon;
   logic [1:0]            bank_blocked;
 
-  assign push_soon       = token_active & ~dropping & sel_valid & sel_last & last_flush;
+  assign push_soon       = token_active & ~dropping & front_valid & front_last & last_flush;
   assign bank_blocked[0] = bank_busy[0] | (push_soon & ~last_cmd.bank);
   assign bank_blocked[1] = bank_busy[1] | (push_soon & last_cmd.bank);
 
   // tile rules, for a chunk candidate only
-  logic                  cand_cm;
+  logic                  candidate_tile;
   logic                  same_page;
   logic                  same_fill;
   logic                  rule_join;
@@ -327,13 +330,13 @@ module kv_admit
   logic                  fresh_bank_free;
   logic                  tile_ready;
 
-  assign cand_cm     = ~cand_port & ~chunk_layout;
-  assign same_page   = tile_page == chunk_page;
-  assign same_fill   = tile_fill == {1'b0, chunk_slot};
-  assign rule_join   = (tile_state == TILE_FILLING) & same_page & same_fill;
-  assign rule_resume = (tile_state == TILE_OPEN) & same_page & same_fill;
-  assign rule_fresh  = ~rule_join & ~rule_resume & (chunk_slot == '0);
-  assign rule_drop   = ~rule_join & ~rule_resume & ~rule_fresh;
+  assign candidate_tile = ~candidate_port & ~chunk_layout;
+  assign same_page      = tile_page == chunk_page;
+  assign same_fill      = tile_fill == {1'b0, chunk_slot};
+  assign rule_join      = (tile_state == TILE_FILLING) & same_page & same_fill;
+  assign rule_resume    = (tile_state == TILE_OPEN) & same_page & same_fill;
+  assign rule_fresh     = ~rule_join & ~rule_resume & (chunk_slot == '0);
+  assign rule_drop      = ~rule_join & ~rule_resume & ~rule_fresh;
 
   always_comb begin
     if (tile_state == TILE_NONE) begin
@@ -353,9 +356,10 @@ module kv_admit
   logic                  tracker_ok;
 
   assign allowance_soon = step_valid ? step_budget : allowance;
-  assign allowance_ok   = cand_port | (allowance_soon != '0);
+  assign allowance_ok   = candidate_port | (allowance_soon != '0);
+
   // Any count above the guard blocks a start, because the V entry is not known yet.
-  assign tracker_ok     = ~guard & (cand_hit ? free_one : free_two);
+  assign tracker_ok     = ~guard & (candidate_hit ? free_one : free_two);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,27 +368,27 @@ module kv_admit
       verdict_v     <= 1'b0;
       verdict_port  <= 1'b0;
     end else begin
-      verdict_start <= cand_start & allowance_ok & (cand_cm ? tile_ready : 1'b1) & tracker_ok;
-      verdict_drop  <= cand_start & allowance_ok & cand_cm & rule_drop;
-      verdict_v     <= cand_v;
-      verdict_port  <= cand_port;
+      verdict_start <= candidate_start & allowance_ok & (candidate_tile ? tile_ready : 1'b1) & tracker_ok;
+      verdict_drop  <= candidate_start & allowance_ok & candidate_tile & rule_drop;
+      verdict_v     <= candidate_v;
+      verdict_port  <= candidate_port;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cand_start | cand_v) begin
-      verdict_cm          <= cand_cm;
-      verdict_join        <= cand_cm & rule_join;
-      verdict_alloc       <= ~cand_hit;
-      verdict_reserve     <= cand_hit ? free_low : free_high;
+    if (candidate_start | candidate_v) begin
+      verdict_tile        <= candidate_tile;
+      verdict_join        <= candidate_tile & rule_join;
+      verdict_alloc       <= ~candidate_hit;
+      verdict_reserve     <= candidate_hit ? free_low : free_high;
       verdict_bank        <= rule_fresh ? fresh_bank : tile_bank;
-      verdict_first_flush <= cand_cm & rule_fresh & (tile_state == TILE_FILLING);
-      if (cand_v) begin
-        verdict_entry <= cand_hit ? cand_entry : reserved_entry;
-      end else if (cand_cm & rule_join) begin
+      verdict_first_flush <= candidate_tile & rule_fresh & (tile_state == TILE_FILLING);
+      if (candidate_v) begin
+        verdict_entry <= candidate_hit ? candidate_entry : reserved_entry;
+      end else if (candidate_tile & rule_join) begin
         verdict_entry <= tile_entry;
-      end else if (cand_hit) begin
-        verdict_entry <= cand_entry;
+      end else if (candidate_hit) begin
+        verdict_entry <= candidate_entry;
       end else begin
         verdict_entry <= free_low;
       end
@@ -395,33 +399,33 @@ module kv_admit
   assign add_valid        = (start & ~verdict_join) | v_take;
   assign page_write       = verdict_alloc & (verdict_start | verdict_v);
   assign add_entry        = verdict_entry;
-  assign add_page         = sel_page;
-  assign add_tile         = ~token_active & verdict_cm;
+  assign add_page         = front_page;
+  assign add_tile         = ~token_active & verdict_tile;
   assign reserve_valid    = start;
   assign reserve_entry    = verdict_reserve;
   assign release_reserved = v_take;
 
   // control of the beat at the issue point
-  beat_ctrl_t            sel_ctrl;
+  beat_ctrl_t            front_ctrl;
 
   always_comb begin
-    sel_ctrl.key       = ~sel_beat[4];
-    sel_ctrl.half_beat = sel_beat[3:0];
-    sel_ctrl.cm        = token_active ? token_cm & ~sel_beat[4] : verdict_cm;
-    sel_ctrl.bank      = token_active ? token_bank : verdict_bank;
-    sel_ctrl.flush     = token_active ? sel_last & last_flush : verdict_first_flush;
-    if (~token_active | sel_v_first) begin
-      sel_ctrl.page  = sel_page;
-      sel_ctrl.slot  = sel_slot;
-      sel_ctrl.entry = verdict_entry;
-    end else if (sel_beat[4]) begin
-      sel_ctrl.page  = v_page;
-      sel_ctrl.slot  = v_slot;
-      sel_ctrl.entry = v_entry;
+    front_ctrl.key       = ~front_beat[4];
+    front_ctrl.half_beat = front_beat[3:0];
+    front_ctrl.cm        = token_active ? token_tile & ~front_beat[4] : verdict_tile;
+    front_ctrl.bank      = token_active ? token_bank : verdict_bank;
+    front_ctrl.flush     = token_active ? front_last & last_flush : verdict_first_flush;
+    if (~token_active | front_middle) begin
+      front_ctrl.page  = front_page;
+      front_ctrl.slot  = front_slot;
+      front_ctrl.entry = verdict_entry;
+    end else if (front_beat[4]) begin
+      front_ctrl.page  = v_page;
+      front_ctrl.slot  = v_slot;
+      front_ctrl.entry = v_entry;
     end else begin
-      sel_ctrl.page  = k_page;
-      sel_ctrl.slot  = k_slot;
-      sel_ctrl.entry = k_entry;
+      front_ctrl.page  = k_page;
+      front_ctrl.slot  = k_slot;
+      front_ctrl.entry = k_entry;
     end
   end
 
@@ -437,15 +441,15 @@ module kv_admit
   // Data and control load whenever a beat is at the issue point, so the admission
   // decision drives only the valid bit.
   always_ff @(posedge clk) begin
-    if (advance & sel_valid) begin
-      rot_data <= held_data[sel_port];
-      rot_ctrl <= sel_ctrl;
+    if (advance & front_valid) begin
+      rot_data <= held_data[front_port];
+      rot_ctrl <= front_ctrl;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance & sel_valid & ~sel_beat[4]) begin
-      rot_rope <= held_rope[sel_port];
+    if (advance & front_valid & ~front_beat[4]) begin
+      rot_rope <= held_rope[front_port];
     end
   end
 
@@ -457,7 +461,7 @@ module kv_admit
     end else if (start | start_drop) begin
       token_active <= 1'b1;
       dropping     <= start_drop;
-    end else if ((issue | discard) & sel_last) begin
+    end else if ((issue | discard) & front_last) begin
       token_active <= 1'b0;
       dropping     <= 1'b0;
     end
@@ -471,10 +475,10 @@ module kv_admit
 
   always_ff @(posedge clk) begin
     if (start) begin
-      token_cm       <= verdict_cm;
+      token_tile     <= verdict_tile;
       token_bank     <= verdict_bank;
-      k_page         <= sel_page;
-      k_slot         <= sel_slot;
+      k_page         <= front_page;
+      k_slot         <= front_slot;
       k_entry        <= verdict_entry;
       reserved_entry <= verdict_reserve;
     end
@@ -482,8 +486,8 @@ module kv_admit
 
   always_ff @(posedge clk) begin
     if (v_take) begin
-      v_page  <= sel_page;
-      v_slot  <= sel_slot;
+      v_page  <= front_page;
+      v_slot  <= front_slot;
       v_entry <= verdict_entry;
     end
   end
@@ -495,11 +499,11 @@ module kv_admit
   logic                  plan_keep;
 
   assign allowance_empty = step_valid ? (step_budget == '0) : (allowance <= BUDGET_W'(1));
-  assign tile_last       = sel_slot == 5'd31;
+  assign tile_last       = front_slot == 5'd31;
 
   always_comb begin
-    if (verdict_cm) begin
-      plan_flush = tile_last | sel_end | allowance_empty;
+    if (verdict_tile) begin
+      plan_flush = tile_last | front_end | allowance_empty;
       plan_keep  = ~tile_last;
     end else begin
       plan_flush = (tile_state == TILE_FILLING) & allowance_empty;
@@ -517,10 +521,10 @@ module kv_admit
 
   always_ff @(posedge clk) begin
     if (start & plan_flush) begin
-      if (verdict_cm) begin
+      if (verdict_tile) begin
         last_cmd.bank  <= verdict_bank;
-        last_cmd.count <= {1'b0, sel_slot} + 1'b1;
-        last_cmd.page  <= sel_page;
+        last_cmd.count <= {1'b0, front_slot} + 1'b1;
+        last_cmd.page  <= front_page;
         last_cmd.entry <= verdict_entry;
       end else begin
         last_cmd.bank  <= tile_bank;
@@ -534,7 +538,7 @@ module kv_admit
 
   // flush command push
   always_comb begin
-    flush_push = issue & sel_ctrl.flush;
+    flush_push = issue & front_ctrl.flush;
     if (token_active) begin
       flush_cmd = last_cmd;
     end else begin
@@ -550,7 +554,7 @@ module kv_admit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_state <= TILE_NONE;
-    end else if (start & verdict_cm) begin
+    end else if (start & verdict_tile) begin
       if (tile_last) begin
         tile_state <= TILE_NONE;
       end else if (plan_flush) begin
@@ -564,10 +568,10 @@ module kv_admit
   end
 
   always_ff @(posedge clk) begin
-    if (start & verdict_cm) begin
+    if (start & verdict_tile) begin
       tile_bank  <= verdict_bank;
-      tile_page  <= sel_page;
-      tile_fill  <= {1'b0, sel_slot} + 1'b1;
+      tile_page  <= front_page;
+      tile_fill  <= {1'b0, front_slot} + 1'b1;
       tile_entry <= verdict_entry;
     end
   end
@@ -588,7 +592,7 @@ module kv_admit
     if (!rst_n) begin
       gap <= '0;
     end else if (advance) begin
-      if (issue & sel_ctrl.key & (GAP != 0)) begin
+      if (issue & front_ctrl.key & (GAP != 0)) begin
         gap <= GAP_W'(GAP);
       end else if (!gap_clear) begin
         gap <= gap - 1'b1;

@@ -50,6 +50,7 @@ module kv_tracker
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [2:0]         acks;
     logic [COUNT_W-1:0] base;
+    logic [COUNT_W-1:0] added;
     logic               add_here;
 
     assign valid[e] = count[e] != '0;
@@ -74,15 +75,15 @@ module kv_tracker
     assign base      = short[e] ? '0 : count[e] - {7'b0, acks};
     assign add_here  = add_valid & (add_entry == ENTRY_W'(e));
 
+    // The sum is ready before the add decision, which only selects. Without acks base
+    // equals the count, so the count needs no load enable.
+    assign added = base + (add_tile ? COUNT_W'(TILE_BURSTS) : COUNT_W'(TOKEN_MAJOR_BURSTS));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[e] <= '0;
-      end else if (add_here & add_tile) begin
-        count[e] <= base + COUNT_W'(TILE_BURSTS);
-      end else if (add_here) begin
-        count[e] <= base + COUNT_W'(TOKEN_MAJOR_BURSTS);
-      end else if (acks != '0) begin
-        count[e] <= base;
+      end else begin
+        count[e] <= add_here ? added : base;
       end
     end
 

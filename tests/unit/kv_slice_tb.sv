@@ -452,7 +452,7 @@ module kv_slice_tb;
           flush_t flush;
           int     beat;
           flush = expect_flush.pop_front();
-          beat = int'(dut.u_admit.sel_beat);
+          beat = int'(dut.u_admit.front_beat);
           check("marker", flush.token == current_token && flush.beat == beat,
                 $sformatf("flush marker on token %0d beat %0d, expected token %0d beat %0d", current_token, beat, flush.token, flush.beat));
           check("flush_command", int'(dut.u_admit.flush_cmd.count) == flush.count && int'(dut.u_admit.flush_cmd.page) == flush.page
