@@ -1,0 +1,109 @@
+POWER_DIR := build/power
+POWER_SLICE_ODB ?= $(SLICE_DIR)/4_place.odb
+POWER_TOP_ODB ?= $(TOP_DIR)/3_place.odb
+POWER_SLICE_SPEF ?=
+POWER_TOP_SPEF ?=
+POWER_WINDOWS ?= idle full_load decode
+POWER_THREADS := 4
+POWER_ENV := env PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(POWER_THREADS)
+POWER_TOP := $(wildcard $(POWER_TOP_ODB))
+POWER_SOURCES := tests/power/simulate.sh tests/power/rtl_files.py tests/power/kv_power_tb.sv tests/power/kv_power.vlt \
+  tests/power/fakeram_256x64.v tests/power/fakeram7_256x32.v tests/scan/write_netlist.tcl tests/scan/cell_models.tcl \
+  tests/scan/ICGx1_ASAP7_75t_R.v tb/kv_write_scheduler_tb.sv tb/kv_ref_pkg.sv $(TOP_RTL)
+
+.PHONY: power-checks power power-sim power-activity power-sram power-gating power-threshold \
+  power-faults power-fault-power power-fault-sram power-fault-gating power-fault-threshold
+
+# every check runs, and the last line counts them
+POWER_CHECKS := power power-sram power-gating power-threshold power-faults
+
+power-checks:
+	@passed=0; failed=0; \
+	for check in $(POWER_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the root stage rule keys on SETTINGS, which here holds this file's own thread count
+power-sim: private SETTINGS = $(TOOLS) threads $(POWER_THREADS)
+power-activity: private SETTINGS = $(TOOLS) threads $(POWER_THREADS) windows $(POWER_WINDOWS)
+
+# gate-level workload run with the placed netlists, dumped at every window edge
+power-sim:
+	$(call stage,$(POWER_DIR)/sim/windows.txt,$(POWER_SLICE_ODB) $(POWER_TOP) $(POWER_SOURCES),\
+	  $(POWER_ENV) tests/power/simulate.sh $(POWER_DIR)/sim $(POWER_SLICE_ODB) $(POWER_TOP))
+
+# window activity on the pins, and standard-cell power at TT for every window and level
+power-activity: power-sim
+	$(call stage,$(POWER_DIR)/power/sessions.txt,$(POWER_DIR)/sim/windows.txt.key tests/power/power.sh \
+	  tests/power/saif_window.py tests/power/power.tcl $(POWER_SLICE_SPEF) $(POWER_TOP_SPEF),\
+	  $(POWER_ENV) WINDOWS="$(POWER_WINDOWS)" SLICE_SPEF=$(POWER_SLICE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) \
+	  tests/power/power.sh $(POWER_DIR)/sim $(POWER_DIR)/power $(POWER_SLICE_ODB) $(POWER_TOP))
+
+power: power-activity
+	@status=0; python3 tests/power/power_check.py $(POWER_DIR)/power --windows $(POWER_WINDOWS) \
+	  > $(POWER_DIR)/power.txt || status=1; cat $(POWER_DIR)/power.txt; exit $$status
+
+power-sram: power-activity
+	@status=0; python3 tests/power/sram_check.py $(POWER_DIR)/power/activity --windows $(POWER_WINDOWS) \
+	  > $(POWER_DIR)/sram.txt || status=1; cat $(POWER_DIR)/sram.txt; exit $$status
+
+# flops behind clock gates and SLVT share, per level; the top counts its slices' flops
+POWER_QUIET := grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'
+
+power-gating:
+	@mkdir -p $(POWER_DIR)/cells
+	@status=0; \
+	OUT=$(POWER_DIR)/cells ODB=$(POWER_SLICE_ODB) $(OPENROAD) tests/power/gating.tcl \
+	  > $(POWER_DIR)/cells/gating_slice.log 2>&1 || status=1; \
+	OUT=$(POWER_DIR)/cells ODB=$(POWER_TOP_ODB) SLICE_COUNTS=$(POWER_DIR)/cells/gating_kv_slice.txt $(OPENROAD) tests/power/gating.tcl \
+	  > $(POWER_DIR)/cells/gating_top.log 2>&1 || status=1; \
+	cat $(POWER_DIR)/cells/gating_slice.log $(POWER_DIR)/cells/gating_top.log | $(POWER_QUIET); \
+	exit $$status
+
+power-threshold:
+	@mkdir -p $(POWER_DIR)/cells
+	@status=0; \
+	ODB=$(POWER_SLICE_ODB) $(OPENROAD) tests/power/threshold.tcl > $(POWER_DIR)/cells/threshold_slice.log 2>&1 || status=1; \
+	ODB=$(POWER_TOP_ODB) $(OPENROAD) tests/power/threshold.tcl > $(POWER_DIR)/cells/threshold_top.log 2>&1 || status=1; \
+	cat $(POWER_DIR)/cells/threshold_slice.log $(POWER_DIR)/cells/threshold_top.log | $(POWER_QUIET); \
+	exit $$status
+
+# each check once on a bad input, where it must fail
+power-faults: power-fault-power power-fault-sram power-fault-gating power-fault-threshold
+
+power-fault-power: power-activity
+	@mkdir -p $(POWER_DIR)/fault
+	@if python3 tests/power/power_check.py $(POWER_DIR)/power --windows full_load full_load decode \
+	  > $(POWER_DIR)/fault/power.txt; then cat $(POWER_DIR)/fault/power.txt; echo "the power check passed full load as idle"; exit 1; fi
+	@grep '^FAIL .*idle' $(POWER_DIR)/fault/power.txt | head -3
+	@echo "full load given as the idle window: the power check failed as it must"
+
+power-fault-sram: power-activity
+	@mkdir -p $(POWER_DIR)/fault
+	@if python3 tests/power/sram_check.py $(POWER_DIR)/power/activity --windows full_load full_load decode \
+	  > $(POWER_DIR)/fault/sram.txt; then cat $(POWER_DIR)/fault/sram.txt; echo "the SRAM check passed full load as idle"; exit 1; fi
+	@grep '^FAIL' $(POWER_DIR)/fault/sram.txt | head -3
+	@echo "full load given as the idle window: the SRAM check failed as it must"
+
+power-fault-gating:
+	@mkdir -p $(POWER_DIR)/fault
+	ODB=$(POWER_SLICE_ODB) DAMAGED=$(POWER_DIR)/fault/ungated.odb $(OPENROAD) tests/cases/bypass_clock_gates.tcl \
+	  > $(POWER_DIR)/fault/ungated.log 2>&1
+	@if OUT=$(POWER_DIR)/fault ODB=$(POWER_DIR)/fault/ungated.odb $(OPENROAD) tests/power/gating.tcl \
+	  > $(POWER_DIR)/fault/gating.txt 2>&1; then cat $(POWER_DIR)/fault/gating.txt; echo "the gating check passed a slice without gates"; exit 1; fi
+	@grep 'moved' $(POWER_DIR)/fault/ungated.log
+	@grep 'GATING FAIL' $(POWER_DIR)/fault/gating.txt
+	@echo "clock gates bypassed: the gating check failed as it must"
+
+power-fault-threshold:
+	@mkdir -p $(POWER_DIR)/fault
+	ODB=$(POWER_SLICE_ODB) DAMAGED=$(POWER_DIR)/fault/slvt.odb $(OPENROAD) tests/cases/swap_to_slvt.tcl \
+	  > $(POWER_DIR)/fault/slvt.log 2>&1
+	@if ODB=$(POWER_DIR)/fault/slvt.odb $(OPENROAD) tests/power/threshold.tcl \
+	  > $(POWER_DIR)/fault/threshold.txt 2>&1; then cat $(POWER_DIR)/fault/threshold.txt; echo "the SLVT check passed an all-SLVT slice"; exit 1; fi
+	@grep 'swapped' $(POWER_DIR)/fault/slvt.log
+	@grep 'SLVT FAIL' $(POWER_DIR)/fault/threshold.txt
+	@echo "every cell swapped to SLVT: the SLVT check failed as it must"
