@@ -167,7 +167,7 @@ Runs
        resumed, whose token must be dropped and counted in ``STATUS`` while the earlier keys stay.
      - R4, second review 1
    * - ``steps``
-     - Budget 64, step period 3000. Slice 3: 20 appends, then chunk tokens, of which exactly 44
+     - Budget 64, step period 4000. Slice 3: 20 appends, then chunk tokens, of which exactly 44
        are taken in the step. Slices 4 and 5: a full tile, a 4-token tail (channel-major and
        token-major) and the next chunk, with both tail stalls printed. Every slice then keeps
        chunk tokens waiting, and must take exactly 64 (44 on slice 3) in the first step and 63 in

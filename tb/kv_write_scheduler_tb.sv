@@ -1146,10 +1146,10 @@ module kv_write_scheduler_tb;
     kv_token next [2];
     max_cycles = 20000;
     common_start();
-    apb_write(REG_STEP_PERIOD, 3000);
+    apb_write(REG_STEP_PERIOD, 4000);
     set_budget(64);
     settle();
-    core_reset(16, 3000);
+    core_reset(16, 4000);
     start = core_run_edge;
     wait_until_cycle(start + 40);
     for (int s = 0; s < 8; s++) counted[s] = beats_accepted[s][CHUNK];
@@ -1168,14 +1168,17 @@ module kv_write_scheduler_tb;
       next[i] = tokens[4 + i][CHUNK][index];
     end
 
-    // every slice keeps chunk tokens waiting through two steps
+    // every slice keeps chunk tokens waiting through two steps, the others once the tails are measured
     wait_ingress(3, APPEND);
+    for (int page = 0; page < 4; page++) void'(send_chunk(3, new_page(3), new_page(3), 0, 32, page == 3, 0));
+    while (next[0].last_accept < 0 || next[1].last_accept < 0) @(posedge clk);
     for (int s = 0; s < 8; s++) begin
+      if (s == 3) continue;
       for (int page = 0; page < 4; page++) void'(send_chunk(s, new_page(s), new_page(s), 0, 32, page == 3, 0));
     end
-    wait_until_cycle(start + 1500);
+    wait_until_cycle(start + 2500);
     set_budget(63);
-    wait_until_cycle(start + 3000 - 30);
+    wait_until_cycle(start + 4000 - 30);
     for (int s = 0; s < 8; s++) begin
       counted[s] = beats_accepted[s][CHUNK] - counted[s];
       expected = s == 3 ? 44 : 64;
@@ -1195,7 +1198,7 @@ module kv_write_scheduler_tb;
 
     // step 1 has a budget of 63, every low bit of the count set
     phase("step 1: budget 63");
-    wait_until_cycle(start + 2 * 3000 - 30);
+    wait_until_cycle(start + 2 * 4000 - 30);
     for (int s = 0; s < 8; s++) begin
       counted[s] = beats_accepted[s][CHUNK] - counted[s];
       if (counted[s] < 63 * 32 - 3 || counted[s] > 63 * 32 + 3)
