@@ -197,7 +197,6 @@ module kv_admit
   logic [PAGE_W-1:0]     front_page;
   logic [SLOT_W-1:0]     front_slot;
   logic                  front_end;
-  logic                  front_first;
   logic                  front_middle;
   logic                  front_last;
 
@@ -207,7 +206,6 @@ module kv_admit
   assign front_page    = front_header[HDR_PAGE_LSB +: PAGE_W];
   assign front_slot    = front_header[HDR_SLOT_LSB +: SLOT_W];
   assign front_end     = front_header[HDR_END_BIT];
-  assign front_first   = held_first[front_port];
   assign front_middle  = held_middle[front_port];
   assign front_last    = held_last[front_port];
 
