@@ -12,7 +12,7 @@ POWER_SOURCES := tests/power/simulate.sh tests/power/rtl_files.py tests/power/kv
   tests/scan/ICGx1_ASAP7_75t_R.v tb/kv_write_scheduler_tb.sv tb/kv_ref_pkg.sv $(TOP_RTL)
 
 .PHONY: power-checks power power-sim power-activity power-sram power-gating power-threshold \
-  power-faults power-fault-power power-fault-sram power-fault-gating power-fault-threshold
+  power-faults power-fault-power power-fault-annotation power-fault-sram power-fault-gating power-fault-threshold
 
 # every check runs, and the last line counts them
 POWER_CHECKS := power power-sram power-gating power-threshold power-faults
@@ -72,7 +72,7 @@ power-threshold:
 	exit $$status
 
 # each check once on a bad input, where it must fail
-power-faults: power-fault-power power-fault-sram power-fault-gating power-fault-threshold
+power-faults: power-fault-power power-fault-annotation power-fault-sram power-fault-gating power-fault-threshold
 
 power-fault-power: power-activity
 	@mkdir -p $(POWER_DIR)/fault
@@ -80,6 +80,21 @@ power-fault-power: power-activity
 	  > $(POWER_DIR)/fault/power.txt; then cat $(POWER_DIR)/fault/power.txt; echo "the power check passed full load as idle"; exit 1; fi
 	@grep '^FAIL .*idle' $(POWER_DIR)/fault/power.txt | head -3
 	@echo "full load given as the idle window: the power check failed as it must"
+
+# the slice's activity read one level too high in the hierarchy, so that no pin matches
+POWER_WRONG_SCOPE := $(foreach window,$(POWER_WINDOWS),\
+  $(window).u_slice0 $(POWER_DIR)/power/activity/$(window).u_slice0.saif kv_power_tb/bench/dut)
+
+power-fault-annotation: power-activity
+	@mkdir -p $(POWER_DIR)/fault/power/kv_slice
+	@ln -sfn ../../power/activity $(POWER_DIR)/fault/power/activity
+	$(POWER_ENV) OUT=$(POWER_DIR)/fault/power/kv_slice ODB=$(POWER_SLICE_ODB) SDC=constraints/kv_slice.func.sdc SPEF= \
+	  MACRO_LIBS="$(RAM_LIBS)" ACTIVITY="$(POWER_WRONG_SCOPE)" $(OPENROAD) tests/power/power.tcl \
+	  > $(POWER_DIR)/fault/annotation.log 2>&1
+	@if python3 tests/power/power_check.py $(POWER_DIR)/fault/power --windows $(POWER_WINDOWS) \
+	  > $(POWER_DIR)/fault/annotation.txt; then cat $(POWER_DIR)/fault/annotation.txt; echo "the power check passed unannotated pins"; exit 1; fi
+	@grep '^FAIL .*annotated' $(POWER_DIR)/fault/annotation.txt
+	@echo "activity read under the wrong scope: the power check failed as it must"
 
 power-fault-sram: power-activity
 	@mkdir -p $(POWER_DIR)/fault

@@ -1,0 +1,272 @@
+Power, clock gating and threshold checks
+========================================
+
+The sign-off command measures total power in one window of the workload run and the static IR
+drop. The other power targets of the specification are checked by scripts of the project. Each
+prints its figures and ends with a ``PASS`` or ``FAIL`` line, and its exit code follows that
+line. A check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``power``
+     - Standard-cell power (total less macros) at TT in the idle, full-load and decode-only
+       windows, per slice, for the top and for the block, and the share of pins and nets
+       annotated from simulation
+     - idle at most 15% and decode-only at most 30% of full load, at least 90% annotated
+   * - ``power-sram``
+     - Cycles in which each SRAM macro is enabled, per window and slice
+     - no macro enabled in the idle window, the four 256x64 macros enabled in under 5% of
+       decode-only cycles
+   * - ``power-gating``
+     - Flops whose clock comes through a clock gate, per level
+     - at least 90%
+   * - ``power-threshold``
+     - SLVT cells, per level
+     - at most 35%
+   * - ``power-faults``
+     - Every check above on a bad input
+     - each must fail
+   * - ``power-checks``
+     - All of the above, each run whatever the others give, with a count at the end
+     -
+
+The targets are in ``tests/power.mk`` and write to ``build/power/``. They read these variables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Variable
+     - Default
+     - Use
+   * - ``POWER_SLICE_ODB``
+     - ``build/kv_slice/4_place.odb``
+     - slice database and netlist
+   * - ``POWER_TOP_ODB``
+     - ``build/kv_write_scheduler/3_place.odb``
+     - top database and netlist
+   * - ``POWER_SLICE_SPEF``, ``POWER_TOP_SPEF``
+     - empty
+     - extracted parasitics, once the levels are routed
+   * - ``POWER_WINDOWS``
+     - ``idle full_load decode``
+     - the idle, full-load and decode-only windows, by the names the testbench prints
+
+The simulation and the power runs are make stages keyed on the content of their inputs, like the
+flow's, so they run again only when a database, the testbench, the top RTL or a script changes.
+
+
+Activity
+--------
+
+Activity comes from the testbench's ``workload`` run (``+test=workload``) simulated with the
+placed netlists. The testbench writes no file, so a wrapper, ``kv_power_tb`` in
+``tests/power/``, instantiates it as ``bench`` and dumps the design through Verilator's own SAIF
+trace.
+
+Each database is written as Verilog by OpenROAD with its physical-only cells removed, as for the
+scan check. Cell models come from the kit's Liberty functions, the clock gate has a latch model,
+and the two SRAMs have models of their own that read in the cycle after an enabled read and
+write the whole word. All eight slices are the placed slice netlist, so every slice's power
+comes from its own activity. ``kv_slice`` is kept as one module so that Verilator compiles it
+once. The top is the placed top netlist when ``POWER_TOP_ODB`` exists. Until then the top is
+its RTL, the top and the block are not measured, and ``power`` fails.
+
+The run is zero-delay and starts with every register at zero. It must end with ``BENCH PASS``
+on the netlists, or the simulation stage fails. The testbench prints each window as two
+``FIGURE`` lines (``idle_start_ns``, ``idle_end_ns`` and likewise for ``full_load`` and
+``decode``). Verilator's SAIF counts from time zero and is written only when the run ends, and
+it counts the value that a net has when the dump starts as a toggle. The run is therefore
+repeated once for every window edge, each stopping at its edge, and a window's toggles and high
+time are the difference between the SAIFs at its two edges.
+
+Yosys names most nets with a leading underscore, which Verilator traces only with
+``--trace-underscore``. Cell ports are not traced. Instead each net's activity is copied onto
+every pin on the net, and the window's SAIF is written per level with one instance per cell. In
+that SAIF the brackets of instance names are escaped and their dots and dollar signs are not,
+because that is the form in which OpenSTA finds the instances.
+
+With four build jobs the Verilator build takes about 25 minutes, and the seven runs take about
+4 minutes.
+
+
+Power
+-----
+
+Each window and level is read in its own OpenROAD session: the LVT, RVT and SLVT libraries at
+TT (0.7 V, 25 C), the SRAMs' only view, the database, the functional SDC and the parasitics.
+A placed database gets ``estimate_parasitics -placement`` with the platform's wire resistance
+and capacitance, and a routed one gets its SPEF. Every figure is labelled with the parasitics it
+used, and a figure from estimated parasitics is an estimate. The SAIF of each slice instance is
+read with ``read_saif -scope`` and its path in the testbench, and ``report_power`` gives the
+groups. Standard-cell power is the total less the macro group, which holds the SRAMs and, at
+the top, the slices. The block is the sum of the eight slices and the top.
+
+Two annotation figures must each reach 90% in every window and level: the pins that OpenSTA
+annotated from the SAIF (``report_activity_annotation``) and the netlist nets found in the
+simulation.
+
+
+SRAM enables
+------------
+
+The macro enables are taken from the same window SAIFs. A macro's enabled cycles are the high
+time of its ``ce_in`` divided by the clock period. In the idle window no macro may have any high
+time or toggle on ``ce_in``. In the decode-only window the enabled cycles of a slice's four
+256x64 macros are added and divided by the window's cycles. The sum bounds the share of cycles in
+which any of them is enabled, and it must stay under 5%. The full-load window is printed for
+comparison and is not judged.
+
+
+Clock gating
+------------
+
+A flop (``DFF``, ``SDF`` or ``ASYNC_DFF`` master) is gated when the net on its ``CLK`` pin,
+followed back through buffers and inverters, is driven by an ``ICGx1_ASAP7_75t_R``. At the slice
+level the slice's own flops are counted. At the top, the top's own flops are counted, and every
+slice instance whose ``clk`` pin is driven through one of the top's gates adds all the flops of
+the slice database as gated. A slice whose clock pin is not gated adds its flops as ungated.
+
+
+Threshold voltage
+-----------------
+
+Every standard cell with a signal pin is counted by the threshold voltage in its name (``_L``,
+``_R`` or ``_SL``). Taps and fill have no signal pin and are left out, and so are the SRAMs and
+slices.
+
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - Input
+     - Result
+   * - ``power-fault-power``
+     - the full-load window given as the idle window
+     - idle at 100% of full load
+   * - ``power-fault-annotation``
+     - the slice SAIF read one level too high (``kv_power_tb/bench/dut``)
+     - no pin annotated
+   * - ``power-fault-sram``
+     - the full-load window given as the idle window
+     - macros enabled in the idle window
+   * - ``power-fault-gating``
+     - a slice database in which every load of a clock gate takes the gate's input clock
+       (``tests/cases/bypass_clock_gates.tcl``)
+     - no flop gated
+   * - ``power-fault-threshold``
+     - a slice database with every cell swapped to its SLVT twin
+       (``tests/cases/swap_to_slvt.tcl``)
+     - 100% SLVT
+
+Each target fails when its check passes the bad input. With the wrong scope, OpenSTA annotates
+no pin and falls back on its default activity, which gives 31.4 mW in every window for slice 0.
+That figure shows why the annotation must be checked rather than assumed.
+
+
+Results
+-------
+
+The figures below come from the placed slice database (``build/kv_slice/4_place.odb``, stage
+key 39123704c42c) with the scripts of commit 0f44141. The parasitics were estimated from
+placement, so every power figure is an estimate. The windows were 348 to 1524 ns (idle, 1000
+cycles), 1674 to 4685 ns (full load, 2560 cycles) and 5919 to 8328 ns (decode-only, 2048 cycles).
+The top database did not exist yet, so the top and the block were not measured and ``power``
+failed on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Idle (mW)
+     - Full load (mW)
+     - Decode-only (mW)
+     - Annotated
+   * - Slice 0
+     - 0.415 (3.1%)
+     - 13.331
+     - 2.050 (15.4%)
+     - 100% of pins and nets
+   * - Each of the eight slices
+     - 0.415 (3.1%)
+     - 13.314 to 13.381
+     - 2.050 to 2.063 (15.3% to 15.5%)
+     - 100% of pins and nets
+   * - Eight slices
+     - 3.319 (3.1%)
+     - 106.755
+     - 16.437 (15.4%)
+     -
+   * - Top
+     - not measured
+     - not measured
+     - not measured
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Slice
+     - Top
+   * - SRAM enables, idle
+     - no macro enabled in any slice
+     -
+   * - SRAM enables, decode-only
+     - 0% of cycles in every slice (full load 86% to 90%)
+     -
+   * - Flops behind clock gates
+     - 9,100 of 9,305 (97.8%)
+     - not measured
+   * - SLVT cells
+     - 8,363 of 55,078 (15.2%)
+     - not measured
+
+In the idle window the slice clock is stopped by the top's gate. A slice then draws 0.145 mW of
+leakage and 0.27 mW of internal power, which OpenSTA gives to 205 flops and the 147 clock gates
+although none of their pins toggles in the window. That internal power is kept, so the idle
+figure errs high.
+
+
+What the figures leave out
+--------------------------
+
+- Glitches. The simulation has no delays, so only functional toggles are counted.
+- The clock tree. The placed databases have none, so clock power covers the gates and the flops'
+  clock pins with estimated wires, and it will rise once the tree is built.
+- Extracted parasitics. Until the levels are routed every figure is an estimate.
+- Other workloads. One seed of the testbench's workload gives all the activity.
+- The macros. Their power is left out of every figure here. The IR analysis takes it as the
+  specification states.
+- Corners. Power is reported at TT only, as the specification asks.
+
+
+Sources
+-------
+
+- *How far to trust RTL power estimates*, section 2 (gate-level rung: distrust a number with
+  less than about 90% of the activity mapped) and section 7 (report every figure with its method
+  and window, and run more than one window).
+- *How do you choose activity and corners for power signoff?*, "What To Check" (the SAIF must
+  annotate nearly all registers and clock nets, and each number names its activity source).
+- *Switching activity capture and annotation*, part 3 (an activity file read under the wrong
+  hierarchy path annotates nothing and leaves the tool on default activity) and part 5
+  (checklist: mapping coverage above 90%, a window that covers the real workload, clock
+  activity checked).
+- *PTPX power analysis, part 1*, section 2 (averaged power from a gate-level activity file, with
+  the parasitics read and the unannotated objects listed).
+- *Synthesis says 120 mW and signoff says 165 mW. How do you find the gap?*, "Technical
+  Explanation" (the clock tree, wire capacitance, glitches and annotation coverage are what an
+  early figure leaves out).
