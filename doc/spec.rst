@@ -61,11 +61,10 @@ Slice
        commands.
    * - Key rotator
      - ``kv_rotator``
-     - Rotates ``ROTATOR_PAIRS`` element pairs per cycle in three stages. V beats pass with the
-       same delay.
+     - Rotates ``ROTATOR_PAIRS`` element pairs per cycle. V beats pass with the same delay.
    * - Quantizer
      - ``kv_quantizer``
-     - Four-beat delay line, block maximum and E4M3 conversion of eight lanes.
+     - Block store, block maximum and E4M3 conversion of eight lanes.
    * - Combining buffer
      - ``kv_buffer``
      - Channel-major tile writes into four ``fakeram_256x64`` macros, scale records in one
@@ -88,23 +87,34 @@ Ingress
 ~~~~~~~
 
 Each ingress port has a two-entry skid buffer. Its ready output is registered and is high when
-the buffer will have room in the next cycle, so one beat per cycle is sustained. The page fields
-of both buffer entries are given to the gather compare.
+the buffer will have room in the next cycle, so one beat per cycle is sustained. Behind each
+buffer, admission keeps one held register per port, and a beat reaches the rotator input two
+cycles after it was accepted at the earliest. A token that waits for admission therefore holds
+at most three beats of its port. The page fields of both buffer entries and of the held register
+are given to the gather compare.
 
 Step admission
 ~~~~~~~~~~~~~~
 
-Admission handles one token at a time and passes its beats on one per cycle. When no token is in
-progress and a beat 0 waits, an append is taken first. A chunk token is taken only when the step
-allowance is above zero. Appends are taken whatever the allowance. Every admitted token, append
-or chunk, decrements the allowance, which saturates at zero. The allowance is loaded with the
-step budget in the cycle in which the slice sees ``step_valid``.
+Admission handles one token at a time and passes its beats on one per cycle. Its verdict for the
+next token is registered one cycle before that token starts, from the held registers and the
+skid buffer heads. When no token is in progress, or the last beat of one is leaving, an append
+beat 0 goes first. The choice is made in the cycle before the start, so a chunk token starts
+when no append beat 0 was visible then, even if one arrives in the start cycle. A chunk token is
+taken only when the step allowance of the start cycle is above zero, which includes a
+``step_valid`` seen in the decision cycle. Appends are taken whatever the allowance. Every token
+that starts, append or chunk, decrements the allowance, which saturates at zero. The allowance
+is loaded with the step budget in the cycle in which the slice sees ``step_valid``, and that
+load wins over a decrement in the same cycle.
 
 A token is admitted only when the tracker can take it. Its K page must match a valid entry or
 find a free one, and one more free entry must exist, which is reserved for the V page. The V page
 number is read from beat 16, so the reservation keeps a token from stalling both ports halfway
-through. An entry whose count is above 880 blocks the admission of a token that needs it. The
-largest single addition is 132, so the 10-bit count never passes 1,012.
+through. The V beat never waits once beat 0 has started. While any valid entry holds a count
+above 880, no token starts, because the entry of the V page is not yet known. The largest
+single addition is 132, so the 10-bit count never passes 1,012. A chunk token that the tile
+rules drop (see `Channel-major tiles`_) takes no entries and does not wait for the tracker or
+a bank, but it waits for a nonzero allowance like every chunk token.
 
 When ``ROTATOR_PAIRS`` is below 4, admission leaves ceil(4 / ``ROTATOR_PAIRS``) - 1 empty cycles
 after every K beat, and key throughput falls by the same factor. All stages from admission to the
@@ -114,13 +124,16 @@ is low no stage changes and admission takes no beat.
 Key rotator and quantizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rotator has three stages and a latency of three advancing cycles. ``ROTATOR_PAIRS`` may be
-2, 3 or 4, and the default is 4. The rope field of V beats is ignored.
+The rotator takes three advancing cycles at four pairs and four at two or three pairs, for K and
+V beats alike. Below four pairs a K beat is split into two pieces, and the second piece uses the
+empty cycle that admission leaves after it. ``ROTATOR_PAIRS`` may be 2, 3 or 4, and the default
+is 4. The rope field of V beats is ignored.
 
-The quantizer holds the four beats of a block in a delay line while it finds their largest
-exponent, then converts the eight lanes of each beat in two stages. Beats leave in the order in
-which they arrived, and the latency is not fixed because empty cycles may fall between the beats
-of one block.
+The quantizer holds the beats of a block in a four-entry store while it finds their largest
+exponent, then converts the eight lanes of each beat. Beats leave in the order in which they
+arrived, one in every cycle in which one arrives. The first beat of a block leaves six advancing
+cycles after it arrived when the beats come back to back, and the latency is not fixed because
+empty cycles may fall between the beats of one block.
 
 Combining buffer and flush engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,18 +178,27 @@ Each of the 16 entries holds a page number, a 10-bit count of bursts owed or una
 reserved flag. An entry is valid while its count is above zero, and free when its count is zero
 and it is not reserved. The counting rules are given under `Tracker and gather ordering`_.
 
-The gather compare registers the query page, compares it with every valid entry and with the page
-field of every beat in either skid buffer, and registers the result in the hit register. The hit
-register is zero in a cycle that follows no query.
+The gather compare registers the query page and compares it with every valid entry, with the
+page field of every beat in either skid buffer and with both held registers. The result goes to
+the hit register, which is zero in a cycle that follows no query.
 
 Idle
 ~~~~
 
-The slice's ``idle`` output is registered. It is high only when both skid buffers are empty, no
-token is in progress, the pipeline, combiner and flush engine are empty, no flush is queued, the
-egress queue is empty, all three credits are back, no tracker entry is valid or reserved, no
-tile is filling or open, the hit register is clear and the ack register is empty. It follows
-the slice's state by one cycle, which the top allows for when it gates the slice.
+The slice's ``idle`` output is one register. It is high only when, in the cycle before:
+
+- ``chunk_valid`` and ``append_valid`` are low at the slice pins,
+- both skid buffers are empty and neither takes a beat,
+- admission holds no beat, has no token started or in progress and no tile filling or open,
+- the rotator, quantizer, combiner and flush engine are empty and no flush is queued,
+- the egress queue and link register are empty and all three credits are back,
+- no tracker entry is valid or reserved,
+- the hit register and the ack register are clear.
+
+The valid term keeps ``idle`` low while a beat is offered, so the top never closes the clock on a
+beat that the skid buffer takes in the next cycle. A slice that reports ``idle`` has all its
+credits, sends no link beat and has a clear hit register, and the top relies on this when it
+gates the slice.
 
 
 Top
@@ -221,9 +243,51 @@ Top
      - ``kv_clock_gate``, ``kv_sync``, ``kv_reset_sync``
      - Clock gate cell, two-flop synchronizer and reset synchronizer.
 
-Ingress ports pass straight to the slice pins through port buffers only. Each ready output is
-the slice's ready ANDed with the slice's registered gate enable and with ``core_run``, which is
-high once the core is out of reset and its register reload has finished.
+The crossbar, arbiters, write ports, ack return, gather merge, step scheduler and core register
+copy sit in the center band, and the APB registers in the north band. A few registers of each
+slice are placed in the channel beside it, so that every slice pin faces a register or one gate
+near it.
+
+Slice channels
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Function
+   * - Reset synchronizer
+     - A ``kv_reset_sync`` of ``rst_n`` for the slice, so its ready outputs fall at the assertion.
+   * - Run copy
+     - ``core_run`` delayed by one cycle. It holds the gate open and the ingress closed until the
+       reload has finished.
+   * - Slice reset register
+     - The slice's ``rst_n``, one register after the channel synchronizer.
+   * - ``scale_base`` copy
+     - Loaded one cycle after the core copy captures a transfer.
+   * - ``step_budget`` copy and pending step
+     - Loaded one cycle after each step boundary, together with the pending step bit.
+   * - Status capture
+     - ``ack_dropped`` and ``token_dropped`` of the slice, taken only when the slice was clocked as
+       it launched them, so a pulse held in a gated slice counts once.
+   * - Clock control (``kv_slice_clock``)
+     - Gate enable, the previous cycle's ingress valid, the ingress open register and the clock
+       gate.
+
+Synthesis would merge the eight identical copies of the reset and run registers and of the two
+broadcast copies, so their blocks carry ``keep``.
+
+Ingress ports
+~~~~~~~~~~~~~
+
+Ingress data passes straight to the slice pins through port buffers. Each valid input is ANDed
+with the slice's ``ingress_open`` register before it reaches the slice, and each ready output is
+the slice's ready ANDed with the same register and with the channel's synchronized reset.
+``ingress_open`` is the next gate enable ANDed with the run copy, so a beat is taken only in a
+cycle in which the slice is clocked and the reload has finished. Masking the valid as well keeps
+the slice from taking beats that the port did not accept while its gate is held open during a
+reset and reload.
 
 Crossbar and arbiters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -238,25 +302,31 @@ slice sent them. Each port's arbiter grants at most one burst per cycle by these
    last grant is preferred, with round robin among them.
 #. If no request differs, round robin among all requests decides.
 
-The round-robin pointer moves to one past the granted input. A grant moves the burst into the
-port's two-entry skid buffer, and ``wr_valid``, ``wr_addr``, ``wr_data`` and ``wr_tag`` come
-from its output register. A burst that has been offered stays at the port until ``wr_ready``
-takes it, except that a core reset withdraws it.
+The round-robin pointer moves to one past the granted input. The grant is registered, and the
+burst moves into the port's two-entry skid buffer in the next cycle, when its queue pops. A
+queue granted in one cycle is therefore not eligible in the next. A port has room for a grant
+when its skid buffer, output register and the burst in flight leave a place, counting a
+transfer on ``wr_ready`` in the same cycle. ``wr_valid``, ``wr_addr``, ``wr_data`` and
+``wr_tag`` come from the port's output register. A burst that has been offered stays at the port
+until ``wr_ready`` takes it, except that a core reset withdraws it.
 
 Acknowledgment return
 ~~~~~~~~~~~~~~~~~~~~~
 
-An ack presented at a port is registered in the center band. There its epoch is compared with the
-current one, and an ack of another epoch is dropped and sets the sticky status bit. The rest are
-decoded by slice into a lane register for each slice and registered again in the slice, where the
-tracker applies them. Acks are ignored while the core is in reset or reloading its registers.
+An ack presented at a port in cycle k is registered in the center band in k + 1. There its epoch
+is compared with the current one, and an ack of another epoch is dropped and sets the sticky
+status bit. In the same cycle a decoded copy of the slice field opens that slice's gate. The
+other acks go into the lane register of their slice (k + 2) and the slice's ack register
+(k + 3), and the tracker applies them at the end of k + 3. Acks are ignored while the core is in
+reset or reloading its registers.
 
 Gather merge
 ~~~~~~~~~~~~
 
 The query is registered beside the port, broadcast to the eight slices, compared there, and the
 eight hit bits are ORed into a merge register and then a response register. The registers and
-their cycles are listed under `Gather pipeline`_.
+their cycles are listed under `Gather pipeline`_. The hit bits are merged as they come, because a
+gated slice was idle when its gate closed and its hit register is therefore clear.
 
 
 Data formats
@@ -434,17 +504,25 @@ never looks free while a burst for it is still inside the slice or the top.
      - Beat 16, to the matching entry or else to the reserved entry
 
 V scales are written per token, right after the token's V data, so the five bursts added at
-beat 16 cover everything the token writes to its V page. Each ack decrements its entry. Up to
-four acks, one per lane, apply in one cycle and may name the same entry. An ack for an entry with
-count zero, or one more than the count, is dropped, leaves the count at zero and pulses
-``ack_dropped``, which sets the slice's bit in ``STATUS``.
+beat 16 cover everything the token writes to its V page. The reserved flag is cleared by that
+add, whichever entry takes it. Each ack decrements its entry. Up to four acks, one per lane,
+apply in one cycle and may name the same entry. Acks beyond the entry's count are dropped,
+leave the count at zero and pulse ``ack_dropped``, which sets the slice's bit in ``STATUS``.
 
-A gather answer is hold when the queried page is valid in any slice's tracker or names a beat
-that waits in any skid buffer. The skid buffer compare covers the cycles between a beat's
-acceptance and its admission, so a page is visible from the cycle after its first beat is
-accepted until its last ack has been applied. The same rule in port cycles is given in the
-interface document.
+A count is added on the edge on which its beat (beat 0 or beat 16) leaves the held register for
+the rotator. Until that edge the beat is in a skid buffer or a held register, where the gather
+compare sees its page, so a page is never outside both the compare and the tracker. Every
+decision reads the registered counts. Admission decides one cycle ahead and so reads the counts
+of the previous cycle, which in between only acks can lower. Each count is updated once a cycle
+to its old value less the acks applied plus the add. An entry whose last ack is applied in a
+cycle is therefore not free in that cycle, and a token that matches it in that cycle keeps its
+page (1 - 1 + 5 = 5). An ack that finds the count exhausted is dropped even when an add lands on
+the entry in the same cycle, and the add is applied in full.
 
+Only valid entries are compared, for gathers and for admission, so a reserved entry never
+answers a gather. A gather answer is hold when the queried page is valid in any slice's tracker
+or names a beat that waits in a skid buffer or held register. A page is therefore visible from
+the cycle after its first beat is accepted until its last ack has been applied.
 
 Channel-major tiles
 -------------------
@@ -457,14 +535,17 @@ first rule that applies:
 #. The current tile is open (flushed partly and kept) with page P and a fill count of s. The
    token resumes it once that bank's flush has finished, and waits until then. The tile is armed
    again and the whole page will be written again.
-#. s is 0. The token starts a new tile. A filling current tile of another page gets a partial
-   flush and is closed, with the flush marker on this token's beat 0. An open current tile is
-   closed. The new tile takes a bank that is neither flushing nor held by the current tile, and
-   the token waits for one.
+#. s is 0. The token starts a new tile. A filling current tile gets a partial flush and is
+   closed, whatever its page, with the flush marker on this token's beat 0. A slot-0 token for
+   the page that is filling therefore closes the old image and starts a new one. An open current
+   tile is closed. The new tile takes a bank that is neither flushing nor held by the current
+   tile, and the token waits for one.
 #. Otherwise the token is dropped whole. Its 32 beats are consumed, nothing is written, the
    tracker and the allowance are unchanged, and ``token_dropped`` pulses, which sets the slice's
    bit in ``STATUS``. A closed page is therefore never resumed, because resuming it would
    overwrite its earlier keys with zeros.
+
+Chunk tokens with layout 1 and appends never join, resume or close the current tile.
 
 A tile is flushed in these cases:
 
@@ -481,7 +562,8 @@ A tile is flushed in these cases:
    * - The token has end of chunk set
      - yes
      - That token's beat 31
-   * - The allowance reaches zero with the admission of any token while the tile is filling
+   * - A token starts while the tile is filling, and the allowance after it is zero (this
+       includes an append started when the allowance is already zero)
      - yes
      - That token's beat 31
    * - A new tile replaces it (rule 3)
@@ -493,22 +575,27 @@ written so far are readable in the same step. The tile stays in its bank with it
 until a chunk token of another page closes it. V bursts are written per token only, so a partial
 V page needs no fill.
 
+A filling tile holds its tracker entry until a later token flushes it. A token that waits behind
+it needs two more entries, so the tracker needs at least three, and the 16 entries leave 15 for
+other pages. An open tile's flush is already queued, so no second entry can be held this way.
+
 
 Step scheduling
 ---------------
 
 The step scheduler counts a fixed period of ``STEP_PERIOD`` core cycles. A value below 64 acts as
-64. At each boundary it sets a pending step for every slice and latches the core's current
+64. The first boundary is the first cycle in which ``core_run`` is high, and the period is read
+again at every boundary. At each boundary the scheduler latches the core's current
 ``STEP_BUDGET`` into the broadcast budget register, so a new budget takes effect at the first
-boundary after the core has received it. One step is also issued right after each register
-reload.
+boundary after the core has received it.
 
-A pending step reaches slice s as ``step_valid`` only in a cycle in which that slice's gate
-enable is high, and the pending bit clears then. The slice loads its allowance with the budget
+In the next cycle each slice channel copies the broadcast budget and sets its pending step, and
+the latch opens every slice gate for the cycle after. Every slice therefore sees ``step_valid``
+exactly two cycles after the boundary, and the pending bit clears then. No path runs from the
+center band to a slice's allowance in one cycle. The slice loads its allowance with the budget
 on that pulse. Appends count against the budget and are never blocked by it, and chunk tokens
 fill the rest. A budget above ``STEP_PERIOD`` / 32 never cuts a chunk, because a slice admits at
-most one token per 32 cycles. The defaults (4,096 cycles and 4,095 tokens) leave
-chunks uncut.
+most one token per 32 cycles. The defaults (4,096 cycles and 4,095 tokens) leave chunks uncut.
 
 
 Clock gating and idle
@@ -518,24 +605,27 @@ Each slice's clock is gated at the top by one ``kv_clock_gate`` in the channel o
 slice's clock pin. The gate enable is registered, and its next value is high when any of these
 holds:
 
-- the core reset or the register reload is in progress,
-- ``chunk_valid`` or ``append_valid`` of the slice is high, or was high in the previous cycle,
-- a step is pending for the slice,
+- the channel's run copy is low, that is, from the first edge of a core reset until the cycle
+  after ``core_run`` rises,
+- ``chunk_valid`` or ``append_valid`` of the slice is high at the port, or was high in the
+  previous cycle,
+- the step scheduler latched a budget in this cycle, or a step is pending for the slice,
 - the top's ack register or the slice's ack lane register holds an ack for the slice,
-- the slice's crossbar input queue holds a beat, a burst or a credit,
 - the slice does not report ``idle``.
 
 The term for the previous cycle's ``valid`` keeps the gate open while ``idle`` still shows the
 state before a beat was taken, to avoid stopping the slice with that beat in its skid buffer.
+The budget latch opens the gate for the cycle in which the pending step is delivered, so
+``step_valid`` reaches every slice on a clocked edge.
 
-The slice's ready outputs and its ``step_valid`` are ANDed with the registered enable. A beat is
-therefore accepted only in a cycle in which the slice is clocked, and a step is held until the
-slice is clocked. The first beat offered to a gated slice is accepted one cycle after ``valid``
-rises, when the enable has opened the gate. An ack opens the gate through the top's ack register
-one cycle before it reaches the slice. Credits and gather queries need no such term, because a
-gated slice has all its credits and holds no page. The top takes an egress beat only when the
-slice was clocked as it was launched, and the gather merge ignores the hit of a slice that was not
-clocked in its compare or hit cycle.
+Ingress is open only with the gate, as described under `Ingress ports`_, and ``step_valid`` is the
+pending bit ANDed with the registered enable. The first beat offered to a gated slice is
+accepted one cycle after ``valid`` rises, when the enable has opened the gate. An ack opens the
+gate through the top's ack register one cycle before it reaches the slice. Credits, egress beats
+and gather hits need no term of their own, because a slice reports ``idle`` only with all its
+credits, an empty link register and a clear hit register. The status capture in the channel takes
+a slice's ``ack_dropped`` and ``token_dropped`` only in a cycle whose values were launched by a
+clocked edge.
 
 Inside the slice every data register loads only under a valid or enable, and synthesis maps
 these enables onto clock gates, which gives the per-unit gating. Every gate takes ``scan_en`` on
@@ -545,58 +635,87 @@ its test enable. The specification's limit is 90% of flops behind a gate at each
 Resets
 ------
 
-Each clock domain has a ``kv_reset_sync`` (asynchronous assertion, two-stage release), and these
-are the only flops with an asynchronous reset. Every other flop has a synchronous reset or none.
-The synchronized core reset reaches each slice's ``rst_n`` pin through one register stage in the
-channel beside the slice.
+``kv_reset_sync`` (asynchronous assertion, two-stage release) holds the only flops with an
+asynchronous reset. Every other flop has a synchronous reset or none. The top has one for
+``rst_n`` in the center band, one for ``presetn`` on ``pclk``, one that brings ``presetn`` into
+the ``clk`` domain for the epoch rule, and one for ``rst_n`` in each slice channel. Each slice's
+``rst_n`` pin is one register after its channel's synchronizer, and that register is placed
+beside the slice.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset alone (``rst_n``) abandons all queued work in the slices and the top. From its
-assertion until the register reload has finished, every ready output is low, ``wr_valid`` and
-``gather_resp_valid`` are low, acks are ignored, and every slice gate is held open so that the
-slices' synchronous resets act. A burst offered at a write port is withdrawn without a transfer.
-Pages that were being written are undefined and must be written again.
+A core reset alone (``rst_n``) abandons all queued work in the slices and the top. The ready
+outputs, ``wr_valid``, ``gather_query_ready``, ``gather_resp_valid`` and ``gather_resp_hold`` are
+ANDed with a synchronized reset, so they fall as soon as ``rst_n`` falls, without waiting for a
+``clk`` edge. They stay low until the reload has finished. Acks are ignored, and every slice gate
+is held open so that the slices' synchronous resets act. A burst offered at a write port is
+withdrawn without a transfer. Pages that were being written are undefined and must be written
+again.
 
 After the release the core requests a reload of the whole register set from the ``pclk`` side.
-The first register transfer that the core captures after the reset finishes the reload and
-raises ``core_run``, and one step is issued. The reset epoch in the write tags advances by one,
-so acks that arrive late for writes issued before the reset are dropped and counted in
-``STATUS``.
+The ``pclk`` side marks a transfer that it starts while it sees the request, and only a marked
+transfer finishes the reload and raises ``core_run``. A transfer that was in flight through the
+reset may carry values older than APB writes made during it, so it updates the core copy but
+does not end the reload. The reload takes a few ``pclk`` periods, and one transfer more when one
+was in flight. After ``core_run`` rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - ``core_run`` rises, first step boundary
+     - r
+   * - ``gather_query_ready`` rises
+     - r + 1
+   * - ``chunk_ready`` and ``append_ready`` may rise, first ``step_valid`` at every slice
+     - r + 2
+
+The reset epoch in the write tags advances by one, so acks that arrive late for writes issued
+before the reset are dropped and counted in ``STATUS``.
 
 APB reset
 ~~~~~~~~~
 
 An APB reset alone (``presetn``) returns the APB registers to their defaults, and ``apb_pready``
 stays low until the release has passed the synchronizer. The APB reset starts no transfer, so the
-core keeps running on the values it last received. Note that the next transfer carries the whole
-register set, so the first APB write after an APB reset also sends the defaults of every register
-that was not written again.
+core keeps running on the values it last received. The transfer register keeps its value through
+the reset, so a transfer in flight at the assertion carries the values from before the reset
+whether or not the core captures it. Note that the next transfer carries the whole register set,
+so the first APB write after an APB reset also sends the defaults of every register that was not
+written again.
 
 Register transfer
 ~~~~~~~~~~~~~~~~~
 
 Register values cross from ``pclk`` to ``clk`` through a four-phase request and acknowledge
 handshake with the transfer register held stable while the request is high. A transfer starts
-when a write has changed a value, or a reload has been requested, and the synchronized
-acknowledge is low. An APB write completes without waiting for the core. ``STATUS`` crosses back
-with one ``kv_sync`` per bit, since its bits are sticky levels.
+when a write has changed a value, ``STATUS_CLEAR`` was written, or a reload has been requested,
+and the synchronized acknowledge is low. An APB write completes without waiting for the core.
+The core uses a new value from the cycle after it captures the transfer, and the slices use
+``SCALE_BASE`` from the cycle after that, through their channel copies. ``STATUS`` crosses back
+with one ``kv_sync`` per bit, since its bits are sticky levels, and the epoch crosses in Gray
+code.
 
 Reset epoch
 ~~~~~~~~~~~
 
-The 2-bit reset epoch is kept in the ``clk`` domain and is not cleared by the core reset. At each
-core reset it advances by one. When both resets are asserted together, which is taken as
-power-on, it is cleared instead. The APB reset is brought into the ``clk`` domain for this by a
-second ``kv_reset_sync``.
+The 2-bit reset epoch is kept in the ``clk`` domain and is not cleared by the core reset. It
+advances by one in the first cycle of each core reset. In every cycle in which both synchronized
+resets are low, which is taken as power-on, it is cleared instead.
+
+The epoch repeats after four core resets, so an ack of a write issued four resets earlier would
+be taken as current and could free a reused entry. Every write must therefore be acknowledged
+before the end of the third core reset that follows it. Acks that arrive during a core reset or
+its reload are ignored, so an ack within that bound can never be applied to the wrong entry.
 
 The design cannot tell an APB reset asserted during a core reset from power-on, and such a reset
 clears the epoch. When the epoch was already zero, acks of writes issued before the reset carry
-the current epoch and are taken as current, and they can free a new entry early. The epoch also
-repeats after four core resets. Both cases are avoided when ``rst_n`` is held asserted for longer
-than the longest acknowledgment latency, because every late ack then arrives while acks are
-ignored.
+the current epoch and are taken as current. Every write issued before a core reset that overlaps
+an APB reset must therefore be acknowledged before that reset and its reload end, which holding
+``rst_n`` for longer than the longest acknowledgment latency assures.
 
 
 Floorplan
@@ -604,8 +723,11 @@ Floorplan
 
 The block is a strip with slices 0 to 3 north of a center band and slices 4 to 7 south of it.
 Slices 4 to 7 are mirrored about the x axis, so every slice's center-facing edge faces the band.
-A west I/O column about 4 um wide runs the full height and holds the ingress and scan port
-buffers beside each slice.
+A west I/O column runs the full height and holds the ingress and scan port buffers beside each
+slice. The floorplan script derives the strip from the slice abstract and from the top's
+synthesized cell area. The figures below are those of the top placed on the abstract of the
+first placed slice (die 110.32 x 186.30 um, top RTL 8ceee2f, record *Top placement on the placed
+slice's views*).
 
 .. list-table::
    :header-rows: 1
@@ -615,69 +737,123 @@ buffers beside each slice.
      - Height (um)
      - Contents
    * - North band
-     - 12
+     - 12.15
      - APB slave and registers, ``pclk`` scan chain
    * - Slices 0 to 3 and three channels
-     - 4 x 151 + 3 x 8
-     - Slice gates and reset registers in the channels
+     - 4 x 186.30 + 3 x 8.1
+     - Slice channel registers and gates in the channels
    * - Center band
-     - 90
-     - Crossbar, arbiters, write ports, ack return, gather merge, step scheduler
+     - 108.81
+     - Crossbar, arbiters, write ports, ack return, gather merge, step scheduler, core register
+       copy
    * - Slices 4 to 7 and three channels
-     - 4 x 151 + 3 x 8
+     - 4 x 186.30 + 3 x 8.1
      -
    * - Total
-     - 1,358
+     - 1,659.96
      -
 
-With the I/O column the strip is about 93 um wide, and the floorplan rounds it to 94 um. The
-aspect ratio is about 14.5, against the specification's 15. The channels of 8 um are within the
-specification's 10 um.
+With the 4.32 um I/O column the core is 114.7 um wide, and the aspect ratio is 14.5, against
+the specification's 15. The channels of 8.1 um are within the specification's 10 um. The center
+band holds 6,736 um2 of top cells at the slices' 54%, and its 1,232 east pins alone would need
+84.5 um. The strip follows the slice abstract, so the current slice (below) makes it about
+11 um taller and 1 um wider.
+
+Slice size
+~~~~~~~~~~
+
+The slice as synthesized is about twice the plan's estimate of 28,000 instances. The outline
+follows its cell area with scan flops, and the specification's 54% is taken over cells, taps
+and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Quantity
+     - Plan
+     - RTL 320211c
+     - RTL 4ca621c
+   * - Cells, synthesized and placed
+     - 28,000
+     - 51,635 and 52,373
+     - 53,226 and 53,925
+   * - Flops
+     - 6,800
+     - 9,242
+     - 9,360
+   * - Cell area with scan flops, synthesized and placed (um2)
+     - 4,100
+     - 7,432 and 7,634
+     - 7,620 and 7,821
+   * - Macro area (um2)
+     - 3,160
+     - 3,160
+     - 3,160
+   * - Core at 54% and 1.7 : 1 (um)
+     - 89 x 151
+     - 108.16 x 184.14
+     - 109.08 x 185.49
+
+The 320211c figures are those of the record *kv_slice first placement*, and the 4ca621c figures
+come from the same flow run through placement on that commit. Trial synthesis of each unit
+alone shows where the plan fell short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Plan
+     - Trial synthesis
+   * - Key rotator, four pairs
+     - 8,000 cells
+     - 16,054 cells, 1,312 flops
+   * - Combining buffer with combiner and egress
+     - 2,100 flops in the buffer
+     - 14,818 cells, 4,090 flops
+   * - Quantizer
+     - 3,000 cells
+     - 5,417 cells, 995 flops
+
+Each of the four pair units is about 3,500 cells (two exact products, an exact sum and one
+rounding). The buffer's flops are the 2,048 of the corner-turn register, 1,354 in the egress
+queue and link register and 318 in the combiner. The planned slice is corrected to about 54,000
+cells with 9,400 flops and 7,800 um2 of cells, which at 54% gives a core of about 110 x 187 um.
+
+``ROTATOR_PAIRS`` stays at 4. Two pairs would save about 5,300 cells, but a K beat would then
+take two cycles and a token 48, while the throughput that verification holds the slice to (at
+least 990 beats per 1,000 cycles) needs one K beat every cycle.
+
+Top size
+~~~~~~~~
+
+The top synthesizes to 38,743 cells with 11,633 flops (top RTL 8ceee2f, slice as a black box),
+against 17,000 instances in the specification's estimate and 24,000 in the plan. Placement adds
+6,181 port buffers. Most of the flops are in the crossbar input queues, 8 x (165 in the top-side
+egress register + 3 x 292 burst bits) = 8,328, and in the write ports, 4 x 2 x 296 = 2,368. The
+crossbar multiplexes 296 bits from eight queues onto each of the four ports. The slice channel
+registers of commit e16f18c add 54 flops a slice, which brings the top to about 12,000 flops.
+The planned top is corrected to about 39,000 cells before port buffers and 12,000 flops.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline follows the slice's cell area with scan flops, and not its instance count. The
-specification's 54% utilization is taken over cells, taps and macros.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 36 30
-
-   * - Quantity
-     - Estimate
-     - First synthesis
-   * - Scan flops
-     - 6,800 x 0.3645 um2 = 2,480 um2
-     - not yet run
-   * - Other cells
-     - 21,000, about 1,620 um2
-     - not yet run
-   * - Cell area
-     - 4,100 um2
-     - not yet run
-   * - Macro area
-     - 4 x 702.2 + 351.1 = 3,160 um2
-     - 3,160 um2
-   * - Outline area at 54%
-     - (4,100 + 3,160) / 0.54 = 13,440 um2
-     - not yet run
-   * - Outline at 1.7 : 1
-     - 89 x 151 um
-     - not yet run
-
-The cell figures are estimates until first synthesis reports the cell area with scan flops, and
-the outline is then recomputed from that area. The four 256x64 macros (16.72 x 42 um each) form a
-row along the edge away from the center, as two facing pairs (FN then N). Each pair shares one
-pin channel of about 8.5 um that is kept free of cells, which takes 66.9 + 17.0 = 83.9 um of the
-89 um width and leaves 5.1 um for halos. The 256x32 macro (8.36 x 42 um) stands at the east edge
-on the center side of the row with its pins facing west. Every SRAM input needs about 50 ps of
-hold delay at every corner, so room for about five buffers per input is kept near the pins.
-Ingress enters on the west edge, the rotator and quantizer occupy the middle, and the egress
-queue, tracker and gather compare lie along the center-facing edge with their pins.
+The four 256x64 macros (16.72 x 42 um each) form a row along the edge away from the center, as
+two facing pairs (FN then N). Each pair shares one pin channel of 8.5 um that is kept free of
+cells. At a core width of about 109 um the row leaves about 25 um between the pairs, which holds
+rows. The 256x32 macro (8.36 x 42 um) stands at the east edge on the center side of the row with
+its pins facing west. Every SRAM input needs about 50 ps of hold delay at every corner, so room
+for about five buffers per input is kept near the pins. Ingress enters on the west edge, the
+rotator and quantizer occupy the middle, and the egress queue, tracker and gather compare lie
+along the center-facing edge with their pins.
 
 Pins
 ~~~~
+
+Pins sit on M4 (pitch 0.048 um) and M6 (0.064 um) on vertical edges and on M5 (0.048 um) on
+horizontal edges. The west pins of a slice are on M4 alone, because after mirroring no slice
+origin puts both M4 and M6 pins on the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -687,38 +863,39 @@ Pins
      - Signals
      - Pins
      - Room
-   * - Slice west, 151 um, M4 and M6
+   * - Slice west, 186.3 um, M4
      - 2 ports x (297 inputs + ready), 8 scan, ``scan_en``
      - 605
-     - 5,505 tracks, 9.1 a pin
-   * - Slice center-facing, 89 um, M5
+     - 3,881 tracks, 6.4 a pin
+   * - Slice center-facing, 110.3 um, M5
      - 169 outputs, 92 inputs with ``clk`` and ``rst_n``
      - 261
-     - 1,854 tracks, 7.1 a pin
-   * - Top east, center band, 90 um, M4 and M6
+     - 2,298 tracks, 8.8 a pin
+   * - Top east, center band, 108.8 um, M4 and M6
      - 4 write ports x 298, 4 ack lanes x 10
      - 1,232
-     - 3,281 tracks, 2.7 a pin
-   * - Top west, 1,358 um
+     - 3,967 tracks, 3.2 a pin
+   * - Top west, 1,660 um
      - 8 x 596 ingress, 64 slice scan, top scan, gather, ``clk``, ``rst_n``
      - about 4,870
      - in the I/O column beside each slice
-   * - Top north, 94 um, M5
+   * - Top north, 114.7 um, M5
      - APB, ``pclk``, ``presetn``, ``pclk`` scan chain
      - 85
-     - 1,958 tracks
+     - 2,389 tracks
 
 An ingress port brings 297 input bits (valid, 128 data, 128 rope and 40 header) and returns one
 ready. A write port has 297 output bits (valid, 31 address, 256 data and 9 tag) and one ready
 input, and an ack lane has 10 inputs. The 169 slice outputs on the center-facing edge are the 165
 egress link bits and ``gather_hit``, ``idle``, ``ack_dropped`` and ``token_dropped``.
 
-Egress routing over the strip
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Routing over the strip
+~~~~~~~~~~~~~~~~~~~~~~
 
-The slices route M1 to M6, so every signal between a slice and the center band runs north or
-south on M7 over the slices between them. The busiest cross-section lies over slice 3 (and
-slice 4), where the signals of the three slices beyond it pass.
+The slices route M1 to M6, so every signal between a slice channel and the center band runs
+north or south on M7 over the slices between them. ``idle`` and the raw status pulses stay in
+the channel, and the channel sends two registered status bits. The busiest cross-section lies
+over slice 3 (and slice 4), where the signals of the three slices beyond it pass.
 
 .. list-table::
    :header-rows: 1
@@ -727,27 +904,29 @@ slice 4), where the signals of the three slices beyond it pass.
    * - Signals over slice 3
      - Per slice
      - Wires
-   * - Egress and status outputs of slices 0 to 2
-     - 169
-     - 507
-   * - Acks, credit, ``step_valid`` and reset of slices 0 to 2
-     - 23
-     - 69
-   * - Shared broadcasts (gather query, step budget, scale base)
+   * - Egress, ``gather_hit`` and status of slices 0 to 2
+     - 168
+     - 504
+   * - Ack lanes, credit and ack wake of slices 0 to 2
+     - 22
+     - 66
+   * - Shared broadcasts (gather query, scale base and its load, step budget and its latch,
+       ``core_run``, ``rst_n``)
      -
-     - 68
-   * - Register transfer between the north band and the center band
+     - 72
+   * - Register transfer, status, epoch and APB reset between the north band and the center band
      -
-     - about 80
+     - 84
    * - Total
      -
-     - about 724
+     - 726
 
-Over an 89 um slice M7 has 1,390 tracks at a pitch of 0.064 um. Supply straps take at most 10%,
-which leaves 1,251 tracks for signals. The egress bits alone take 41% of them and all signals
-about 58%. Each wire gets one repeater in every channel it crosses, so the longest run (slice 0
-to the middle of the band, about 520 um) has three repeaters, and every transfer between a slice
-and the top is a single-cycle path from register to register.
+Over a 110.3 um slice M7 has 1,723 tracks at a pitch of 0.064 um. The 16 supply straps take
+8.8% of them, which leaves 1,571 for signals. The egress bits alone take 32% of those and all
+signals 46%. Each wire gets one repeater in every channel it crosses. The longest run, from
+slice 0's pins to the middle of the band, is 3 x 186.3 + 3 x 8.1 + 54.4 = 638 um with three
+repeaters, and every transfer between a slice channel or slice and the center band is a
+single-cycle path from register to register.
 
 
 Clocks
@@ -837,7 +1016,7 @@ A credit that the slice spends in cycle 0 can be spent again in cycle 7 at the e
    * - 6
      - The credit pulse is registered at the top
    * - 7
-     - The slice's credit register holds it, and the next burst can start
+     - The slice's start register, set from the pulse, starts the next burst
 
 With n credits a slice sends at most n/7 bursts per cycle. Two credits would give 0.286, below
 the 0.3125 of back-to-back appends. Three credits give 0.43, and they absorb a mean wait at the
@@ -876,7 +1055,7 @@ The gather answer takes exactly 5 cycles from port to port, the specification's 
      - Center band, beside the port
 
 The query input has 640 ps outside and the response 590 ps outside, so the first and last
-registers sit beside the ports. The two trips to the end slices, about 520 um each way, get a
+registers sit beside the ports. The two trips to the end slices, about 640 um each way, get a
 full cycle each.
 
 Tracker occupancy
@@ -904,11 +1083,11 @@ little more than half the next tile's fill time, so full tiles never stall ingre
 
 A chunk tail of r tokens after a full tile fills the other bank in 32 r cycles. The next chunk's
 first tile needs the first bank, so ingress stalls for D - 32 r cycles when that is positive.
-With D between 540 and 580 cycles, tails of up to 16 or 17 tokens stall. Verification holds the
-stall after a tail of r tokens to at most 640 - 32 r cycles, about 10% above the measured drain. The two tile banks in
-the four macros and the 128-bit egress set this bound, and it is not removed within the
-specification's memories. The testbench measures the stall of a
-short tail. The full-load figure is measured on sustained prefill, where no tail occurs.
+With D between 540 and 580 cycles, tails of up to 17 tokens stall. Verification holds the stall
+after a tail of r tokens to at most 640 - 32 r cycles, about 10% above the measured drain. The two
+tile banks in the four macros and the 128-bit egress set this bound, and it is not removed within
+the specification's memories. The full-load figure is measured on sustained prefill, where no
+tail occurs.
 
 The stall is avoided when the producer flags a page that the chunk does not fill as token-major
 (layout 1). The tail's K bursts then go through the token-major combiner without a bank, the next
@@ -942,7 +1121,7 @@ of the two levels add, and the budget is shared between them.
      - 16.8 mV
 
 Three quarters go to the top, because its M7 straps may take only 10% of the M7 tracks over a
-slice and carry each slice's whole current from the M8 and M9 grid, while inside a slice the
+slice (16 straps, 8.8%, in the placed strip) and carry each slice's whole current from the M8 and M9 grid, while inside a slice the
 current spreads over short M5 and M6 straps. Slices take their supply on M6 pins. M8 and M9 are
 fed from bumps on a 50 um pitch with VDD and VSS alternating. For the IR analysis every 256x64
 macro is taken at 1.4 mW and the 256x32 macro at 0.8 mW, as if each were enabled every cycle,
