@@ -217,9 +217,10 @@ Slice ports
 -----------
 
 Every slice output comes from a register. The ingress inputs reach the slice through the top's
-port buffers and the AND with the slice's gate enable, so the top's 470 ps budget applies to them
-with that delay added. Every other slice input is driven from a register at the top in the same
-cycle. The slice's own port budgets follow from flat timing and are set in its constraints.
+port buffers, and each valid through an AND with the slice's ``ingress_open`` register, so the
+top's 470 ps budget applies to them with that delay added. Every other slice input is driven
+from a register at the top, or from an AND of two registers for ``step_valid``. The slice's own
+port budgets follow from flat timing and are set in its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +240,8 @@ cycle. The slice's own port budgets follow from flat timing and are set in its c
      - 1
      - in
      - center
-     - Core reset, synchronous, active low, one register stage after the top's synchronizer.
+     - Core reset, synchronous, active low, one register after the reset synchronizer in the
+       slice's channel.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - 9
      - in, out
@@ -309,7 +311,8 @@ cycle. The slice's own port budgets follow from flat timing and are set in its c
      - 1
      - in
      - center
-     - A new step starts for this slice.
+     - A new step starts for this slice. High for one cycle, two cycles after the top's step
+       boundary.
    * - ``step_budget``
      - 12
      - in
@@ -319,7 +322,7 @@ cycle. The slice's own port budgets follow from flat timing and are set in its c
      - 31
      - in
      - center
-     - Burst address of the scale areas.
+     - Burst address of the scale areas, from the channel copy.
    * - ``idle``
      - 1
      - out
@@ -347,9 +350,17 @@ Ingress
 
 A beat is taken when ``chunk_valid[s]`` and ``chunk_ready[s]`` (or the ``append_`` pair) are both
 high. A token is exactly 32 beats on one port in order, and the producer may pause between beats.
-``chunk_ready[s]`` is the slice's registered ready ANDed with the slice's registered gate enable
-and with ``core_run``, and it is low while ``rst_n`` is asserted. The first beat offered to a
-gated slice is taken one cycle after ``valid`` rises at the earliest.
+``chunk_ready[s]`` is the slice's registered ready ANDed with the slice's ``ingress_open``
+register and with the synchronized reset of its channel, so it falls as soon as ``rst_n`` falls.
+``ingress_open`` is high only while the slice's gate is open and ``core_run`` has been high for
+a cycle. The first beat offered to a gated slice is taken one cycle after ``valid`` rises at the
+earliest.
+
+A slice takes beats of a token that waits for admission until its skid buffer and held register
+are full, so at most three beats of that port are taken before the token starts. While any
+tracker entry of a slice owes more than 880 bursts, no token starts on that slice. A chunk token
+also waits for a nonzero step allowance, and so does a chunk token that is then dropped for
+naming a closed page.
 
 Write ports and acknowledgments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +395,7 @@ query can be taken in every cycle. ``gather_query_ready`` is high from the cycle
 is high in cycle q + 5 for one cycle, with ``gather_resp_hold``. The response has no ready.
 
 The answer is hold exactly when, in cycle q + 2, the page is valid in a slice's tracker or is
-named by a beat that waits in a slice's skid buffer. In port cycles:
+named by a beat that waits in a slice's skid buffer or held register. In port cycles:
 
 - a beat that names the page and is taken at the port in cycle q + 1 or earlier is seen,
 - an ack presented at the port in cycle q - 2 or earlier has been applied, and one presented
@@ -452,6 +463,7 @@ to the core as a whole in one transfer, which starts when a write has changed a 
 ``STATUS_CLEAR`` was written, and when the previous transfer has finished. A write that leaves a
 register at its present ``pclk``-side value starts no transfer. The core uses a new value from
 the cycle after it captures the transfer, which is about four ``pclk`` periods after the write.
+The slices use ``SCALE_BASE`` from the cycle after that.
 ``STATUS`` and ``EPOCH`` reach the ``pclk`` side through two-flop synchronizers, so a read shows
 an event or a clear a few cycles late. A status event in the same core cycle as a clear is kept.
 
@@ -463,12 +475,14 @@ Ack and admission on one tracker entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An ack presented at a port in cycle k is applied to its tracker entry at the end of slice cycle
-k + 3. If a token is admitted in that cycle and names the same entry, both take effect. Admission
-sees the entry as it stood at the start of the cycle, so a token whose page matches an entry with
-bursts still owed joins it even when this ack brings the count to zero. The count at the end of
-the cycle is the old count less the acks plus the token's addition. An ack that finds a count of
-zero is dropped and counted, even when admission adds to that entry in the same cycle. Up to four
-acks for one entry in one cycle are applied together.
+k + 3. If a token's count is added to the same entry in that cycle, both take effect, and the
+count at the end of the cycle is the old count less the acks plus the addition. Admission reads
+the counts one cycle before the token starts, and in between only acks lower them. A token whose
+page matched an entry with bursts still owed therefore joins it even when an ack brings the count
+to zero before the addition lands, and the entry keeps its page. An entry whose last ack is
+applied in a cycle is not free in that cycle. Acks beyond the count are dropped and counted, even
+when an addition lands on that entry in the same cycle, and the addition is applied in full. Up
+to four acks for one entry in one cycle are applied together.
 
 Gather query at admission or release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,6 +492,17 @@ taken in the same cycle as the page's first beat answers hold. A query taken in 
 the page's last ack is presented, or in the cycle after, answers hold, and one taken two cycles
 later answers no hold. A page with beats in two slices, or in a skid buffer and a tracker, answers
 hold while either holds it.
+
+Append and chunk token at one slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice chooses its next token one cycle before it starts, and an append beat 0 that waits then
+goes first. At a slice with no token in progress, an append beat 0 taken in the same cycle as a
+chunk beat 0, or earlier, starts first, and one taken a cycle later follows the chunk token.
+With a token in progress the choice falls in the cycle in which its last beat leaves admission,
+which the ports do not show, so the order of an append and a chunk token offered near the end of
+a token is free. Both tokens are written in either order, and the order decides only which of
+them the step allowance admits when it runs out.
 
 Two slices on one write port and bank group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,8 +525,9 @@ Budget change at a step boundary
 The step scheduler latches the core's ``STEP_BUDGET`` in the boundary cycle. A value that the core
 captured in an earlier cycle is used by that step, and one captured in the boundary cycle itself
 waits for the next boundary. ``STEP_PERIOD`` is read at the boundary in the same way and sets the
-length of the step that starts there. Each slice sees ``step_valid`` in the first cycle after the
-boundary in which it is clocked.
+length of the step that starts there. The first boundary after a reset is the cycle in which
+``core_run`` rises. Every slice sees ``step_valid`` exactly two cycles after the boundary, and its
+gate is opened for that cycle.
 
 The slice loads its allowance in the cycle of ``step_valid``. A token admitted in that same cycle
 is admitted on the old allowance and is not counted against the new one.
@@ -528,11 +554,12 @@ From the assertion of ``rst_n`` until ``core_run`` rises after its release:
    * - Port
      - Behaviour
    * - ``chunk_ready``, ``append_ready``, ``gather_query_ready``
-     - Low, from the assertion.
+     - Low as soon as ``rst_n`` falls, without waiting for a ``clk`` edge.
    * - ``wr_valid``
-     - Low, from the assertion. A burst offered at the port is withdrawn without a transfer.
+     - Low as soon as ``rst_n`` falls. A burst offered at the port is withdrawn without a
+       transfer.
    * - ``gather_resp_valid``, ``gather_resp_hold``
-     - Low, from the assertion. Queries taken before the reset get no response.
+     - Low as soon as ``rst_n`` falls. Queries taken before the reset get no response.
    * - ``ack_valid``
      - Ignored and not counted.
    * - ``wr_ready``
@@ -542,10 +569,17 @@ From the assertion of ``rst_n`` until ``core_run`` rises after its release:
 
 All queued work is abandoned and every page that was being written is undefined. ``STATUS`` is
 cleared. At the assertion ``EPOCH`` advances by one. After the release the core requests a reload,
-and ``core_run`` rises when the first transfer is captured, about four ``pclk`` periods and seven
-``clk`` cycles later. The ready outputs rise from the cycle after. The reload needs the APB side,
-so while ``presetn`` is asserted the core stays in reload with every ready low. An ack that
-arrives after ``core_run`` with a tag of an older epoch is dropped and sets ``STATUS`` bit 0.
+and ``core_run`` rises when it captures the first transfer that the ``pclk`` side started after
+seeing the request, about four ``pclk`` periods and seven ``clk`` cycles later. A transfer that
+was already in flight is captured first and delays the reload by one transfer.
+``gather_query_ready`` rises in the cycle after ``core_run`` rises, and ``chunk_ready`` and
+``append_ready`` can rise in the cycle after that. The first step reaches the slices two cycles
+after ``core_run`` rises. The reload needs the APB side, so while ``presetn`` is asserted the core
+stays in reload with every ready low. An ack that arrives after ``core_run`` with a tag of an
+older epoch is dropped and sets ``STATUS`` bit 0.
+
+The 2-bit epoch repeats after four core resets. Every write must be acknowledged before the end
+of the third core reset that follows it, or its ack could be taken as current.
 
 APB reset alone in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,18 +587,19 @@ APB reset alone in mid-traffic
 ``apb_pready`` is low from the assertion of ``presetn`` until its release has passed the
 synchronizer. The APB registers return to their defaults, but no transfer starts, so the core
 keeps the values it last received and traffic continues unchanged. The next write that changes a
-value sends the whole register set, defaults included. A transfer that had started and was not yet
-captured by the core is abandoned, and the core keeps its previous values. ``STATUS`` and
+value sends the whole register set, defaults included. A transfer in flight at the assertion may
+or may not reach the core, and it carries the values from before the reset in either case. ``STATUS`` and
 ``EPOCH`` are kept in the core and read the same after the reset.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-When ``rst_n`` and ``presetn`` are asserted together for at least one ``clk`` edge, the epoch is
-cleared to 0, which is the power-on rule. ``clk`` must run during that overlap. Because an APB
-reset that overlaps a core reset clears the epoch in the same way, acks of writes issued before
-such a reset are taken as current when the epoch was 0 before it. This is avoided by holding
-``rst_n`` for longer than the longest ack latency.
+When ``rst_n`` and ``presetn`` are asserted together for at least one ``clk`` edge, the epoch is cleared to 0, which is the power-on rule. ``clk``
+must run during that overlap. Because an APB reset that overlaps a core reset clears the epoch in
+the same way, acks of writes issued before such a reset are taken as current when the epoch was
+0 before it. Every write issued before a core reset that overlaps an APB reset must therefore be
+acknowledged before the reset and its reload end, which holding ``rst_n`` for longer than the
+longest ack latency assures.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,9 +611,10 @@ First cycle after a reset
    * - Access in the first cycle after
      - Outcome
    * - ``rst_n`` release, ingress beat
-     - Not taken. Ready stays low until the cycle after ``core_run`` rises, and the beat waits.
+     - Not taken. Ready stays low until the second cycle after ``core_run`` rises, and the beat
+       waits.
    * - ``rst_n`` release, gather query
-     - Not taken, for the same reason.
+     - Not taken. ``gather_query_ready`` stays low until the cycle after ``core_run`` rises.
    * - ``rst_n`` release, ack
      - Ignored and not counted.
    * - ``rst_n`` release, APB access
