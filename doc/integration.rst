@@ -11,9 +11,11 @@ derived in *KV-cache write scheduler*.
 Outline and pins
 ----------------
 
-The strip is about 94 um wide and 1,358 um tall. Slices 0 to 3 lie north of the center band and
-slices 4 to 7 south of it, each about 89 x 151 um. The slice outline is an estimate until first
-synthesis reports the cell area, and the strip height follows it.
+The strip's core is 114.7 um wide and 1,660 um tall (aspect 14.5). Slices 0 to 3 lie north of the
+center band and slices 4 to 7 south of it, each 110.3 x 186.3 um, with channels of 8.1 um between
+them. These are the figures of the top placed on the abstract of the first placed slice. The
+floorplan derives the strip from the slice abstract, and the slice of the current RTL makes it
+about 11 um taller and 1 um wider.
 
 .. list-table::
    :header-rows: 1
@@ -58,12 +60,13 @@ released in either order. The core finishes its reset only after the APB side is
 because it reloads its registers from there. A core reset is required after scan shift.
 
 A core reset alone abandons all queued work, and every page that was being written at the time
-must be written again. Acks of writes issued before the reset are recognized by their epoch and
-dropped. The epoch has two bits and is cleared when the APB reset overlaps a core reset, so in
-two cases a late ack can be taken as current: after four core resets within one ack latency, and
-after a core reset overlapped by an APB reset while the epoch was 0. Both are avoided when
-``rst_n`` is held for longer than the HBM controllers' longest ack latency, because acks are
-ignored while the core reset and reload last.
+must be written again. Every ready output, ``wr_valid`` and the gather response fall as soon as
+``rst_n`` falls. Acks of writes issued before the reset are recognized by their epoch and
+dropped. The epoch has two bits and repeats after four core resets, so every write must be
+acknowledged before the end of the third core reset that follows it. An APB reset that overlaps
+a core reset clears the epoch, so every write issued before such a reset must be acknowledged
+before that reset and its reload end. Acks are ignored while a core reset and its reload last,
+so holding ``rst_n`` for longer than the HBM controllers' longest ack latency meets both rules.
 
 An APB reset alone returns the registers to their defaults while the core keeps the values it
 last received. The next write that changes a register sends the whole set to the core, so
@@ -75,8 +78,8 @@ Power
 -----
 
 The block takes VDD and VSS from bumps on a 50 um pitch through M8 and M9, with VDD and VSS
-alternating. The top's M7 straps take at most 10% of the M7 tracks over a slice, and each slice
-takes its supply on M6 pins. The specification allows a static drop of 3% per rail at 1.25 times
+alternating. The top's M7 straps take 8.8% of the M7 tracks over a slice, within the limit of
+10%, and each slice takes its supply on M6 pins. The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full-load power. The block shares it as 1.8% from the bumps to
 the slice pins and 0.6% inside a slice. The drop from the package to the bumps is not part of
 this budget.
@@ -98,7 +101,8 @@ where a dropped token is noted.
 - Chunk tokens of a channel-major page come in slot order from slot 0. After a partial flush the
   page stays open, and the next channel-major chunk token on that slice must be either its next
   slot or slot 0 of a new page. A new page closes the open one for good, and a later token of the
-  closed page is dropped and recorded in ``STATUS``.
+  closed page is dropped and recorded in ``STATUS``. A slot-0 token of the page that is filling
+  flushes the slots written so far and starts a new image of the page.
 - The end-of-chunk flag is set in beat 0 of the last token of a chunk. It flushes the partial
   tile so that the chunk's keys are readable in the same step.
 - A page that a chunk will not fill should be flagged token-major. A channel-major tail after a
@@ -112,7 +116,7 @@ HBM controller rules
 --------------------
 
 - Every written burst is acknowledged exactly once with its tag unchanged, on any lane and in any
-  order.
+  order, and within the epoch bound under `Clocks and resets`_.
 - Writes to one address on one port are performed in the order in which they were taken, because
   a resumed page is written again over its earlier image.
 - ``wr_ready`` may stay low for any time, and the offered burst stays at the port.
@@ -128,6 +132,8 @@ page still has bursts owed or unacknowledged, and the engine asks again later. E
 by its layout, and note that the two layouts place a page's scales differently.
 
 ``SCALE_BASE`` must place the scale areas (32 bursts per page, at ``SCALE_BASE`` + 32 p) clear of
-every data page in use. ``STEP_PERIOD`` and ``STEP_BUDGET`` may be written at any time and take
+every data page in use. A new value applies to every scale burst that the slices form from two
+cycles after the core has received it, including those of tokens already taken, so it is written
+while no burst is owed or during a core reset. ``STEP_PERIOD`` and ``STEP_BUDGET`` may be written at any time and take
 effect at the next step boundary after the core has received them. ``STATUS`` records dropped
 acks and dropped tokens and is cleared by a write to ``STATUS_CLEAR`` or by a core reset.
