@@ -609,7 +609,7 @@ holds:
   after ``core_run`` rises,
 - ``chunk_valid`` or ``append_valid`` of the slice is high at the port, or was high in the
   previous cycle,
-- the step scheduler latched a budget in this cycle, or a step is pending for the slice,
+- the cycle follows a step boundary, or a step is pending for the slice,
 - the top's ack register or the slice's ack lane register holds an ack for the slice,
 - the slice does not report ``idle``.
 
@@ -727,7 +727,8 @@ A west I/O column runs the full height and holds the ingress and scan port buffe
 slice. The floorplan script derives the strip from the slice abstract and from the top's
 synthesized cell area. The figures below are those of the top placed on the abstract of the
 first placed slice (die 110.32 x 186.30 um, top RTL 8ceee2f, record *Top placement on the placed
-slice's views*).
+slice's views*). They rest on that abstract and are estimates until the top is placed on the
+routed slice.
 
 .. list-table::
    :header-rows: 1
