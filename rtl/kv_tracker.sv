@@ -50,6 +50,7 @@ module kv_tracker
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [2:0]         acks;
     logic [COUNT_W-1:0] base;
+    logic [COUNT_W-1:0] increment;
     logic [COUNT_W-1:0] added;
     logic               add_here;
 
@@ -70,14 +71,13 @@ module kv_tracker
     end
 
     // Acks beyond the count are dropped and the count stops at zero. The add of the same
-    // cycle is applied in full on top.
+    // cycle is applied in full on top. The add is folded into one offset per entry, so
+    // only one adder follows the ack count, and the late add decision only selects.
     assign short[e]  = {7'b0, acks} > count[e];
     assign base      = short[e] ? '0 : count[e] - {7'b0, acks};
+    assign increment = add_tile ? COUNT_W'(TILE_BURSTS) : COUNT_W'(TOKEN_MAJOR_BURSTS);
+    assign added     = short[e] ? increment : count[e] + (increment - {7'b0, acks});
     assign add_here  = add_valid & (add_entry == ENTRY_W'(e));
-
-    // The sum is ready before the add decision, which only selects. Without acks base
-    // equals the count, so the count needs no load enable.
-    assign added = base + (add_tile ? COUNT_W'(TILE_BURSTS) : COUNT_W'(TOKEN_MAJOR_BURSTS));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
