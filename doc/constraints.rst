@@ -25,7 +25,9 @@ count from the mean clock arrival at the registers (``at_mean_arrival``), so the
 after the clock tree is built.
 
 ``constraints/kv_slice.view.sdc`` is used only to write the slice's timing views for the top. It
-has no driving cell and no derate, because the top applies its own to the arcs of the view.
+has no driving cell and no derate, because the top applies its own to the arcs of the view. Its
+clock is propagated, since the views are written from the routed slice with its extracted
+parasitics.
 
 
 Top budgets
@@ -138,6 +140,11 @@ Placement and repair read the ``func`` SDC with ``scan_en`` released, so that th
 through the ``SI`` pins and the ``SE`` pins are timed and get hold repair. The setup of paths from
 ``scan_en`` is left to the ``shift`` mode, because its functional input delay does not apply to a
 signal that is static in that mode.
+
+Once the clock tree is built, the flow sets ``::clock_tree_built`` to 1 and reads the SDC again.
+``at_mean_arrival`` then gives each port delay a reference pin at the register nearest the mean
+clock arrival, so the port budgets follow the tree at every corner. Every later stage reads the SDC
+that way from the start.
 
 
 Top exceptions

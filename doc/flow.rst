@@ -25,12 +25,31 @@ in ``flow/top.mk`` and read the placed slice through its views.
    * - ``slice-place``
      - ``4_place.odb``
      - ``flow/place.tcl``: port buffers, repair at the slow corner, detailed placement
+   * - ``slice-cts``
+     - ``5_cts.odb``
+     - ``flow/cts.tcl``: clock tree, SRAM clock pins, repair of setup and hold, detailed placement
+   * - ``slice-groute``
+     - ``6_groute.odb``
+     - ``flow/groute.tcl``: global route, repair on its parasitics, congestion map
+   * - ``slice-route``
+     - ``7_route.odb``
+     - ``flow/route.tcl``: detailed route, antenna check
+   * - ``slice-finish``
+     - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef``
+     - ``flow/finish.tcl``: fill, final netlist, extraction, timing at both corners
+   * - ``slice-gds``
+     - ``kv_slice.gds``
+     - ``flow/gds.py``: the DEF streamed with the platform's layer map and cell layouts
    * - ``slice-views``
-     - ``kv_slice.lef``, ``kv_slice_slow.lib``, ``kv_slice_fast.lib``
-     - ``flow/views.tcl``: abstract and timing views for the top, one corner a session
+     - ``kv_slice.lef``, ``kv_slice_slow.lib``, ``kv_slice_typical.lib``, ``kv_slice_fast.lib``
+     - ``flow/views.tcl``: abstract and timing views of the routed slice for the top, one corner a
+       session
    * - ``slice-image``
      - ``4_place_image.png``
      - ``flow/image.tcl`` and ``flow/image.py``: cells by threshold voltage, macros, keep-outs
+   * - ``slice-layout-image``
+     - ``kv_slice_image.png``
+     - ``flow/layout_image.py``: the routed GDS drawn with the platform's layer colours
 
 A stage runs again only when the content of its inputs changes: its scripts, the SDC, the RTL,
 the key of the stage before it, the tool versions or the settings. The key (a SHA-256 over these)
@@ -39,12 +58,16 @@ is stored beside the output as ``<output>.key``, so file dates play no part. ``N
 
 Every OpenROAD stage loads both corners, ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF), with the
 LVT, RVT and SLVT libraries and the SRAMs' typical view in each, and reads the functional SDC.
+The views are the exception: each is written in a session that loads only its own corner
+(``slow``, ``typical`` or ``fast``), because with several corners loaded every view gets the slow
+corner's clock-to-output.
 
 
 Synthesis
 ---------
 
-The RTL is read with ``read_slang`` and synthesized flat with ``synth -flatten -noabc``. The
+The RTL is read with ``read_slang``, its assertions are dropped with ``chformal -remove``, and it
+is synthesized flat with ``synth -flatten -noabc``. The
 stock adder map is left out, because ABC maps the adders faster on its own. Registers keep their
 RTL names. Yosys ``clockgate`` puts an ``ICGx1_ASAP7_75t_R`` on every group of at least four
 flops that share an enable, ahead of flop mapping, and each gate's ``SE`` is tied to
@@ -89,12 +112,16 @@ tree is built.
      - Layers
      - Pins
    * - West
-     - M4, M6
+     - M4
      - ``chunk_`` (upper half), ``append_`` (lower half), ``scan_`` between them
    * - South
      - M5
      - ``clk`` at the middle, ``egress_``, ``credit``, ``ack_``, ``gather_``, ``step_``,
        ``scale_base``, ``idle``, ``ack_dropped``, ``token_dropped``, ``rst_n``
+
+The west pins stay on M4 alone. The top mirrors slices 4 to 7 about the x axis, and no
+mirrored origin puts both M4 and M6 pins on the top's tracks. The ``clk`` pin is a 0.5 um M5 pin
+at the middle of the south edge, drawn inside the die from its edge.
 
 The supply grid has rails on M1 and M2 along every row and straps on M5 (0.12 um) and M6
 (0.288 um) at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAMs' M4 supply
@@ -119,3 +146,87 @@ of padding on each side of a cell. The placement stage buffers every port, repai
 capacitance, repairs setup with 20 ps of margin at both corners (the slow one binds), and
 legalizes. ``scan_en`` is released from its case analysis in the flow, so that shift paths are
 timed and repaired too, and paths from it are left to the ``shift`` mode for setup.
+
+
+Clock tree
+----------
+
+The tree is built from the ``clk`` pin at the middle of the south edge with LVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``, the last at the root), sink clustering and the clock wire
+estimate of M5 (``set_wire_rc -clock -layer M5``). The platform's estimate is for thin wires
+(51 ohm/um against 19 on M5) and would overstate the insertion delay.
+
+The SRAM clock pins are disconnected before the tree is built, because the tree builder would
+otherwise give the five macros a tree of their own, clocked well before the flops. Afterwards each
+SRAM is joined to the nearest net of the tree above the clock gates. Almost every flop sits behind
+a gate, so those nets are the ungated part of the tree, and the SRAMs stay ungated as in the RTL.
+
+The SDC is then read again with the tree built, and timing is repaired on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Repair
+     - Margin (ps)
+     - Corners
+   * - Setup
+     - 20
+     - slow and fast (the slow one binds)
+   * - Hold
+     - 15
+     - slow and fast
+
+The hold margin covers the change from estimated to extracted parasitics and the 4 to 6 ps by
+which hold inside a block reads worse in flat timing. Detailed placement follows the repair.
+
+
+Routing
+-------
+
+Signals route on M2 to M6 and the clock on M4 to M6. M1 is left to the cells' pins and rails, and
+nothing routes above M6, which the top keeps for its own straps. Global routing reserves part of
+each layer's capacity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - Layer
+     - Adjustment
+   * - M2
+     - 0.5
+   * - M3
+     - 0.4
+   * - M4 to M6
+     - 0.2
+
+At the platform's 0.25 on every layer, M2 and M3 carried 37% and 51% of their capacity and M4 to
+M6 less than 17%, so the lower layers get more room for pin access and the long wires move up.
+The stage stops with the congestion map (``6_groute_congestion.rpt``) when global routing leaves
+any overflow. Timing is reported on the global-route parasitics but not repaired there. After such
+a repair the incremental reroute of the changed nets stalled for over ten minutes, and a whole
+reroute of the repaired netlist ran past 18 extra iterations against overflow, so the margins of
+the clock tree stage carry the design into detailed routing.
+
+Detailed routing starts only when the global-route parasitics leave the worst setup slack above
+-30 ps, because routing usually gains some picoseconds over that estimate and a run takes most
+of an hour. The ASAP7 technology LEF has no antenna rules, so the antenna check finds nothing and
+the repair after it is not expected to run.
+
+
+Finishing and views
+-------------------
+
+The rows are filled with ``FILLER`` and ``FILLERxp5`` cells only. Decap cells are left out,
+because their metal can break spacing to wires that are already routed. The database and DEF are
+written before extraction, since extraction drops the router's patches. Parasitics are extracted
+once with the platform's rules and read into each corner, and the final setup and hold reports are
+written for both corners.
+
+The GDS is streamed from the DEF with KLayout, using the layer map of the platform's
+``asap7.lyt`` and every LEF by its full path, so that the vias survive. Standard cells stay
+instances of the kit's layouts. The SRAMs have no layout in the platform and remain empty cells.
+
+The timing views are written from the routed database and its parasitics, one corner a session,
+with ``constraints/kv_slice.view.sdc``. The abstract comes from the slow session.

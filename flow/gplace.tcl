@@ -5,11 +5,7 @@ set out $::env(OUT_DIR)
 
 read_db $out/2_floorplan.odb
 flow_settings
-read_sdc $::env(SDC)
-# scan_en stays free in the flow so that shift paths get hold repair. Its setup is judged in the
-# shift mode at 10 ns, where the functional input delay does not apply.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+flow_constraints
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 

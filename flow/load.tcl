@@ -15,7 +15,7 @@ foreach lef $::env(MACRO_LEFS) {
 set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS typical TT fast FF} $corner]
   foreach tag {L R SL} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${tag}VT_${code}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_${code}_nldm_220122.lib.gz
@@ -36,4 +36,12 @@ proc flow_settings {} {
   # the stock clock estimate is for thin wires, and the tree is routed on M5
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# The flow leaves scan_en free so that shift paths get hold repair. Its setup is judged in the
+# shift mode at 10 ns, where the functional input delay does not apply.
+proc flow_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }

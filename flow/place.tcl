@@ -4,11 +4,7 @@ set out $::env(OUT_DIR)
 
 read_db $out/3_gplace.odb
 flow_settings
-read_sdc $::env(SDC)
-# scan_en stays free in the flow so that shift paths get hold repair. Its setup is judged in the
-# shift mode at 10 ns, where the functional input delay does not apply.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+flow_constraints
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
