@@ -120,3 +120,4 @@ include flow/top.mk
 -include model/model.mk
 include ci.mk
 include tests/checks.mk
+include tests/power.mk
