@@ -78,7 +78,10 @@ if {[llength $buffers] != 4 || [llength $scale_rams] != 1} {
 set ram_width 16.72
 set ram_height 42.0
 set channel 8.5
-set row_bottom [expr {$core_top - $ram_height}]
+# The SRAM pins lie 0.012 um above a multiple of the M4 pitch, as the M4 tracks do, so every
+# macro stands on that pitch to put its pins on tracks.
+set m4_pitch 0.048
+set row_bottom [expr {floor(($core_top - $ram_height) / $m4_pitch) * $m4_pitch}]
 set pair_left [list $core_left [expr {$core_right - 2 * $ram_width - $channel}]]
 set channels {}
 foreach pair {0 1} {
@@ -96,6 +99,7 @@ set halo 1.08
 set scale_width 8.36
 set scale_bottom [expr {$row_bottom - $halo - $ram_height}]
 set scale_bottom [expr {floor(($scale_bottom - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+set scale_bottom [expr {floor($scale_bottom / $m4_pitch) * $m4_pitch}]
 place_fixed [lindex $scale_rams 0] [expr {$core_right - $scale_width}] $scale_bottom R0
 
 # rows end under the macro row, except between the pairs where a wide outline leaves room
