@@ -97,7 +97,8 @@ tall as wide and a 1.08 um margin to the die edge.
 
 The four 256x64 SRAMs form a row along the north edge as two pairs, MY (FN) then R0 (N), whose
 pins face each other across a channel of 8.5 um. The pairs are flush with the west and east
-edges of the core. The pairs, their channels and a 1.08 um halo are hard keep-outs, and the strip
+edges of the core and lie within 0.048 um of its north edge. Every SRAM stands on a multiple of the
+M4 pitch (0.048 um), because its pins lie 0.012 um above such a multiple, as the M4 tracks do. The pairs, their channels and a 1.08 um halo are hard keep-outs, and the strip
 between the pairs holds rows when it is wider than 5.4 um. The 256x32 SRAM stands at the east
 edge under the row, R0, pins facing west, inside a hard keep-out of the same halo. Soft
 blockages keep global placement away from the channel mouths and from a 3 um strip beside the
