@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow, at the slow corner with the 5% derates. Until the clock tree is
 built the clock is ideal and parasitics are estimated from placement, and hold misses at the
 SRAM inputs are left to hold repair after the tree. Overflow is global placement's final density
-overflow. Cell area excludes taps and macros.
+overflow up to placement and the global router's total overflow from global routing on. Cell area
+excludes taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,38 @@ overflow. Cell area excludes taps and macros.
      - not run
      - `top_place_slice_views`_
 
+   * - ``kv_slice`` placement
+     - 4ca621c
+     - 4_place
+     - +33.9
+     - 0
+     - -11.1
+     - 0.100
+     - not run
+     - 7,836
+     - `kv_slice_route`_
+   * - ``kv_slice`` clock tree
+     - 4ca621c
+     - 5_cts
+     - -3.6
+     - -3.6
+     - -17.7
+     -
+     - not run
+     - 9,193
+     - `kv_slice_route`_
+   * - ``kv_slice`` global route
+     - 4ca621c
+     - 6_groute
+     - -14.8
+     - -23.3
+     - -8.0
+     - 0
+     - not run
+     - 9,193
+     - `kv_slice_route`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst
+.. _kv_slice_route: kv_slice_route.rst
