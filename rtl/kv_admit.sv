@@ -105,6 +105,9 @@ module kv_admit
 
   // token at the issue point
   logic                  token_active;
+  logic                  token_idle;
+  logic                  token_passing;
+  logic                  token_dropping;
   logic                  token_port;
   logic                  dropping;
   logic                  token_tile;
@@ -227,11 +230,11 @@ module kv_admit
 
   for (genvar p = 0; p < 2; p++) begin : g_go
     assign selected[p]    = front_port == p[0];
-    assign go_start[p]    = ~token_active & held_valid[p] & held_first[p] & verdict_start & gap_clear;
-    assign go_drop[p]     = ~token_active & held_valid[p] & held_first[p] & verdict_drop;
-    assign go_v[p]        = token_active & ~dropping & held_valid[p] & held_middle[p] & verdict_v & gap_clear;
-    assign go_issue[p]    = go_start[p] | go_v[p] | (token_active & ~dropping & held_valid[p] & ~held_middle[p] & gap_clear);
-    assign go_discard[p]  = go_drop[p] | (token_active & dropping & held_valid[p]);
+    assign go_start[p]    = token_idle & held_valid[p] & held_first[p] & verdict_start & gap_clear;
+    assign go_drop[p]     = token_idle & held_valid[p] & held_first[p] & verdict_drop;
+    assign go_v[p]        = token_passing & held_valid[p] & held_middle[p] & verdict_v & gap_clear;
+    assign go_issue[p]    = go_start[p] | go_v[p] | (token_passing & held_valid[p] & ~held_middle[p] & gap_clear);
+    assign go_discard[p]  = go_drop[p] | (token_dropping & held_valid[p]);
     assign leave_ready[p] = selected[p] & (go_issue[p] | go_discard[p]);
     assign leave[p]       = advance & leave_ready[p];
   end
@@ -462,6 +465,24 @@ module kv_admit
     end else if ((issue | discard) & front_last) begin
       token_active <= 1'b0;
       dropping     <= 1'b0;
+    end
+  end
+
+  // one-hot copy of token_active and dropping for the issue terms only, to keep the
+  // wide fanout of token_active off the pop path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_idle     <= 1'b1;
+      token_passing  <= 1'b0;
+      token_dropping <= 1'b0;
+    end else if (start | start_drop) begin
+      token_idle     <= 1'b0;
+      token_passing  <= start;
+      token_dropping <= start_drop;
+    end else if ((issue | discard) & front_last) begin
+      token_idle     <= 1'b1;
+      token_passing  <= 1'b0;
+      token_dropping <= 1'b0;
     end
   end
 
