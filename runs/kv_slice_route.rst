@@ -74,17 +74,19 @@ port paths.
 Detailed route
 --------------
 
-Detailed routing started from the global route (gate at -30 ps passed at -14.8 ps). In its first
-iteration six nets found no path in their first windows, four of them at the pins of
-``u_buffer.g_tile_ram[1]``::
+Detailed routing started from the global route (its gate at -30 ps passed at -14.8 ps). Twelve
+minutes in, at 20% of the first iteration, seven nets had found no path in their windows, all in
+the pin channel beside ``u_buffer.g_tile_ram[1]``, and the router stopped the stage::
 
     [ERROR DRT-0255] Maze Route cannot find path of net u_buffer.g_tile_ram\[1\].u_ram.read_data\[10\] in worker of routeBox ( 23940 143640 ) ( 27930 147630 ).
     [ERROR DRT-0255] Maze Route cannot find path of net delaynet_26_clk in worker of routeBox ( 23940 183540 ) ( 27930 187650 ).
+    Error: route.tcl, 20 DRT-0255
 
 In this floorplan none of the 631 SRAM pins lies on an M4 track, since the macros stand 0.024 um
-off the track grid, and pin access warned about 556 of them (DRT-0419) while still finding an access
-point for every pin. The floorplan now puts every SRAM on a multiple of the 0.048 um M4 pitch, which
-puts all 631 pins on tracks. That change is not in this layout.
+off the track grid. Pin access warned about 556 of them (DRT-0419) but still found an access point
+for every pin, and the router could not then reach some of them. The floorplan now puts every
+SRAM on a multiple of the 0.048 um M4 pitch, which puts all 631 pins on tracks in a trial
+floorplan of the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,6 @@ released as in the flow. They rest on estimated parasitics and the SRAMs' typica
 Not run
 -------
 
-When this record was written, detailed routing was in its first iteration. Fill, extraction, the
-final reports at both corners, the GDS, the views and the sign-off run had not run, so no DRC count,
-extracted slack or picture of the routed slice is given here.
+Detailed routing did not finish, so fill, extraction, the final reports at both corners, the GDS,
+the views and the sign-off run were not run on this layout, and no DRC count, extracted slack or
+picture of the routed slice is given here.

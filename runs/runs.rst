@@ -92,6 +92,16 @@ excludes taps and macros.
      - not run
      - 9,193
      - `kv_slice_route`_
+   * - ``kv_slice`` detailed route, SRAM pins off the M4 tracks
+     - 4ca621c
+     - 6_groute (DRT-0255 in detailed route)
+     - -14.8
+     - -23.3
+     - -8.0
+     - 0
+     - not run
+     - 9,193
+     - `kv_slice_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
