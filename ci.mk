@@ -1,8 +1,8 @@
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-slice-flow ci-floorplan ci-early check-floorplan check-floorplan-fault
+.PHONY: ci ci-function ci-mutants ci-slice-flow ci-floorplan ci-early check-floorplan check-floorplan-fault
 
-CI_STEPS := ci-function ci-slice-flow ci-floorplan ci-early
+CI_STEPS := ci-function ci-slice-flow ci-floorplan ci-early ci-mutants
 
 # every step runs, and the last line counts them
 ci:
@@ -18,6 +18,11 @@ ci:
 ci-function:
 	signoff run signoff/kv_write_scheduler.toml --only lock,design,bench --out $(CI_DIR)/kv_write_scheduler.function
 	signoff run signoff/kv_slice.toml --only lock,design,bench --out $(CI_DIR)/kv_slice.function
+
+# mutants at both levels, each drawn from that level's RTL
+ci-mutants:
+	signoff run signoff/kv_write_scheduler.toml --only mutants -j 8 --out $(CI_DIR)/kv_write_scheduler.mutants
+	signoff run signoff/kv_slice.toml --only mutants -j 8 --out $(CI_DIR)/kv_slice.mutants
 
 # the slice through global placement
 ci-slice-flow: slice-gplace
