@@ -51,8 +51,11 @@ with an offset of 3.3 ns, so the two never line up.
      - Asserts ``rst_n`` or ``presetn`` alone at any time, and both together at power-on.
 
 Each page is used by one slice only, and a page is written either by chunk tiles or by appends.
-K and V pages are distinct. Data pages and scale areas never overlap because ``SCALE_BASE`` is
-set above every data page before traffic starts.
+K and V pages are distinct. Page numbers alternate between a high set, with bit 23 set, the
+slice in bits 22 to 20 and a scrambled low part, and a low set below 2\ :sup:`17`, so that every
+bit of the page field toggles. High pages lie at burst addresses from 2\ :sup:`30` up and low
+pages below 2\ :sup:`24`, so no data page overlaps a scale area for the scale bases that the
+runs use (2\ :sup:`25` to 2\ :sup:`27`).
 
 
 Reference model
@@ -158,6 +161,8 @@ Runs
        cycles, which must be at least 990. Then every slice with acks held: 15 tracker entries, a
        token whose K page matches an entry (must be admitted with one entry free), and a token
        with two new pages (at most three beats taken and nothing written until the acks return).
+       Every valid page of slice 0 is queried while all sixteen entries are in use, and the acks
+       then return page by page, four for one entry in a cycle.
      - R8, R9
    * - ``tiles``
      - Budget 32, step period 1400. Slice 1: 5 appends and 27 chunk tokens (cut at slot 26), a
@@ -198,8 +203,9 @@ Runs
      - R1, second review 2 and 3
    * - ``numbers``
      - Checks the model against known values, then blocks of zeros, of values below
-       2\ :sup:`-119`, near the top of the range, of the full range, of small products and of
-       cancelling pairs, as appends, a channel-major tile and token-major chunks.
+       2\ :sup:`-119`, near the top of the range, of the full range, of small products, of
+       cancelling pairs and of values with few significant bits (frequent rounding ties), as
+       appends, a channel-major tile and token-major chunks.
      - second review 6
    * - ``findings``
      - The counterexamples of the Murphi models in ``model/``: a
@@ -220,7 +226,7 @@ Runs
 
 Every run also checks, at its end, that every expected burst was written, that every page's
 count has returned to zero, the final memory image, ``STATUS`` and ``EPOCH``, and it queries
-every page written in the run, each of which must answer no hold.
+every page named by a beat in the run, each of which must answer no hold.
 
 
 What the model leaves out

@@ -201,11 +201,12 @@ package kv_ref_pkg;
     endfunction
 
     // Each block gets one kind of content: zeros, values below 2^-119, values near the top
-    // of the range, the full range, small products, or pairs that cancel.
+    // of the range, the full range, small products, pairs that cancel, or values with few
+    // significant bits, whose sums often fall exactly between two results.
     function void fill_special();
       int kind;
       for (int block = 0; block < 8; block++) begin
-        kind = $urandom % 6;
+        kind = $urandom % 7;
         for (int b = 4 * block; b < 4 * block + 4; b++) begin
           case (kind)
             0: data[b] = '0;
@@ -215,6 +216,10 @@ package kv_ref_pkg;
             4: begin
               data[b] = random_beat(1, 40);
               rope[b] = random_beat(100, 126);
+            end
+            6: begin
+              data[b] = coarse_beat(125, 129);
+              rope[b] = coarse_beat(124, 127);
             end
             default: begin
               for (int i = 0; i < 4; i++) begin
@@ -228,6 +233,18 @@ package kv_ref_pkg;
           end
         end
       end
+    endfunction
+
+    static function logic [127:0] coarse_beat(int low_exponent, int high_exponent);
+      logic [127:0] beat;
+      logic [6:0] mantissas [8];
+      mantissas = '{7'h00, 7'h40, 7'h60, 7'h20, 7'h10, 7'h50, 7'h7F, 7'h01};
+      for (int e = 0; e < 8; e++) begin
+        beat[16*e+15] = 1'($urandom);
+        beat[16*e+7 +: 8] = 8'(low_exponent + int'($urandom % (high_exponent - low_exponent + 1)));
+        beat[16*e +: 7] = mantissas[$urandom % 8];
+      end
+      return beat;
     endfunction
 
     static function logic [15:0] random_bf16(int low_exponent, int high_exponent);

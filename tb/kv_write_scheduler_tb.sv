@@ -119,6 +119,8 @@ module kv_write_scheduler_tb;
   int next_offer [8][2];
   int beats_accepted [8][2];
   int page_counter [8];
+  int pages_of [8][$];
+  bit named [int];
 
   // dropped tokens leave their pages in a skid buffer for an unknown time
   int unsure [int];
@@ -210,9 +212,16 @@ module kv_write_scheduler_tb;
 
   // tokens
 
+  // Pages alternate between a high set (bit 23 set, the slice in bits 22:20, a scrambled low
+  // part) and a low set below 2^17, so that every page bit toggles while data pages stay clear
+  // of scale areas based anywhere between 2^25 and 2^28.
   function automatic int new_page(int s);
+    int page;
     page_counter[s]++;
-    return ((s + 1) << 12) + page_counter[s];
+    if (page_counter[s] % 2 == 0) page = 32'h80_0000 | (s << 20) | ((page_counter[s] * 32'h9E3B5) & 32'hF_FFFF);
+    else page = (s << 14) | page_counter[s];
+    pages_of[s].push_back(page);
+    return page;
   endfunction
 
   function automatic kv_token make_token(bit chunk, int kpage, int kslot, int vpage, int vslot, bit last, bit layout);
@@ -312,6 +321,8 @@ module kv_write_scheduler_tb;
           void'(unsure_until[s][p].pop_front());
         end
 
+        named[token.kpage] = 1;
+        named[token.vpage] = 1;
         if (beat == 0) begin
           token.first_accept = cycle;
           increment = model.offer(s, token);
@@ -824,9 +835,9 @@ module kv_write_scheduler_tb;
     query_every = 0;
     wait_quiet();
 
-    // every page written in the run must now read free
+    // every page named in the run must now read free
     unsure.delete();
-    foreach (page_written[page]) query_direct.push_back(page);
+    foreach (named[page]) query_direct.push_back(page);
     wait_quiet();
     check_status();
     foreach (model.expected[address])
@@ -853,6 +864,7 @@ module kv_write_scheduler_tb;
     max_cycles = 60000;
     for (int s = 0; s < 8; s++) begin
       page_counter[s] = 0;
+      pages_of[s].delete();
       hold_acks[s] = 0;
       for (int p = 0; p < 2; p++) begin
         beat_of[s][p] = 0;
@@ -1035,15 +1047,24 @@ module kv_write_scheduler_tb;
       beats_before[s] = beats_accepted[s][APPEND];
       blocked[s] = send_appends(s, new_page(s), new_page(s), 0, 1);
     end
-    query_page_list = '{blocked[0].kpage, blocked[0].vpage, blocked[7].kpage, blocked[7].vpage, kpages[0], vpages[0]};
+    query_page_list = '{blocked[0].kpage, blocked[0].vpage, blocked[7].kpage, blocked[7].vpage};
     query_every = 7;
     next_query = cycle;
-    wait_cycles(300);
+    wait_cycles(100);
+
+    // each of slice 0's sixteen entries answers for its own page
+    foreach (pages_of[0][i]) if (page_written.exists(pages_of[0][i]) && model.outstanding(pages_of[0][i]) > 0) query_direct.push_back(pages_of[0][i]);
+    wait_cycles(200);
     for (int s = 0; s < 8; s++) begin
       if (beats_accepted[s][APPEND] - beats_before[s] > 3)
         fail($sformatf("%0d beats of a token taken with the tracker of slice %0d full", beats_accepted[s][APPEND] - beats_before[s], s));
       if (first_write.exists(blocked[s].kpage) || first_write.exists(blocked[s].vpage))
         fail($sformatf("token admitted with the tracker of slice %0d full", s));
+    end
+
+    // release the acks page by page, up to four for one entry in a cycle
+    for (int s = 0; s < 8; s++) begin
+      foreach (pages_of[s][i]) release_acks(pages_of[s][i], 1000);
       hold_acks[s] = 0;
     end
     wait_drained();
@@ -1223,7 +1244,7 @@ module kv_write_scheduler_tb;
     void'(send_chunk(2, new_page(2), new_page(2), 0, 16, 0, 1));
     void'(send_appends(3, new_page(3), new_page(3), 0, 16));
     query_page_list = '{};
-    for (int s = 0; s < 4; s++) for (int i = 1; i <= page_counter[s]; i++) query_page_list.push_back(((s + 1) << 12) + i);
+    for (int s = 0; s < 4; s++) foreach (pages_of[s][i]) query_page_list.push_back(pages_of[s][i]);
     query_every = 5;
     next_query = cycle;
     wait_cycles(690);
@@ -1497,7 +1518,7 @@ module kv_write_scheduler_tb;
       kpage[s] = new_page(s);
       vpage[s] = new_page(s);
     end
-    for (int t = 0; t < 12; t++) begin
+    for (int t = 0; t < 24; t++) begin
       tokens[0][APPEND].push_back(special_token(0, kpage[0], t, vpage[0], 0));
       tokens[1][CHUNK].push_back(special_token(1, kpage[1], t, vpage[1], 0));
       tokens[3][CHUNK].push_back(special_token(1, kpage[3], t, vpage[3], 1));
@@ -1696,8 +1717,8 @@ module kv_write_scheduler_tb;
         if (choice == 0) tile_end = send_chunk(s, new_page(s), new_page(s), 0, length, $urandom % 2, 0);
         else if (choice == 1) void'(send_chunk(s, new_page(s), new_page(s), 0, length, $urandom % 2, 1));
         else void'(send_appends(s, new_page(s), new_page(s), 0, length));
-        query_page_list.push_back(((s + 1) << 12) + page_counter[s] - 1);
-        query_page_list.push_back(((s + 1) << 12) + page_counter[s]);
+        query_page_list.push_back(pages_of[s][$ - 1]);
+        query_page_list.push_back(pages_of[s][$]);
       end
 
       // an unfinished tile waits for more tokens, so every slice ends its chunk
