@@ -30,8 +30,15 @@ verilator --binary --timing --timescale 1ns/1ps --top-module kv_power_tb \
   "$here/kv_power.vlt" $models $sources tb/kv_ref_pkg.sv tb/kv_write_scheduler_tb.sv "$here/kv_power_tb.sv" \
   > "$out/verilator.log" 2>&1 || { tail -20 "$out/verilator.log"; exit 1; }
 
+# netlist flops keep only QN, so a start of ones is the all-zero state that the testbench
+# expects before reset, and the RTL top needs zeros for the same reason
+start=0
+if [ -n "$top_odb" ]; then
+  start=1
+fi
+
 # the whole workload run names the windows and must pass
-run="$out/obj/Vkv_power_tb +test=workload +period_ns=1.176 +verilator+rand+reset+0"
+run="$out/obj/Vkv_power_tb +test=workload +period_ns=1.176 +verilator+rand+reset+$start"
 $run > "$out/workload.log" 2>&1 || true
 grep -q '^BENCH PASS' "$out/workload.log" || { grep -m5 'ERROR\|BENCH' "$out/workload.log"; echo "the workload run failed on the netlist"; exit 1; }
 grep '^FIGURE .*_ns ' "$out/workload.log" | awk '{print $2, $3}' > "$out/windows.txt"
