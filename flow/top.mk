@@ -10,7 +10,9 @@ SLICE_LEF ?= $(SLICE_DIR)/kv_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_DIR)/kv_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_DIR)/kv_slice_fast.lib
 SLICE_ABSTRACT := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
-TOP_SLICE_VIEWS := $(if $(filter $(SLICE_DIR)/%,$(SLICE_ABSTRACT)),slice-views)
+# the top reads the slice's views as they stand, keyed by their content, and builds them only when
+# one is missing, so that it never starts the slice flow over a slice run in progress
+TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)),slice-views)
 
 TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \

@@ -6,41 +6,40 @@ set out $::env(OUT_DIR)
 
 read_db $out/1_link.odb
 flow_settings
-read_constraints $::env(SDC)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set slices {}
 for {set s 0} {$s < 8} {incr s} {
   lappend slices [$block findInst u_slice$s]
 }
 
-# reset registers
-# synthesis merges the eight equal slice reset registers with one of the core, so every slice
-# gets its own register and inverter back, to be placed beside its clock pin
-foreach slice $slices {
-  set slice_pin [$slice findITerm rst_n]
-  set shared [$slice_pin getNet]
-  if {[llength [$shared getITerms]] <= 2} {
-    continue
+# channel cells of each slice, found by their RTL names
+# synthesis merges equal registers unless the RTL keeps them, so every slice must have its own
+proc channel_cells {s} {
+  set prefix "g_channel\\\[$s\\\]."
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      lappend cells $inst
+    }
   }
-  set inverter [[$shared getFirstOutput] getInst]
-  set register [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
-  set name [$slice getName]_reset
-  set copy [odb::dbInst_create $block [$register getMaster] $name]
-  [$copy findITerm CLK] connect [[$register findITerm CLK] getNet]
-  [$copy findITerm D] connect [[$register findITerm D] getNet]
-  set inverted [odb::dbNet_create $block ${name}_n]
-  [$copy findITerm QN] connect $inverted
-  set copy_inverter [odb::dbInst_create $block [$inverter getMaster] ${name}_inverter]
-  [$copy_inverter findITerm A] connect $inverted
-  set reset [odb::dbNet_create $block $name]
-  [$copy_inverter findITerm Y] connect $reset
-  $slice_pin disconnect
-  $slice_pin connect $reset
+  return $cells
 }
 
+for {set s 0} {$s < 8} {incr s} {
+  set driver [[[[lindex $slices $s] findITerm rst_n] getNet] getFirstOutput]
+  while {[regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {[lsearch -exact [channel_cells $s] [$driver getInst]] < 0} {
+    error "u_slice$s/rst_n comes from [[$driver getInst] getName], outside its channel"
+  }
+}
+
+# the swap rebuilds every flop, so the constraints are read after it, or their exceptions would
+# name cells that are gone
 swap_scan_flops
+read_constraints $::env(SDC)
 
 # strip outline from the slice abstract
 # north to south: north band, slices 0 to 3 with channels, center band, slices 4 to 7 with channels
@@ -50,7 +49,8 @@ set slice_height [expr {[$master getHeight] / double($dbu)}]
 set site_width 0.054
 set row_height 0.27
 set io_column [expr {80 * $site_width}]
-set channel [expr {30 * $row_height}]
+set channel_rows 30
+set channel [expr {$channel_rows * $row_height}]
 set north_band [expr {45 * $row_height}]
 
 # the center band holds nearly all of the top's cells at the slices' utilization, and
@@ -86,13 +86,30 @@ source $platform/openRoad/make_tracks.tcl
 set north_top [expr {$margin + $core_height - $north_band}]
 set center_top [expr {$north_top - 4 * $slice_pitch + $channel}]
 set center_bottom [expr {$center_top - $center_band}]
+
+# No origin puts both the M4 and the M6 west pins of a mirrored slice on the top's tracks, since
+# their offsets differ by 8 nm after mirroring, so the origin is chosen for the M4 pins, which are
+# the more numerous.
+set m4_offset [expr {round(0.012 * $dbu)}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set mirrored_offset 0
+foreach mterm [$master getMTerms] {
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+  if {$layer eq "M4" && [$box xMin] == 0} {
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set mirrored_offset [expr {($m4_offset + $pin_y - [$master getHeight]) % $m4_pitch}]
+    break
+  }
+}
+
 for {set s 0} {$s < 8} {incr s} {
   if {$s < 4} {
     set y [expr {$north_top - ($s + 1) * $slice_pitch + $channel}]
     place_macro -macro_name u_slice$s -location [list $slice_x $y] -orientation R0
   } else {
-    # no origin puts a mirrored slice's M4 and M6 west pins on the tracks together
     set y [expr {$center_bottom - ($s - 3) * $slice_pitch + $channel}]
+    set y [expr {(ceil(($y * $dbu - $mirrored_offset) / $m4_pitch) * $m4_pitch + $mirrored_offset) / $dbu}]
     place_macro -macro_name u_slice$s -location [list $slice_x $y] -orientation MX -exact
   }
   [lindex $slices $s] setPlacementStatus FIRM
@@ -119,34 +136,84 @@ set halo 1.08
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
-# clock gate and reset register of each slice, in the channel or band outside its clock pin
+# channel block of each slice
+# The slice's clock gate sits outside its clock pin. The other channel cells are set in the rows
+# beside the slice's center-facing edge, each level with the slice pin that it drives, so that
+# every path between the center band and a slice has a register at the slice end. They stay
+# fixed through global placement, which diverged with them fenced into regions, and are
+# legalized with the rest.
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
+set halo_dbu [expr {round($halo * $dbu)}]
+set channel_cell_rows [expr {$channel_rows / 2 - 4}]
 set core_left [$core xMin]
 set core_bottom [$core yMin]
+
+proc slice_pin_x {slice net} {
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $slice} {
+      set pin [$iterm getBBox]
+      lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    } elseif {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend xs {*}[slice_pin_x $slice [$output getNet]]
+        }
+      }
+    }
+  }
+  return $xs
+}
+
 for {set s 0} {$s < 8} {incr s} {
   set slice [lindex $slices $s]
-  set pin [[$slice findITerm clk] getBBox]
   set box [$slice getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   if {$s < 4} {
-    set y [expr {[$box yMin] - round(($halo + 2 * $row_height) * $dbu)}]
+    set edge [expr {$core_bottom + ([$box yMin] - $halo_dbu - $core_bottom) / $row_dbu * $row_dbu}]
+    set step [expr {-$row_dbu}]
+    set edge [expr {$edge - $row_dbu}]
   } else {
-    set y [expr {[$box yMax] + round(($halo + $row_height) * $dbu)}]
+    set edge [expr {$core_bottom + ([$box yMax] + $halo_dbu + $row_dbu - 1 - $core_bottom) / $row_dbu * $row_dbu}]
+    set step $row_dbu
   }
-  set y [expr {$core_bottom + ($y - $core_bottom) / $row_dbu * $row_dbu}]
+
   set gate [[[[$slice findITerm clk] getNet] getFirstOutput] getInst]
-  set inverter [[[[$slice findITerm rst_n] getNet] getFirstOutput] getInst]
-  set register [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
-  set left [expr {$x - [[$gate getMaster] getWidth]}]
-  set left [expr {$core_left + ($left - $core_left) / $site_dbu * $site_dbu}]
-  set orient [expr {(($y - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
-  foreach inst [list $gate $register $inverter] {
-    $inst setOrient $orient
+  set pin [[$slice findITerm clk] getBBox]
+  set clock_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set left [expr {$core_left + ($clock_x - [[$gate getMaster] getWidth] / 2 - $core_left) / $site_dbu * $site_dbu}]
+  $gate setOrient [expr {(($edge - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
+  $gate setLocation $left $edge
+  $gate setPlacementStatus FIRM
+
+  set targets {}
+  foreach inst [channel_cells $s] {
+    if {$inst eq $gate} {
+      continue
+    }
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend xs {*}[slice_pin_x $slice [$iterm getNet]]
+      }
+    }
+    set x [expr {[llength $xs] > 0 ? round([tcl::mathop::+ {*}$xs] / double([llength $xs])) : $clock_x}]
+    lappend targets [list $inst $x]
+  }
+
+  # rows taken in turn, so that neighbours in x land in different rows
+  set index 0
+  foreach item [lsort -integer -index 1 $targets] {
+    lassign $item inst x
+    set y [expr {$edge + (1 + $index % ($channel_cell_rows - 1)) * $step}]
+    set left [expr {$core_left + ($x - [[$inst getMaster] getWidth] / 2 - $core_left) / $site_dbu * $site_dbu}]
+    $inst setOrient [expr {(($y - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
     $inst setLocation $left $y
     $inst setPlacementStatus FIRM
-    set left [expr {$left + [[$inst getMaster] getWidth]}]
+    incr index
   }
+  puts "channel $s: $index cells beside the slice pins"
 }
 
 # pins beside the slice pin that each one feeds or is fed by

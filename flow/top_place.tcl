@@ -17,6 +17,12 @@ set dbu [$block getDbUnitsPerMicron]
 # signals on M2 to M7, and only M7 over the slices, whose abstract blocks M1 to M6
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# The slices block M1 to M6, so every north-south wire that passes a slice runs on M7, and the
+# east-west runs stay in the bands, 115 um wide. Wires are estimated as M7 vertically and M4
+# horizontally, because the platform's average resistance is 2.6 times M7's and would have the
+# broadcasts buffered for a slower wire than the one that is routed.
+set_wire_rc -signal -layers {M4 M7}
+
 # placed for wirelength alone, because the timing-driven placer diverged on this strip in every
 # run, and the repairs after it buffer the long wires; congestion is judged at global routing
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
@@ -69,28 +75,104 @@ for {set s 0} {$s < 8} {incr s} {
   }
 }
 
-# the RTL ties scan_out low, and the tie goes once nothing else reads it
-foreach inst [$block getInsts] {
-  if {[string match TIELO* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm L] getNet]
+# the RTL ties scan_out low through a port buffer, and once the slice chains own the ports these
+# buffers drive nets that keep the port names and reach nothing, so they go with their ties
+set removed 0
+set dead 1
+while {$dead > 0} {
+  set dead 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
         odb::dbNet_destroy $net
       }
+      incr dead
     }
+  }
+  incr removed $dead
+}
+puts "unused ties and buffers removed: $removed"
+
+# the channel cells were fixed through global placement, and are legalized with the rest
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
   }
 }
 
-# one buffer at every port, then electrical and setup repair at the slow corner
+# synthesis leaves one tie cell of each kind, whose nets would span the strip, so every load
+# gets its own tie beside it
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
+# one buffer at every port, then electrical repair at the slow corner
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
 
-detailed_placement
+# Repair puts repeaters on the straight line over a slice, where there are no rows and the
+# legalizer's search does not reach. Each is moved to the channel on the nearer side of its
+# slice first, and repair runs again from there.
+proc move_off_slices {} {
+  set block [ord::get_db_block]
+  set clearance [expr {round(1.35 * [$block getDbUnitsPerMicron])}]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice $slices {
+      if {$x > [$slice xMin] && $x < [$slice xMax] && $y > [$slice yMin] && $y < [$slice yMax]} {
+        if {$y - [$slice yMin] < [$slice yMax] - $y} {
+          $inst setLocation [$box xMin] [expr {[$slice yMin] - $clearance}]
+        } else {
+          $inst setLocation [$box xMin] [expr {[$slice yMax] + $clearance}]
+        }
+        incr moved
+        break
+      }
+    }
+  }
+  puts "cells moved off the slices: $moved"
+}
+
+# the repeaters of a bus crowd the channel level with its slice pins, so legalization may spread
+# them across the whole channel width
+set reach {60 30}
+move_off_slices
+detailed_placement -max_displacement $reach
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+move_off_slices
+detailed_placement -max_displacement $reach
 optimize_mirroring
 check_placement -verbose
+
+# a net that shares a cell's name cannot be written as Verilog
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
 
 estimate_parasitics -placement
 report_stage $out/3_place
