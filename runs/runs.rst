@@ -103,7 +103,19 @@ excludes taps and macros.
      - 9,193
      - `kv_slice_route`_
 
+   * - ``kv_write_scheduler`` placement, channel registers, placed slice's views
+     - ea03b98
+     - 3_place
+     - +8.6
+     - 0
+     - -0.1
+     - 0.099
+     - not run
+     - 8,527
+     - `top_place_channels`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst
 .. _kv_slice_route: kv_slice_route.rst
+.. _top_place_channels: top_place_channels.rst
