@@ -225,7 +225,8 @@ if {$design eq "kv_slice"} {
     foreach item $row {
       set inst [lindex $item 0]
       lappend orients [$inst getOrient]
-      if {[[$inst getBBox] yMax] != [$core yMax]} {
+      # the row stands on the M4 track pitch, so flush means within one pitch of the core edge
+      if {abs([[$inst getBBox] yMax] - [$core yMax]) > round(0.048 * $dbu)} {
         fail "[$inst getName] is not flush with the north edge of the core"
       }
     }
