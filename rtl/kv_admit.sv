@@ -218,9 +218,9 @@ module kv_admit
   logic                  issue;
   logic                  discard;
 
-  // Each port's held beat is judged on its own registers and the port choice comes
-  // last, because leave drives the pop and with it every held data enable. advance
-  // has the largest fanout in the slice and arrives late, so it enters last.
+  // each held beat is judged on its own registers and the port choice comes last,
+  // because leave drives the pop and every held data enable. advance arrives late from
+  // its large fanout tree, so it enters last too.
   logic [1:0]            go_start;
   logic [1:0]            go_drop;
   logic [1:0]            go_v;
@@ -245,13 +245,10 @@ module kv_admit
   assign issue      = advance & |(selected & go_issue);
   assign discard    = advance & |(selected & go_discard);
 
-  // The verdict is computed for the beat that will be at the issue point in the next
-  // cycle. In the cycle between, only acks and finished flushes change what it reads,
-  // and both can only free resources. A flush pushed by a last beat leaving now shows
-  // in bank_busy only from the next cycle, so it is counted here already.
-  // Each port's candidate is looked up on its own, so the port choice is made on the
-  // results and stays off the compare path. The candidate header of each port is
-  // registered: the held header if the held beat is a decision beat, else the head.
+  // the verdict is for the beat at the issue point in the next cycle. Between the two
+  // cycles only acks and finished flushes change what it reads, and both only free
+  // resources. Each port is looked up on its own so that the port choice stays off the
+  // compare path.
   logic                  candidate_valid  [2];
   logic                  candidate_first  [2];
   logic                  candidate_middle [2];
@@ -300,8 +297,8 @@ module kv_admit
   assign chunk_slot      = candidate_header[CHUNK][HDR_SLOT_LSB +: SLOT_W];
   assign chunk_layout    = candidate_header[CHUNK][HDR_LAYOUT_BIT];
 
-  // front_port always equals token_active ? token_port : verdict_port. It is a register
-  // of its own because it selects every data bit.
+  // front_port equals token_active ? token_port : verdict_port, kept as a register
+  // because it selects every data bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_port <= 1'b0;
@@ -315,6 +312,7 @@ module kv_admit
   logic                  push_soon;
   logic [1:0]            bank_blocked;
 
+  // a flush pushed by the last beat leaving now shows in bank_busy only a cycle later
   assign push_soon       = token_active & ~dropping & front_valid & front_last & last_flush;
   assign bank_blocked[0] = bank_busy[0] | (push_soon & ~last_cmd.bank);
   assign bank_blocked[1] = bank_busy[1] | (push_soon & last_cmd.bank);
@@ -359,7 +357,7 @@ module kv_admit
   assign allowance_soon = step_valid ? step_budget : allowance;
   assign allowance_ok   = candidate_port | (allowance_soon != '0);
 
-  // Any count above the guard blocks a start, because the V entry is not known yet.
+  // any count above the guard blocks a start, because the V entry is not known yet
   assign tracker_ok     = ~guard & (candidate_hit ? free_one : free_two);
 
   always_ff @(posedge clk) begin
@@ -439,8 +437,8 @@ module kv_admit
     end
   end
 
-  // Data and control load whenever a beat is at the issue point, so the admission
-  // decision drives only the valid bit.
+  // data and control load whenever a beat is at the issue point, so the admission
+  // decision drives only the valid bit
   always_ff @(posedge clk) begin
     if (advance & front_valid) begin
       rot_data <= held_data[front_port];

@@ -74,8 +74,8 @@ module kv_ingress
     end
   end
 
-  // The head header is kept in its own register, so the admission compare starts from a
-  // flop instead of the read pointer, which also selects all data and rope bits.
+  // the head header has a register of its own, so the admission compare starts from a
+  // flop and not from the read pointer, which also selects every data and rope bit
   logic                other_valid;
   logic                head_load;
 

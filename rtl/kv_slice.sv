@@ -314,8 +314,8 @@ module kv_slice
   // idle
   logic                   idle_next;
 
-  // A valid at the pins keeps idle low as well, so that the top never closes the clock on a
-  // beat that the skid buffer takes in the following cycle.
+  // a valid at the pins keeps idle low too, so the top never closes the clock on a beat
+  // that the skid buffer takes in the next cycle
   assign idle_next = ~chunk_valid & ~append_valid & ~chunk_busy & ~append_busy & ~admit_busy
                    & ~rotator_busy & ~quantizer_busy & ~buffer_busy & credits_full & ~tracker_busy
                    & ~gather_hit & ~|ack_valid_q;

@@ -70,9 +70,9 @@ module kv_tracker
       end
     end
 
-    // Acks beyond the count are dropped and the count stops at zero. The add of the same
-    // cycle is applied in full on top. The add is folded into one offset per entry, so
-    // only one adder follows the ack count, and the late add decision only selects.
+    // acks beyond the count are dropped and the count stops at zero, and an add of the
+    // same cycle is applied in full on top. The add is folded into one offset, so one
+    // adder follows the ack count and the late add decision only selects.
     assign short[e]  = {7'b0, acks} > count[e];
     assign base      = short[e] ? '0 : count[e] - {7'b0, acks};
     assign increment = add_tile ? COUNT_W'(TILE_BURSTS) : COUNT_W'(TOKEN_MAJOR_BURSTS);
@@ -87,9 +87,8 @@ module kv_tracker
       end
     end
 
-    // The page of a chosen free entry is written before admission is certain. A free
-    // entry's page is never compared, so a write that is not followed by the add is
-    // harmless, and the enable stays clear of the late start decision.
+    // the page of the chosen free entry is written before the start is certain. A free
+    // entry's page is never compared, so a write without the add is harmless.
     always_ff @(posedge clk) begin
       if (page_write & ~valid[e] & (add_entry == ENTRY_W'(e))) begin
         page[e] <= add_page;
