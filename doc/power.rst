@@ -77,8 +77,11 @@ comes from its own activity. ``kv_slice`` is kept as one module so that Verilato
 once. The top is the placed top netlist when ``POWER_TOP_ODB`` exists. Until then the top is
 its RTL, the top and the block are not measured, and ``power`` fails.
 
-The run is zero-delay and starts with every register at zero. It must end with ``BENCH PASS``
-on the netlists, or the simulation stage fails. The testbench prints each window as two
+The run is zero-delay. With the top netlist it starts with every register holding ones, which
+is the netlist's all-zero state because the kit's scan flop has only a ``QN`` output. With the
+RTL top it starts from zeros. From other starts the testbench reports a gather response in
+cycle 1 or ``apb_pready`` before the first ``pclk`` edge, and fails. The run must end with ``BENCH PASS`` on the
+netlists, or the simulation stage fails. The testbench prints each window as two
 ``FIGURE`` lines (``idle_start_ns``, ``idle_end_ns`` and likewise for ``full_load`` and
 ``decode``). Verilator's SAIF counts from time zero and is written only when the run ends, and
 it counts the value that a net has when the dump starts as a toggle. The run is therefore
@@ -91,8 +94,8 @@ every pin on the net, and the window's SAIF is written per level with one instan
 that SAIF the brackets of instance names are escaped and their dots and dollar signs are not,
 because that is the form in which OpenSTA finds the instances.
 
-With four build jobs the Verilator build takes about 25 minutes, and the seven runs take about
-4 minutes.
+With four build jobs the Verilator build takes about 20 minutes and the seven runs about
+5 minutes. The power sessions take about 6 minutes.
 
 
 Power
@@ -102,10 +105,12 @@ Each window and level is read in its own OpenROAD session: the LVT, RVT and SLVT
 TT (0.7 V, 25 C), the SRAMs' only view, the database, the functional SDC and the parasitics.
 A placed database gets ``estimate_parasitics -placement`` with the platform's wire resistance
 and capacitance, and a routed one gets its SPEF. Every figure is labelled with the parasitics it
-used, and a figure from estimated parasitics is an estimate. The SAIF of each slice instance is
-read with ``read_saif -scope`` and its path in the testbench, and ``report_power`` gives the
-groups. Standard-cell power is the total less the macro group, which holds the SRAMs and, at
-the top, the slices. The block is the sum of the eight slices and the top.
+used, and a figure from estimated parasitics is an estimate. Each instance's SAIF is read with
+``read_saif -scope`` and the instance's path in the testbench (for example
+``kv_power_tb/bench/dut/u_slice3``), and ``report_power`` gives the groups. Standard-cell power
+is the total less the macro group, which holds the SRAMs. The top's session reads no view of the
+slice, so the slices add nothing to the top's figure. The block is the sum of the eight slices
+and the top.
 
 Two annotation figures must each reach 90% in every window and level: the pins that OpenSTA
 annotated from the SAIF (``report_activity_annotation``) and the netlist nets found in the
@@ -170,23 +175,23 @@ Bad inputs
      - 100% SLVT
 
 Each target fails when its check passes the bad input. With the wrong scope, OpenSTA annotates
-no pin and falls back on its default activity, which gives 31.4 mW in every window for slice 0.
-That figure shows why the annotation must be checked rather than assumed.
+no pin and falls back on its default activity, which gives slice 0 the same 36.9 mW in every
+window, nearly three times its full-load figure.
 
 
 Results
 -------
 
 The figures below come from the placed slice database (``build/kv_slice/4_place.odb``, stage
-key 39123704c42c) with the scripts of commit 0f44141. The parasitics were estimated from
-placement, so every power figure is an estimate. The windows were 348 to 1524 ns (idle, 1000
-cycles), 1674 to 4685 ns (full load, 2560 cycles) and 5919 to 8328 ns (decode-only, 2048 cycles).
-The top database did not exist yet, so the top and the block were not measured and ``power``
-failed on them.
+key e2e6f53af90b) and the placed top database (``build/kv_write_scheduler/3_place.odb``, stage
+key 195dcdd1d79b), with the repository at commit 9598d04. The workload run passed on the nine
+netlists. The parasitics were estimated from placement, so every power figure is an estimate.
+The windows were 348 to 1524 ns (idle, 1000 cycles), 1674 to 4685 ns (full load, 2560 cycles)
+and 5919 to 8328 ns (decode-only, 2048 cycles).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 19 19 22 16
 
    * - Level
      - Idle (mW)
@@ -194,25 +199,27 @@ failed on them.
      - Decode-only (mW)
      - Annotated
    * - Slice 0
-     - 0.415 (3.1%)
-     - 13.331
-     - 2.050 (15.4%)
-     - 100% of pins and nets
+     - 0.434 (3.3%)
+     - 13.197
+     - 2.097 (15.9%)
+     - 100%
    * - Each of the eight slices
-     - 0.415 (3.1%)
-     - 13.314 to 13.381
-     - 2.050 to 2.063 (15.3% to 15.5%)
-     - 100% of pins and nets
-   * - Eight slices
-     - 3.319 (3.1%)
-     - 106.755
-     - 16.437 (15.4%)
-     -
+     - 0.434 (3.3%)
+     - 13.187 to 13.255
+     - 2.097 to 2.110 (15.8% to 16.0%)
+     - 100%
    * - Top
-     - not measured
-     - not measured
-     - not measured
+     - 0.796 (6.3%)
+     - 12.689
+     - 2.643 (20.8%)
+     - 100%
+   * - Block
+     - 4.266 (3.6%)
+     - 118.404
+     - 19.461 (16.4%)
      -
+
+Annotated means both the pins annotated from the SAIF and the nets found in the simulation.
 
 .. list-table::
    :header-rows: 1
@@ -225,19 +232,23 @@ failed on them.
      - no macro enabled in any slice
      -
    * - SRAM enables, decode-only
-     - 0% of cycles in every slice (full load 86% to 90%)
+     - 0% of cycles in every slice (86% to 90% at full load)
      -
    * - Flops behind clock gates
-     - 9,100 of 9,305 (97.8%)
-     - not measured
+     - 9,153 of 9,360 (97.8%)
+     - 86,280 of 86,899 (99.3%), of which the top's own 11,400 of 12,019 (94.8%)
    * - SLVT cells
-     - 8,363 of 55,078 (15.2%)
-     - not measured
+     - 9,905 of 53,925 (18.4%)
+     - 8,981 of 49,102 (18.3%)
 
-In the idle window the slice clock is stopped by the top's gate. A slice then draws 0.145 mW of
-leakage and 0.27 mW of internal power, which OpenSTA gives to 205 flops and the 147 clock gates
+Every check passed, and every bad input made its check fail.
+
+In the idle window the slice clock is stopped by the top's gate. Of a slice's 0.434 mW, 0.160 mW
+is leakage and 0.27 mW is internal power that OpenSTA gives to 207 flops and the 149 clock gates
 although none of their pins toggles in the window. That internal power is kept, so the idle
-figure errs high.
+figure errs high. The top's clock runs in every window. Of the top's 0.796 mW idle figure,
+0.62 mW is drawn by the 746 cells whose clock pin still toggles, which are the flops that no
+gate stops and the gates themselves.
 
 
 What the figures leave out
@@ -256,15 +267,15 @@ What the figures leave out
 Sources
 -------
 
-- *How far to trust RTL power estimates*, section 2 (gate-level rung: distrust a number with
-  less than about 90% of the activity mapped) and section 7 (report every figure with its method
-  and window, and run more than one window).
+- *How far to trust RTL power estimates*, section 2 (the gate-level rung, where a figure with
+  less than about 90% of its activity mapped is not to be trusted) and section 7 (every figure
+  is reported with its method and window, and more than one window is run).
 - *How do you choose activity and corners for power signoff?*, "What To Check" (the SAIF must
   annotate nearly all registers and clock nets, and each number names its activity source).
 - *Switching activity capture and annotation*, part 3 (an activity file read under the wrong
-  hierarchy path annotates nothing and leaves the tool on default activity) and part 5
-  (checklist: mapping coverage above 90%, a window that covers the real workload, clock
-  activity checked).
+  hierarchy path annotates nothing and leaves the tool on its default activity) and part 5 (the
+  checklist asks for mapping coverage above 90%, a window that covers the real workload and a
+  check of the clock activity).
 - *PTPX power analysis, part 1*, section 2 (averaged power from a gate-level activity file, with
   the parasitics read and the unannotated objects listed).
 - *Synthesis says 120 mW and signoff says 165 mW. How do you find the gap?*, "Technical
