@@ -38,7 +38,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 114.7 um wide and 1,660 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst).
 - Clock tree, routing, GDS and the full sign-off of both levels. The slice has a clock tree and a global route with no overflow (WNS -14.8 ps, hold -8.0 ps at SS); its detailed route stopped on off-track SRAM pins, which the floorplan now corrects ([runs/kv_slice_route.rst](runs/kv_slice_route.rst)).
-- Power, IR drop and flat timing with extracted parasitics. The power figures below rest on estimated parasitics of the placed slice.
+- Power, IR drop and flat timing with extracted parasitics. The power figures below rest on parasitics estimated from placement.
 - Slice-level mutants: 25 of 30 caught against the bar of 26; the five survivors need better testbench cases (`signoff/pending`).
 - RTL freeze is not declared.
 
@@ -61,10 +61,10 @@ are estimates until the levels are routed and extracted.
 | block about 241,000 instances as placed | about 515,000 | eight placed slices and the placed top |
 | slice utilization 54% | 54.6% | `kv_slice` 4_place |
 | channels between slices at most 10 um | 8.1 um | `kv_write_scheduler` floorplan |
-| SLVT at most 35% of cells per level | slice 14.8%, top 18.3% | 5_cts, 3_place |
-| at least 90% of flops behind clock gates | slice 97.8%, top's own flops 94.9% | `make power-gating` ([doc/power.rst](doc/power.rst)) |
-| idle standard-cell power at most 15% of full load | 3.1% (eight slices, estimate) | `make power` on the placed slice ([doc/power.rst](doc/power.rst)) |
-| decode-only at most 30% of full load | 15.4% (eight slices, estimate) | same |
+| SLVT at most 35% of cells per level | slice 18.4%, top 18.3% | `make power-threshold` on the placed databases ([doc/power.rst](doc/power.rst)) |
+| at least 90% of flops behind clock gates | slice 97.8%, top 99.3% (the slices' flops counted through the top's gates) | `make power-gating` ([doc/power.rst](doc/power.rst)) |
+| idle standard-cell power at most 15% of full load | 3.6% of 118.4 mW for the block (slices 3.3%, top 6.3%), estimate | `make power` on the placed slice and top netlists ([doc/power.rst](doc/power.rst)) |
+| decode-only at most 30% of full load | 16.4% for the block (slices 15.9%, top 20.8%), estimate | same |
 | no SRAM enabled when idle | none enabled | same |
 | combining buffer enabled in under 5% of decode-only cycles | 0% | same |
 | static IR drop at most 3% per rail at 1.25 times full-load power | not run | |
