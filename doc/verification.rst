@@ -158,11 +158,14 @@ Runs
      -
    * - ``appends``
      - Back-to-back appends on all slices, 32 tokens each, with ``append_beats_permille`` over 768
-       cycles, which must be at least 990. Then every slice with acks held: 15 tracker entries, a
-       token whose K page matches an entry (must be admitted with one entry free), and a token
-       with two new pages (at most three beats taken and nothing written until the acks return).
-       Every valid page of slice 0 is queried while all sixteen entries are in use, and the acks
-       then return page by page, four for one entry in a cycle.
+       cycles, which must be at least 990. Then every slice with acks held: 15 tracker entries,
+       tokens on both ports whose pages match two of them (each entry is looked up from each
+       port, and each token must be admitted with one entry free), and a token with two new
+       pages (at most three beats taken
+       and nothing written until the acks return). Every valid page of slice 0 is queried while
+       all sixteen entries are in use, and the acks then return page by page, four for one entry
+       in a cycle. Last, back-to-back appends and chunks on every slice against write ports that
+       are ready a quarter of the time.
      - R8, R9
    * - ``tiles``
      - Budget 32, step period 1400. Slice 1: 5 appends and 27 chunk tokens (cut at slot 26), a
@@ -245,7 +248,7 @@ Figures
 -------
 
 The figures below come from ``signoff run signoff/kv_write_scheduler.toml --only design,bench``
-on the RTL, in which all eleven runs passed in 2.3 s of simulation.
+on the RTL, in which all eleven runs passed in 5.4 s of simulation.
 
 .. list-table::
    :header-rows: 1

@@ -206,7 +206,7 @@ package kv_ref_pkg;
     function void fill_special();
       int kind;
       for (int block = 0; block < 8; block++) begin
-        kind = $urandom % 7;
+        kind = $urandom % 8;
         for (int b = 4 * block; b < 4 * block + 4; b++) begin
           case (kind)
             0: data[b] = '0;
@@ -217,9 +217,9 @@ package kv_ref_pkg;
               data[b] = random_beat(1, 40);
               rope[b] = random_beat(100, 126);
             end
-            6: begin
-              data[b] = coarse_beat(125, 129);
-              rope[b] = coarse_beat(124, 127);
+            6, 7: begin
+              data[b] = coarse_beat(122, 130);
+              rope[b] = coarse_beat(120, 127);
             end
             default: begin
               for (int i = 0; i < 4; i++) begin
@@ -237,12 +237,13 @@ package kv_ref_pkg;
 
     static function logic [127:0] coarse_beat(int low_exponent, int high_exponent);
       logic [127:0] beat;
-      logic [6:0] mantissas [8];
-      mantissas = '{7'h00, 7'h40, 7'h60, 7'h20, 7'h10, 7'h50, 7'h7F, 7'h01};
+      logic [6:0] mantissas [16];
+      mantissas = '{7'h00, 7'h40, 7'h20, 7'h10, 7'h08, 7'h04, 7'h02, 7'h01,
+                    7'h60, 7'h30, 7'h18, 7'h0C, 7'h06, 7'h03, 7'h50, 7'h7F};
       for (int e = 0; e < 8; e++) begin
         beat[16*e+15] = 1'($urandom);
         beat[16*e+7 +: 8] = 8'(low_exponent + int'($urandom % (high_exponent - low_exponent + 1)));
-        beat[16*e +: 7] = mantissas[$urandom % 8];
+        beat[16*e +: 7] = mantissas[$urandom % 16];
       end
       return beat;
     endfunction

@@ -1006,6 +1006,7 @@ module kv_write_scheduler_tb;
     int kpages [8];
     int vpages [8];
     int beats_before [8];
+    int first_page [8];
     kv_token blocked [8];
     max_cycles = 12000;
     common_start();
@@ -1035,11 +1036,23 @@ module kv_write_scheduler_tb;
         vpages[i] = new_page(s);
         void'(send_appends(s, kpages[i], vpages[i], 0, 1));
       end
-      void'(send_appends(s, new_page(s), vpages[0], 1, 1));
-      void'(send_appends(s, kpages[0], new_page(s), 1, 1));
+      kpages[7] = new_page(s);
+      void'(send_appends(s, kpages[7], vpages[0], 1, 1));
+
+      // with fifteen entries in use, tokens that match two of them look up each one, on both ports
+      for (int i = 0; i < 7; i++) begin
+        void'(send_appends(s, kpages[i], vpages[i], 2, 1));
+        void'(send_chunk(s, kpages[i], vpages[i], 5, 1, 0, 1));
+      end
+      void'(send_appends(s, kpages[7], vpages[0], 3, 1));
+      void'(send_chunk(s, kpages[7], vpages[0], 6, 1, 0, 1));
+      first_page[s] = kpages[0];
     end
     wait_ingress_all();
-    wait_written(600);
+    wait_written(1500);
+    for (int s = 0; s < 8; s++) void'(send_appends(s, first_page[s], new_page(s), 4, 1));
+    wait_ingress_all();
+    wait_written(1500);
     if (model.pending_bursts != 0) fail("a token whose K page matches an entry was not admitted with one entry free");
 
     // sixteen entries in use: the next token waits for acks
@@ -1068,6 +1081,18 @@ module kv_write_scheduler_tb;
       hold_acks[s] = 0;
     end
     wait_drained();
+    wait_cycles(20);
+
+    // back-to-back tokens on both ports against write ports that are mostly not ready,
+    // so that beats pile up in every skid buffer at every beat position
+    phase("ingress stalls on both ports");
+    wr_ready_permille = 250;
+    for (int s = 0; s < 8; s++) begin
+      void'(send_appends(s, new_page(s), new_page(s), 0, 6));
+      void'(send_chunk(s, new_page(s), new_page(s), 0, 6, 1, 1));
+    end
+    wait_drained();
+    wr_ready_permille = 1000;
     wait_cycles(20);
   endtask
 
