@@ -40,6 +40,7 @@ Open:
 - Clock tree, routing, GDS and the full sign-off of both levels. The slice has a clock tree and a global route with no overflow (WNS -14.8 ps, hold -8.0 ps at SS); its detailed route stopped on off-track SRAM pins, which the floorplan now corrects ([runs/kv_slice_route.rst](runs/kv_slice_route.rst)).
 - Power, IR drop and flat timing with extracted parasitics. The power figures below rest on parasitics estimated from placement.
 - Slice-level mutants: 25 of 30 caught against the bar of 26; the five survivors need better testbench cases (`signoff/pending`).
+- Gate-level starts: the workload testbench fails from some random start states (on the RTL with random seed 1, a gather response without a query at cycle 1; on the netlists from zeros, apb_pready during the APB reset before the first pclk edge). Sign-off's gate-level check starts at random, so it is expected to fail until the testbench judges no output before reset has acted.
 - RTL freeze is not declared.
 
 ## Targets and measured results
