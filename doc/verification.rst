@@ -161,11 +161,10 @@ Runs
        cycles, which must be at least 990. Then every slice with acks held: 15 tracker entries,
        tokens on both ports whose pages match two of them (each entry is looked up from each
        port, and each token must be admitted with one entry free), and a token with two new
-       pages (at most three beats taken
-       and nothing written until the acks return). Every valid page of slice 0 is queried while
-       all sixteen entries are in use, and the acks then return page by page, four for one entry
-       in a cycle. Last, back-to-back appends and chunks on every slice against write ports that
-       are ready a quarter of the time.
+       pages (at most three beats taken and nothing written until the acks return). Every valid
+       page of slice 0 is queried while all sixteen entries are in use, and the acks then return
+       page by page, four for one entry in a cycle. Last, back-to-back appends and chunks on
+       every slice against write ports that are ready a quarter of the time.
      - R8, R9
    * - ``tiles``
      - Budget 32, step period 1400. Slice 1: 5 appends and 27 chunk tokens (cut at slot 26), a
@@ -248,7 +247,7 @@ Figures
 -------
 
 The figures below come from ``signoff run signoff/kv_write_scheduler.toml --only design,bench``
-on the RTL, in which all eleven runs passed in 5.4 s of simulation.
+on the RTL, in which all eleven runs passed in 5.6 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +280,43 @@ on the RTL, in which all eleven runs passed in 5.4 s of simulation.
 
 A tail stall counts the cycles by which the first token after the tail is taken later than at
 one beat per cycle.
+
+
+Mutants
+-------
+
+``signoff`` draws its mutants from the RTL and counts one as caught when a run fails or hangs.
+The draw below is the default one, with the testbench and RTL as committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``kv_write_scheduler``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 6
+   * - ``kv_slice``
+     - 26 of 30 (87%)
+     - 20 of 20 (100%)
+     - 4
+
+Every survivor changes nothing that the ports show:
+
+- A slice clock gate held open (its enable or test pin stuck at 1, or a busy or idle term that
+  never clears) only costs power.
+- The admission's check of a bank whose flush command is about to be queued, when wrong, delays
+  a new tile by a cycle and never lets it take a bank that is still being read.
+- The tile scale record is loaded on every beat of a block instead of its last. All four beats
+  carry the same block scale.
+- A wrong trailing-zero count in the rotator moves its sticky bit by at most two positions. A
+  rounding tie that the sticky bit could break would need an error of more than eight.
+- The path that loads an ingress head register from the second skid entry is taken only after
+  a stall, and stalls happen only before beats 4k + 3, whose header fields are not read.
+- A slice reset register without its asynchronous clear delays that slice's reset by one cycle,
+  while the top already holds every port quiet.
+
