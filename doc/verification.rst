@@ -305,12 +305,13 @@ The draw below is the default one, with the testbench and RTL as committed.
      - 20 of 20 (100%)
      - 4
 
-Every survivor changes nothing that the ports show:
+The survivors are these. None changes anything that the ports show in the runs:
 
 - A slice clock gate held open (its enable or test pin stuck at 1, or a busy or idle term that
   never clears) only costs power.
-- The admission's check of a bank whose flush command is about to be queued, when wrong, delays
-  a new tile by a cycle and never lets it take a bank that is still being read.
+- The admission's check of a bank whose flush command is about to be queued. In every run a
+  wrong answer there only delayed a new tile, and no case was found in which it lets a tile
+  take a bank that is still being read.
 - The tile scale record is loaded on every beat of a block instead of its last. All four beats
   carry the same block scale.
 - A wrong trailing-zero count in the rotator moves its sticky bit by at most two positions. A
