@@ -172,6 +172,8 @@ Runs
        is acknowledged, 2 appends taken at zero budget, then the resume. Slice 0: the same cut
        across two steps with the waiting token resumed by the step. Slice 2: a closed partial page
        resumed, whose token must be dropped and counted in ``STATUS`` while the earlier keys stay.
+       Slice 3: 31 chunk tokens and then an append that takes the last of the allowance, which
+       must flush the filling tile, resumed two steps later.
      - R4, second review 1
    * - ``steps``
      - Budget 64, step period 4000. Slice 3: 20 appends, then chunk tokens, of which exactly 44
@@ -206,8 +208,9 @@ Runs
    * - ``numbers``
      - Checks the model against known values, then blocks of zeros, of values below
        2\ :sup:`-119`, near the top of the range, of the full range, of small products, of
-       cancelling pairs and of values with few significant bits (frequent rounding ties), as
-       appends, a channel-major tile and token-major chunks.
+       cancelling pairs, of values with few significant bits (frequent rounding ties) and of the
+       largest values with cos and sin near 1 (frequent saturation), as appends, a channel-major
+       tile and token-major chunks.
      - second review 6
    * - ``findings``
      - The counterexamples of the Murphi models in ``model/``: a

@@ -201,12 +201,13 @@ package kv_ref_pkg;
     endfunction
 
     // Each block gets one kind of content: zeros, values below 2^-119, values near the top
-    // of the range, the full range, small products, pairs that cancel, or values with few
-    // significant bits, whose sums often fall exactly between two results.
+    // of the range, the full range, small products, pairs that cancel, values with few
+    // significant bits, whose sums often fall exactly between two results, or values at the
+    // top of the range with cos and sin near 1, whose rotation often saturates.
     function void fill_special();
       int kind;
       for (int block = 0; block < 8; block++) begin
-        kind = $urandom % 8;
+        kind = $urandom % 9;
         for (int b = 4 * block; b < 4 * block + 4; b++) begin
           case (kind)
             0: data[b] = '0;
@@ -220,6 +221,10 @@ package kv_ref_pkg;
             6, 7: begin
               data[b] = coarse_beat(122, 130);
               rope[b] = coarse_beat(120, 127);
+            end
+            8: begin
+              data[b] = random_beat(253, 254);
+              for (int i = 0; i < 8; i++) rope[b][16*i +: 16] = {1'($urandom), 8'd126, 2'b11, 5'($urandom)};
             end
             default: begin
               for (int i = 0; i < 4; i++) begin

@@ -1114,6 +1114,8 @@ module kv_write_scheduler_tb;
     int xv;
     int yk;
     int yv;
+    int tail_k;
+    int tail_v;
     int free_in_step;
     max_cycles = 16000;
     common_start();
@@ -1131,6 +1133,8 @@ module kv_write_scheduler_tb;
     end
     xk = new_page(2);
     xv = new_page(2);
+    tail_k = new_page(3);
+    tail_v = new_page(3);
     yk = new_page(2);
     yv = new_page(2);
 
@@ -1148,8 +1152,13 @@ module kv_write_scheduler_tb;
     next_query = cycle;
     wait_ingress(1, APPEND);
     void'(send_chunk(1, kpage[1], vpage[1], 0, 27, 0, 0));
+
+    // slice 3: an append takes the last of the allowance while a tile fills
+    void'(send_chunk(3, tail_k, tail_v, 0, 31, 0, 0));
     wait_until_cycle(start + 700);
     set_budget(0);
+    wait_ingress(3, CHUNK);
+    void'(send_appends(3, new_page(3), new_page(3), 0, 1));
 
     // step 1: no budget, the partial tile drains and its page reads free
     phase("step 1: no budget, the partial tile drains and its page reads free");
@@ -1168,6 +1177,7 @@ module kv_write_scheduler_tb;
     phase("step 2: slice 1 resumes, slice 0 is cut at slot 26");
     wait_until_cycle(start + 2800 + 40);
     void'(send_chunk(1, kpage[1], vpage[1], 27, 5, 0, 0));
+    void'(send_chunk(3, tail_k, tail_v, 31, 1, 0, 0));
     void'(send_appends(0, append_k[0], append_v[0], 0, 5));
     query_page_list = '{kpage[0], vpage[0], kpage[1], vpage[1]};
     query_every = 7;
