@@ -324,3 +324,12 @@ The survivors are these. None changes anything that the ports show in the runs:
 - A slice reset register without its asynchronous clear delays that slice's reset by one cycle,
   while the top already holds every port quiet.
 
+
+Coverage
+--------
+
+All runs together reach 1154 of 1157 RTL lines (99.7%) and 515 of 517 branches (99.6%). The
+points left are the admission's wait for the rotator when it has fewer than four pairs, which
+``ROTATOR_PAIRS`` = 4 switches off, and the default arm of the APB write decode, which no write
+reaches because writes to other offsets are refused before it.
+
