@@ -335,6 +335,12 @@ package kv_ref_pkg;
         tile_valid[s] = 0;
         tile_open[s] = 0;
         tile_armed[s] = 0;
+        tile_page[s] = -1;
+        tile_fill[s] = 0;
+        for (int t = 0; t < 32; t++) begin
+          tile_scale[s][t] = '0;
+          for (int j = 0; j < 16; j++) tile_word[s][t][j] = '0;
+        end
         parked[s].delete();
       end
     endfunction

@@ -12,12 +12,13 @@ module kv_write_scheduler_tb;
 
   // clocks and resets
   real period_ns;
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
 
   initial begin
+    clk = 1'b0;
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -25,43 +26,44 @@ module kv_write_scheduler_tb;
 
   // pclk starts out of phase and never lines up with clk
   initial begin
+    pclk = 1'b0;
     #3.3;
     forever #5.0 pclk = ~pclk;
   end
 
   // ports
-  logic [7:0] chunk_valid = '0;
+  logic [7:0] chunk_valid;
   logic [7:0] chunk_ready;
-  logic [1023:0] chunk_data = '0;
-  logic [1023:0] chunk_rope = '0;
-  logic [319:0] chunk_header = '0;
-  logic [7:0] append_valid = '0;
+  logic [1023:0] chunk_data;
+  logic [1023:0] chunk_rope;
+  logic [319:0] chunk_header;
+  logic [7:0] append_valid;
   logic [7:0] append_ready;
-  logic [1023:0] append_data = '0;
-  logic [1023:0] append_rope = '0;
-  logic [319:0] append_header = '0;
+  logic [1023:0] append_data;
+  logic [1023:0] append_rope;
+  logic [319:0] append_header;
   logic [3:0] wr_valid;
-  logic [3:0] wr_ready = '0;
+  logic [3:0] wr_ready;
   logic [123:0] wr_addr;
   logic [1023:0] wr_data;
   logic [35:0] wr_tag;
-  logic [3:0] ack_valid = '0;
-  logic [35:0] ack_tag = '0;
-  logic gather_query_valid = 1'b0;
-  logic [23:0] gather_query_page = '0;
+  logic [3:0] ack_valid;
+  logic [35:0] ack_tag;
+  logic gather_query_valid;
+  logic [23:0] gather_query_page;
   logic gather_query_ready;
   logic gather_resp_valid;
   logic gather_resp_hold;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
-  logic scan_en = 1'b0;
-  logic [36:0] scan_in = '0;
+  logic scan_en;
+  logic [36:0] scan_in;
   logic [36:0] scan_out;
 
   kv_write_scheduler dut (
@@ -200,6 +202,18 @@ module kv_write_scheduler_tb;
   int step_budget;
   int next_step;
   int presetn_release_edges;
+
+  // The ports have no defined value before a reset has acted. A reset that is low from time 0
+  // gives its synchronizer no assertion edge, so it acts on the first edge of its clock, and
+  // the outputs are judged from the edge after.
+  bit core_defined;
+  bit apb_defined;
+
+  // The slice assertions are disabled by the slice's own reset pin, which is defined only two
+  // edges after the channel's synchronizer, so they are switched on once four edges of the
+  // power-on reset have passed and every slice flop has been reset.
+  int power_on_edges;
+  bit assertions_on;
 
   function automatic void fail(string message);
     errors++;
@@ -585,55 +599,73 @@ module kv_write_scheduler_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    track_core();
-    take_acks();
-    take_ingress();
-    take_writes();
-    take_gathers();
+    if (core_defined) begin
+      track_core();
+      take_acks();
+      take_ingress();
+      take_writes();
+      take_gathers();
+    end else if (!rst_n) begin
+      core_defined = 1;
+    end
+    if (!assertions_on && !rst_n) begin
+      power_on_edges++;
+      if (power_on_edges == 4) begin
+        $asserton;
+        assertions_on = 1;
+      end
+    end
     plan_ingress();
     plan_acks();
     plan_gathers();
   end
 
-  // inputs change at the falling edge, away from every sampling edge
+  // inputs change at the falling edge, away from every sampling edge, from the first
+  // rising edge on
   always @(negedge clk) begin
     kv_token token;
-    for (int s = 0; s < 8; s++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (offering[s][p]) begin
-          token = tokens[s][p][0];
-          if (p == CHUNK) begin
-            chunk_valid[s] <= 1'b1;
-            chunk_data[128*s +: 128] <= token.data[beat_of[s][p]];
-            chunk_rope[128*s +: 128] <= token.rope[beat_of[s][p]];
-            chunk_header[40*s +: 40] <= token.header(beat_of[s][p]);
+    if (cycle > 0) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (offering[s][p]) begin
+            token = tokens[s][p][0];
+            if (p == CHUNK) begin
+              chunk_valid[s] <= 1'b1;
+              chunk_data[128*s +: 128] <= token.data[beat_of[s][p]];
+              chunk_rope[128*s +: 128] <= token.rope[beat_of[s][p]];
+              chunk_header[40*s +: 40] <= token.header(beat_of[s][p]);
+            end else begin
+              append_valid[s] <= 1'b1;
+              append_data[128*s +: 128] <= token.data[beat_of[s][p]];
+              append_rope[128*s +: 128] <= token.rope[beat_of[s][p]];
+              append_header[40*s +: 40] <= token.header(beat_of[s][p]);
+            end
+          end else if (p == CHUNK) begin
+            chunk_valid[s] <= 1'b0;
           end else begin
-            append_valid[s] <= 1'b1;
-            append_data[128*s +: 128] <= token.data[beat_of[s][p]];
-            append_rope[128*s +: 128] <= token.rope[beat_of[s][p]];
-            append_header[40*s +: 40] <= token.header(beat_of[s][p]);
+            append_valid[s] <= 1'b0;
           end
-        end else if (p == CHUNK) begin
-          chunk_valid[s] <= 1'b0;
-        end else begin
-          append_valid[s] <= 1'b0;
         end
       end
+      for (int p = 0; p < 4; p++) wr_ready[p] <= cycle >= wr_stall_until && int'($urandom % 1000) < wr_ready_permille;
+      for (int l = 0; l < 4; l++) begin
+        ack_valid[l] <= lane_busy[l];
+        ack_tag[9*l +: 9] <= lane_ack[l].tag;
+      end
+      gather_query_valid <= query_offered;
+      gather_query_page <= 24'(query_page_now);
     end
-    for (int p = 0; p < 4; p++) wr_ready[p] <= cycle >= wr_stall_until && int'($urandom % 1000) < wr_ready_permille;
-    for (int l = 0; l < 4; l++) begin
-      ack_valid[l] <= lane_busy[l];
-      ack_tag[9*l +: 9] <= lane_ack[l].tag;
-    end
-    gather_query_valid <= query_offered;
-    gather_query_page <= 24'(query_page_now);
   end
 
   // apb
 
   always @(posedge pclk) begin
-    if (!presetn && apb_pready) fail("apb_pready during APB reset");
-    if (presetn && presetn_release_edges < 1 && apb_pready) fail("apb_pready in the first pclk cycle after APB reset");
+    if (apb_defined) begin
+      if (!presetn && apb_pready) fail("apb_pready during APB reset");
+      if (presetn && presetn_release_edges < 1 && apb_pready) fail("apb_pready in the first pclk cycle after APB reset");
+    end else if (!presetn) begin
+      apb_defined = 1;
+    end
     if (presetn && presetn_release_edges < 8) presetn_release_edges++;
   end
 
@@ -857,8 +889,31 @@ module kv_write_scheduler_tb;
   endtask
 
   // Gate-level runs start from random or all-ones variables, so every piece of bench state
-  // is set here before the first clock edge.
+  // and every input is set here before the first clock edge.
   function automatic void clear_bench();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    chunk_valid = '0;
+    chunk_data = '0;
+    chunk_rope = '0;
+    chunk_header = '0;
+    append_valid = '0;
+    append_data = '0;
+    append_rope = '0;
+    append_header = '0;
+    wr_ready = '0;
+    ack_valid = '0;
+    ack_tag = '0;
+    gather_query_valid = 1'b0;
+    gather_query_page = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
     cycle = 0;
     errors = 0;
     max_cycles = 60000;
@@ -882,6 +937,9 @@ module kv_write_scheduler_tb;
       lane_busy[l] = 0;
       lane_ack[l] = '{due: 0, tag: '0, page: -1, scale: 0, stale: 0};
       previous_offer[l] = 0;
+      previous_addr[l] = '0;
+      previous_data[l] = '0;
+      previous_tag[l] = '0;
     end
     wr_ready_permille = 1000;
     wr_stall_until = 0;
@@ -897,7 +955,11 @@ module kv_write_scheduler_tb;
     gather_latency_max = 0;
     answers = 0;
     core_running = 0;
-    reset_first_edge = 3;
+    core_defined = 0;
+    apb_defined = 0;
+    power_on_edges = 0;
+    assertions_on = 0;
+    reset_first_edge = 2;
     release_edge = 1 << 30;
     core_run_edge = 0;
     epoch = 0;
@@ -905,11 +967,12 @@ module kv_write_scheduler_tb;
     step_period = 4096;
     step_budget = 4095;
     next_step = 0;
-    presetn_release_edges = 8;
+    presetn_release_edges = 0;
   endfunction
 
   initial begin
     int seed;
+    $assertoff;
     clear_bench();
     model = new();
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
