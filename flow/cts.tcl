@@ -8,7 +8,7 @@ flow_constraints
 set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# flops. Their clock pins are taken off the net here and joined to the register tree below.
+# flops. Their clock pins are taken off the net here and get a buffer of their own below.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -21,17 +21,16 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
-# Nets of the tree above the clock gates, with the place of their driver. Almost every flop sits
-# behind a gate, so the nets that feed the gates are the ungated tree near the SRAMs.
+# Nets of the tree above the clock gates. Almost every flop sits behind a gate, so these are the
+# upper levels of the tree.
 proc ungated_nets {root} {
   set found {}
   set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend found [list $net {*}[[$driver getInst] getLocation]]
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend found $net
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -47,28 +46,93 @@ proc ungated_nets {root} {
   return $found
 }
 
+proc add_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# The SRAMs are clocked 60 ps ahead of the mean flop, which covers their 50 ps hold at the inputs
+# that flops drive and gives their slow read the time. One buffer beside the SRAMs drives all five
+# clock pins, with delay buffers ahead of it to trim the arrival.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set sram_target [expr {$total / $count - 60}]
+
+set x 0
+set y 0
 foreach item $sram_pins {
-  lassign $item pin root
-  set leaves [ungated_nets $root]
-  if {![llength $leaves]} {
-    error "no buffered net of [$root getName] for [[$pin getInst] getName]"
+  set box [[lindex $item 0] getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+}
+set x [expr {$x / [llength $sram_pins]}]
+set y [expr {$y / [llength $sram_pins]}]
+
+# The nets of the tree near the SRAMs arrive too late, and the early ones are 100 um or more
+# away, so the SRAMs get a buffered line of their own from the clock pin.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+set stages [expr {max(1, int(ceil($distance / (50.0 * [$block getDbUnitsPerMicron]))))}]
+set net [$port getNet]
+for {set i 1} {$i < $stages} {incr i} {
+  set stage_x [expr {$port_x + ($x - $port_x) * $i / $stages}]
+  set stage_y [expr {$port_y + ($y - $port_y) * $i / $stages}]
+  set net [[[add_clock_buffer BUFx12f_ASAP7_75t_L sram_clock_line_$i $stage_x $stage_y $net] findITerm Y] getNet]
+}
+puts [format "SRAM clock line: %.1f um, %d buffers" [expr {$distance / double([$block getDbUnitsPerMicron])}] $stages]
+set sram_buffer [add_clock_buffer BUFx12f_ASAP7_75t_L sram_clock $x $y $net]
+foreach item $sram_pins {
+  [lindex $item 0] connect [[$sram_buffer findITerm Y] getNet]
+}
+detailed_placement
+
+proc sram_arrival {pins} {
+  set total 0.0
+  foreach item $pins {
+    set iterm [lindex $item 0]
+    set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/clk"] arrival_max_rise]}]
   }
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+  return [expr {$total / [llength $pins]}]
+}
+
+set delay_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set arrival [sram_arrival $sram_pins]
+  set count [expr {int(floor(($sram_target - $arrival) / 25.0))}]
+  puts [format "SRAM clock at %.1f ps, target %.1f ps, %d delay buffers more" $arrival $sram_target $count]
+  if {$count <= 0} {
+    break
   }
-  $pin connect $best
-  puts [format "%s clk on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set input [$sram_buffer findITerm A]
+  set net [$input getNet]
+  lassign [$sram_buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[add_clock_buffer BUFx2_ASAP7_75t_L sram_clock_delay_$delay_buffers $x $y $net] findITerm Y]
+    set net [$net getNet]
+    incr delay_buffers
+  }
+  $input disconnect
+  $input connect $net
+  detailed_placement
 }
 
 # port budgets now count from the built tree
