@@ -27,6 +27,10 @@ for cell in layout.each_cell():
 for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     layout.read(gds)
 
+# hardened blocks bring their own GDS, whose standard cells are the same as the kit's
+for gds in os.environ.get("MACRO_GDS", "").split():
+    layout.read(gds)
+
 output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)

@@ -37,7 +37,7 @@ top-floorplan: top-synth
 	  $(TOP_RUN) $(OPENROAD) flow/top_floorplan.tcl)
 
 top-place: top-floorplan
-	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
+	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_common.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
 	  $(TOP_RUN) $(OPENROAD) flow/top_place.tcl)
 
 
@@ -46,3 +46,34 @@ top-image: top-place
 	$(call stage,$(TOP_DIR)/3_place_image.png,$(TOP_DIR)/3_place.odb.key flow/image.tcl flow/image.py,\
 	  sh -c 'ODB=$(TOP_DIR)/3_place.odb BOXES=$(TOP_DIR)/3_place.boxes $(OPENROAD) flow/image.tcl && \
 	  BOXES=$(TOP_DIR)/3_place.boxes PNG=$(CURDIR)/$(TOP_DIR)/3_place_image.png WIDTH=160 HEIGHT=2200 klayout -zz -r flow/image.py')
+
+.PHONY: top-cts top-groute top-route top-finish top-gds top-layout-image
+
+top-cts top-groute top-route top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
+
+top-cts: top-place
+	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_cts.tcl)
+
+top-groute: top-cts
+	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/4_cts.odb.key flow/top_groute.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_groute.tcl)
+
+top-route: top-groute
+	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_route.tcl)
+
+# fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
+top-finish: top-route
+	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_route.odb.key flow/top_finish.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_finish.tcl)
+
+top-gds: top-finish slice-gds
+	$(call stage,$(TOP_DIR)/kv_write_scheduler.gds,$(TOP_DIR)/7_final.odb.key $(SLICE_DIR)/kv_slice.gds.key flow/gds.py,\
+	  env DEF=$(TOP_DIR)/7_final.def GDS=$(TOP_DIR)/kv_write_scheduler.gds DESIGN=kv_write_scheduler \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SLICE_LEF)" MACRO_GDS=$(SLICE_DIR)/kv_slice.gds klayout -zz -r flow/gds.py)
+
+top-layout-image: top-gds
+	$(call stage,$(TOP_DIR)/kv_write_scheduler_image.png,$(TOP_DIR)/kv_write_scheduler.gds.key flow/layout_image.py,\
+	  env GDS=$(TOP_DIR)/kv_write_scheduler.gds PNG=$(TOP_DIR)/kv_write_scheduler_image.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/layout_image.py)

@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/top_checks.tcl
+set out $::env(OUT_DIR)
+
+read_db $out/5_groute.odb
+flow_settings
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -global_routing
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$wns < -30} {
+  error [format "global route leaves %.1f ps of setup slack, too far to route" $wns]
+}
+
+detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_route_maze.log \
+  -droute_end_iter 64 -verbose 1
+write_db $out/6_route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage $out/6_route
