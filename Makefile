@@ -45,7 +45,7 @@ SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(
   MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_TYPICAL="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
 
 .PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route \
-  slice-finish slice-gds slice-views slice-image slice-layout-image clean
+  slice-finish slice-gds slice-views slice-cts-views slice-image slice-layout-image clean
 
 all: top-place
 
@@ -100,6 +100,17 @@ slice-views: slice-finish
 	$(call stage,$(SLICE_DIR)/kv_slice_slow.lib,$(VIEW_INPUTS),$(SLICE_ENV) CORNER=slow $(VIEW_RUN))
 	$(call stage,$(SLICE_DIR)/kv_slice_typical.lib,$(VIEW_INPUTS),$(SLICE_ENV) CORNER=typical $(VIEW_RUN))
 	$(call stage,$(SLICE_DIR)/kv_slice_fast.lib,$(VIEW_INPUTS),$(SLICE_ENV) CORNER=fast $(VIEW_RUN))
+
+# views of the slice after its clock tree, with estimated parasitics, so that the top can be laid
+# out before the slice is routed
+SLICE_CTS_VIEWS := $(SLICE_DIR)/cts_views
+CTS_VIEW_INPUTS := $(SLICE_DIR)/5_cts.odb.key flow/views.tcl constraints/kv_slice.view.sdc
+CTS_VIEW_RUN := VIEW_SOURCE=5_cts VIEW_DIR=$(SLICE_CTS_VIEWS) $(VIEW_RUN)
+
+slice-cts-views: slice-cts
+	$(call stage,$(SLICE_CTS_VIEWS)/kv_slice_slow.lib,$(CTS_VIEW_INPUTS),$(SLICE_ENV) CORNER=slow $(CTS_VIEW_RUN))
+	$(call stage,$(SLICE_CTS_VIEWS)/kv_slice_typical.lib,$(CTS_VIEW_INPUTS),$(SLICE_ENV) CORNER=typical $(CTS_VIEW_RUN))
+	$(call stage,$(SLICE_CTS_VIEWS)/kv_slice_fast.lib,$(CTS_VIEW_INPUTS),$(SLICE_ENV) CORNER=fast $(CTS_VIEW_RUN))
 
 # picture of the placed slice: cells by threshold voltage, macros, keep-outs
 slice-image: slice-place

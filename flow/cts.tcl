@@ -144,7 +144,10 @@ report_clock_skew -hold
 
 # setup binds at the slow corner, hold at both
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+# The SDC already holds 8 ps of hold uncertainty, and a hold buffer costs four times its fast
+# delay at the slow corner, so the margin stays small and setup keeps 20 ps. With a 15 ps margin
+# 8,200 endpoints took 12,500 buffers, and those on the ingress inputs broke setup at global route.
+repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring
