@@ -45,7 +45,7 @@ SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(
   MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_TYPICAL="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
 
 .PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route \
-  slice-finish slice-gds slice-views slice-cts-views slice-image slice-layout-image clean
+  slice-eco slice-finish slice-gds slice-views slice-cts-views slice-image slice-layout-image clean
 
 all: top-place
 
@@ -81,9 +81,14 @@ slice-route: slice-groute
 	$(call stage,$(SLICE_DIR)/7_route.odb,$(SLICE_DIR)/6_groute.odb.key flow/route.tcl,\
 	  $(SLICE_ENV) $(OPENROAD) flow/route.tcl)
 
+# hold and setup repair on the routed slice with extracted parasitics, and the repaired nets routed again
+slice-eco: slice-route
+	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/eco.tcl,\
+	  $(SLICE_ENV) ECO_IN=7_route ECO_OUT=7_eco SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 $(OPENROAD) flow/eco.tcl)
+
 # fill, final netlist, DEF, extracted parasitics and timing at both corners
-slice-finish: slice-route
-	$(call stage,$(SLICE_DIR)/8_final.odb,$(SLICE_DIR)/7_route.odb.key flow/finish.tcl,\
+slice-finish: slice-eco
+	$(call stage,$(SLICE_DIR)/8_final.odb,$(SLICE_DIR)/7_eco.odb.key flow/finish.tcl,\
 	  $(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
 
 # cells stay instances of the kit's layouts, and the SRAMs are left as empty cells

@@ -5,14 +5,16 @@ TOP_PLACE_DENSITY := 0.75
 TOP_SDC := constraints/kv_write_scheduler.func.sdc
 TOP_SHIFT_SDC := constraints/kv_write_scheduler.shift.sdc
 
-# abstract of the placed slice; another abstract can be given on the command line
-SLICE_LEF ?= $(SLICE_DIR)/kv_slice.lef
-SLICE_LIB_SLOW ?= $(SLICE_DIR)/kv_slice_slow.lib
-SLICE_LIB_FAST ?= $(SLICE_DIR)/kv_slice_fast.lib
+# The top is laid out against the slice's views after its clock tree, so that it need not wait
+# for the slice's detailed route. Their outline, pins and blockages equal the routed slice's, and
+# sign-off reads the routed slice's views.
+SLICE_LEF ?= $(SLICE_DIR)/cts_views/kv_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_DIR)/cts_views/kv_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_DIR)/cts_views/kv_slice_fast.lib
 SLICE_ABSTRACT := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 # the top reads the slice's views as they stand, keyed by their content, and builds them only when
 # one is missing, so that it never starts the slice flow over a slice run in progress
-TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)),slice-views)
+TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)),slice-cts-views)
 
 TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
@@ -47,9 +49,9 @@ top-image: top-place
 	  sh -c 'ODB=$(TOP_DIR)/3_place.odb BOXES=$(TOP_DIR)/3_place.boxes $(OPENROAD) flow/image.tcl && \
 	  BOXES=$(TOP_DIR)/3_place.boxes PNG=$(CURDIR)/$(TOP_DIR)/3_place_image.png WIDTH=160 HEIGHT=2200 klayout -zz -r flow/image.py')
 
-.PHONY: top-cts top-groute top-route top-finish top-gds top-layout-image
+.PHONY: top-cts top-groute top-route top-eco top-finish top-gds top-layout-image
 
-top-cts top-groute top-route top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
+top-cts top-groute top-route top-eco top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl,\
@@ -63,15 +65,19 @@ top-route: top-groute
 	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_route.tcl)
 
+top-eco: top-route
+	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key flow/eco.tcl,\
+	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 $(OPENROAD) flow/eco.tcl)
+
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
-top-finish: top-route
-	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_route.odb.key flow/top_finish.tcl,\
+top-finish: top-eco
+	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_eco.odb.key flow/top_finish.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_finish.tcl)
 
 top-gds: top-finish slice-gds
 	$(call stage,$(TOP_DIR)/kv_write_scheduler.gds,$(TOP_DIR)/7_final.odb.key $(SLICE_DIR)/kv_slice.gds.key flow/gds.py,\
 	  env DEF=$(TOP_DIR)/7_final.def GDS=$(TOP_DIR)/kv_write_scheduler.gds DESIGN=kv_write_scheduler \
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SLICE_LEF)" MACRO_GDS=$(SLICE_DIR)/kv_slice.gds klayout -zz -r flow/gds.py)
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" MACRO_GDS=$(SLICE_DIR)/kv_slice.gds klayout -zz -r flow/gds.py)
 
 top-layout-image: top-gds
 	$(call stage,$(TOP_DIR)/kv_write_scheduler_image.png,$(TOP_DIR)/kv_write_scheduler.gds.key flow/layout_image.py,\
