@@ -1,5 +1,5 @@
-Scan and four-state checks
-==========================
+Scan, four-state and flat timing checks
+=======================================
 
 Every functional flip-flop of the slice and the top is replaced by an SDFH scan flip-flop after
 floorplanning and stitched by location after global placement. A slice has four chains on
@@ -8,8 +8,9 @@ own flops, and chain c of slice s leaves the top at ``scan_out[4s+c]``. The sync
 and the reset synchronizers stay out of the chains. ASAP7's SDFHx1 has only a QN output, so a
 chain inverts once for every flop it passes.
 
-The sign-off command neither traces nor shifts these chains, and it does not look for unknown
-values after reset. Two scripts do, and both are run by make:
+The sign-off command neither traces nor shifts these chains, it does not look for unknown
+values after reset, and it times each level on its own. Three scripts cover this, and all are
+run by make:
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,14 @@ values after reset. Two scripts do, and both are run by make:
        ``SLICE_ODB`` (default ``build/kv_slice/4_place.odb``)
    * - ``make xcheck``
      - ``XCHECK PASS`` or ``FAIL``, then the case without a reset, which must fail
+   * - ``make flat-timing``
+     - ``FLAT TIMING PASS`` or ``FAIL`` for the final top and slices linked flat
+   * - ``make flat-timing-fault``
+     - the flat timing check on two bad inputs, where it must fail
 
-The targets are in ``tests/checks.mk`` and write to ``build/checks/``. Each exits non-zero when
-its check fails, when its fault case passes, or when a tool stops.
+The scan and four-state targets are in ``tests/checks.mk`` and write to ``build/checks/``, and
+the flat timing targets are in ``tests/timing.mk`` and write to ``build/timing/``. Each exits
+non-zero when its check fails, when its fault case passes, or when a tool stops.
 
 
 Scan shift check
@@ -231,3 +237,204 @@ unknown spreads to ``wr_valid``, and the check fails as it must::
     only 0 beats of the token were taken
     4838 core samples, 0 write bursts, 2 gather responses, 14439 unknown
     XCHECK FAIL
+
+
+Flat timing
+-----------
+
+Sign-off times the top with the slice's Liberty view in place of the slice, and the slice
+against its own port budgets, so no run of it sees a path from a top register to a slice
+register through the real cells and wires of both. The flat check links the final netlists of
+both levels into one design and times the block as it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Input
+     - Default
+     - Variable
+   * - top netlist
+     - ``build/kv_write_scheduler/8_final.v``
+     - ``FLAT_TOP_NETLIST``
+   * - top parasitics
+     - ``build/kv_write_scheduler/8_final.spef``
+     - ``FLAT_TOP_SPEF``
+   * - slice netlist
+     - ``build/kv_slice/8_final.v``
+     - ``FLAT_SLICE_NETLIST``
+   * - slice parasitics
+     - ``build/kv_slice/8_final.spef``
+     - ``FLAT_SLICE_SPEF``
+   * - constraints
+     - ``constraints/kv_write_scheduler.func.sdc`` and ``.shift.sdc``
+     -
+   * - libraries
+     - the kit's SS or FF views in LVT, RVT and SLVT, and the SRAMs' only view
+     -
+
+``tests/timing/flat_timing.sh`` runs one OpenSTA session for each mode and corner: ``func`` and
+``shift``, each at the slow and the fast corner, ``FLAT_TIMING_JOBS`` (2) at a time. A session
+loads one corner only, because with several corners loaded a clock's latency mixes them. The
+slice netlist is read as the module ``kv_slice``, not as a view, and the top is linked with no
+black boxes. The top's SPEF is read at the top, and the slice's SPEF is read once for each of
+the eight instances found by their cell (``read_spef -path u_slice0`` and so on).
+
+The SDC is read with ``::clock_tree_built`` set, so every clock is propagated, and port delays
+count from the mean clock arrival over every register of the block, the slices' included. The
+top's own sign-off counts only the top's registers, so a port path can differ between the two
+by the difference of the means. The session adds two settings to the SDC:
+
+- The SRAMs have a typical view only and are derated by 10%, as in the slice's own constraints,
+  which the flat run does not read.
+- OpenSTA passes no clock edge through an ICG whose ``SE`` is held at 1, which would leave every
+  gated register untimed in ``shift``. After checking that ``scan_en`` reaches the cells inside
+  every slice at the mode's value, the session moves the case analysis from the ``scan_en`` port
+  to the ``SE`` pins of the scan flops and leaves the gates' ``SE`` free. A gate passes the clock
+  while ``SE`` is high, so the same clocks reach the same registers.
+
+The check fails on any of the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Fails when
+   * - files
+     - an input is missing
+   * - reading
+     - reading the libraries, netlists, SPEFs or SDC gives any warning or error, a cell or module
+       does not link, or the top holds other than eight ``kv_slice`` instances
+   * - parasitics
+     - fewer than 99% of the net drivers that reach a load are annotated
+       (``report_parasitic_annotation``, with a partly annotated driver counted as not
+       annotated), or no SPEF is given for a level. A driver without a load, such as a dummy
+       load of the clock tree or an unused input, has no wire and is left out.
+   * - ``scan_en``
+     - a cell inside a slice does not see 0 in ``func`` or 1 in ``shift``
+   * - constraints
+     - an endpoint is unconstrained or a register has no clock
+   * - setup
+     - the worst slack at the slow corner is negative, in either mode
+   * - hold
+     - the worst slack at the slow or the fast corner is negative, in either mode
+
+For each session the check prints the ten worst endpoints of every path group among the paths
+that enter the slices (through their pins other than ``clk``) and those that leave them, and
+keeps the three worst full paths of each in ``build/timing/flat/``. It then prints a table of
+setup WNS and TNS, hold WNS and TNS, the worst slack across the slice boundary, the annotated
+share and the unconstrained endpoints, and ends with ``FLAT TIMING PASS`` or ``FAIL``. A session
+that stops counts as failed.
+
+Slew, capacitance and fanout limits, pulse width, clock slew and skew, port budgets, setup at
+the fast corner and the typical corner are left to sign-off at each level. Coupling capacitance
+is grounded as ``read_spef`` does by default, so crosstalk is not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault target
+     - Input
+     - Result
+   * - ``flat-timing-fault-period``
+     - ``tests/cases/tight_clock.sdc``, the functional SDC with ``clk`` redefined at 400 ps
+     - setup fails
+   * - ``flat-timing-fault-spef``
+     - the slice SPEF with every second net removed (``tests/cases/drop_spef_nets.py``)
+     - fewer than 99% of drivers annotated
+
+Both run the functional mode at the slow corner only. Each fails when the check passes or when
+it fails for another reason than its own. The SPEF case cannot be made before the slice is
+extracted, so it fails until then.
+
+Results
+~~~~~~~
+
+Neither final netlist existed when the check was written. It was run on the placed top
+(``3_place.odb``, stage key 195dcdd1d79b) and the slice after global routing (``6_groute.odb``,
+stage key 7b5d9812c945), each written as Verilog by OpenROAD with fill and taps left out. Without
+SPEF, four sessions three at a time took 9.5 minutes and 3.9 GB each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 14 14 12 12
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Setup across the boundary (ps)
+     - Hold across the boundary (ps)
+     - Annotated
+     - Unconstrained
+   * - ``func``
+     - slow
+     - -1,143.2
+     - -1,745.9
+     - -975.3
+     - -1,000.1
+     - 0%
+     - 0
+   * - ``func``
+     - fast
+     -
+     - -689.3
+     -
+     - -371.7
+     - 0%
+     - 0
+   * - ``shift``
+     - slow
+     - 655.5
+     - -1,963.4
+     - 2,397.0
+     - -1,100.1
+     - 0%
+     - 0
+   * - ``shift``
+     - fast
+     -
+     - -754.0
+     -
+     - -434.3
+     - 0%
+     - 0
+
+Every session failed on the missing SPEFs, as it must. The slack is that of a top with no clock
+tree. Its registers hang on the clock port's net, so at the slow corner the clock reaches a top
+register after 2,720.1 ps with a slew of 1,609.9 ps, and a slice register behind the slice's own
+tree after 1,440.9 ps::
+
+                     2720.1 2720.1   clock network delay (propagated)
+              1609.9    0.0 2720.1 ^ g_channel[0].scale_base[17]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    ...
+                     1440.9 2616.9   clock network delay (propagated)
+                            2581.9 ^ u_slice0/u_buffer.u_combiner.scale_addr[30]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+In the first run of ``shift`` the case analysis stayed on the ``scan_en`` port, and 161,771
+endpoints were unconstrained, which are the registers behind clock gates. With the case on the
+flops' ``SE`` pins none is left.
+
+The same netlists were then run with SPEFs that OpenROAD wrote from placement estimates
+(``estimate_parasitics -placement -spef_file``), which carry the names of an extraction but not
+its values. Each slice copy took its 69,005 nets and the top its 55,411. Of 607,316 drivers,
+6,641 stayed unannotated: the outputs of the clock tree's 830 dummy loads in each slice
+(``clkload*``) and the unused input ``apb_pwdata[31]``. None of them reaches a load, and every
+driver that does was annotated (100%). The sessions took 13 to 21 minutes and 7.5 GB each, most
+of it in the boundary reports, since the estimated wire of the top's unbuffered clock net puts
+setup at -10,459.9 ps (``func``, slow) and hold at -10,827.3 ps.
+
+The period case failed as it must, at -1,919.2 ps of setup against -1,143.2 ps::
+
+    FAIL func slow: setup WNS -1919.2 ps, TNS -35708552.0 ps
+    core clock at 400 ps: flat timing failed as it must
+
+The SPEF case, on the estimated slice SPEF with 34,502 of its 69,005 nets removed, failed as it
+must::
+
+    FAIL func slow: 54.06% of 600675 net drivers with a load annotated, limit 99%
+    half of the slice's nets without parasitics: flat timing failed as it must
+
+Not yet run: the final netlists and their extracted SPEFs, which do not exist yet.
