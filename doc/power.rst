@@ -15,9 +15,14 @@ line. A check that cannot run fails.
      - Limit
    * - ``power``
      - Standard-cell power (total less macros) at TT in the idle, full-load and decode-only
-       windows, per slice, for the top and for the block, and the share of pins and nets
-       annotated from simulation
-     - idle at most 15% and decode-only at most 30% of full load, at least 90% annotated
+       windows, per slice, for the top and for the block, from the final netlists linked flat
+       with their extracted parasitics, the share of net drivers annotated from the SPEFs, and
+       the share of pins and nets annotated from simulation
+     - idle at most 15% and decode-only at most 30% of full load, at least 90% annotated in
+       each of the three shares
+   * - ``power-estimate``
+     - The same figures level by level, on parasitics estimated from placement
+     - as ``power``, without the SPEF share
    * - ``power-sram``
      - Cycles in which each SRAM macro is enabled, per window and slice
      - no macro enabled in the idle window, the four 256x64 macros enabled in under 5% of
@@ -45,37 +50,42 @@ The targets are in ``tests/power.mk`` and write to ``build/power/``. They read t
      - Default
      - Use
    * - ``POWER_SLICE_ODB``
-     - ``build/kv_slice/4_place.odb``
-     - slice database and netlist
+     - ``build/kv_slice/8_final.odb`` once it exists, else ``build/kv_slice/4_place.odb``
+     - slice database, simulated, and read by ``power-estimate``
    * - ``POWER_TOP_ODB``
-     - ``build/kv_write_scheduler/3_place.odb``
-     - top database and netlist
+     - ``build/kv_write_scheduler/8_final.odb`` once it exists, else
+       ``build/kv_write_scheduler/3_place.odb``
+     - top database, likewise
+   * - ``POWER_SLICE_NETLIST``, ``POWER_TOP_NETLIST``
+     - ``8_final.v`` of each level
+     - final netlists for ``power``
    * - ``POWER_SLICE_SPEF``, ``POWER_TOP_SPEF``
-     - empty
-     - extracted parasitics, once the levels are routed
+     - ``8_final.spef`` of each level
+     - extracted parasitics for ``power``
    * - ``POWER_WINDOWS``
      - ``idle full_load decode``
      - the idle, full-load and decode-only windows, by the names the testbench prints
 
-The simulation and the power runs are make stages keyed on the content of their inputs, like the
-flow's, so they run again only when a database, the testbench, the top RTL or a script changes.
+The simulation and the estimated power runs are make stages keyed on the content of their inputs,
+like the flow's, so they run again only when a database, the testbench, the top RTL or a script
+changes. The flat sessions of ``power`` run every time.
 
 
 Activity
 --------
 
 Activity comes from the testbench's ``workload`` run (``+test=workload``) simulated with the
-placed netlists. The testbench writes no file, so a wrapper, ``kv_power_tb`` in
+netlists of ``POWER_SLICE_ODB`` and ``POWER_TOP_ODB``. The testbench writes no file, so a wrapper, ``kv_power_tb`` in
 ``tests/power/``, instantiates it as ``bench`` and dumps the design through Verilator's own SAIF
 trace.
 
 Each database is written as Verilog by OpenROAD with its physical-only cells removed, as for the
 scan check. Cell models come from the kit's Liberty functions, the clock gate has a latch model,
 and the two SRAMs have models of their own that read in the cycle after an enabled read and
-write the whole word. All eight slices are the placed slice netlist, so every slice's power
+write the whole word. All eight slices are the one slice netlist, so every slice's power
 comes from its own activity. ``kv_slice`` is kept as one module so that Verilator compiles it
-once. The top is the placed top netlist when ``POWER_TOP_ODB`` exists. Until then the top is
-its RTL, the top and the block are not measured, and ``power`` fails.
+once. The top is the top netlist when ``POWER_TOP_ODB`` exists. Until then the top is its RTL, the
+top and the block are not measured, and ``power-estimate`` fails.
 
 The run is zero-delay. With the top netlist it starts with every register holding ones, which
 is the netlist's all-zero state because the kit's scan flop has only a ``QN`` output. With the
@@ -101,20 +111,30 @@ With four build jobs the Verilator build takes about 20 minutes and the seven ru
 Power
 -----
 
-Each window and level is read in its own OpenROAD session: the LVT, RVT and SLVT libraries at
-TT (0.7 V, 25 C), the SRAMs' only view, the database, the functional SDC and the parasitics.
-A placed database gets ``estimate_parasitics -placement`` with the platform's wire resistance
-and capacitance, and a routed one gets its SPEF. Every figure is labelled with the parasitics it
-used, and a figure from estimated parasitics is an estimate. Each instance's SAIF is read with
-``read_saif -scope`` and the instance's path in the testbench (for example
-``kv_power_tb/bench/dut/u_slice3``), and ``report_power`` gives the groups. Standard-cell power
-is the total less the macro group, which holds the SRAMs. The top's session reads no view of the
-slice, so the slices add nothing to the top's figure. The block is the sum of the eight slices
-and the top.
+``make power`` reads each window in its own OpenSTA session, with the block linked flat as for
+the flat timing check (``doc/checks.rst``): the LVT, RVT and SLVT libraries at TT (0.7 V, 25 C)
+and the SRAMs' only view, the final slice netlist as the module ``kv_slice``, the final top
+netlist, the top's SPEF at the top and the slice's SPEF on each of the eight instances, and the
+functional SDC. The window's SAIFs, the top's and the eight slices', are all read with
+``read_saif -scope kv_power_tb/bench/dut``, so that each slice's cells are found below its
+instance. ``report_power`` gives the design's groups, the total of each slice and the total of
+each SRAM. A slice's standard-cell power is its total less its five SRAMs, the top's is the
+design's standard-cell power less the slices', and the block is the design's.
 
-Two annotation figures must each reach 90% in every window and level: the pins that OpenSTA
-annotated from the SAIF (``report_activity_annotation``) and the netlist nets found in the
-simulation.
+Three annotation figures must each reach 90% in every window: the net drivers annotated from the
+SPEFs, counted over the drivers that reach a load, the pins that OpenSTA annotated from the SAIF
+(``report_activity_annotation``), and the netlist nets found in the simulation. The databases
+simulated must be the ones that the final netlists were written from. A cell that the
+simulation did not see has no activity in the SAIF and lowers the pin figure.
+
+``make power-estimate`` reads each window and level in its own OpenROAD session, with the same
+libraries, the database, the functional SDC and ``estimate_parasitics -placement`` on the
+platform's wire resistance and capacitance, so every figure from it is an estimate. Each
+instance's SAIF is read with ``read_saif -scope`` and the instance's path in the testbench (for
+example ``kv_power_tb/bench/dut/u_slice3``), and ``report_power`` gives the groups.
+Standard-cell power is the total less the macro group, which holds the SRAMs. The top's session
+reads no view of the slice, so the slices add nothing to the top's figure. The block is the sum
+of the eight slices and the top. The pin and net figures must reach 90% as above.
 
 
 SRAM enables
@@ -162,6 +182,9 @@ Bad inputs
    * - ``power-fault-annotation``
      - the slice SAIF read one level too high (``kv_power_tb/bench/dut``)
      - no pin annotated
+   * - ``power-fault-parasitics``
+     - the slice SPEF with every second net removed (``tests/cases/drop_spef_nets.py``)
+     - fewer than 90% of net drivers annotated
    * - ``power-fault-sram``
      - the full-load window given as the idle window
      - macros enabled in the idle window
@@ -174,7 +197,8 @@ Bad inputs
        (``tests/cases/swap_to_slvt.tcl``)
      - 100% SLVT
 
-Each target fails when its check passes the bad input. With the wrong scope, OpenSTA annotates
+Each target fails when its check passes the bad input. ``power-fault-parasitics`` also fails
+while there is no slice SPEF to damage. With the wrong scope, OpenSTA annotates
 no pin and falls back on its default activity, which gives slice 0 the same 36.9 mW in every
 window, nearly three times its full-load figure.
 
@@ -182,9 +206,10 @@ window, nearly three times its full-load figure.
 Results
 -------
 
-The figures below come from the placed slice database (``build/kv_slice/4_place.odb``, stage
-key e2e6f53af90b) and the placed top database (``build/kv_write_scheduler/3_place.odb``, stage
-key 195dcdd1d79b), with the repository at commit 9598d04. The workload run passed on the nine
+The figures below were made by the per-level sessions that ``make power-estimate`` now runs, on
+the placed slice database (``build/kv_slice/4_place.odb``, stage key e2e6f53af90b) and the placed
+top database (``build/kv_write_scheduler/3_place.odb``, stage key 195dcdd1d79b), with the
+repository at commit 9598d04. The workload run passed on the nine
 netlists. The parasitics were estimated from placement, so every power figure is an estimate.
 The windows were 348 to 1524 ns (idle, 1000 cycles), 1674 to 4685 ns (full load, 2560 cycles)
 and 5919 to 8328 ns (decode-only, 2048 cycles).
@@ -249,6 +274,13 @@ although none of their pins toggles in the window. That internal power is kept, 
 figure errs high. The top's clock runs in every window. Of the top's 0.796 mW idle figure,
 0.62 mW is drawn by the 746 cells whose clock pin still toggles, which are the flops that no
 gate stops and the gates themselves.
+
+The flat sessions of ``make power`` have run only on the netlists and window SAIFs of that
+simulation, since neither level had been extracted. Without SPEF they failed on the SPEF share as
+they must (0%). With the top's SPEF alone, written by OpenROAD from placement estimates, they
+failed on 10.00% of the 487,715 drivers that reach a load, in 6 minutes for the three windows.
+Both runs read all 1,738,358 pins from the SAIFs. Their figures rest on no extracted wire and on
+netlists without a clock tree, so they are not kept as results.
 
 
 What the figures leave out
