@@ -255,10 +255,10 @@ both levels into one design and times the block as it is built.
      - Default
      - Variable
    * - top netlist
-     - ``build/kv_write_scheduler/8_final.v``
+     - ``build/kv_write_scheduler/7_final.v``
      - ``FLAT_TOP_NETLIST``
    * - top parasitics
-     - ``build/kv_write_scheduler/8_final.spef``
+     - ``build/kv_write_scheduler/7_final.spef``
      - ``FLAT_TOP_SPEF``
    * - slice netlist
      - ``build/kv_slice/8_final.v``

@@ -53,14 +53,14 @@ The targets are in ``tests/power.mk`` and write to ``build/power/``. They read t
      - ``build/kv_slice/8_final.odb`` once it exists, else ``build/kv_slice/4_place.odb``
      - slice database, simulated, and read by ``power-estimate``
    * - ``POWER_TOP_ODB``
-     - ``build/kv_write_scheduler/8_final.odb`` once it exists, else
+     - ``build/kv_write_scheduler/7_final.odb`` once it exists, else
        ``build/kv_write_scheduler/3_place.odb``
      - top database, likewise
    * - ``POWER_SLICE_NETLIST``, ``POWER_TOP_NETLIST``
-     - ``8_final.v`` of each level
+     - ``build/kv_slice/8_final.v``, ``build/kv_write_scheduler/7_final.v``
      - final netlists for ``power``
    * - ``POWER_SLICE_SPEF``, ``POWER_TOP_SPEF``
-     - ``8_final.spef`` of each level
+     - ``build/kv_slice/8_final.spef``, ``build/kv_write_scheduler/7_final.spef``
      - extracted parasitics for ``power``
    * - ``POWER_WINDOWS``
      - ``idle full_load decode``

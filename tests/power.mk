@@ -1,10 +1,10 @@
 POWER_DIR := build/power
 POWER_SLICE_ODB ?= $(firstword $(wildcard $(SLICE_DIR)/8_final.odb) $(SLICE_DIR)/4_place.odb)
-POWER_TOP_ODB ?= $(firstword $(wildcard $(TOP_DIR)/8_final.odb) $(TOP_DIR)/3_place.odb)
+POWER_TOP_ODB ?= $(firstword $(wildcard $(TOP_DIR)/7_final.odb) $(TOP_DIR)/3_place.odb)
 POWER_SLICE_NETLIST ?= $(SLICE_DIR)/8_final.v
-POWER_TOP_NETLIST ?= $(TOP_DIR)/8_final.v
+POWER_TOP_NETLIST ?= $(TOP_DIR)/7_final.v
 POWER_SLICE_SPEF ?= $(SLICE_DIR)/8_final.spef
-POWER_TOP_SPEF ?= $(TOP_DIR)/8_final.spef
+POWER_TOP_SPEF ?= $(TOP_DIR)/7_final.spef
 POWER_WINDOWS ?= idle full_load decode
 POWER_THREADS := 4
 POWER_ENV := env PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(POWER_THREADS)

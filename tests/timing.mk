@@ -1,6 +1,6 @@
 FLAT_TIMING_DIR ?= build/timing
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/8_final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/8_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/7_final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/7_final.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/8_final.v
 FLAT_SLICE_SPEF ?= $(SLICE_DIR)/8_final.spef
 FLAT_TIMING_JOBS ?= 2
