@@ -240,6 +240,24 @@ package kv_ref_pkg;
       end
     endfunction
 
+    // In each rotation below ({x, y, cos, sin}) one result lies within 1/500 of a BF16 unit of
+    // a rounding tie, so only the lowest bits of the smaller product decide it, and the two
+    // candidates quantize to different E4M3 codes. Every pair of a K block gets the same
+    // operands, starting from case number first.
+    function void fill_near_ties(int first);
+      logic [63:0] cases [6];
+      logic [63:0] operands;
+      cases = '{64'hBC81_BD42_BCD5_BB61, 64'hBF21_C25A_3D00_3F32, 64'h3FA1_3D51_BB42_3B53,
+                64'hBC0F_BEEB_3D7F_BC8B, 64'hC2F7_BDBB_3C8B_3FE3, 64'hC326_42D5_3AFD_3B88};
+      for (int b = 0; b < 16; b++) begin
+        operands = cases[(first + b / 4) % 6];
+        for (int i = 0; i < 4; i++) begin
+          data[b][32*i +: 32] = {operands[47:32], operands[63:48]};
+          rope[b][32*i +: 32] = {operands[15:0], operands[31:16]};
+        end
+      end
+    endfunction
+
     static function logic [127:0] coarse_beat(int low_exponent, int high_exponent);
       logic [127:0] beat;
       logic [6:0] mantissas [16];
@@ -298,6 +316,7 @@ package kv_ref_pkg;
     burst_t expected [int][$];
     logic [255:0] final_image [int];
     int pending_bursts;
+    int slice_pending [8];
 
     // per page, for acks and gathers
     int owed [int];
@@ -331,6 +350,7 @@ package kv_ref_pkg;
       acked.delete();
       waiting.delete();
       for (int s = 0; s < 8; s++) begin
+        slice_pending[s] = 0;
         allowance[s] = 0;
         tile_valid[s] = 0;
         tile_open[s] = 0;
@@ -362,6 +382,7 @@ package kv_ref_pkg;
       expected[address].push_back(burst);
       final_image[address] = data;
       pending_bursts++;
+      slice_pending[slice]++;
     endfunction
 
     function int scale_address(int page, int offset);

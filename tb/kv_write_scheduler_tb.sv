@@ -118,6 +118,7 @@ module kv_write_scheduler_tb;
   int beat_of [8][2];
   bit offering [8][2];
   int pace [8][2];
+  int jitter [8][2];
   int next_offer [8][2];
   int beats_accepted [8][2];
   int page_counter [8];
@@ -203,6 +204,11 @@ module kv_write_scheduler_tb;
   int next_step;
   int presetn_release_edges;
 
+  // clock gating
+  int last_busy [8];
+  bit valid_before [8][2];
+  int gated_wakes;
+
   // The ports have no defined value before a reset has acted. A reset that is low from time 0
   // gives its synchronizer no assertion edge, so it acts on the first edge of its clock, and
   // the outputs are judged from the edge after.
@@ -234,6 +240,16 @@ module kv_write_scheduler_tb;
     page_counter[s]++;
     if (page_counter[s] % 2 == 0) page = 32'h80_0000 | (s << 20) | ((page_counter[s] * 32'h9E3B5) & 32'hF_FFFF);
     else page = (s << 14) | page_counter[s];
+    pages_of[s].push_back(page);
+    return page;
+  endfunction
+
+  // a page of the low set whose low ten bits are the complement of the counter, so that the
+  // upper bits of that field are set as well
+  function automatic int new_dense_page(int s);
+    int page;
+    page_counter[s]++;
+    page = (s << 14) | (page_counter[s] ^ 32'h3FF);
     pages_of[s].push_back(page);
     return page;
   endfunction
@@ -301,12 +317,24 @@ module kv_write_scheduler_tb;
       for (int s = 0; s < 8; s++) model.step(s, step_budget);
       next_step = cycle + step_period;
     end else if (core_running && cycle == next_step) begin
-      for (int s = 0; s < 8; s++) model.step(s, step_budget);
+      for (int s = 0; s < 8; s++) begin
+        model.step(s, step_budget);
+        last_busy[s] = cycle;
+      end
       next_step = cycle + step_period;
     end
   endfunction
 
   // per edge: ingress
+
+  // A slice whose work is all written and acknowledged, with no tile kept, no beat, ack, step
+  // or query for 40 cycles, must have its clock gated, and its ingress closed with it.
+  function automatic bit surely_gated(int s);
+    if (!core_running || cycle - core_run_edge < 40 || cycle - last_busy[s] < 40) return 0;
+    if (model.slice_pending[s] != 0 || model.tile_valid[s] || model.parked[s].size() != 0) return 0;
+    for (int e = 0; e < 16; e++) if (entry_users[s][e] != 0) return 0;
+    return 1;
+  endfunction
 
   function automatic void take_ingress();
     logic [7:0] valid;
@@ -314,6 +342,21 @@ module kv_write_scheduler_tb;
     kv_token token;
     int beat;
     int increment;
+
+    // the first beat offered to a gated slice is taken one cycle after valid rises at the earliest
+    for (int s = 0; s < 8; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        valid = p == CHUNK ? chunk_valid : append_valid;
+        ready = p == CHUNK ? chunk_ready : append_ready;
+        if (valid[s] && !valid_before[s][p] && surely_gated(s)) begin
+          gated_wakes++;
+          if (ready[s]) fail($sformatf("slice %0d port %0d took a beat in the cycle valid rose, after %0d cycles idle", s, p, cycle - last_busy[s]));
+        end
+        valid_before[s][p] = valid[s];
+      end
+      if (chunk_valid[s] || append_valid[s]) last_busy[s] = cycle;
+    end
+
     for (int p = 0; p < 2; p++) begin
       valid = p == CHUNK ? chunk_valid : append_valid;
       ready = p == CHUNK ? chunk_ready : append_ready;
@@ -371,7 +414,8 @@ module kv_write_scheduler_tb;
       for (int p = 0; p < 2; p++) begin
         if (offering[s][p] || tokens[s][p].size() == 0 || cycle < next_offer[s][p]) continue;
         offering[s][p] = 1;
-        if (pace[s][p] > 1) next_offer[s][p] = cycle + pace[s][p];
+        if (jitter[s][p] > 0) next_offer[s][p] = cycle + pace[s][p] + int'($urandom % (jitter[s][p] + 1));
+        else if (pace[s][p] > 1) next_offer[s][p] = cycle + pace[s][p];
       end
     end
   endfunction
@@ -403,6 +447,7 @@ module kv_write_scheduler_tb;
       if (cycle == reset_first_edge) continue;
 
       writes_seen++;
+      last_busy[int'(tag[6:4])] = cycle;
       if (address[1:0] != 2'(p)) fail($sformatf("address %h on port %0d", address, p));
       if (!model.expected.exists(int'(address)) || model.expected[int'(address)].size() == 0) begin
         fail($sformatf("unexpected write to %h tag %h", address, tag));
@@ -410,6 +455,7 @@ module kv_write_scheduler_tb;
       end
       burst = model.expected[int'(address)].pop_front();
       model.pending_bursts--;
+      model.slice_pending[burst.slice]--;
       model.unwritten[burst.page]--;
       if (data !== burst.data) fail($sformatf("write %h page %h: data %h, expected %h", address, burst.page, data, burst.data));
       s = int'(tag[6:4]);
@@ -456,6 +502,7 @@ module kv_write_scheduler_tb;
       if (!lane_busy[l]) continue;
       lane_busy[l] = 0;
       ack = lane_ack[l];
+      last_busy[int'(ack.tag[6:4])] = cycle;
       if (cycle == reset_first_edge || !rst_n) continue;
       s = int'(ack.tag[6:4]);
       e = int'(ack.tag[3:0]);
@@ -521,6 +568,7 @@ module kv_write_scheduler_tb;
     int owed;
     if (gather_query_valid && gather_query_ready && query_offered) begin
       query_offered = 0;
+      for (int s = 0; s < 8; s++) last_busy[s] = cycle;
       if (cycle != reset_first_edge) begin
         query.accepted = cycle;
         query.page = query_page_now;
@@ -881,7 +929,7 @@ module kv_write_scheduler_tb;
       if (!memory.exists(address) || memory[address] !== model.final_image[address]) mismatches++;
     end
     if (mismatches != 0) fail($sformatf("%0d bursts differ from the model in the final memory image", mismatches));
-    $display("%0d writes, %0d pages, %0d gathers answered", writes_seen, model.owed.size(), answers);
+    $display("%0d writes, %0d pages, %0d gathers answered, %0d tokens offered to a gated slice", writes_seen, model.owed.size(), answers, gated_wakes);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -921,10 +969,13 @@ module kv_write_scheduler_tb;
       page_counter[s] = 0;
       pages_of[s].delete();
       hold_acks[s] = 0;
+      last_busy[s] = 0;
       for (int p = 0; p < 2; p++) begin
+        valid_before[s][p] = 0;
         beat_of[s][p] = 0;
         offering[s][p] = 0;
         pace[s][p] = 1;
+        jitter[s][p] = 0;
         next_offer[s][p] = 0;
         beats_accepted[s][p] = 0;
       end
@@ -948,6 +999,7 @@ module kv_write_scheduler_tb;
     scale_ack_extra = 0;
     stale_in_reset = 0;
     writes_seen = 0;
+    gated_wakes = 0;
     query_every = 0;
     next_query = 0;
     query_offered = 0;
@@ -1071,7 +1123,8 @@ module kv_write_scheduler_tb;
     int beats_before [8];
     int first_page [8];
     kv_token blocked [8];
-    max_cycles = 12000;
+    kv_token tile_heads [8][4];
+    max_cycles = 20000;
     common_start();
     ack_latency_min = 20;
     ack_latency_max = 60;
@@ -1155,8 +1208,43 @@ module kv_write_scheduler_tb;
       void'(send_chunk(s, new_page(s), new_page(s), 0, 6, 1, 1));
     end
     wait_drained();
+
+    // appends offered with random gaps, so that the write port stalls catch every beat
+    // position at admission, on pages that repeat from token to token
+    phase("appends with random gaps against mostly unready write ports");
+    for (int s = 0; s < 8; s++) begin
+      jitter[s][APPEND] = 3;
+      void'(send_appends(s, new_dense_page(s), new_dense_page(s), 0, 12));
+    end
+    wait_drained();
+    for (int s = 0; s < 8; s++) jitter[s][APPEND] = 0;
     wr_ready_permille = 1000;
     wait_cycles(20);
+
+    // Back-to-back partial tiles on every slice, each new tile taking the bank that the tile
+    // before the last has left, must follow each other without a lost cycle in either bank.
+    // Twenty-four tokens leave time for the flush of the tile before the last.
+    phase("partial tiles back to back in alternate banks");
+    for (int group = 0; group < 2; group++) begin
+      for (int s = 4 * group; s < 4 * group + 4; s++) begin
+        for (int tile = 0; tile < 4; tile++) begin
+          void'(send_chunk(s, new_page(s), new_page(s), 0, 24, 1, 0));
+          tile_heads[s][tile] = tokens[s][CHUNK][24 * tile];
+        end
+      end
+      wait_drained();
+    end
+    wait_cycles(20);
+    for (int s = 0; s < 8; s++) begin
+      $display("slice %0d tile spans %0d %0d %0d", s, tile_heads[s][1].first_accept - tile_heads[s][0].first_accept,
+        tile_heads[s][2].first_accept - tile_heads[s][1].first_accept, tile_heads[s][3].first_accept - tile_heads[s][2].first_accept);
+      for (int tile = 1; tile < 3; tile++) begin
+        if (tile_heads[s][tile + 1].first_accept - tile_heads[s][tile].first_accept != tile_heads[s][1].first_accept - tile_heads[s][0].first_accept)
+          fail($sformatf("slice %0d partial tile %0d took %0d cycles at the port, tile 0 took %0d", s, tile,
+                         tile_heads[s][tile + 1].first_accept - tile_heads[s][tile].first_accept,
+                         tile_heads[s][1].first_accept - tile_heads[s][0].first_accept));
+      end
+    end
   endtask
 
   task automatic wait_written(input int limit);
@@ -1494,6 +1582,7 @@ module kv_write_scheduler_tb;
   task automatic run_gating();
     int kpage;
     int vpage;
+    int wakes;
     max_cycles = 16000;
     common_start();
 
@@ -1517,6 +1606,7 @@ module kv_write_scheduler_tb;
     phase("the first beat to a gated slice, then one beat in eight so that valid falls after each");
     ack_latency_min = 10;
     ack_latency_max = 40;
+    wakes = gated_wakes;
     for (int s = 0; s < 8; s++) begin
       pace[s][APPEND] = 8;
       pace[s][CHUNK] = 8;
@@ -1536,6 +1626,7 @@ module kv_write_scheduler_tb;
       pace[s][APPEND] = 1;
       pace[s][CHUNK] = 1;
     end
+    if (gated_wakes - wakes < 16) fail($sformatf("only %0d of 16 tokens were offered to a gated slice", gated_wakes - wakes));
 
     // slow appends to one value page, scale acks late
     phase("slow appends to one value page, scale acks late");
@@ -1620,6 +1711,20 @@ module kv_write_scheduler_tb;
       tokens[0][APPEND].push_back(special_token(0, kpage[0], t, vpage[0], 0));
       tokens[1][CHUNK].push_back(special_token(1, kpage[1], t, vpage[1], 0));
       tokens[3][CHUNK].push_back(special_token(1, kpage[3], t, vpage[3], 1));
+    end
+
+    // rotations that a far sticky bit decides, on every path
+    for (int t = 24; t < 26; t++) begin
+      kv_token token;
+      token = make_token(0, kpage[0], t, vpage[0], t, 0, 0);
+      token.fill_near_ties(4 * (t - 24));
+      tokens[0][APPEND].push_back(token);
+      token = make_token(1, kpage[1], t, vpage[1], t, 0, 0);
+      token.fill_near_ties(4 * (t - 24) + 1);
+      tokens[1][CHUNK].push_back(token);
+      token = make_token(1, kpage[3], t, vpage[3], t, 0, 1);
+      token.fill_near_ties(4 * (t - 24) + 2);
+      tokens[3][CHUNK].push_back(token);
     end
     tokens[1][CHUNK][$].last = 1;
     for (int t = 0; t < 8; t++) begin
