@@ -489,7 +489,8 @@ package kv_ref_pkg;
         end
       end
 
-      reached_zero = allowance[slice] == 1;
+      // a token that leaves no allowance, an append started at zero included, flushes a filling tile
+      reached_zero = allowance[slice] <= 1;
       if (allowance[slice] > 0) allowance[slice]--;
 
       if (joined) begin

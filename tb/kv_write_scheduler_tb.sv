@@ -1267,6 +1267,8 @@ module kv_write_scheduler_tb;
     int yv;
     int tail_k;
     int tail_v;
+    int idle_k;
+    int idle_v;
     int free_in_step;
     max_cycles = 16000;
     common_start();
@@ -1286,6 +1288,8 @@ module kv_write_scheduler_tb;
     xv = new_page(2);
     tail_k = new_page(3);
     tail_v = new_page(3);
+    idle_k = new_page(4);
+    idle_v = new_page(4);
     yk = new_page(2);
     yv = new_page(2);
 
@@ -1306,6 +1310,9 @@ module kv_write_scheduler_tb;
 
     // slice 3: an append takes the last of the allowance while a tile fills
     void'(send_chunk(3, tail_k, tail_v, 0, 31, 0, 0));
+
+    // slice 4: a tile still filling when the zero-budget step arrives
+    void'(send_chunk(4, idle_k, idle_v, 0, 5, 0, 0));
     wait_until_cycle(start + 700);
     set_budget(0);
     wait_ingress(3, CHUNK);
@@ -1315,7 +1322,10 @@ module kv_write_scheduler_tb;
     phase("step 1: no budget, the partial tile drains and its page reads free");
     wait_until_cycle(start + 1400 + 40);
     void'(send_appends(1, append_k[1], append_v[1], 5, 2));
-    query_page_list = '{kpage[1]};
+
+    // slice 4: an append started at no allowance flushes the filling tile
+    void'(send_appends(4, new_page(4), new_page(4), 0, 1));
+    query_page_list = '{kpage[1], idle_k};
     query_every = 5;
     wait_until_cycle(start + 2100);
     set_budget(32);
@@ -1323,12 +1333,15 @@ module kv_write_scheduler_tb;
     free_in_step = free_answers.exists(kpage[1]) ? free_answers[kpage[1]] : 0;
     if (free_in_step == 0) fail("the acknowledged partial tile still reads held in the zero-budget step");
     if (!hold_answers.exists(kpage[1])) fail("the partial tile never read held");
+    free_in_step = free_answers.exists(idle_k) ? free_answers[idle_k] : 0;
+    if (free_in_step == 0) fail("the tile flushed by an append at no allowance still reads held in the zero-budget step");
 
     // step 2: slice 1 resumes, slice 0 is cut at slot 26
     phase("step 2: slice 1 resumes, slice 0 is cut at slot 26");
     wait_until_cycle(start + 2800 + 40);
     void'(send_chunk(1, kpage[1], vpage[1], 27, 5, 0, 0));
     void'(send_chunk(3, tail_k, tail_v, 31, 1, 0, 0));
+    void'(send_chunk(4, idle_k, idle_v, 5, 3, 1, 0));
     void'(send_appends(0, append_k[0], append_v[0], 0, 5));
     query_page_list = '{kpage[0], vpage[0], kpage[1], vpage[1]};
     query_every = 7;
