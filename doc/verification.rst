@@ -34,8 +34,9 @@ with an offset of 3.3 ns, so the two never line up.
    * - Ingress drivers
      - One per slice and port. Each sends whole tokens of 32 beats from its own queue, keeps
        ``valid`` and the beat stable until it is taken, and can pace beats (one beat every N
-       cycles). Data is random BF16 with exponents from 100 to 150, with a zero or a subnormal
-       in one element out of 32. Cos and sin are random BF16 of magnitude below 1.
+       cycles, or after a random gap of up to N cycles). Data is random BF16 with exponents from
+       100 to 150, with a zero or a subnormal in one element out of 32. Cos and sin are random
+       BF16 of magnitude below 1.
    * - Write port model
      - Drives each ``wr_ready`` at random with a set probability, or low for a set time. Checks
        that an offered burst stays unchanged until taken, that the port is address bits [1:0],
@@ -49,13 +50,18 @@ with an offset of 3.3 ns, so the two never line up.
        ``apb_pready`` is high at once except while or just after ``presetn`` is asserted.
    * - Reset control
      - Asserts ``rst_n`` or ``presetn`` alone at any time, and both together at power-on.
+   * - Clock gating
+     - A slice whose bursts are all written and acknowledged, which keeps no tile, and which has
+       seen no beat, ack, step or query for 40 cycles must be gated. The first beat then offered
+       to it must not be taken in the cycle in which ``valid`` rises.
 
 Each page is used by one slice only, and a page is written either by chunk tiles or by appends.
 K and V pages are distinct. Page numbers alternate between a high set, with bit 23 set, the
 slice in bits 22 to 20 and a scrambled low part, and a low set below 2\ :sup:`17`, so that every
-bit of the page field toggles. High pages lie at burst addresses from 2\ :sup:`30` up and low
-pages below 2\ :sup:`24`, so no data page overlaps a scale area for the scale bases that the
-runs use (2\ :sup:`25` to 2\ :sup:`27`).
+bit of the page field toggles. Some runs also use low pages whose bits 9 to 0 are the
+complement of a counter, which sets the upper bits of that field. High pages lie at burst
+addresses from 2\ :sup:`30` up and low pages below 2\ :sup:`24`, so no data page overlaps a
+scale area for the scale bases that the runs use (2\ :sup:`25` to 2\ :sup:`27`).
 
 
 Reference model
@@ -88,8 +94,9 @@ token adds to its pages in the tracker.
        ``SCALE_BASE + 32 × page``.
    * - Tiles
      - Join, resume, new tile and drop, in that order of precedence, and flushes at slot 31, at
-       the end of a chunk, when the allowance reaches zero, and when a new tile replaces a
-       filling one. A resumed tile writes its whole page again, and unused slots are zero.
+       the end of a chunk, when a token starts and leaves no allowance (an append started at
+       zero allowance included), and when a new tile replaces a filling one. A resumed tile
+       writes its whole page again, and unused slots are zero.
    * - Step allowance
      - Loaded at each step, decremented by every admitted token, append or chunk, saturating at
        zero. A chunk token that finds no allowance waits for the next step.
@@ -136,7 +143,24 @@ moments, rather than accept either answer.
   assertion. From the first rising edge after the assertion every ready, ``wr_valid`` and
   ``gather_resp_valid`` must be low until three cycles after the release, and ``apb_pready``
   must be low at every ``pclk`` edge while ``presetn`` is asserted and at the first edge after
-  its release.
+  its release. At power-on these checks start one edge later, as described below.
+
+
+Start from an unknown state
+---------------------------
+
+Gate-level runs start with random or all-ones flops, memories and bench variables. Every input
+and every bench variable is therefore set by the bench at time 0, none by a declaration, and the
+bench drives no input at the falling edge before the first rising edge.
+
+Both resets are low from time 0, so their synchronizers see no assertion edge and are cleared
+by the first edge of their clock. The ports are judged from the second rising edge of ``clk``
+with ``rst_n`` asserted, and ``apb_pready`` from the second ``pclk`` edge with ``presetn``
+asserted. A reset asserted later is judged from its first edge, because the ports were defined
+before it. The slice assertions are disabled by the slice's own reset pin, which is one register
+after its channel's synchronizer and so holds its start value for two edges. The bench switches
+all assertions off at time 0 and on after four edges of the power-on reset, by which every slice
+flop has been reset.
 
 
 Runs
@@ -163,8 +187,13 @@ Runs
        port, and each token must be admitted with one entry free), and a token with two new
        pages (at most three beats taken and nothing written until the acks return). Every valid
        page of slice 0 is queried while all sixteen entries are in use, and the acks then return
-       page by page, four for one entry in a cycle. Last, back-to-back appends and chunks on
-       every slice against write ports that are ready a quarter of the time.
+       page by page, four for one entry in a cycle. Then back-to-back appends and chunks on
+       every slice against write ports that are ready a quarter of the time, and appends with
+       random gaps of up to three cycles on pages with the upper page bits set, twelve tokens
+       to one K and one V page, so that the write port stalls catch every beat at admission.
+       Last, four partial tiles of 24 tokens back to back on each slice, four slices at a time:
+       each tile takes the bank that the tile before the last has left, and all must take the
+       same number of cycles at the port in either bank.
      - R8, R9
    * - ``tiles``
      - Budget 32, step period 1400. Slice 1: 5 appends and 27 chunk tokens (cut at slot 26), a
@@ -173,7 +202,10 @@ Runs
        across two steps with the waiting token resumed by the step. Slice 2: a closed partial page
        resumed, whose token must be dropped and counted in ``STATUS`` while the earlier keys stay.
        Slice 3: 31 chunk tokens and then an append that takes the last of the allowance, which
-       must flush the filling tile, resumed two steps later.
+       must flush the filling tile, resumed two steps later. Slice 4: five chunk tokens that
+       still fill their tile when the zero-budget step arrives, then an append started at zero
+       allowance, which must flush the tile, whose page must then read free in that step. The
+       tile is resumed in the next step.
      - R4, second review 1
    * - ``steps``
      - Budget 64, step period 4000. Slice 3: 20 appends, then chunk tokens, of which exactly 44
@@ -202,15 +234,18 @@ Runs
    * - ``gating``
      - A slice that has written its page and is idle while its acks take 200 cycles must answer
        hold. Every slice and port is woken from idle by one token at one beat in eight, with a
-       gather every two cycles. Slow appends to one V page with late scale acks, queried until
-       only scale acks are owed. ``wr_ready`` low for 300 cycles in decode-only traffic.
+       gather every two cycles, and all sixteen of these first beats must meet a gated slice.
+       Slow appends to one V page with late scale acks, queried until only scale acks are owed.
+       ``wr_ready`` low for 300 cycles in decode-only traffic.
      - R1, second review 2 and 3
    * - ``numbers``
      - Checks the model against known values, then blocks of zeros, of values below
        2\ :sup:`-119`, near the top of the range, of the full range, of small products, of
        cancelling pairs, of values with few significant bits (frequent rounding ties) and of the
        largest values with cos and sin near 1 (frequent saturation), as appends, a channel-major
-       tile and token-major chunks.
+       tile and token-major chunks. Two more tokens on each path carry six rotations, each with
+       one result within 1/500 of a BF16 unit of a rounding tie, so that only the lowest bits of
+       the smaller product decide it and the two candidates quantize to different E4M3 codes.
      - second review 6
    * - ``findings``
      - The counterexamples of the Murphi models in ``model/``: a
@@ -240,17 +275,19 @@ What the model leaves out
 The model predicts what is written and answered, not when. It does not model the arbiter's
 order between slices, bank-group preference, credit flow, clock gating or tracker entry
 numbers, so these are checked only through their effects: a stall that never ends, a lost or
-repeated beat, or a wrong answer. Throughput is measured, not predicted. Entry numbers are only
-checked for consistency. A gated slice's credit count and tracker contents are internal and are
-not checked directly. Scan is not exercised. Inputs with an exponent field of 255 are outside
-the interface and are never sent.
+repeated beat, or a wrong answer. Throughput is measured, not predicted, except that tiles
+placed in either bank must take the same time. Clock gating is seen only as the closed ingress
+of a slice that must be gated. Entry numbers are only checked for consistency. A gated slice's
+credit count and tracker contents are internal and are not checked directly. Scan is not
+exercised. Inputs with an exponent field of 255 are outside the interface and are never sent.
 
 
 Figures
 -------
 
-The figures below come from ``signoff run signoff/kv_write_scheduler.toml --only design,bench``
-on the RTL, in which all eleven runs passed in 5.6 s of simulation.
+The figures below come from ``signoff run signoff/kv_write_scheduler.toml --only
+lock,design,bench,coverage`` on the RTL with the testbench of commit 613de49, in which all eleven
+runs passed in 6.6 s of simulation. The slice configuration gave the same figures in 6.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -285,11 +322,55 @@ A tail stall counts the cycles by which the first token after the tail is taken 
 one beat per cycle.
 
 
+Gate-level runs
+---------------
+
+``signoff`` runs every bench run on each level's synthesized and final netlists from three random
+starts (``+verilator+rand+reset+2`` with seeds 1 to 3) and from all ones. The runs below used the
+testbench of commit 613de49. Each netlist run was also repeated from a start of zeros with the
+command that ``signoff`` wrote beside its log, and the RTL was run the same way, built with the
+same Verilator options. The slice row puts the slice netlist in all eight places of the RTL top,
+and the top rows simulate the slices from their RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Design
+     - Starts
+     - Runs passed
+   * - RTL
+     - zeros, seeds 1 to 3, ones
+     - 55 of 55
+   * - Slice, synthesized netlist
+     - zeros, seeds 1 to 3, ones
+     - 55 of 55
+   * - Top, synthesized netlist
+     - zeros, seeds 1 to 3, ones
+     - 55 of 55
+   * - Top, placed netlist
+     - zeros, seeds 1 to 3, ones
+     - 55 of 55
+
+Before the changes described under `Start from an unknown state`_, every run on the slice
+netlist failed with ``ERROR cycle 1: gather response without a query``, and every RTL run from a
+random or all-ones start stopped at a slice assertion (``no_credit_overrun``) in the first two
+cycles.
+
+The slice's final netlist did not exist yet, so that item of the slice configuration fails. The
+top configuration names a typical slice Liberty and a final database that the flow has not
+written yet, so its gate-level check cannot run either. The top rows were taken with a copy of
+the configuration in which the slow slice Liberty stands in for the typical one and the placed
+database (``3_place.odb``) for the final one. Gate-level runs use no delays, so the corner of
+that view does not enter them.
+
+
 Mutants
 -------
 
 ``signoff`` draws its mutants from the RTL and counts one as caught when a run fails or hangs.
-The draw below is the default one, with the testbench and RTL as committed.
+The draw below is the default one, with the RTL as committed and the testbench of commit
+613de49 (``signoff run CONFIG --only mutants -j 3``).
 
 .. list-table::
    :header-rows: 1
@@ -300,36 +381,39 @@ The draw below is the default one, with the testbench and RTL as committed.
      - Control logic
      - Survivors
    * - ``kv_write_scheduler``
-     - 27 of 30 (90%)
-     - 17 of 20 (85%)
-     - 6
-   * - ``kv_slice``
-     - 26 of 30 (87%)
-     - 20 of 20 (100%)
+     - 28 of 30 (93%)
+     - 18 of 20 (90%)
      - 4
+   * - ``kv_slice``
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - 0
 
-The survivors are these. None changes anything that the ports show in the runs:
+Four slice survivors of the earlier draw are now caught: the rotator's trailing-zero constant
+by the rotations near a tie in ``numbers``, the append head header bit by the appends with
+random gaps in ``appends``, the idle term of the slice ack register by the closed ingress of a
+gated slice, and the bank check of a flush about to be queued by the tiles in alternate banks.
+The last also catches the top's survivor of that check in the other bank.
 
-- A slice clock gate held open (its enable or test pin stuck at 1, or a busy or idle term that
-  never clears) only costs power.
-- The admission's check of a bank whose flush command is about to be queued. In every run a
-  wrong answer there only delayed a new tile, and no case was found in which it lets a tile
-  take a bank that is still being read.
-- The tile scale record is loaded on every beat of a block instead of its last. All four beats
-  carry the same block scale.
-- A wrong trailing-zero count in the rotator moves its sticky bit by at most two positions. A
-  rounding tie that the sticky bit could break would need an error of more than eight.
-- The path that loads an ingress head register from the second skid entry is taken only after
-  a stall, and stalls happen only before beats 4k + 3, whose header fields are not read.
-- A slice reset register without its asynchronous clear delays that slice's reset by one cycle,
-  while the top already holds every port quiet.
+The top's survivors are these. None changes anything that the ports show:
+
+- A channel's reset synchronizer whose first stage has no reset releases that slice one cycle
+  early. Its ports stay closed until the register reload ends, many cycles later.
+- A slice clock gate held open, by its test enable or its enable register stuck at 1 (two
+  survivors), only costs power. The ingress of the slice is opened by its own register, which
+  is unchanged.
+- The tile scale record is loaded in every cycle that shows a block's index instead of at the
+  block's last beat. Every beat with that index that passes before the record is written
+  belongs to the same block and carries the same scale.
 
 
 Coverage
 --------
 
-All runs together reach 1154 of 1157 RTL lines (99.7%) and 515 of 517 branches (99.6%). The
-points left are the admission's wait for the rotator when it has fewer than four pairs, which
-``ROTATOR_PAIRS`` = 4 switches off, and the default arm of the APB write decode, which no write
-reaches because writes to other offsets are refused before it.
+At the top, all runs together reach 1154 of 1157 RTL lines (99.7%) and 515 of 517 branches
+(99.6%), and in the slice configuration 775 of 777 lines (99.7%) and 372 of 373 branches
+(99.7%), with the testbench of commit 613de49. The points left are the admission's wait for the
+rotator when it has fewer than four pairs, which ``ROTATOR_PAIRS`` = 4 switches off, and the
+default arm of the APB write decode, which no write reaches because writes to other offsets are
+refused before it.
 
