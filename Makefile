@@ -45,7 +45,7 @@ SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(
   MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_TYPICAL="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"
 
 .PHONY: all slice top slice-synth slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route \
-  slice-eco slice-finish slice-gds slice-views slice-cts-views slice-image slice-layout-image clean
+  slice-eco slice-finish slice-gds slice-views slice-cts-views slice-image slice-layout-image signoff clean
 
 all: top-place
 
@@ -129,6 +129,23 @@ slice-layout-image: slice-gds
 	  env GDS=$(SLICE_DIR)/kv_slice.gds PNG=$(SLICE_DIR)/kv_slice_image.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  klayout -zz -r flow/layout_image.py)
 
+# Every level from RTL to GDS, the full sign-off of each level, and the project's own checks.
+# Every part runs, and the last line counts those that failed.
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := check-floorplan "scan-check LEVEL=kv_slice" "scan-check LEVEL=kv_write_scheduler" xcheck \
+  power-checks flat-timing flat-timing-fault
+
+signoff: slice-gds slice-views top-gds
+	@failed=0; \
+	for level in kv_slice kv_write_scheduler; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "$$check failed"; }; \
+	done; \
+	echo "sign-off runs and own checks failed: $$failed"; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
 
@@ -137,3 +154,4 @@ include flow/top.mk
 include ci.mk
 include tests/checks.mk
 include tests/power.mk
+include tests/timing.mk
