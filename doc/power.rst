@@ -89,8 +89,7 @@ top and the block are not measured, and ``power-estimate`` fails.
 
 The run is zero-delay. With the top netlist it starts with every register holding ones, which
 is the netlist's all-zero state because the kit's scan flop has only a ``QN`` output. With the
-RTL top it starts from zeros. From other starts the testbench reports a gather response in
-cycle 1 or ``apb_pready`` before the first ``pclk`` edge, and fails. The run must end with ``BENCH PASS`` on the
+RTL top it starts from zeros. The run must end with ``BENCH PASS`` on the
 netlists, or the simulation stage fails. The testbench prints each window as two
 ``FIGURE`` lines (``idle_start_ns``, ``idle_end_ns`` and likewise for ``full_load`` and
 ``decode``). Verilator's SAIF counts from time zero and is written only when the run ends, and
