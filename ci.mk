@@ -24,10 +24,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# function: lock, design description and bench at both levels
+# function: lock, design description, bench and coverage at both levels
 ci-function:
-	signoff run signoff/kv_write_scheduler.toml --only lock,design,bench --out $(CI_DIR)/kv_write_scheduler.function
-	signoff run signoff/kv_slice.toml --only lock,design,bench --out $(CI_DIR)/kv_slice.function
+	signoff run signoff/kv_write_scheduler.toml --only lock,design,bench,coverage --out $(CI_DIR)/kv_write_scheduler.function
+	signoff run signoff/kv_slice.toml --only lock,design,bench,coverage --out $(CI_DIR)/kv_slice.function
 
 # mutants at both levels, each drawn from that level's RTL
 ci-mutants-top:
