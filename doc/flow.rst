@@ -4,7 +4,7 @@ Physical flow
 The flow is plain Yosys and OpenROAD Tcl, one script a stage, driven by the root ``Makefile``.
 Each stage reads the database of the stage before it and writes its own, with a log, a run time
 and reports beside it in ``build/<level>/``. The slice's stages are below. The top's stages are
-in ``flow/top.mk`` and read the placed slice through its views.
+in ``flow/top.mk`` and read the slice through the views written after its clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,10 @@ in ``flow/top.mk`` and read the placed slice through its views.
    * - ``slice-route``
      - ``7_route.odb``
      - ``flow/route.tcl``: detailed route, antenna check
+   * - ``slice-eco``
+     - ``7_eco.odb``
+     - ``flow/eco.tcl``: hold and setup repair on extracted parasitics, the touched nets routed
+       again
    * - ``slice-finish``
      - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef``
      - ``flow/finish.tcl``: fill, final netlist, extraction, timing at both corners
@@ -44,6 +48,9 @@ in ``flow/top.mk`` and read the placed slice through its views.
      - ``kv_slice.lef``, ``kv_slice_slow.lib``, ``kv_slice_typical.lib``, ``kv_slice_fast.lib``
      - ``flow/views.tcl``: abstract and timing views of the routed slice for the top, one corner a
        session
+   * - ``slice-cts-views``
+     - ``cts_views/kv_slice.lef`` and the three Liberty views
+     - ``flow/views.tcl`` on ``5_cts.odb`` with estimated parasitics, for the top's layout
    * - ``slice-image``
      - ``4_place_image.png``
      - ``flow/image.tcl`` and ``flow/image.py``: cells by threshold voltage, macros, keep-outs
@@ -158,9 +165,12 @@ estimate of M5 (``set_wire_rc -clock -layer M5``). The platform's estimate is fo
 (51 ohm/um against 19 on M5) and would overstate the insertion delay.
 
 The SRAM clock pins are disconnected before the tree is built, because the tree builder would
-otherwise give the five macros a tree of their own, clocked well before the flops. Afterwards each
-SRAM is joined to the nearest net of the tree above the clock gates. Almost every flop sits behind
-a gate, so those nets are the ungated part of the tree, and the SRAMs stay ungated as in the RTL.
+otherwise give the five macros a tree of their own, clocked well before the flops. The nets of the
+tree near the SRAMs arrive too late, and the early ones lie 100 um or more away, so the SRAMs get
+a line of their own: a BUFx12f every 50 um from the ``clk`` pin to one BUFx12f beside the SRAMs,
+which drives all five clock pins. Delay buffers ahead of that buffer bring the SRAMs to 60 ps
+before the mean flop, which covers the 50 ps hold of their inputs and gives their read the time.
+The SRAMs stay ungated as in the RTL.
 
 The SDC is then read again with the tree built, and timing is repaired on placement parasitics:
 
@@ -174,12 +184,14 @@ The SDC is then read again with the tree built, and timing is repaired on placem
    * - Setup
      - 20
      - slow and fast (the slow one binds)
-   * - Hold
-     - 15
+   * - Hold, keeping 20 ps of setup
+     - 5
      - slow and fast
 
-The hold margin covers the change from estimated to extracted parasitics and the 4 to 6 ps by
-which hold inside a block reads worse in flat timing. Detailed placement follows the repair.
+The SDC's 8 ps of hold uncertainty covers the change from estimated to extracted parasitics, so
+the margin is small. A hold buffer costs about four times its fast delay at the slow corner, and a
+15 ps margin took 12,500 buffers, whose delay on the ingress inputs broke setup. Detailed
+placement follows the repair.
 
 
 Routing
@@ -215,6 +227,12 @@ Detailed routing starts only when the global-route parasitics leave the worst se
 of an hour. The ASAP7 technology LEF has no antenna rules, so the antenna check finds nothing and
 the repair after it is not expected to run.
 
+The ECO stage reads the routed database, extracts it, and repairs hold (2 ps margin, 10 ps of
+setup kept) and then setup on the extracted parasitics at both corners. Every cell that existed
+before and kept its master is locked through detailed placement, so only new and resized cells
+move. Each net whose pins or pin places changed loses its wires, and the detailed router routes
+those nets again with the rest of the routing kept.
+
 
 Finishing and views
 -------------------
@@ -230,4 +248,38 @@ The GDS is streamed from the DEF with KLayout, using the layer map of the platfo
 instances of the kit's layouts. The SRAMs have no layout in the platform and remain empty cells.
 
 The timing views are written from the routed database and its parasitics, one corner a session,
-with ``constraints/kv_slice.view.sdc``. The abstract comes from the slow session.
+with ``constraints/kv_slice.view.sdc``. The abstract comes from the slow session. The same script
+writes the views after the clock tree from ``5_cts.odb`` with placement parasitics. Their outline,
+pins and blockages equal the routed slice's (the abstract blocks M1 to M6 over the whole slice in
+both), so the top is laid out against them and need not wait for the slice's detailed route.
+Sign-off and flat timing read the routed slice.
+
+
+Top clock tree
+--------------
+
+The top's clock enters at the west middle of the strip. A tree built over the whole strip put its
+branch points over the slices, where there are no rows, so ``flow/top_cts.tcl`` builds the upper
+tree by hand:
+
+* every clock gate becomes ICGx4 (LVT), because the ICGx1 that synthesis maps drove a slice's
+  clock pin or a subtree root with a 300 to 400 ps slew;
+* a clock gate whose flops lie in more than one region gets a copy in each other region, beside its
+  flops there (the gates of the channel copies of ``scale_base`` and ``step_budget`` serve all
+  eight channels);
+* a BUFx12f trunk runs north and south along the I/O column west of the slices, with a stop every
+  100 um and one level with each region (the north band, the center band and the six channels
+  between slices);
+* each region's sinks move to a tap at their middle, and each slice's clock gate gets its own feed
+  buffer from the trunk stop of its channel;
+* the tree builder builds only below the taps and the clock gates (``-clk_nets``).
+
+Each slice's flops are clocked at its pin's arrival plus the ``max_clock_tree_path`` of its slow
+view. Delay buffers ahead of each tap and each feed bring every region and every slice to the
+latest of them, in three rounds, the later ones at the delay that each chain has shown. Timing is
+then repaired as in the slice, and buffers that repair places over a slice are moved to the nearer
+channel before legalization.
+
+The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
+since it is the only layer over the slices), detailed route, ECO, fill and extraction. The top's
+GDS takes each slice's cell from the slice's own GDS.

@@ -26,18 +26,25 @@ for {set s 0} {$s < 8} {incr s} {
   lappend slice_boxes [list [$box yMin] [$box yMax]]
 }
 set regions [list north [expr {[lindex $slice_boxes 0 1]}] [expr {[[$block getCoreArea] yMax]}]]
+# the gap below slice s holds channel s in the north half, and the gap above slice s + 1 holds
+# channel s + 1 in the south half
 for {set s 0} {$s < 7} {incr s} {
-  set name [expr {$s == 3 ? "center" : "channel$s"}]
+  set name [expr {$s == 3 ? "center" : ($s < 3 ? "channel$s" : "channel[expr {$s + 1}]")}]
   lappend regions $name [lindex $slice_boxes [expr {$s + 1}] 1] [lindex $slice_boxes $s 0]
 }
 
+# cells in the I/O column beside a slice go to the nearest region
 proc region_of {y} {
+  set best ""
+  set best_distance 0
   foreach {name low high} $::regions {
-    if {$y >= $low && $y <= $high} {
-      return $name
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
     }
   }
-  error "no region holds y = [expr {$y / double($::dbu)}] um"
+  return $best
 }
 
 # The tree is built by hand down to one tap in each region, and the tree builder builds below the
@@ -54,6 +61,85 @@ proc add_buffer {master name x y input} {
   [$inst findITerm Y] connect $output
   return $output
 }
+
+# Synthesis maps every clock gate to ICGx1, which took 150 to 180 ps with a 300 to 400 ps slew
+# into a subtree or a slice's clock pin, so the gates are made stronger before the tree is built.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  }
+}
+
+# A clock gate whose flops lie in several regions gets a copy in each of the others, beside its
+# flops there. The gates of the channel copies of scale_base and step_budget each served all eight
+# channels, so their trees crossed the strip with 400 ps of skew.
+proc load_middle {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / [llength $iterms]}]
+    set y [expr {$y + $load_y / [llength $iterms]}]
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  set drives_slice 0
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_slice 1
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend groups [region_of [lindex [[$iterm getInst] getLocation] 1]] $iterm
+    }
+  }
+  if {$drives_slice || [dict size $groups] == 0} {
+    continue
+  }
+
+  # the gate itself moves to its largest group when none of its flops share its region
+  set home [region_of [lindex [$inst getLocation] 1]]
+  if {![dict exists $groups $home]} {
+    set home [lindex [lsort -command {apply {{a b} {
+      expr {[llength [dict get $::groups $b]] - [llength [dict get $::groups $a]]}
+    }}} [dict keys $groups]] 0]
+    lassign [load_middle [dict get $groups $home]] x y
+    $inst setLocation $x $y
+  }
+  dict for {region iterms} $groups {
+    if {$region eq $home} {
+      continue
+    }
+    lassign [load_middle $iterms] x y
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block "[$inst getName]_${region}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr clones
+  }
+}
+puts "clock gates copied into other regions: $clones"
 
 set root [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
@@ -161,7 +247,16 @@ foreach inst [$block getInsts] {
 }
 set pclk_net [[$block findBTerm pclk] getNet]
 lappend tree_nets $pclk_net
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -sink_clustering_enable -repair_clock_nets \
+set tree_names {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_names [$net getName]
+      break
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $tree_names -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 move_off_slices
 detailed_placement -max_displacement {60 30}
@@ -242,39 +337,34 @@ proc add_delay {name count} {
   $load connect $net
 }
 
-# The first round adds a conservative count at 30 ps a buffer, and the second fills what is
-# left at the delay that the first round measured.
+# The first round adds a conservative count at 30 ps a buffer. Two more rounds fill what is left
+# at the delay that each chain has shown, since a delay buffer is never taken back.
 set padded 0
 set before [measure_latency]
 set target [tcl::mathfunc::max {*}[dict values $before]]
-set added [dict create]
+set counts [dict create]
 dict for {name value} $before {
   set count [expr {int(floor(($target - $value) / 30.0))}]
-  dict set added $name $count
+  dict set counts $name $count
   if {$count > 0} {
     add_delay $name $count
   }
 }
 detailed_placement -max_displacement {60 30}
 
-set after [measure_latency]
-set gained 0.0
-set buffers 0
-dict for {name count} $added {
-  if {$count > 0} {
-    set gained [expr {$gained + [dict get $after $name] - [dict get $before $name]}]
-    incr buffers $count
+for {set round 1} {$round < 3} {incr round} {
+  set after [measure_latency]
+  dict for {name value} $after {
+    set count [dict get $counts $name]
+    set step_delay [expr {$count > 0 ? max(10.0, ($value - [dict get $before $name]) / $count) : 20.0}]
+    set more [expr {int(floor(($target - $value) / $step_delay + 0.25))}]
+    if {$more > 0} {
+      add_delay $name $more
+      dict incr counts $name $more
+    }
   }
+  detailed_placement -max_displacement {60 30}
 }
-set step_delay [expr {$buffers > 0 ? $gained / $buffers : 30.0}]
-puts [format "delay buffer in a chain: %.1f ps" $step_delay]
-dict for {name value} $after {
-  set count [expr {int(round(($target - $value) / $step_delay))}]
-  if {$count > 0} {
-    add_delay $name $count
-  }
-}
-detailed_placement -max_displacement {60 30}
 
 set final [measure_latency]
 puts "clock arrival at the flops of each region and slice, target [format %.1f $target] ps"
@@ -282,6 +372,7 @@ dict for {name value} $final {
   puts [format "  %-9s %7.1f ps, first %7.1f ps" $name $value [dict get $before $name]]
 }
 puts "clock delay buffers: $padded"
+write_db $out/4_cts_tree.odb
 
 # clock arrival at each slice's flops against the top's own
 set ::clock_tree_built 1

@@ -1,0 +1,75 @@
+kv_write_scheduler clock tree
+=============================
+
+The top's clock enters at the west middle of a strip 1,670 um tall. Its sinks are about 11,000
+flops and 120 clock gates in the center band, the channel registers beside each slice, the APB side
+of the configuration core in the north band, and the eight slices, whose clock pins each sit behind
+a clock gate in the slice's channel. A slice's own tree adds 337 ps at the slow corner (the
+``max_clock_tree_path`` arc of its view after the clock tree), so every region of the top must be
+clocked that much after its slice's clock pin for the paths across the slice boundary to be true
+single cycles.
+
+Stock tree
+----------
+
+The first trial ran ``clock_tree_synthesis`` over the whole strip with the slices' insertion delay
+taken from their views. With a view that gave 1,168 ps (written before the slice had a tree), the
+builder balanced with 3,277 delay buffers. With the view set to 300 ps it still put the branch
+points of one tree over the slices, where there are no rows, and legalization moved those buffers
+up to 99 um. The resulting latency ranged from 310 ps at a slice pin to 1,342 ps at a top flop::
+
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 264 delay buffers
+      309.5         network latency u_slice3/clk
+             1341.5 network latency slice_ack_valid[26]$_SDFF_PN0_/CLK
+    ---------------
+      309.5  1341.5 latency
+             1032.1 skew
+
+Hand-built trunk
+----------------
+
+``flow/top_cts.tcl`` now builds the tree by hand down to one tap a region. A BUFx12f trunk runs up
+and down the I/O column west of the slices with a stop every 100 um and one level with every
+region. Each region's sinks move to a tap at their middle, and each slice's clock gate gets its own
+feed buffer from the trunk stop of its channel. The tree builder then builds only below the taps
+and the clock gates (``-clk_nets``). Delay buffers ahead of each tap and each feed bring every
+region and every slice to the latest of them.
+
+On the slice views written after the slice's clock tree, the trunk took 42 to 47 ps a stop at the
+slow corner and reached the north end at 392 ps. The clock gates were the next problem: synthesis
+maps them all to ICGx1, which drove a slice's clock pin with a 303 ps slew in 151 ps and a subtree
+root in 180 ps::
+
+         1   19.9  302.9  150.8  657.7 ^ g_channel[2].u_clock.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+         1   25.7  398.3  179.5 2111.3 ^ _61122_/GCLK (ICGx1_ASAP7_75t_R)
+
+Every clock gate of the top is now ICGx4 (LVT) before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latest clock arrival (ps)
+     - Spread after delay buffers (ps)
+     - Delay buffers
+   * - stock tree, slice view at 300 ps
+     - 1,342
+     - 1,032 (skew)
+     - 264
+   * - trunk, ICGx1
+     - 957
+     - 939 to 999
+     - 262
+   * - trunk, ICGx4, two rounds of delay buffers
+     - 815
+     - 790 to 900
+     - 189
+
+The latency is set by the farthest slices: the trunk to slice 6 or 0, the feed and the gate take
+about 475 ps, and the slice's own tree 337 ps. Every other region is delayed to match, so paths
+between the center band and a far channel share only the trunk's root, and the 5% derates on
+about 750 ps of separate clock path on each side cost such a path about 75 ps. The slice's own
+clock gates are also ICGx1, and upsizing them in the slice would take about 100 ps off its
+insertion and so off the whole strip's latency. That change needs a new slice tree and route and
+was not made in this run.
