@@ -114,8 +114,61 @@ excludes taps and macros.
      - 8,527
      - `top_place_channels`_
 
+   * - ``kv_slice`` placement, SRAMs on the M4 pitch
+     - c6065ec
+     - 4_place
+     - +19.2
+     - 0
+     - -11.1
+     - 0.098
+     - not run
+     - 7,784
+     - `kv_slice_clock_tree`_
+   * - ``kv_slice`` clock tree, SRAMs on the far tree nets, hold margin 15 ps
+     - c6065ec
+     - 6_groute (stopped before detailed route)
+     - -132.8
+     - -808.9
+     - -32.5
+     - 0
+     - not run
+     - 9,198
+     - `kv_slice_clock_tree`_
+   * - ``kv_slice`` clock tree, SRAM clock line, hold margin 5 ps
+     - c6065ec
+     - 6_groute
+     - +2.5
+     - 0
+     - -33.9
+     - 0
+     - not run
+     - 8,749
+     - `kv_slice_clock_tree`_
+   * - ``kv_write_scheduler`` placement on the slice's views after its tree
+     - c6065ec
+     - 3_place
+     - +6.7
+     - 0
+     - -5.9
+     - 0.100
+     - not run
+     - 8,530
+     - `top_clock_tree`_
+   * - ``kv_write_scheduler`` hand-built trunk, gates copied by region
+     - c6065ec
+     - 4_cts
+     - -24.3
+     - -26.1
+     - -38.3
+     -
+     - not run
+     - 10,120
+     - `top_clock_tree`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst
 .. _kv_slice_route: kv_slice_route.rst
 .. _top_place_channels: top_place_channels.rst
+.. _kv_slice_clock_tree: kv_slice_clock_tree.rst
+.. _top_clock_tree: top_clock_tree.rst

@@ -46,6 +46,20 @@ root in 180 ps::
 
 Every clock gate of the top is now ICGx4 (LVT) before the tree is built.
 
+The worst hold path then showed a second fault. The gates of the channel copies of ``scale_base``
+and ``step_budget`` each clock the copies in all eight channels, so the tree below one gate
+crossed the strip and clocked ``g_channel[4].scale_base[9]`` 410 ps after the channel register
+that feeds its scan input::
+
+     1    2.6    9.3   69.9  424.2 ^ clone_1_clock_tap_channel0/Y (BUFx12f_ASAP7_75t_L)
+     1    6.7   13.3   16.1  440.3 ^ _61141_/GCLK (ICGx4_ASAP7_75t_L)
+    ...
+                35.5    7.8  740.3 ^ g_channel[4].scale_base[9]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                            -409.5   slack (VIOLATED)
+
+A gate whose flops lie in several regions now gets a copy in each of the others, beside its flops
+(15 copies), and a gate left with no flop of its own region moves to its largest group.
+
 .. list-table::
    :header-rows: 1
 
@@ -65,6 +79,10 @@ Every clock gate of the top is now ICGx4 (LVT) before the tree is built.
      - 815
      - 790 to 900
      - 189
+   * - trunk, ICGx4, gates copied by region, three rounds
+     - 811
+     - 797 to 841
+     - 209
 
 The latency is set by the farthest slices: the trunk to slice 6 or 0, the feed and the gate take
 about 475 ps, and the slice's own tree 337 ps. Every other region is delayed to match, so paths
@@ -73,3 +91,12 @@ about 750 ps of separate clock path on each side cost such a path about 75 ps. T
 clock gates are also ICGx1, and upsizing them in the slice would take about 100 ps off its
 insertion and so off the whole strip's latency. That change needs a new slice tree and route and
 was not made in this run.
+
+Repair after the tree
+---------------------
+
+On placement parasitics at both corners, setup repair left no endpoint below its 20 ps margin
+(+22.1 ps), and hold repair found 12,175 endpoints within its margin and inserted 13,607 buffers,
+most of them on scan inputs and on the crossbar queues' inputs in the center band. The stage ended
+at -24.3 ps of setup and -38.3 ps of hold (``g_slice[1].u_queue.full[1]`` into the scan input of
+``g_slice[3].u_queue.addr[84]``), with 65,757 cells and 13,432 taps.
