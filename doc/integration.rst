@@ -11,11 +11,11 @@ derived in *KV-cache write scheduler*.
 Outline and pins
 ----------------
 
-The strip's core is 114.7 um wide and 1,660 um tall (aspect 14.5). Slices 0 to 3 lie north of the
-center band and slices 4 to 7 south of it, each 110.3 x 186.3 um, with channels of 8.1 um between
-them. These are the figures of the top placed on the abstract of the first placed slice. The
-floorplan derives the strip from the slice abstract, and the slice of the current RTL makes it
-about 11 um taller and 1 um wider.
+The strip's core is 115.5 um wide and 1,670.2 um tall (aspect 14.5), inside a die of 117.6 x
+1,672.4 um. Slices 0 to 3 lie north of the center band and slices 4 to 7 south of it, each
+111.1 x 187.4 um, with channels of 8.1 um between them. These are the figures of the top
+floorplan on the slice of commit c6065ec. The outline joins the locked limits once the top is
+routed.
 
 .. list-table::
    :header-rows: 1
