@@ -37,7 +37,7 @@ in ``flow/top.mk`` and read the slice through the views written after its clock 
    * - ``slice-eco``
      - ``7_eco.odb``
      - ``flow/eco.tcl``: hold and setup repair on extracted parasitics, the touched nets routed
-       again
+       again (not in the chain yet, below)
    * - ``slice-finish``
      - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef``
      - ``flow/finish.tcl``: fill, final netlist, extraction, timing at both corners
@@ -231,7 +231,10 @@ The ECO stage reads the routed database, extracts it, and repairs hold (2 ps mar
 setup kept) and then setup on the extracted parasitics at both corners. Every cell that existed
 before and kept its master is locked through detailed placement, so only new and resized cells
 move. Each net whose pins or pin places changed loses its wires, and the detailed router routes
-those nets again with the rest of the routing kept.
+those nets again with the rest of the routing kept. Its first run on the slice added 86 hold
+buffers and rerouted 171 nets, but the detailed router then stood at 698,400 violations halfway
+through its first pass, so the rest of the routing was not kept as intended. The stage is not in
+the chain until that is found, and fill follows the detailed route.
 
 
 Finishing and views
@@ -281,5 +284,5 @@ then repaired as in the slice, and buffers that repair places over a slice are m
 channel before legalization.
 
 The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
-since it is the only layer over the slices), detailed route, ECO, fill and extraction. The top's
+since it is the only layer over the slices), detailed route, fill and extraction. The top's
 GDS takes each slice's cell from the slice's own GDS.

@@ -70,8 +70,8 @@ top-eco: top-route
 	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 $(OPENROAD) flow/eco.tcl)
 
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
-top-finish: top-eco
-	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_eco.odb.key flow/top_finish.tcl,\
+top-finish: top-route
+	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_route.odb.key flow/top_finish.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_finish.tcl)
 
 top-gds: top-finish slice-gds
