@@ -76,4 +76,29 @@ Detailed route
 
 The first detailed route of this database was stopped by the kernel's out-of-memory killer at
 60% of its first pass, at 16.5 GB, while other jobs held the rest of the 47 GB. It was started
-again alone.
+again with less beside it and ended clean after seven passes, with a peak of 22 GB::
+
+    [INFO DRT-0199]   Number of violations = 11117.
+    [INFO DRT-0199]   Number of violations = 1365.
+    [INFO DRT-0199]   Number of violations = 882.
+    [INFO DRT-0199]   Number of violations = 43.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 382116 um.
+    Total number of vias = 594060.
+
+Extracted with the platform's rules and read into both corners, the routed slice has +19.5 ps of
+setup (TNS 0) and -8.4 ps of hold at the fast corner, again on ``fp8_data`` into an SRAM's
+``wd_in``, and -7.4 ps at the slow corner on a scan input. Routing gained 17 ps of setup and 25 ps
+of hold over the global-route estimate.
+
+ECO
+---
+
+The ECO stage repaired hold on the extracted parasitics with 86 buffers (97 endpoints), found no
+setup to repair, and took the wires off the 171 nets whose pins had changed. Its detailed route
+then stood at 698,400 violations halfway through the first pass, so the rest of the routing was
+not kept as the script intends. The run was stopped. Fill follows the detailed route until the
+cause is found, so the final slice carries the -8.4 ps of hold.

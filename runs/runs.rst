@@ -144,6 +144,16 @@ excludes taps and macros.
      - not run
      - 8,749
      - `kv_slice_clock_tree`_
+   * - ``kv_slice`` detailed route, fill and extraction
+     - c6065ec
+     - 8_final, GDS, views
+     - +19.5
+     - 0
+     - -8.4
+     - 0
+     - 0 (router); sign-off drc pass
+     - 8,749
+     - `kv_slice_signoff`_
    * - ``kv_write_scheduler`` placement on the slice's views after its tree
      - c6065ec
      - 3_place
@@ -164,6 +174,16 @@ excludes taps and macros.
      - not run
      - 10,120
      - `top_clock_tree`_
+   * - ``kv_write_scheduler`` global route on M2 to M7
+     - c6065ec
+     - 5_groute, stopped in overflow removal
+     - not read
+     - not read
+     - not read
+     - not read after 18 extra iterations
+     - not run
+     - 10,120
+     - `top_clock_tree`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -172,3 +192,4 @@ excludes taps and macros.
 .. _top_place_channels: top_place_channels.rst
 .. _kv_slice_clock_tree: kv_slice_clock_tree.rst
 .. _top_clock_tree: top_clock_tree.rst
+.. _kv_slice_signoff: kv_slice_signoff.rst

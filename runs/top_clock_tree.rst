@@ -100,3 +100,14 @@ On placement parasitics at both corners, setup repair left no endpoint below its
 most of them on scan inputs and on the crossbar queues' inputs in the center band. The stage ended
 at -24.3 ps of setup and -38.3 ps of hold (``g_slice[1].u_queue.full[1]`` into the scan input of
 ``g_slice[3].u_queue.addr[84]``), with 65,757 cells and 13,432 taps.
+
+Global route
+------------
+
+Global routing of this database on M2 to M7 (adjustments 0.5, 0.4, 0.2 and 0.1 on M7) took 25
+minutes for pin access of its 79,000 instances and then went into the overflow removal loop. The
+router prints no overflow figure per iteration, and after 18 extra iterations (45 minutes) the
+kernel stopped it for memory while the slice's sign-off ran beside it. Neither a congestion map
+nor a timing report was written. The next run needs the machine to itself and ``-verbose``
+overflow reports per iteration, and the 13,600 hold buffers of the clock tree stage are a likely
+share of the demand in the center band.

@@ -1,0 +1,90 @@
+kv_slice sign-off run
+=====================
+
+The first ``signoff run`` of the routed slice read ``build/kv_slice/8_final.odb``, its GDS and
+``1_synth.v`` from the flow on the RTL of commit c6065ec, with the testbench of commit 613de49.
+To end within the working period its checks ran as six ``--only`` groups side by side, each with
+its own output folder: project (lock, design, bench, coverage, size and the constraint checks),
+logic (gatesim, equiv, rtl, structure, crossings), layout (placement, macros, grid, routing,
+antenna, corners, parasitics, slack, clocks, electrical), power (power, ir), drawn (drc, lvs) and
+mutants. The groups needed more memory together than the machine has: the kernel stopped one
+routing tile, so routing and antenna ran again alone, and the mutant group was stopped to make
+room. Mutants were last run on the same RTL and testbench outside this run (30 of 30, 20 of 20).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Verdict
+     - Figures and notes
+   * - lock, design, size
+     - pass
+     - 52,852 cells synthesized, within the slice's limit
+   * - bench, coverage
+     - pass
+     - 14 of 14 items; 3 of 3 items
+   * - gatesim
+     - pass
+     - 22 of 22 items, on ``1_synth.v`` and the final netlist, from three random starts and from
+       all ones
+   * - equiv, rtl, structure, crossings
+     - pass
+     - compared with ``scan_en`` at 0, the four ``scan_out`` ports left out
+   * - placement, macros, grid, corners, parasitics
+     - pass
+     -
+   * - drc
+     - pass
+     - the deck ran on 46 of the die's 228 windows; 16,101 markers in 13 rules that stock blocks
+       break too are not judged; the SRAMs are black boxes with their LEF pins
+   * - lvs
+     - pass
+     - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - slack
+     - fail
+     - hold at SS -10.6 ps (``scan_in[1]`` into the scan input of ``u_buffer.corner[1][77]``, 1
+       endpoint), at TT -3.0 ps (2 endpoints), at FF -8.4 ps (``fp8_data[9]`` into an SRAM's
+       ``wd_in[9]``, 39 endpoints, 110.8 ps in all), the same in both modes; setup is met
+   * - electrical
+     - fail
+     - six pins over the 320 ps slew limit at SS, the worst ``place2324/A`` at 353 ps and three
+       ``u_buffer.corner`` inputs at 321 to 339 ps
+   * - routing
+     - pass
+     - 6 of 6 items, in the run again alone after the kernel stopped a tile of the first
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - 38,736 timed endpoints, 2 exceptions
+   * - power
+     - pass
+     - activity of the workload run's full-load window (1,674 to 4,685 ns) without cell delays;
+       the SRAMs' power is only what their Liberty and ``power.macro_mw`` state
+   * - ir
+     - pass
+     - static drop 0.55% on VDD and 0.52% on VSS at 36.0 mW (the full-load window), fed at the
+       280 VDD and 315 VSS points where the top's M7 straps cross the slice's M6 straps; the
+       slice's share of the IR budget is 0.6%
+   * - levels, goals, faults, frozen, rebuilt
+     - not applicable
+     - nothing of these is listed for the slice
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for the slice, because no single run with ``--record``
+       has covered every check yet
+
+Diagnosis
+---------
+
+The hold misses are those that the flow's own extraction showed (-8.4 ps at FF, -7.4 ps at SS).
+At FF the fakeram's hold time stays at its typical value while the flops' delays shrink, and the
+SRAM's clock line is 60 ps early only at SS. The ECO stage would repair them with about 90
+buffers, but it is out of the chain until its detailed route keeps the existing routing. The slew
+misses are on long nets of the corner-turn buffer that placement's repair left at the edge of the
+limit, and that routing lengthened.

@@ -12,7 +12,7 @@ slice (`kv_slice`, one KV head each) and a top (`kv_write_scheduler`) with the c
 write ports, acknowledgment return, gather broadcast and merge, step scheduler and APB registers.
 The strip stands between the tensor array (west) and the HBM controllers (east).
 
-![placed slice](runs/kv_slice_placed.png)
+![routed slice](runs/kv_slice_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and integration notes are in
@@ -20,58 +20,55 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The figures on this page come from the runs named in the table. The testbench, coverage and
-mutant figures are from the RTL and testbench of commit e42936e (later commits change only
-comments in the RTL, the flow, the documents and the records). The placed figures are from the
-runs recorded in [runs/runs.rst](runs/runs.rst), each with the RTL commit it used.
+Not signed off. The figures on this page come from the runs named in the table, on the RTL of
+commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
+in [runs/runs.rst](runs/runs.rst).
 
-Not signed off. No level has had a full `signoff run` yet, and neither level is routed.
+RTL freeze is declared at commit c6065ec: coverage and the mutant bars are met at both levels.
+Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
 Closed:
 - The specification, interface, integration notes and design review ([doc/design_review.rst](doc/design_review.rst), R1 to R10 and S1 to S6 with the runs that cover them).
 - The Murphi models of the tracker, acknowledgment and gather ordering pass (`make model`, [doc/model.rst](doc/model.rst)).
 - The RTL at full size: eight `kv_slice` instances, each with four `fakeram_256x64` and one `fakeram7_256x32`, and the top. `ROTATOR_PAIRS` is 4.
-- The self-checking testbench passes all eleven runs at both levels, with the throughput and gather-latency goals met ([doc/verification.rst](doc/verification.rst)).
-- Both levels are placed at 850 MHz with placed WNS at the slow corner within 5% of the period.
-- CI (`make ci`) holds both levels to lock, design, bench and mutants, takes the slice through global placement, runs the floorplan check and its damaged case, and runs `signoff run --early` at both levels.
+- The self-checking testbench passes all eleven runs at both levels, also from random and all-ones start states on the RTL and the synthesized netlists, with the throughput and gather-latency goals met ([doc/verification.rst](doc/verification.rst)).
+- Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20).
+- CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
 
 Open:
-- The slice and the top are about twice the planned size (below), so the strip is 114.7 um wide and 1,660 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst).
-- Clock tree, routing, GDS and the full sign-off of both levels. The slice has a clock tree and a global route with no overflow (WNS -14.8 ps, hold -8.0 ps at SS); its detailed route stopped on off-track SRAM pins, which the floorplan now corrects ([runs/kv_slice_route.rst](runs/kv_slice_route.rst)).
-- Power, IR drop and flat timing with extracted parasitics. The power figures below rest on parasitics estimated from placement.
-- Slice-level mutants: 25 of 30 caught against the bar of 26; the five survivors need better testbench cases (`signoff/pending`).
-- Gate-level starts: the workload testbench fails from some random start states (on the RTL with random seed 1, a gather response without a query at cycle 1; on the netlists from zeros, apb_pready during the APB reset before the first pclk edge). Sign-off's gate-level check starts at random, so it is expected to fail until the testbench judges no output before reset has acted.
-- RTL freeze is not declared.
+- The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
+- The slice is routed to GDS with its views ([runs/kv_slice_clock_tree.rst](runs/kv_slice_clock_tree.rst)): detailed route clean, +19.5 ps of setup and -8.4 ps of hold (FF, SRAM writes) on extracted parasitics. Its sign-off ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)) passes gatesim, equiv, rtl, structure, crossings, DRC, LVS, routing, clocks and power, and leaves hold misses of up to 10.6 ps, six slew misses and the missing `--record` row, listed in `signoff/pending`. The ECO stage that should repair them is written but not in the chain: its first run left the detailed router at 698,400 violations.
+- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)) and no route: its global route was still removing overflow after 18 extra iterations (45 minutes) when the kernel stopped it for memory. The top's clock latency is about 810 ps at SS, set by the far slices (trunk, gate and the slice's own 337 ps tree), and every other region is delayed to match, so paths between the center band and a far channel carry about 75 ps of the 5% derates.
+- No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
+- The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
 ## Targets and measured results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) include the 5% derates and the clock
-uncertainty. Placed figures use ideal clocks and parasitics estimated from placement, so they
-are estimates until the levels are routed and extracted.
+uncertainty. Until detailed routing they rest on estimated parasitics, so they are estimates.
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz, slice placed WNS within 5% of the period (-59 ps) | +33.9 ps, TNS 0 | `kv_slice` 4_place ([runs/kv_slice_route.rst](runs/kv_slice_route.rst)) |
-| 850 MHz, top placed WNS within -59 ps | +8.6 ps, TNS 0 | `kv_write_scheduler` 3_place on the placed slice's views ([runs/top_place_channels.rst](runs/top_place_channels.rst)) |
-| hold at SS and FF | slice -8.0 ps after clock tree and global route; top not run | `kv_slice` 6_groute |
+| 850 MHz at SS, setup | slice +19.5 ps routed and extracted (sign-off: met in both modes at every corner); top -24.3 ps after its clock tree (placement parasitics) | `kv_slice` 8_final, `kv_write_scheduler` 4_cts ([runs/runs.rst](runs/runs.rst)) |
+| hold at SS and FF | slice -10.6 ps at SS (1 endpoint) and -8.4 ps at FF (39 endpoints, SRAM writes) in sign-off; top -38.3 ps after its clock tree | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
-| slice about 28,000 instances | 56,586 placed (54,228 cells, 2,353 taps, 5 macros); 71,233 after the clock tree and hold repair | `kv_slice` 4_place, 5_cts |
-| top about 17,000 instances | 62,616 placed (49,102 cells, 13,506 taps, 8 slices) | `kv_write_scheduler` 3_place |
-| block about 241,000 instances as placed | about 515,000 | eight placed slices and the placed top |
-| slice utilization 54% | 54.6% | `kv_slice` 4_place |
+| slice about 28,000 instances (56,000 cells in the locked limits) | 52,852 cells synthesized; 55,853 placed (53,499 cells, 2,349 taps, 5 macros); 65,268 after the clock tree and hold repair | `kv_slice` 1_synth, 4_place, 5_cts; `signoff run --only size` passes |
+| top about 17,000 instances (34,000 cells in the locked limits, bar 51,000) | 38,942 cells synthesized, 36,706 without buffers and ties; 62,569 placed (49,129 cells, 13,432 taps, 8 slices) | `kv_write_scheduler` 1_link, 3_place; `signoff run --only size` passes |
+| block about 241,000 instances as placed | about 509,000 | eight placed slices and the placed top |
+| slice utilization 54% | 54.6% placed, 59.4% after the clock tree | `kv_slice` 4_place, 5_cts |
 | channels between slices at most 10 um | 8.1 um | `kv_write_scheduler` floorplan |
-| SLVT at most 35% of cells per level | slice 18.4%, top 18.3% | `make power-threshold` on the placed databases ([doc/power.rst](doc/power.rst)) |
-| at least 90% of flops behind clock gates | slice 97.8%, top 99.3% (the slices' flops counted through the top's gates) | `make power-gating` ([doc/power.rst](doc/power.rst)) |
-| idle standard-cell power at most 15% of full load | 3.6% of 118.4 mW for the block (slices 3.3%, top 6.3%), estimate | `make power` on the placed slice and top netlists ([doc/power.rst](doc/power.rst)) |
+| SLVT at most 35% of cells per level | slice 14.3%, top 14.2% | `kv_slice` 5_cts, `kv_write_scheduler` 4_cts |
+| at least 90% of flops behind clock gates | slice 96.1% (8,993 of 9,362), top 94.8% (11,400 of 12,019) by the flow's count | same |
+| idle standard-cell power at most 15% of full load | 3.6% of 118.4 mW for the block (slices 3.3%, top 6.3%), estimate | `make power-estimate` on the placed netlists of the previous layout ([doc/power.rst](doc/power.rst)) |
 | decode-only at most 30% of full load | 16.4% for the block (slices 15.9%, top 20.8%), estimate | same |
 | no SRAM enabled when idle | none enabled | same |
 | combining buffer enabled in under 5% of decode-only cycles | 0% | same |
-| static IR drop at most 3% per rail at 1.25 times full-load power | not run | |
-| DRC and LVS | not run | |
-| mutants (85% of 30, 70% of 20 in control) | top 2 of 2 bars met; slice 25 of 30 (83%), control bar met, listed as open in `signoff/pending` | `make ci` |
-| coverage (90% of lines and branches) | met at both levels | `signoff run --only coverage` on 503b528 |
+| static IR drop at most 3% per rail at 1.25 times full-load power | slice 0.55% (VDD) and 0.52% (VSS) at 36.0 mW of full load against 0.6% for the slice, estimate (SRAM power from the specification's figures); top not run | `signoff run --only power,ir` on the routed slice |
+| DRC and LVS | slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top not run | `signoff run --only drc,lvs` on the routed slice |
+| mutants (85% of 30, 70% of 20 in control) | slice 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | `signoff run --only mutants` on 613de49 |
+| coverage (90% of lines and branches) | slice 99.7% and 99.7%, top 99.7% and 99.6% | `signoff run --only coverage` on 613de49 |
 
 ## Tools
 
@@ -85,11 +82,12 @@ copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks at both levels (lock, design, bench, mutants), the slice through global placement, the floorplan check and its damaged case, and `signoff run --early` at both levels; its last line counts the steps |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice through global placement, the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side; its last line counts the steps |
 | `make slice` | the slice from RTL to GDS and its views for the top (`build/kv_slice/`) |
-| `make top-place` | the top through placement against the placed slice's views (`build/kv_write_scheduler/`) |
+| `make top-gds` | the top from RTL to GDS, laid out against the slice's views after its clock tree (`build/kv_write_scheduler/`) |
+| `make signoff` | every level to GDS, `signoff run` in full at both levels, and the project's own checks |
 | `make model` | the Murphi models of the tracker, acknowledgment and gather ordering (outside CI) |
-| `make check-floorplan scan-check xcheck power-checks` | the project's own checks ([doc/checks.rst](doc/checks.rst), [doc/power.rst](doc/power.rst)) |
+| `make check-floorplan scan-check xcheck power-checks flat-timing` | the project's own checks ([doc/checks.rst](doc/checks.rst), [doc/power.rst](doc/power.rst)) |
 | `signoff run signoff/kv_slice.toml` | the full sign-off of one level (minutes to hours) |
 
 Every stage writes a database under `build/<level>/` and runs again only when the content of its
