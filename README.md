@@ -25,7 +25,7 @@ commit c6065ec and the testbench of commit 613de49; the layout figures are from 
 in [runs/runs.rst](runs/runs.rst).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2) from its routed run; `kv_write_scheduler`
-117.612 x 1,672.380 um (196,690 um2) from its floorplan, not yet routed.
+117.612 x 1,672.380 um (196,692 um2) from its floorplan, not yet routed.
 
 RTL freeze is declared at commit c6065ec: coverage and the mutant bars are met at both levels.
 Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
