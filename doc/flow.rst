@@ -286,3 +286,10 @@ channel before legalization.
 The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
 since it is the only layer over the slices), detailed route, fill and extraction. The top's
 GDS takes each slice's cell from the slice's own GDS.
+
+The global router blocks every routing layer over a block instance, whatever the block's abstract
+obstructs, so it saw no vertical track over the slices and drove the north-south wiring into the
+I/O column. For global routing only, the slice master is therefore marked as a core cell, whose
+obstructions (M1 to M6 from the abstract) the router reads like any cell's. It is marked as a
+block again before the database is written, and the detailed router reads the same obstructions
+(``runs/top_global_route.rst``).

@@ -17,8 +17,15 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M6 0.2
 set_global_routing_layer_adjustment M7 0.1
 
+# The global router takes a block instance as blocked on every layer, M7 included, so it sent all
+# the north-south wiring through the I/O column. Routed as a core cell, the slice blocks only the
+# layers of its abstract's obstructions (M1 to M6), and the detailed router reads those alone.
 pin_access
-if {[catch {global_route -congestion_report_file $out/5_groute_congestion.rpt -verbose} message]} {
+set slice_master [[ord::get_db] findMaster kv_slice]
+$slice_master setType CORE
+set failed [catch {global_route -congestion_report_file $out/5_groute_congestion.rpt -verbose} message]
+$slice_master setType BLOCK
+if {$failed} {
   write_db $out/5_groute_failed.odb
   error "global route overflow: $message"
 }

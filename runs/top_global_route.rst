@@ -1,0 +1,43 @@
+kv_write_scheduler global route
+===============================
+
+The top's wiring between the center band and the channels crosses up to three slices. The slice's
+abstract obstructs M1 to M6 over its whole outline, so M7 is the only vertical layer over a slice,
+and the I/O column and the channels carry the rest.
+
+First run
+---------
+
+The first global route of the clocked top (``flow/top_groute.tcl`` on ``4_cts.odb``) was still in
+overflow removal after 18 extra iterations and 95 minutes when the kernel stopped it for memory. No
+congestion map was written, because the router writes it only at the end.
+
+Diagnosis
+---------
+
+Short runs from the same database, each with one or no extra iteration and a congestion report,
+showed the cause. With one extra iteration the overflow lay on M3 and M5, which the slices block::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              802728        791585           98.61%             1 / 10 / 483932
+    M5              794981        576660           72.54%             0 /  5 / 310702
+    M7              680039        120428           17.71%             0 /  4 / 16850
+    Total          4331948       2152368           49.69%            12 / 22 / 815192
+
+Over a slice the report gave every vertical GCell a capacity of 0, M7 included, and the guides of
+nets from channel 2 to the center band ran on M3 straight over slice 3 or along its west edge. The
+router's resource table showed why: with the slice as a block instance, M7 had 777,619 tracks over
+the strip, which is about its capacity outside the slices alone. Removing the obstructions from
+the slice's abstract changed nothing, and marking the slice as a core cell raised M7 to 4,892,964
+and the overflow without extra iterations from 848,830 to 1,937 (both without layer adjustments).
+The global router thus takes the outline of a block instance as blocked on every routing layer,
+whatever its obstructions, while the detailed router reads the obstructions.
+
+Fix
+---
+
+``flow/top_groute.tcl`` marks the slice master as a core cell around ``global_route`` and marks it
+as a block again before the database is written. The slice then blocks only M1 to M6, from its
+abstract. With the flow's layer adjustments and no extra iteration, the overflow fell to 17,448,
+left in three places: single GCell columns under the M7 straps, the center band (M3 and M5 at
+60 to 72% cell utilization) and the mouths of channels 2 and 5.
