@@ -51,7 +51,11 @@ top-image: top-place
 
 .PHONY: top-cts top-groute top-route top-eco top-finish top-gds top-layout-image
 
-top-cts top-groute top-route top-eco top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
+top-cts top-groute top-eco top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
+
+# detailed routing is most of the top's run time, so it gets more threads of its own
+TOP_ROUTE_THREADS := 8
+top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl,\
@@ -63,7 +67,7 @@ top-groute: top-cts
 
 top-route: top-groute
 	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\
-	  $(TOP_RUN) $(OPENROAD) flow/top_route.tcl)
+	  $(TOP_RUN) NUM_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_route.tcl)
 
 top-eco: top-route
 	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key flow/eco.tcl,\
