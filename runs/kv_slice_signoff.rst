@@ -88,3 +88,24 @@ SRAM's clock line is 60 ps early only at SS. The ECO stage would repair them wit
 buffers, but it is out of the chain until its detailed route keeps the existing routing. The slew
 misses are on long nets of the corner-turn buffer that placement's repair left at the edge of the
 limit, and that routing lengthened.
+
+Full run with ``--record``
+--------------------------
+
+``signoff run signoff/kv_slice.toml --record -j 6`` then ran every check in one run on the same
+databases (commit 3d8d1ee, the slice's build unchanged since the grouped run). It took 2,485 s of
+wall time, with the top's global route beside it, and wrote the slice's 24 main figures to
+``runs/signoff.csv``. Every check gave the same verdict and figures as the grouped run, and the
+mutants ran inside it this time (2 of 2 items). The run's only failure was the pending row for
+the record itself, under which nothing failed any more, so the row was removed::
+
+    OPEN  electrical   11 of 13 items passed, 294 s
+    OPEN  slack        30 of 36 items passed, 303 s
+    PASS  drc          3 of 3 items passed, 2432 s
+    PASS  mutants      2 of 2 items passed, 2485 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row kv_slice:record: remove the row
+            note: 24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL kv_slice (not signed off): 25 passed; failed: record; open: slack, electrical
+
+With the row gone, the slice's open items are the hold and slew misses above.
