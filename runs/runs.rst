@@ -184,6 +184,36 @@ excludes taps and macros.
      - not run
      - 10,120
      - `top_clock_tree`_
+   * - ``kv_write_scheduler`` global route probe, slice as a block, one extra iteration
+     - c6065ec
+     - 5_groute probe
+     - not read
+     - not read
+     - not read
+     - 815,192
+     - not run
+     - 10,120
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` global route, slice as a core cell
+     - c6065ec
+     - 5_groute, stopped at the end of the working period in extra iteration 20
+     - not read
+     - not read
+     - not read
+     - 17,448 before extra iterations
+     - not run
+     - 10,120
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` trial, center band at 40%, leaf delays
+     - c6065ec
+     - 4_cts
+     - -12.6
+     - -24.4
+     - -83.7
+     - 29,391 before extra iterations
+     - not run
+     - 10,258
+     - `top_global_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -193,3 +223,4 @@ excludes taps and macros.
 .. _kv_slice_clock_tree: kv_slice_clock_tree.rst
 .. _top_clock_tree: top_clock_tree.rst
 .. _kv_slice_signoff: kv_slice_signoff.rst
+.. _top_global_route: top_global_route.rst

@@ -41,3 +41,53 @@ as a block again before the database is written. The slice then blocks only M1 t
 abstract. With the flow's layer adjustments and no extra iteration, the overflow fell to 17,448,
 left in three places: single GCell columns under the M7 straps, the center band (M3 and M5 at
 60 to 72% cell utilization) and the mouths of channels 2 and 5.
+
+Overflow left after the fix
+---------------------------
+
+Summed over the congestion report's GCells, the overflow before extra iterations (30,302) lies
+mostly in the center band (y 750 to 850 um, 26,143), on M3 and M5 at a capacity of 25 to 26 tracks
+a GCell against a demand of 27 to 36. The rest is in single GCell columns beside the M7 strap
+pairs over the slices (capacity 1, demand 2 to 4) and at the mouths of channels 2 and 5. The
+stage's run with the fix (``make top-groute``, pin access 18 minutes) was in its 20th extra
+iteration after about two hours, at some 6 minutes an iteration with other runs beside it, when
+the working period ended. Its overflow and timing were not read.
+
+Center band and leaf balance trial
+----------------------------------
+
+One trial, in a scratch folder from the same linked netlist, changed two things at once: the center
+band sized at 40% of the synthesized cell area instead of 54% (149.31 um instead of 110.43 um,
+core 1,709.1 um tall), and a step in the clock tree script that delays every leaf driver of the
+main clock to the 90th percentile of its region (2,387 BUFx2, 2,259 of them in the center band),
+since the flops behind a clock gate came 100 to 200 ps after the ungated ones. Neither helped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the clock tree
+     - Flow (``4_cts``)
+     - Trial
+   * - setup WNS (ps)
+     - -24.3
+     - -12.6
+   * - hold WNS after repair (ps)
+     - -38.3
+     - -83.7
+   * - endpoints under the 15 ps hold margin before repair
+     - 12,175
+     - 11,940
+   * - hold buffers
+     - 13,607
+     - 12,956
+   * - overflow before extra iterations, summed over GCells
+     - 30,302
+     - 30,763
+   * - of it in the center band
+     - 26,143 (y 750 to 850 um)
+     - 25,737 (y 800 to 900 um)
+
+Most hold repairs are therefore not caused by the gated branches but by the hold margin of 15 ps
+and the derates on the clock paths below each tap, and the center band's overflow follows its
+wiring rather than its cell density. The flow was left unchanged.
