@@ -109,3 +109,29 @@ the record itself, under which nothing failed any more, so the row was removed::
     SIGNOFF FAIL kv_slice (not signed off): 25 passed; failed: record; open: slack, electrical
 
 With the row gone, the slice's open items are the hold and slew misses above.
+
+ECO trials
+----------
+
+The ECO stage (``flow/eco.tcl``) ran a second time on a copy of ``7_route.odb`` with the same
+script, to see where its detailed route goes wrong. Hold repair on the extracted parasitics found
+97 endpoints and inserted 86 buffers, and 171 nets lost their wires. The detailed router then ran
+pin access and track assignment over the whole slice and started a full first pass, whose
+violation count jumped at the same point as in the first trial and kept growing::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 698400 violations.
+    Completing 50% with 698400 violations.
+    Completing 60% with 1115594 violations.
+
+The run was stopped there, about 35 minutes in, before the pass wrote its marker report, so the
+cause is not known. The router keeps none of the existing routing as settled, so an ECO round
+costs at least a full detailed route of the slice (about 2 hours 20 minutes).
+
+A second trial swapped threshold voltages only, which keeps every footprint and wire: cells on
+hold paths to a slower flavour where setup allowed, and drivers of pins over the slew limit to a
+faster one. It was measured with the flow's own extraction of ``8_final``. After 73 swaps hold was
+worse (-10.8 ps at FF against -8.4 ps, -15.3 ps at SS against -7.4 ps), most hold paths had no
+cell left to slow (their hold buffers are already the slowest flavour), and the slew misses
+stayed, since both drivers were already the fastest flavour after the swap. The script is not in
+the flow.

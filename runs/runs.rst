@@ -214,6 +214,16 @@ excludes taps and macros.
      - not run
      - 10,258
      - `top_global_route`_
+   * - ``kv_write_scheduler`` trial, center band at 40%, placement density 0.60
+     - c6065ec
+     - 4_cts
+     - -27.5
+     - -47.6
+     - -78.9
+     - 13,052 before extra iterations
+     - not run
+     - 10,063
+     - `top_global_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

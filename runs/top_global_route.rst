@@ -88,6 +88,11 @@ since the flops behind a clock gate came 100 to 200 ps after the ungated ones. N
      - 26,143 (y 750 to 850 um)
      - 25,737 (y 800 to 900 um)
 
+A second trial kept the flow's clock tree script and changed the floorplan and the placer's target
+density together (center band at 40%, density 0.60 instead of 0.75). The global router's own
+total before extra iterations fell from 17,448 to 13,052, but hold after repair was -78.9 ps with
+12,507 buffers (11,495 endpoints under the margin), against -38.3 ps, and setup -27.5 ps.
+
 Most hold repairs are therefore not caused by the gated branches but by the hold margin of 15 ps
 and the derates on the clock paths below each tap, and the center band's overflow follows its
 wiring rather than its cell density. The flow was left unchanged.
