@@ -131,7 +131,9 @@ costs at least a full detailed route of the slice (about 2 hours 20 minutes).
 A second trial swapped threshold voltages only, which keeps every footprint and wire: cells on
 hold paths to a slower flavour where setup allowed, and drivers of pins over the slew limit to a
 faster one. It was measured with the flow's own extraction of ``8_final``. After 73 swaps hold was
-worse (-10.8 ps at FF against -8.4 ps, -15.3 ps at SS against -7.4 ps), most hold paths had no
-cell left to slow (their hold buffers are already the slowest flavour), and the slew misses
-stayed, since both drivers were already the fastest flavour after the swap. The script is not in
-the flow.
+worse (-10.8 ps at FF against -8.4 ps, -15.3 ps at SS against -7.4 ps). The swap list shows why:
+on paths launched by an SRAM, whose clock pin the script did not recognize as a path start, it
+also slowed clock tree buffers (``clkbuf_0_clk_regs`` and others), which moved the clock of many
+flops. Most other hold paths had no cell left to slow, since their hold buffers are already the
+slowest flavour. The two drivers of the slew misses became SLVT, and the slew after the swaps was
+not read, because the run ended before its last report. The script is not in the flow.
