@@ -196,7 +196,7 @@ excludes taps and macros.
      - `top_global_route`_
    * - ``kv_write_scheduler`` global route, slice as a core cell
      - c6065ec
-     - 5_groute, stopped at the end of the working period in extra iteration 20
+     - 5_groute, stopped after 50 extra iterations and 3 more
      - not read
      - not read
      - not read

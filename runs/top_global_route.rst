@@ -49,9 +49,18 @@ Summed over the congestion report's GCells, the overflow before extra iterations
 mostly in the center band (y 750 to 850 um, 26,143), on M3 and M5 at a capacity of 25 to 26 tracks
 a GCell against a demand of 27 to 36. The rest is in single GCell columns beside the M7 strap
 pairs over the slices (capacity 1, demand 2 to 4) and at the mouths of channels 2 and 5. The
-stage's run with the fix (``make top-groute``, pin access 18 minutes) was in its 20th extra
-iteration after about two hours, at some 6 minutes an iteration with other runs beside it, when
-the working period ended. Its overflow and timing were not read.
+stage's run with the fix (``make top-groute``, pin access 18 minutes) did not converge. It ran
+all 50 extra iterations in about 3 hours 10 minutes (3 to 6 minutes each, with other runs beside
+it), then dropped the non-default rule of one clock net and began 50 more::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__34289_
+    [INFO GRT-0102] Start extra iteration 1/50
+
+It was stopped in the third of those. The stage writes its congestion map only when the router
+returns, so the overflow left after the iterations was not read. The next run should bound the
+iterations and allow congestion, so that the map is written, and attack the center band's
+vertical demand directly.
 
 Center band and leaf balance trial
 ----------------------------------

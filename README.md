@@ -42,7 +42,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 - The slice is routed to GDS with its views ([runs/kv_slice_clock_tree.rst](runs/kv_slice_clock_tree.rst)): detailed route clean, +19.5 ps of setup and -8.4 ps of hold (FF, SRAM writes) on extracted parasitics. A full `signoff run --record` of the slice ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)) passes 25 checks, among them gatesim, equiv, rtl, crossings, mutants, DRC, LVS, routing, clocks, power and IR, wrote its figures to `runs/signoff.csv`, and leaves two open items in `signoff/pending`: hold misses of up to 10.6 ps and six slew misses (worst 353 ps against 320 ps). The ECO stage that should repair them is written but not in the chain: its first run left the detailed router at 698,400 violations halfway through its first pass. A second ECO run diverged the same way (1.1 million violations in the first pass), and a trial of threshold-voltage swaps alone, which would keep the routing, slowed clock buffers by mistake and left hold worse; neither is in the flow ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)).
-- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)) and no route. The global router takes a block instance as blocked on every layer, M7 included, so the first global route drove all north-south wiring into the I/O column and never converged. Global routing now sees the slice as a core cell with its abstract's obstructions, which leaves M7 free over it and cut the overflow before extra iterations from 848,830 to 17,448 ([runs/top_global_route.rst](runs/top_global_route.rst)). What remains lies mostly in the center band, on M3 and M5, and the stage with the fix was still in its extra iterations when the working period ended. A trial with a 35% taller center band and leaf-level clock balancing did not lower that overflow or the 13,607 hold buffers. The top's clock latency is about 810 ps at SS, set by the far slices (trunk, gate and the slice's own 337 ps tree), and every other region is delayed to match, so paths between the center band and a far channel carry about 75 ps of the 5% derates.
+- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)) and no route. The global router takes a block instance as blocked on every layer, M7 included, so the first global route drove all north-south wiring into the I/O column and never converged. Global routing now sees the slice as a core cell with its abstract's obstructions, which leaves M7 free over it and cut the overflow before extra iterations from 848,830 to 17,448 ([runs/top_global_route.rst](runs/top_global_route.rst)). What remains lies mostly in the center band, on M3 and M5, and the stage with the fix did not converge: after 50 extra iterations (about 3 hours) the router dropped a clock net's non-default rule and started 50 more, and was stopped. A trial with a 35% taller center band and leaf-level clock balancing did not lower that overflow or the 13,607 hold buffers. The top's clock latency is about 810 ps at SS, set by the far slices (trunk, gate and the slice's own 337 ps tree), and every other region is delayed to match, so paths between the center band and a far channel carry about 75 ps of the 5% derates.
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
