@@ -23,11 +23,16 @@ set_global_routing_layer_adjustment M7 0.1
 pin_access
 set slice_master [[ord::get_db] findMaster kv_slice]
 $slice_master setType CORE
-set failed [catch {global_route -congestion_report_file $out/5_groute_congestion.rpt -verbose} message]
+
+# Fifty extra iterations took over three hours without converging and left no map, so the
+# router stops after twenty with whatever overflow remains, and the stage fails on its map.
+set report $out/5_groute_congestion.rpt
+file delete -force $report
+global_route -congestion_report_file $report -congestion_iterations 20 -allow_congestion -verbose
 $slice_master setType BLOCK
-if {$failed} {
+if {[file exists $report] && [file size $report] > 0} {
   write_db $out/5_groute_failed.odb
-  error "global route overflow: $message"
+  error "global route leaves overflow, see $report"
 }
 
 estimate_parasitics -global_routing
