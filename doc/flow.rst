@@ -292,4 +292,5 @@ obstructs, so it saw no vertical track over the slices and drove the north-south
 I/O column. For global routing only, the slice master is therefore marked as a core cell, whose
 obstructions (M1 to M6 from the abstract) the router reads like any cell's. It is marked as a
 block again before the database is written, and the detailed router reads the same obstructions
-(``runs/top_global_route.rst``).
+(``runs/top_global_route.rst``). The router stops after 20 extra iterations, and the stage fails
+with the congestion map (``5_groute_congestion.rpt``) if any overflow remains.
