@@ -81,17 +81,15 @@ slice-route: slice-groute
 	$(call stage,$(SLICE_DIR)/7_route.odb,$(SLICE_DIR)/6_groute.odb.key flow/route.tcl,\
 	  $(SLICE_ENV) $(OPENROAD) flow/route.tcl)
 
-# Hold and setup repair on the routed slice with extracted parasitics, and the repaired nets routed
-# again. Not yet in the chain: its first run rerouted 171 nets and the detailed router then stood
-# at 698,400 violations halfway through.
+# hold and slew repair on the routed slice by threshold-voltage swaps, which change no wire
 slice-eco: slice-route
 	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/eco.tcl,\
-	  $(SLICE_ENV) ECO_IN=7_route ECO_OUT=7_eco SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 $(OPENROAD) flow/eco.tcl)
+	  $(SLICE_ENV) ECO_IN=7_route ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl)
 
 # fill, final netlist, DEF, extracted parasitics and timing at both corners
-slice-finish: slice-route
-	$(call stage,$(SLICE_DIR)/8_final.odb,$(SLICE_DIR)/7_route.odb.key flow/finish.tcl,\
-	  $(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
+slice-finish: slice-eco
+	$(call stage,$(SLICE_DIR)/8_final.odb,$(SLICE_DIR)/7_eco.odb.key flow/finish.tcl,\
+	  $(SLICE_ENV) FINISH_IN=7_eco $(OPENROAD) flow/finish.tcl)
 
 # cells stay instances of the kit's layouts, and the SRAMs are left as empty cells
 slice-gds: slice-finish

@@ -6,76 +6,162 @@ read_db $out/$::env(ECO_IN).odb
 flow_settings
 set ::clock_tree_built 1
 flow_constraints
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set db [ord::get_db]
 
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(OUT_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OUT_DIR)/$name.spef
-  }
+# extracted parasitics of the routed database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$::env(ECO_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/$::env(ECO_OUT).spef
 }
-
-# pins of every net, to find the nets that the repair touches
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-extract $::env(ECO_OUT)_before
 report_stage $out/$::env(ECO_OUT)_before
 
-# Hold is repaired on the extracted parasitics with 10 ps of setup kept. Only the repaired nets
-# lose their wires and are routed again, with the rest of the routing kept.
-set before [net_pins]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin 2 -setup_margin 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# The three threshold-voltage flavours of a cell share one layout, so a swap between them changes
+# no wire. Adding buffers to the routed database instead made the detailed router start over.
+set hold_margin 3
+set setup_margin 10
+set slew_limit 320
+set swaps {}
 
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+    return $vt
   }
+  return ""
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-set rerouted 0
-dict for {name pins} [net_pins] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc swap_to {inst vt} {
+  set name [regsub {_(SL|L|R)$} [[$inst getMaster] getName] "_$vt"]
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  return [$inst swapMaster $master]
+}
+
+proc worst_slack {cell kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
-    incr rerouted
+  }
+  return $worst
+}
+
+# cells of a path's data part, the capturing cell left out
+proc path_cells {path_end} {
+  set cells {}
+  set points [get_property $path_end points]
+  foreach point [lrange $points 0 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc db_inst {cell} {
+  set pin [lindex [get_pins -of_objects $cell] 0]
+  return [[sta::sta_to_db_pin $pin] getInst]
+}
+
+# hold: data cells on short paths go one flavour slower while setup keeps its margin
+set slower {SL L L R}
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  puts "hold round $round: [llength $ends] endpoints under $hold_margin ps"
+  if {![llength $ends]} {
+    break
+  }
+  # a timing query frees the path ends, so their cells are collected first
+  set cells {}
+  foreach path_end $ends {
+    foreach cell [path_cells $path_end] {
+      if {[lsearch -exact $cells $cell] < 0} {
+        lappend cells $cell
+      }
+    }
+  }
+  set changed 0
+  foreach cell $cells {
+    set inst [db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set vt [flavour_of $master]
+    if {![dict exists $slower $vt]} {
+      continue
+    }
+    if {![swap_to $inst [dict get $slower $vt]]} {
+      continue
+    }
+    if {[worst_slack $cell slack_max] < $setup_margin} {
+      swap_to $inst $vt
+      continue
+    }
+    lappend swaps "[$inst getName] $master [[$inst getMaster] getName] hold"
+    incr changed
+  }
+  puts "hold round $round: $changed cells slowed"
+  if {!$changed} {
+    break
   }
 }
-puts "nets routed again: $rerouted"
-global_route -end_incremental
-detailed_route -output_drc $out/$::env(ECO_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $out/$::env(ECO_OUT).odb
 
-extract $::env(ECO_OUT)
+# slew: drivers of nets over the limit go one flavour faster while hold keeps its margin
+set faster {R L L SL}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[lsearch -exact $drivers $cell] < 0} {
+        lappend drivers $cell
+      }
+    }
+  }
+  puts "slew round $round: [llength $drivers] drivers of pins over $slew_limit ps"
+  set changed 0
+  foreach cell $drivers {
+    set inst [db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set vt [flavour_of $master]
+    if {![dict exists $faster $vt] || ![swap_to $inst [dict get $faster $vt]]} {
+      puts "  no faster flavour for [$inst getName] ($master)"
+      continue
+    }
+    if {[worst_slack $cell slack_min] < $hold_margin} {
+      swap_to $inst $vt
+      puts "  [$inst getName] kept: hold"
+      continue
+    }
+    lappend swaps "[$inst getName] $master [[$inst getMaster] getName] slew"
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set report [open $out/$::env(ECO_OUT).swaps w]
+puts $report [join $swaps \n]
+close $report
+puts "cells swapped: [llength $swaps]"
+
+# the swapped cells' pins lose their parasitics in this session, so they are read again
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/$::env(ECO_OUT).spef
+}
 report_stage $out/$::env(ECO_OUT)
+write_db $out/$::env(ECO_OUT).odb

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set out $::env(OUT_DIR)
 
-read_db $out/7_route.odb
+read_db $out/$::env(FINISH_IN).odb
 flow_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -71,7 +71,7 @@ top-route: top-groute
 
 top-eco: top-route
 	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key flow/eco.tcl,\
-	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 $(OPENROAD) flow/eco.tcl)
+	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco $(OPENROAD) flow/eco.tcl)
 
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
 top-finish: top-route

@@ -10,12 +10,23 @@ read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# M7 is the only layer over the slices, so it keeps most of its tracks for the north-south buses
+# The center band's vertical demand exceeded M3 and M5 at the stock reductions, and M7 is the
+# only layer over the slices, so the vertical layers keep nearly all their tracks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M6 0.2
-set_global_routing_layer_adjustment M7 0.1
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.2
+set_global_routing_layer_adjustment M7 0.0
+
+# The tree's root nets carry double-spacing rules. Through the band's crowded cells the router
+# charged them hundreds of tracks a GCell and never converged, so they route at the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # The global router takes a block instance as blocked on every layer, M7 included, so it sent all
 # the north-south wiring through the I/O column. Routed as a core cell, the slice blocks only the
@@ -24,11 +35,11 @@ pin_access
 set slice_master [[ord::get_db] findMaster kv_slice]
 $slice_master setType CORE
 
-# Fifty extra iterations took over three hours without converging and left no map, so the
-# router stops after twenty with whatever overflow remains, and the stage fails on its map.
+# The router stops after a bounded number of extra iterations with whatever overflow remains,
+# and the stage fails on its map. Twenty left six GCells over by one track.
 set report $out/5_groute_congestion.rpt
 file delete -force $report
-global_route -congestion_report_file $report -congestion_iterations 20 -allow_congestion -verbose
+global_route -congestion_report_file $report -congestion_iterations 40 -allow_congestion -verbose
 $slice_master setType BLOCK
 if {[file exists $report] && [file size $report] > 0} {
   write_db $out/5_groute_failed.odb
