@@ -83,8 +83,8 @@ slice-route: slice-groute
 
 # hold and slew repair on the routed slice by threshold-voltage swaps, which change no wire
 slice-eco: slice-route
-	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/eco.tcl,\
-	  $(SLICE_ENV) ECO_IN=7_route ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/extract.tcl flow/eco.tcl,\
+	  $(SLICE_ENV) ECO_IN=7_route ECO_OUT=7_eco sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl')
 
 # fill, final netlist, DEF, extracted parasitics and timing at both corners
 slice-finish: slice-eco

@@ -8,10 +8,8 @@ set ::clock_tree_built 1
 flow_constraints
 set db [ord::get_db]
 
-# extracted parasitics of the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$::env(ECO_OUT).spef
+# Extraction drops the router's patches from the session's database, so the parasitics come
+# from flow/extract.tcl, run on the same database in a session of its own.
 foreach corner {slow fast} {
   read_spef -corner $corner $out/$::env(ECO_OUT).spef
 }

@@ -62,7 +62,7 @@ top-cts: top-place
 	  $(TOP_RUN) $(OPENROAD) flow/top_cts.tcl)
 
 top-groute: top-cts
-	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/4_cts.odb.key flow/top_groute.tcl,\
+	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_groute.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_groute.tcl)
 
 top-route: top-groute
@@ -70,8 +70,8 @@ top-route: top-groute
 	  $(TOP_RUN) NUM_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_route.tcl)
 
 top-eco: top-route
-	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key flow/eco.tcl,\
-	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key flow/extract.tcl flow/eco.tcl,\
+	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl')
 
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
 top-finish: top-route

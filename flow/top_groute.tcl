@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
+source $::env(FLOW_DIR)/top_common.tcl
 set out $::env(OUT_DIR)
 
 read_db $out/4_cts.odb
@@ -32,18 +33,74 @@ foreach net [[ord::get_db_block] getNets] {
 # the north-south wiring through the I/O column. Routed as a core cell, the slice blocks only the
 # layers of its abstract's obstructions (M1 to M6), and the detailed router reads those alone.
 pin_access
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set slice_master [[ord::get_db] findMaster kv_slice]
 $slice_master setType CORE
+
+# The abstract's obstructions stop 1.08 um short of the slice's east edge, and the I/O column is
+# free of slices, so both gave M3 and M5 a path the length of the strip. The router took it for
+# 300 nets in place of M7 (a 200 um run on M3 cost up to 430 ps), so the margins are blocked on
+# those layers and the column keeps a tenth of their tracks for the port buffers' own wiring.
+set tech [[ord::get_db] getTech]
+set obstruction_east 0
+foreach box [$slice_master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M3"} {
+    set obstruction_east [expr {max($obstruction_east, [$box xMax])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} {
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "[$inst getName] is placed [$inst getOrient], and its east margin is not worked out"
+  }
+  set box [$inst getBBox]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $obstruction_east}] \
+      [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+set core [$block getCoreArea]
+set first [[$block findInst u_slice0] getBBox]
+set column [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$first xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach layer {M3 M5} {
+  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.9
+}
 
 # The router stops after a bounded number of extra iterations with whatever overflow remains,
 # and the stage fails on its map. Twenty left six GCells over by one track.
 set report $out/5_groute_congestion.rpt
 file delete -force $report
 global_route -congestion_report_file $report -congestion_iterations 40 -allow_congestion -verbose
+if {[file exists $report] && [file size $report] > 0} {
+  $slice_master setType BLOCK
+  write_db $out/5_groute_failed.odb
+  error "global route leaves overflow, see $report"
+}
+estimate_parasitics -global_routing
+report_stage $out/5_groute_before
+
+# repair on global-route parasitics, with the changed nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+set_dont_use $hold_cells
+$slice_master setType BLOCK
+move_off_slices
+detailed_placement -max_displacement {60 30}
+check_placement -verbose
+$slice_master setType CORE
+global_route -end_incremental -congestion_report_file $report
 $slice_master setType BLOCK
 if {[file exists $report] && [file size $report] > 0} {
   write_db $out/5_groute_failed.odb
-  error "global route leaves overflow, see $report"
+  error "global route after repair leaves overflow, see $report"
 }
 
 estimate_parasitics -global_routing

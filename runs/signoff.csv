@@ -16,9 +16,9 @@ kv_slice,core_area_um2,20173.8
 kv_slice,die_area_um2,20813.8
 kv_slice,excepted_endpoints,0
 kv_slice,exceptions,2
-kv_slice,hold_slack_ns,-0.010584
+kv_slice,hold_slack_ns,0.000257
 kv_slice,period_ns,1.176
-kv_slice,power_mw,35.9829
+kv_slice,power_mw,35.9786
 kv_slice,setup_slack_ns,0.02401
 kv_slice,synth_cells,52852
 kv_slice,timed_endpoints,38736
