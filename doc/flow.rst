@@ -36,8 +36,8 @@ in ``flow/top.mk`` and read the slice through the views written after its clock 
      - ``flow/route.tcl``: detailed route, antenna check
    * - ``slice-eco``
      - ``7_eco.odb``
-     - ``flow/eco.tcl``: hold and setup repair on extracted parasitics, the touched nets routed
-       again (not in the chain yet, below)
+     - ``flow/extract.tcl`` and ``flow/eco.tcl``: hold and slew repair by threshold-voltage
+       swaps on extracted parasitics (below)
    * - ``slice-finish``
      - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef``
      - ``flow/finish.tcl``: fill, final netlist, extraction, timing at both corners
@@ -227,14 +227,17 @@ Detailed routing starts only when the global-route parasitics leave the worst se
 of an hour. The ASAP7 technology LEF has no antenna rules, so the antenna check finds nothing and
 the repair after it is not expected to run.
 
-The ECO stage reads the routed database, extracts it, and repairs hold (2 ps margin, 10 ps of
-setup kept) and then setup on the extracted parasitics at both corners. Every cell that existed
-before and kept its master is locked through detailed placement, so only new and resized cells
-move. Each net whose pins or pin places changed loses its wires, and the detailed router routes
-those nets again with the rest of the routing kept. Its first run on the slice added 86 hold
-buffers and rerouted 171 nets, but the detailed router then stood at 698,400 violations halfway
-through its first pass, so the rest of the routing was not kept as intended. The stage is not in
-the chain until that is found, and fill follows the detailed route.
+The ECO stage repairs the routed database by swapping cells between the three threshold-voltage
+flavours, which share one layout, so no wire changes and no routing is needed. Hold paths under
+3 ps at either corner have their data cells (the launching flop included, the capturing cell
+left out) made one flavour slower where setup keeps 10 ps. Drivers of pins over the 320 ps slew
+limit are made one flavour faster where hold keeps its 3 ps. Extraction drops the router's
+patches from the database held in its session, so ``flow/extract.tcl`` writes the SPEF in a
+session of its own and ``flow/eco.tcl`` reads it. The swaps are listed in ``7_eco.swaps``.
+
+An earlier form of the stage inserted hold buffers and routed the touched nets again. The
+detailed router then started over on the whole slice and stood at 698,400 violations halfway
+through its first pass, so buffers are not added after routing.
 
 
 Finishing and views
