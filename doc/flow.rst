@@ -295,5 +295,12 @@ obstructs, so it saw no vertical track over the slices and drove the north-south
 I/O column. For global routing only, the slice master is therefore marked as a core cell, whose
 obstructions (M1 to M6 from the abstract) the router reads like any cell's. It is marked as a
 block again before the database is written, and the detailed router reads the same obstructions
-(``runs/top_global_route.rst``). The router stops after 20 extra iterations, and the stage fails
-with the congestion map (``5_groute_congestion.rpt``) if any overflow remains.
+(``runs/top_global_route.rst``). Before routing, the stage removes every non-default rule,
+sets the layer adjustments to 0.5 on M2, 0.2 on M3, M4 and M6, 0.05 on M5 and 0 on M7, 0.9 on M3
+and M5 in the I/O column, and places routing obstructions on M3 and M5 over the 1.08 um strip along
+each slice's east edge that the abstract leaves open, since long nets took 200 um M3 runs there.
+The router stops after 40 extra iterations, and the stage fails with the congestion map
+(``5_groute_congestion.rpt``) if any overflow remains. It then repairs design rules, setup (10 ps
+of margin) and hold (8 ps, with the kit's hold buffers) on the global-route parasitics between
+``global_route -start_incremental`` and ``-end_incremental``, moves new buffers off the slices,
+legalizes, and fails again on any overflow.

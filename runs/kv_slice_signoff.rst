@@ -137,3 +137,44 @@ also slowed clock tree buffers (``clkbuf_0_clk_regs`` and others), which moved t
 flops. Most other hold paths had no cell left to slow, since their hold buffers are already the
 slowest flavour. The two drivers of the slew misses became SLVT, and the slew after the swaps was
 not read, because the run ended before its last report. The script is not in the flow.
+
+Threshold-voltage swap ECO in the chain
+---------------------------------------
+
+``flow/eco.tcl`` now changes only cell flavours, which share one layout in the kit, so no wire
+moves and no routing runs. On the extracted parasitics of ``7_route`` at SS and FF it takes every
+hold path under 3 ps and makes the cells of its data path one flavour slower (the path as
+OpenSTA reports it, from the launching register's clock pin, so the launching flop is included
+and the clock network is not; the capturing cell is left out) where setup keeps 10 ps, and makes
+the driver of each pin over the 320 ps slew limit one flavour faster where hold keeps 3 ps. The
+earlier trial's own path filter, which slowed clock buffers on SRAM-launched paths, is gone; the
+SRAMs have no other flavour and are skipped. The swaps are listed in ``7_eco.swaps``.
+
+Its run made 160 swaps: 138 scan flops (SDFHx1) and 20 buffers from LVT to RVT for hold, and two
+OA21 cells from RVT to LVT for slew. The flow's own timing moved from +19.5 ps setup and -8.4 ps
+hold to +19.5 ps and +0.5 ps, with no pin over the slew limit.
+
+Extraction in a session of its own
+----------------------------------
+
+The first sign-off of the ECO's output failed LVS (``gds/wires``: ten M2 shapes missing). The
+extraction in the same OpenROAD session as the swaps had dropped the detailed router's patches
+from the database held in memory (102,082 of them), and the database written after the swaps
+lacked them. ``flow/extract.tcl`` now writes the SPEF in a session of its own, and
+``flow/eco.tcl`` reads the routed database again and that SPEF. The finishing stage reads the
+ECO's output (``FINISH_IN=7_eco``).
+
+Passing run
+-----------
+
+``signoff run signoff/kv_slice.toml --record -j 6`` on the databases from the flow of commit
+ccd0504 ended with SIGNOFF PASS for ``kv_slice``, 27 checks passed, and wrote the figures in
+``runs/signoff.csv``: setup +24.0 ps and hold +0.26 ps (every mode and corner), full-load power
+35.98 mW, cell area 8,749 um2. The ``kv_slice:slack`` and ``kv_slice:electrical`` rows were
+removed from ``signoff/pending``.
+
+Known weakness: the hold margin inside the slice is 0.26 ps at sign-off, and flat timing of a
+block within its top is known to read hold inside a block 4 to 6 ps worse than the block alone.
+Flat timing has not run (the top is not routed), so hold misses inside the slices may appear
+there. The databases of this run were lost with the machine that made them; the flow rebuilds
+them from the committed files.

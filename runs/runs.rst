@@ -225,6 +225,47 @@ excludes taps and macros.
      - 10,063
      - `top_global_route`_
 
+   * - ``kv_slice`` threshold-voltage swap ECO, full sign-off run
+     - c6065ec
+     - 8_final, ``signoff run --record``: SIGNOFF PASS
+     - +24.0
+     - 0
+     - +0.26
+     - 0
+     - 0 (router); sign-off drc pass
+     - 8,749
+     - `kv_slice_signoff`_
+   * - ``kv_write_scheduler`` hold repair with the kit's hold buffers
+     - c6065ec
+     - 4_cts
+     - +14.6
+     - not read
+     - -1.0
+     -
+     - not run
+     - not read
+     - `top_clock_tree`_
+   * - ``kv_write_scheduler`` global route, no non-default rules, vertical layers near full, 20 extra iterations (BUFx2 ``4_cts``)
+     - c6065ec
+     - 5_groute, failed on its map
+     - -357
+     - not read
+     - not read
+     - 6
+     - not run
+     - 10,120
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` global route with obstructions on the slices' east strips and repair (HB ``4_cts``)
+     - c6065ec
+     - 5_groute, lost with the machine before it ended
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `top_global_route`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst

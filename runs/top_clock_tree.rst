@@ -111,3 +111,40 @@ kernel stopped it for memory while the slice's sign-off ran beside it. Neither a
 nor a timing report was written. The next run needs the machine to itself and ``-verbose``
 overflow reports per iteration, and the 13,600 hold buffers of the clock tree stage are a likely
 share of the demand in the center band.
+
+Hold repair with the kit's hold buffers
+---------------------------------------
+
+The hold misses left after the first repair were read at the fast corner on ``4_cts_tree`` (the
+tree before repair). 12,905 endpoints lay under the 15 ps margin, about 4,300 of them under 0 and
+8,505 of those on scan inputs. After repair with BUFx2 alone, 3,005 pins still missed at FF, worst
+-41 ps, nearly all at the ingress pins of the slices (``chunk_*`` and ``append_*``) and on scan
+paths from ungated flops, whose clock comes about 180 ps before the gated flops that they feed.
+The platform bars every ``*xp*`` cell, which takes out the kit's hold buffers (HB1xp67 to
+HB4xp67), so repair could only chain BUFx2.
+
+``flow/top_cts.tcl`` now frees the HB cells around hold repair alone (``unset_dont_use``, then
+``set_dont_use`` again), and repairs setup once more after legalization with
+``-skip_buffer_removal``, since legalizing the hold buffers lengthened the clock-gate enable
+broadcast. ``make top-cts`` then took 1,496 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``4_cts``
+     - BUFx2 only
+     - HB cells freed
+   * - setup WNS (ps)
+     - -24.3
+     - +14.6
+   * - hold WNS (ps)
+     - -38.3
+     - -1.0
+   * - hold buffers
+     - 13,607 BUFx2
+     - 12,007 HB4xp67
+
+The buffers still crowd the center band: on the earlier database it held 8,840 hold buffers
+beside 25,000 logic cells, about 25 pins per um2. The database of this run was lost with the
+machine that made it before its global route ended (``runs/top_global_route.rst``).

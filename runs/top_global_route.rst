@@ -105,3 +105,59 @@ total before extra iterations fell from 17,448 to 13,052, but hold after repair 
 Most hold repairs are therefore not caused by the gated branches but by the hold margin of 15 ps
 and the derates on the clock paths below each tap, and the center band's overflow follows its
 wiring rather than its cell density. The flow was left unchanged.
+
+Spacing rules off and vertical layers near full
+-----------------------------------------------
+
+Probes without extra iterations on the first ``4_cts`` (BUFx2 hold buffers) compared the router's
+total overflow before overflow removal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Setting
+     - Overflow before extra iterations
+   * - the flow's adjustments (0.5, 0.4, 0.2, 0.1 on M7)
+     - 17,448
+   * - M2 0.5, M3 0.2, M4 0.2, M5 0.05, M6 0.2, M7 0.0
+     - 5,314
+   * - the same, and every non-default rule removed
+     - 3,925
+   * - the CUGR router instead
+     - 47,573
+
+The tree's non-default rule doubles the spacing of the clock nets, which the center band cannot
+afford, and the vertical layers carry the band's demand once their tracks are left to it. The
+stage was changed to remove every non-default rule before global routing and to use the second
+set of adjustments. With 20 extra iterations (26 minutes) the overflow fell to 6: five at the
+east edge, in the GCells of the ``wr_data`` pins (GCell columns 114 and 115), and one at the west
+edge of slice 1, at the GCell of its ``scan_en`` pin, whose capacity is 0. The stage failed on its
+non-empty map as intended and wrote ``5_groute_failed.odb``.
+
+Timing on the global routes
+---------------------------
+
+On that database's global-route parasitics, setup was -357 ps with 415 endpoints under 0. The
+long paths ran between the center band and the far channels, and their nets had taken M3 runs of
+about 200 um in two places the plan leaves for other wiring: the I/O column west of the slices
+(308 nets, 52.9 mm of M3) and the 1.08 um strip along each slice's east edge that the slice's
+abstract leaves open (its obstructions end at x = 109.998 um of 111.078 um). One net
+(``net9612``) ran on M3 at x 115.14 to 115.71 um from y 883 to 1,073 um, and the stage
+``wire9775`` to ``wire9774`` on it took 434 ps. Probes without extra iterations: an adjustment of
+0.5 on M3 and M5 in the I/O column gave an overflow of 3,988 and -130.5 ps (80 endpoints under
+0), and the router's resistance-aware mode gave -216 ps (28 endpoints). Region adjustments alone
+did not move the M3 runs out of the slices' east strips.
+
+``flow/top_groute.tcl`` now places routing obstructions on M3 and M5 over each slice's east strip
+(from the end of the abstract's obstruction to the slice's east edge), sets an adjustment of 0.9
+on M3 and M5 in the I/O column, allows 40 extra iterations, and then repairs on the global-route
+parasitics: design repair, setup repair with 10 ps of margin, and hold repair with the HB cells
+(8 ps of margin, at most 5% more buffers), with ``global_route -start_incremental`` and
+``-end_incremental`` around the changes, failing again on any overflow. That run was started on
+the ``4_cts`` with the HB hold buffers and was lost with its machine before it ended, so its
+overflow and timing were not read.
+
+A detailed route of the earlier ``5_groute_failed.odb`` (6 threads, in a scratch folder) was
+run to see whether the layout routes at all; when the machine stopped it was 60% through its
+first iteration with 13,509 violations. It gave no result beyond that.

@@ -20,7 +20,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The figures on this page come from the runs named in the table, on the RTL of
+Not signed off: the slice passes its sign-off, the top is not routed. The figures on this page come from the runs named in the table, on the RTL of
 commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
 in [runs/runs.rst](runs/runs.rst), and the slice's sign-off figures from its full run at commit
 3d8d1ee.
@@ -41,8 +41,8 @@ Closed:
 
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
-- The slice is routed to GDS with its views ([runs/kv_slice_clock_tree.rst](runs/kv_slice_clock_tree.rst)): detailed route clean, +19.5 ps of setup and -8.4 ps of hold (FF, SRAM writes) on extracted parasitics. A full `signoff run --record` of the slice ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)) passes 25 checks, among them gatesim, equiv, rtl, crossings, mutants, DRC, LVS, routing, clocks, power and IR, wrote its figures to `runs/signoff.csv`, and leaves two open items in `signoff/pending`: hold misses of up to 10.6 ps and six slew misses (worst 353 ps against 320 ps). The ECO stage that should repair them is written but not in the chain: its first run left the detailed router at 698,400 violations halfway through its first pass. A second ECO run diverged the same way (1.1 million violations in the first pass), and a trial of threshold-voltage swaps alone, which would keep the routing, slowed clock buffers by mistake and left hold worse; neither is in the flow ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)).
-- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)) and no route. The global router takes a block instance as blocked on every layer, M7 included, so the first global route drove all north-south wiring into the I/O column and never converged. Global routing now sees the slice as a core cell with its abstract's obstructions, which leaves M7 free over it and cut the overflow before extra iterations from 848,830 to 17,448 ([runs/top_global_route.rst](runs/top_global_route.rst)). What remains lies mostly in the center band, on M3 and M5, and the stage with the fix did not converge: after 50 extra iterations (about 3 hours) the router dropped a clock net's non-default rule and started 50 more, and was stopped. A trial with a 35% taller center band and leaf-level clock balancing did not lower that overflow or the 13,607 hold buffers. The top's clock latency is about 810 ps at SS, set by the far slices (trunk, gate and the slice's own 337 ps tree), and every other region is delayed to match, so paths between the center band and a far channel carry about 75 ps of the 5% derates.
+- The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). Its databases were lost with the machine that made them and are rebuilt by `make slice`. The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
+- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)): with the kit's hold buffers freed for hold repair, +14.6 ps setup and -1.0 ps hold with 12,007 HB4xp67. It has no route. With non-default rules removed and new layer adjustments the global route reached an overflow of 6 after 20 extra iterations, but setup on its parasitics was -357 ps from 200 um M3 runs in the I/O column and along the slices' east strips; the stage now obstructs those strips and repairs after global routing, and that run has not finished ([runs/top_global_route.rst](runs/top_global_route.rst)). The top is laid out against the slice's views after its clock tree, whose latency can differ from the routed slice's.
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
@@ -53,8 +53,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +19.5 ps routed and extracted (sign-off: met in both modes at every corner); top -24.3 ps after its clock tree (placement parasitics) | `kv_slice` 8_final, `kv_write_scheduler` 4_cts ([runs/runs.rst](runs/runs.rst)) |
-| hold at SS and FF | slice -10.6 ps at SS (1 endpoint) and -8.4 ps at FF (39 endpoints, SRAM writes) in sign-off; top -38.3 ps after its clock tree | same |
+| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top +14.6 ps after its clock tree (placement parasitics) | `kv_slice` 8_final, `kv_write_scheduler` 4_cts ([runs/runs.rst](runs/runs.rst)) |
+| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
