@@ -69,14 +69,21 @@ top-route: top-groute
 	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\
 	  $(TOP_RUN) NUM_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_route.tcl)
 
-top-eco: top-route
-	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key flow/extract.tcl flow/eco.tcl,\
-	  $(TOP_RUN) ECO_IN=6_route ECO_OUT=6_eco sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl')
+# From the ECO on, the top is timed against the routed slice's views, which sign-off reads: the
+# post-CTS views that the layout was built against can differ in the slice's clock latency.
+SLICE_FINAL_VIEWS := $(SLICE_DIR)/kv_slice.lef $(SLICE_DIR)/kv_slice_slow.lib $(SLICE_DIR)/kv_slice_fast.lib
+TOP_FINAL_RUN := $(TOP_RUN) MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" \
+  MACRO_LIBS_SLOW="$(SLICE_DIR)/kv_slice_slow.lib" MACRO_LIBS_FAST="$(SLICE_DIR)/kv_slice_fast.lib"
+
+# hold and slew repair on the routed top by threshold-voltage swaps, which change no wire
+top-eco: top-route slice-views
+	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl,\
+	  $(TOP_FINAL_RUN) ECO_IN=6_route ECO_OUT=6_eco sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl')
 
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
-top-finish: top-route
-	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_route.odb.key flow/top_finish.tcl,\
-	  $(TOP_RUN) $(OPENROAD) flow/top_finish.tcl)
+top-finish: top-eco
+	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_eco.odb.key $(SLICE_FINAL_VIEWS) flow/top_finish.tcl,\
+	  $(TOP_FINAL_RUN) FINISH_IN=6_eco $(OPENROAD) flow/top_finish.tcl)
 
 top-gds: top-finish slice-gds
 	$(call stage,$(TOP_DIR)/kv_write_scheduler.gds,$(TOP_DIR)/7_final.odb.key $(SLICE_DIR)/kv_slice.gds.key flow/gds.py,\

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
 set out $::env(OUT_DIR)
 
-read_db $out/6_route.odb
+read_db $out/$::env(FINISH_IN).odb
 flow_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

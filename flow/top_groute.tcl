@@ -71,10 +71,14 @@ foreach layer {M3 M5} {
 }
 
 # The router stops after a bounded number of extra iterations with whatever overflow remains,
-# and the stage fails on its map. Twenty left six GCells over by one track.
+# and the stage fails on its map. Twenty left six GCells over by one track; forty left none.
+# Resistance-aware layer assignment keeps long nets and the tree's wires off the thin layers:
+# without it the same route had -262.8 ps of setup and -62.1 ps of hold on its parasitics, with
+# it -34.6 ps and -1.9 ps, at the same overflow of 0.
 set report $out/5_groute_congestion.rpt
 file delete -force $report
-global_route -congestion_report_file $report -congestion_iterations 40 -allow_congestion -verbose
+global_route -congestion_report_file $report -congestion_iterations 40 -allow_congestion -verbose \
+  -resistance_aware
 if {[file exists $report] && [file size $report] > 0} {
   $slice_master setType BLOCK
   write_db $out/5_groute_failed.odb
@@ -82,9 +86,14 @@ if {[file exists $report] && [file size $report] > 0} {
 }
 estimate_parasitics -global_routing
 report_stage $out/5_groute_before
+$slice_master setType BLOCK
+write_db $out/5_groute_before.odb
+$slice_master setType CORE
 
-# repair on global-route parasitics, with the changed nets routed again
-global_route -start_incremental
+# Repair on global-route parasitics, with the changed nets routed again. The incremental router
+# stops the session on the first GCell over capacity (GRT-0232, 40 minutes into setup repair in
+# one run), so it is allowed to overflow during repair and the overflow is judged at the end.
+global_route -start_incremental -allow_congestion -resistance_aware
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -96,7 +105,8 @@ move_off_slices
 detailed_placement -max_displacement {60 30}
 check_placement -verbose
 $slice_master setType CORE
-global_route -end_incremental -congestion_report_file $report
+global_route -end_incremental -allow_congestion -congestion_iterations 40 -congestion_report_file $report \
+  -resistance_aware
 $slice_master setType BLOCK
 if {[file exists $report] && [file size $report] > 0} {
   write_db $out/5_groute_failed.odb

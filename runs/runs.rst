@@ -265,6 +265,26 @@ excludes taps and macros.
      - not run
      - not read
      - `top_global_route`_
+   * - ``kv_write_scheduler`` global route with obstructions on the slices' east strips, 40 extra iterations, then repair (rebuilt chain)
+     - c6065ec
+     - 5_groute, stopped by GRT-0232 in setup repair
+     - -262.8 before repair
+     - -51,926.9
+     - -62.1
+     - 0
+     - not run
+     - not read
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` the same global route, resistance-aware (probe, no repair)
+     - c6065ec
+     - 5_groute before repair
+     - -34.6
+     - -283.3
+     - -1.9
+     - 0
+     - not run
+     - not read
+     - `top_global_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

@@ -161,3 +161,42 @@ overflow and timing were not read.
 A detailed route of the earlier ``5_groute_failed.odb`` (6 threads, in a scratch folder) was
 run to see whether the layout routes at all; when the machine stopped it was 60% through its
 first iteration with 13,509 violations. It gave no result beyond that.
+
+Overflow 0, and the timing cause on the write ports
+---------------------------------------------------
+
+On a new machine the whole chain was rebuilt from the committed flow (``make top-groute`` on
+commit af87468 with 4 threads; ``4_cts`` again +14.5 ps setup and -1.0 ps hold). With the
+obstructions on the slices' east strips and 0.9 on M3 and M5 in the I/O column, the router left
+no overflow (19 min 12 s of global routing, 1,354,105 um of wire, after pin access of 7 min)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              866333        306811           35.41%             0 /  0 /  0
+    M7             4892964        980739           20.04%             0 /  0 /  0
+    Total          8601752       2124974           24.70%             0 /  0 /  0
+
+On its global-route parasitics (``5_groute_before``), setup was -262.8 ps with a TNS of
+-51,926.9 ps and hold -62.1 ps. The repair after it stopped the session 40 minutes into setup
+repair, inside the router's incremental update::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: top_groute.tcl, 88 GRT-0232
+
+The same global route, run again with the stage's database written before repair, was read in a
+scratch session: 904 endpoints under 0, of which 891 start at ``wr_ready[0..3]`` and hold 49.6 ns
+of the 51.9 ns TNS. They end at the write ports' data, address and tag registers and the
+arbiters, through the enable that ``wr_ready`` drives to 256 data registers a port; the largest
+stage on most of them is that enable's NOR2x1 (101 to 104 ps). The clock arrivals of all 12,027
+registers were compared between ``4_cts`` (placement parasitics) and the global route: the mean
+moved from 823.0 to 873.1 ps, the write-port registers by +83 ps, the arbiters by +16 ps and the
+slices' queue registers by +44 ps, so the tree's wires too had slowed on the layers they were
+given. The one long-wire path left (``g_channel[7].token_dropped`` to a status synchronizer,
+-262.8 ps) had its buffer chain, spaced for an M4/M7 wire, routed partly on thin layers.
+
+A probe of the same stage with ``global_route -resistance_aware`` (4 threads, scratch folder, no
+repair) also ended with no overflow (24 min 23 s, 1,347,181 um), and its parasitics gave -34.6 ps
+of setup, a TNS of -283.3 ps and -1.9 ps of hold. The stage now routes resistance-aware, allows
+the incremental router to overflow during repair (``-allow_congestion`` on
+``-start_incremental`` and ``-end_incremental``, with 40 extra iterations at the end), fails on
+any overflow left after repair, and writes ``5_groute_before.odb`` ahead of repair so that the
+global route can be read without running it again.
