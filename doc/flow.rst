@@ -299,8 +299,20 @@ block again before the database is written, and the detailed router reads the sa
 sets the layer adjustments to 0.5 on M2, 0.2 on M3, M4 and M6, 0.05 on M5 and 0 on M7, 0.9 on M3
 and M5 in the I/O column, and places routing obstructions on M3 and M5 over the 1.08 um strip along
 each slice's east edge that the abstract leaves open, since long nets took 200 um M3 runs there.
-The router stops after 40 extra iterations, and the stage fails with the congestion map
-(``5_groute_congestion.rpt``) if any overflow remains. It then repairs design rules, setup (10 ps
-of margin) and hold (8 ps, with the kit's hold buffers) on the global-route parasitics between
-``global_route -start_incremental`` and ``-end_incremental``, moves new buffers off the slices,
-legalizes, and fails again on any overflow.
+The router assigns layers resistance-aware (``-resistance_aware``), which kept the long nets
+and the tree's wires off the thin layers: the same route without it read -262.8 ps of setup and
+-62.1 ps of hold, with it -34.6 ps and -1.9 ps. The router stops after 40 extra iterations, and the
+stage fails with the congestion map (``5_groute_congestion.rpt``) if any overflow remains. The
+database as routed is written to ``5_groute_before.odb``; its stored routes serve
+``estimate_parasitics -global_routing`` in a later session. ``flow/top_grepair.tcl`` then repairs
+design rules, setup (10 ps of margin) and hold (8 ps, with the kit's hold buffers) on those
+parasitics, moves new buffers off the slices, legalizes, routes the whole design again with the
+same settings, and fails on any overflow. The repairs run without the router's incremental mode:
+inside it, ``repair_design`` had not passed its first thousand nets after 40 minutes, and
+``repair_timing`` stopped the session at the first GCell over capacity (GRT-0232).
+
+From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
+than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a
+session of its own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO does,
+and ``top-finish`` adds fill, writes the final netlist, DEF and SPEF, and reports timing at both
+corners from ``6_eco.odb``.

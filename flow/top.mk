@@ -61,9 +61,12 @@ top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_cts.tcl)
 
+# global route, written before repair, then repair and a second global route
 top-groute: top-cts
-	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_groute.tcl,\
+	$(call stage,$(TOP_DIR)/5_groute_before.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_groute.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_groute.tcl)
+	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_grepair.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_grepair.tcl)
 
 top-route: top-groute
 	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\

@@ -88,32 +88,3 @@ estimate_parasitics -global_routing
 report_stage $out/5_groute_before
 $slice_master setType BLOCK
 write_db $out/5_groute_before.odb
-$slice_master setType CORE
-
-# Repair on global-route parasitics, with the changed nets routed again. The incremental router
-# stops the session on the first GCell over capacity (GRT-0232, 40 minutes into setup repair in
-# one run), so it is allowed to overflow during repair and the overflow is judged at the end.
-global_route -start_incremental -allow_congestion -resistance_aware
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
-set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
-set_dont_use $hold_cells
-$slice_master setType BLOCK
-move_off_slices
-detailed_placement -max_displacement {60 30}
-check_placement -verbose
-$slice_master setType CORE
-global_route -end_incremental -allow_congestion -congestion_iterations 40 -congestion_report_file $report \
-  -resistance_aware
-$slice_master setType BLOCK
-if {[file exists $report] && [file size $report] > 0} {
-  write_db $out/5_groute_failed.odb
-  error "global route after repair leaves overflow, see $report"
-}
-
-estimate_parasitics -global_routing
-report_stage $out/5_groute
-report_checks -path_delay min_max -through [get_pins u_slice*/*] -group_path_count 10 -digits 1 > $out/5_groute.slice.rpt
-write_db $out/5_groute.odb
