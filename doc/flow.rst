@@ -305,11 +305,13 @@ and the tree's wires off the thin layers: the same route without it read -262.8 
 stage fails with the congestion map (``5_groute_congestion.rpt``) if any overflow remains. The
 database as routed is written to ``5_groute_before.odb``; its stored routes serve
 ``estimate_parasitics -global_routing`` in a later session. ``flow/top_grepair.tcl`` then repairs
-design rules, setup (10 ps of margin) and hold (8 ps, with the kit's hold buffers) on those
-parasitics, moves new buffers off the slices, legalizes, routes the whole design again with the
-same settings, and fails on any overflow. The repairs run without the router's incremental mode:
-inside it, ``repair_design`` had not passed its first thousand nets after 40 minutes, and
-``repair_timing`` stopped the session at the first GCell over capacity (GRT-0232).
+design rules on those parasitics outside the router's incremental mode, then setup (10 ps of
+margin) and hold (8 ps, with the kit's hold buffers) inside it, allowed to overflow (otherwise
+the session stops at the first GCell over capacity, GRT-0232), moves new buffers off the slices,
+legalizes, routes the whole design again with the same settings, and fails on any overflow.
+``repair_design`` inside the incremental mode, or after it had ended, had not finished after 20
+to 40 minutes, and timing repair outside it had not ended after 37 minutes; each took minutes in
+the other mode.
 
 From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
 than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a

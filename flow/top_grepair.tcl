@@ -5,10 +5,11 @@ source $::env(FLOW_DIR)/top_common.tcl
 set out $::env(OUT_DIR)
 
 # Repair on the global route's parasitics. The routes stored in 5_groute_before.odb serve
-# estimate_parasitics in this session. Between global_route -start_incremental and
-# -end_incremental, repair_design had not passed its first thousand nets after 40 minutes; without
-# them it takes minutes. So the repairs run on the stored routes, new and changed nets are
-# estimated from placement, and the whole design is routed again as in the global-route stage.
+# estimate_parasitics in this session. Design repair runs first, outside the router's incremental
+# mode, where it passed 55,000 nets in two minutes: inside it, and after it had ended, it had not
+# finished in 20 to 40 minutes. Timing repair then runs inside that mode, where setup and hold
+# repair took under two minutes; outside it, they had not ended after 37 minutes. The whole
+# design is then routed again as in the global-route stage.
 read_db $out/5_groute_before.odb
 flow_settings
 set ::clock_tree_built 1
@@ -36,12 +37,17 @@ foreach layer {M3 M5} {
 }
 
 estimate_parasitics -global_routing
+puts "[clock format [clock seconds] -format %T] design repair"
 repair_design
+puts "[clock format [clock seconds] -format %T] timing repair"
+global_route -start_incremental -allow_congestion -resistance_aware
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_dont_use $hold_cells
+global_route -end_incremental -allow_congestion -resistance_aware
+puts "[clock format [clock seconds] -format %T] repairs done"
 move_off_slices
 detailed_placement -max_displacement {60 30}
 check_placement -verbose

@@ -178,3 +178,17 @@ block within its top is known to read hold inside a block 4 to 6 ps worse than t
 Flat timing has not run (the top is not routed), so hold misses inside the slices may appear
 there. The databases of this run were lost with the machine that made them; the flow rebuilds
 them from the committed files.
+
+Rebuild on a new machine
+------------------------
+
+``make slice NUM_THREADS=8`` rebuilt the slice from the committed flow on commit af87468 (detailed
+route 3,157 s, the whole chain to its views about 85 minutes). It repeated the earlier run: 65,268
+instances after the clock tree, 160 threshold-voltage swaps in the ECO. ``signoff run
+signoff/kv_slice.toml --record -j 6`` on it ended with ``SIGNOFF PASS kv_slice: 27 passed`` and
+wrote the same figures to ``runs/signoff.csv`` (setup 0.02401 ns, hold 0.000257 ns, 35.979 mW),
+so the file did not change.
+
+The routed slice's slow view has a ``max_clock_tree_path`` of 209.15 and 209.03 ps (rise, fall)
+against 209.05 and 207.63 ps in the post-CTS view that the top is laid out against; the fast
+view has 139.57 and 142.37 ps against 144.72 and 147.80 ps.

@@ -200,3 +200,34 @@ the incremental router to overflow during repair (``-allow_congestion`` on
 ``-start_incremental`` and ``-end_incremental``, with 40 extra iterations at the end), fails on
 any overflow left after repair, and writes ``5_groute_before.odb`` ahead of repair so that the
 global route can be read without running it again.
+
+Repair after the resistance-aware route
+---------------------------------------
+
+The rebuilt stage (commit 858759d) ended its global route exactly as the probe had (overflow 0,
+-34.6 ps, TNS -283.3 ps, hold -1.9 ps) and wrote ``5_groute_before.odb``. Its repair, inside
+``global_route -start_incremental``, was still in ``repair_design`` after 36 minutes, with the
+iteration table at its first row (0 of 70,468 nets), and was stopped. Read in scratch sessions
+from ``5_groute_before.odb``:
+
+* ``estimate_parasitics -global_routing`` on the stored routes gave the stage's own figures
+  (-262.79 ps and -51,926.9 ps on the earlier route's database), so the routes survive in the
+  database;
+* ``report_check_types -max_slew`` listed 727 pins over the 320 ps limit, the worst on the scan
+  enable pins of the replicated clock gates (``_61141__channel7/SE`` at 4,668 ps), on clock-gate
+  enables and on the slices' queue input registers (up to 1,078 ps);
+* ``repair_design`` without the incremental mode passed 55,000 of the 70,468 nets in about two
+  minutes;
+* ``repair_timing -setup`` alone inside the incremental mode took about two minutes (41 cells
+  resized, 2 buffers) and ended at +10.4 ps with no TNS.
+
+The stage was therefore split: ``flow/top_groute.tcl`` ends with ``5_groute_before.odb``, and
+``flow/top_grepair.tcl`` repairs on its stored routes, legalizes and routes the whole design again
+with the same settings (commit 321cb47). In its first form all repairs ran outside the incremental
+mode; a scratch run of it on a copy of ``5_groute_before.odb`` finished ``repair_design`` in about
+seven minutes but was still in setup and hold repair 37 minutes later, and was stopped. A second form
+repaired setup and hold inside the incremental mode (1 min 20 s: 101 setup endpoints, 41 cells
+resized and 2 buffers; 92 hold endpoints and 92 hold buffers) and then design rules after
+``-end_incremental``; ``repair_design`` there had not finished after 20 minutes, and the run was
+stopped. The stage now repairs design rules first, as in the scratch session where it was fast,
+then setup and hold inside the incremental mode.
