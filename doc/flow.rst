@@ -309,9 +309,9 @@ design rules on those parasitics outside the router's incremental mode, then set
 margin) and hold (8 ps, with the kit's hold buffers) inside it, allowed to overflow (otherwise
 the session stops at the first GCell over capacity, GRT-0232), moves new buffers off the slices,
 legalizes, routes the whole design again with the same settings, and fails on any overflow.
-``repair_design`` inside the incremental mode, or after it had ended, had not finished after 20
-to 40 minutes, and timing repair outside it had not ended after 37 minutes; each took minutes in
-the other mode.
+Timing repair took under two minutes inside the incremental mode; ``repair_design`` took over
+37 minutes in every form tried, with several legalizations, and has not yet finished a run
+(``runs/top_global_route.rst``).
 
 From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
 than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a

@@ -6,10 +6,9 @@ set out $::env(OUT_DIR)
 
 # Repair on the global route's parasitics. The routes stored in 5_groute_before.odb serve
 # estimate_parasitics in this session. Design repair runs first, outside the router's incremental
-# mode, where it passed 55,000 nets in two minutes: inside it, and after it had ended, it had not
-# finished in 20 to 40 minutes. Timing repair then runs inside that mode, where setup and hold
-# repair took under two minutes; outside it, they had not ended after 37 minutes. The whole
-# design is then routed again as in the global-route stage.
+# mode; it legalizes several times and took over 37 minutes in and out of that mode. Timing
+# repair then runs inside that mode, where setup and hold repair took under two minutes. The
+# whole design is then routed again as in the global-route stage.
 read_db $out/5_groute_before.odb
 flow_settings
 set ::clock_tree_built 1

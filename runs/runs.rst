@@ -285,6 +285,16 @@ excludes taps and macros.
      - not run
      - not read
      - `top_global_route`_
+   * - ``kv_write_scheduler`` resistance-aware global route, then repair in three forms (``top-groute``, commits 858759d to ef1cad4)
+     - c6065ec
+     - 5_groute_before; repair stopped in ``repair_design`` each time
+     - -34.6 before repair
+     - -283.3
+     - -1.9
+     - 0
+     - not run
+     - not read
+     - `top_global_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

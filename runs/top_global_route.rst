@@ -216,18 +216,26 @@ from ``5_groute_before.odb``:
 * ``report_check_types -max_slew`` listed 727 pins over the 320 ps limit, the worst on the scan
   enable pins of the replicated clock gates (``_61141__channel7/SE`` at 4,668 ps), on clock-gate
   enables and on the slices' queue input registers (up to 1,078 ps);
-* ``repair_design`` without the incremental mode passed 55,000 of the 70,468 nets in about two
-  minutes;
+* ``repair_design`` without the incremental mode, in a session that had marked the slice master
+  as a core cell, passed 55,000 of the 70,468 nets in about two minutes by its progress table and
+  then stopped at its first legalization (``DPL-0036`` on ``wire9181``), six minutes in;
 * ``repair_timing -setup`` alone inside the incremental mode took about two minutes (41 cells
   resized, 2 buffers) and ended at +10.4 ps with no TNS.
 
 The stage was therefore split: ``flow/top_groute.tcl`` ends with ``5_groute_before.odb``, and
 ``flow/top_grepair.tcl`` repairs on its stored routes, legalizes and routes the whole design again
 with the same settings (commit 321cb47). In its first form all repairs ran outside the incremental
-mode; a scratch run of it on a copy of ``5_groute_before.odb`` finished ``repair_design`` in about
-seven minutes but was still in setup and hold repair 37 minutes later, and was stopped. A second form
-repaired setup and hold inside the incremental mode (1 min 20 s: 101 setup endpoints, 41 cells
-resized and 2 buffers; 92 hold endpoints and 92 hold buffers) and then design rules after
+mode; a scratch run of it on a copy of ``5_groute_before.odb`` was still in ``repair_design``
+(12 legalizations, no line from ``repair_timing`` yet) 37 minutes later, and was stopped. A second
+form repaired setup and hold inside the incremental mode (1 min 20 s: 101 setup endpoints, 41
+cells resized and 2 buffers; 92 hold endpoints and 92 hold buffers) and then design rules after
 ``-end_incremental``; ``repair_design`` there had not finished after 20 minutes, and the run was
-stopped. The stage now repairs design rules first, as in the scratch session where it was fast,
-then setup and hold inside the incremental mode.
+stopped. The stage now runs ``repair_design`` first, outside the incremental mode, then setup and
+hold repair inside it. That run (commit ef1cad4) was still in ``repair_design``, after three
+legalizations, 13 minutes in, when this record was written, and is stopped with the session.
+
+``repair_design`` is therefore the stage's cost in every form tried: it legalizes the whole top
+several times while it buffers the long nets that the global route made slower. Its largest
+misses are on nets that the flow leaves to it (the clock gates' scan enables at up to 4.7 ns of
+slew). A repair limited to the nets over the limit, or the slew repaired before global routing
+with a wire model closer to the routed layers, are the next things to try; neither has run.
