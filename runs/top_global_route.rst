@@ -231,8 +231,8 @@ form repaired setup and hold inside the incremental mode (1 min 20 s: 101 setup 
 cells resized and 2 buffers; 92 hold endpoints and 92 hold buffers) and then design rules after
 ``-end_incremental``; ``repair_design`` there had not finished after 20 minutes, and the run was
 stopped. The stage now runs ``repair_design`` first, outside the incremental mode, then setup and
-hold repair inside it. That run (commit ef1cad4) was still in ``repair_design``, after three
-legalizations, 13 minutes in, when this record was written, and is stopped with the session.
+hold repair inside it. That run (commit ef1cad4) was still in ``repair_design``, after 8
+legalizations, 29 minutes in, when this record was written, and is stopped with the session.
 
 ``repair_design`` is therefore the stage's cost in every form tried: it legalizes the whole top
 several times while it buffers the long nets that the global route made slower. Its largest
