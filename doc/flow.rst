@@ -305,13 +305,19 @@ and the tree's wires off the thin layers: the same route without it read -262.8 
 stage fails with the congestion map (``5_groute_congestion.rpt``) if any overflow remains. The
 database as routed is written to ``5_groute_before.odb``; its stored routes serve
 ``estimate_parasitics -global_routing`` in a later session. ``flow/top_grepair.tcl`` then repairs
-design rules on those parasitics outside the router's incremental mode, then setup (10 ps of
-margin) and hold (8 ps, with the kit's hold buffers) inside it, allowed to overflow (otherwise
-the session stops at the first GCell over capacity, GRT-0232), moves new buffers off the slices,
-legalizes, routes the whole design again with the same settings, and fails on any overflow.
-Timing repair took under two minutes inside the incremental mode; ``repair_design`` took over
-37 minutes in every form tried, with several legalizations, and has not yet finished a run
-(``runs/top_global_route.rst``).
+design rules in up to three rounds, each limited to the nets that the tool's violator report on
+the global-route parasitics names: every other net is held by ``dont_touch``, and the nets are
+repaired on placement parasitics, on which ``repair_design`` does not legalize (on global-route
+parasitics it legalized the whole top every few buffers and never finished in 37 minutes). The
+first round uses a wire model of M3 and M4, the later ones M2 and M3 with wires cut at 40 um,
+since the nets left after the first round carried two to three times the wire of their pins'
+span on the global route. Each round ends inside the router's incremental mode, so that the
+changed nets are routed again before the report is read. Setup (10 ps of margin) and hold (8 ps,
+with the kit's hold buffers) are then repaired inside the incremental mode, allowed to overflow
+(otherwise the session stops at the first GCell over capacity, GRT-0232). Every legalization
+moves new buffers off the slices and locks the cells that drive clock nets, since moved delay
+buffers on a slice's clock feed made its clock 124 ps late. The whole design is then routed again
+with the same settings, and the stage fails on any overflow (``runs/top_global_route.rst``).
 
 From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
 than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a

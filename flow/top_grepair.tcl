@@ -5,10 +5,18 @@ source $::env(FLOW_DIR)/top_common.tcl
 set out $::env(OUT_DIR)
 
 # Repair on the global route's parasitics. The routes stored in 5_groute_before.odb serve
-# estimate_parasitics in this session. Design repair runs first, outside the router's incremental
-# mode; it legalizes several times and took over 37 minutes in and out of that mode. Timing
-# repair then runs inside that mode, where setup and hold repair took under two minutes. The
-# whole design is then routed again as in the global-route stage.
+# estimate_parasitics in this session. repair_design on global-route parasitics legalizes the
+# whole top each few buffers, and took over 37 minutes in every form tried; on placement
+# parasitics it legalizes nothing. So the nets over the electrical limits on the global route are
+# repaired on a wire model of M3 and M4, the layers the router gave most of them, with every other
+# net held by dont_touch; the incremental router then routes the changed nets, and the check is
+# read again on the new routes. That first round took 727 pins on 320 nets to 428 pins on 122
+# nets; on the M3/M4 model the rest were within the limit, since their routes carried 0.3 to
+# 0.55 fF of wire per micron of their pins' span (detours through the center band, and long
+# runs on M2 and M3: a 200 um stage of the slice queue's input read 932 ps at its load). Later
+# rounds therefore use the M2/M3 model and cut those nets' wires into pieces of at most 40 um.
+# Timing repair runs inside the incremental router, where setup and hold repair took under two
+# minutes. The whole design is then routed again as in the global-route stage.
 read_db $out/5_groute_before.odb
 flow_settings
 set ::clock_tree_built 1
@@ -35,21 +43,137 @@ foreach layer {M3 M5} {
   set_global_routing_region_adjustment $column -layer $layer -adjustment 0.9
 }
 
+# The nets that drive a pin over its slew limit, or that are over their capacitance or fanout
+# limit, read from the tool's own violator report. A line the parser does not take stops the stage.
+proc electrical_violator_nets {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report
+  set nets [dict create]
+  set pins 0
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max *" $line] || [string match "Pin *" $line] \
+        || [string match "---*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+      close $fh
+      error "unparsed line in $report: $line"
+    }
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+      close $fh
+      error "pin $name of $report not found"
+    }
+    incr pins
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  close $fh
+  puts "electrical violators in [file tail $report]: $pins pins on [dict size $nets] nets"
+  return [dict keys $nets]
+}
+
+proc limited_design_repair {names layers max_wire_length} {
+  set held {}
+  set keep [dict create]
+  foreach name $names {
+    dict set keep $name 1
+  }
+  foreach net [get_nets *] {
+    if {![dict exists $keep [get_full_name $net]]} {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  set_wire_rc -signal -layers $layers
+  set_wire_rc -clock -layers {M6 M7}
+  estimate_parasitics -placement
+  if {$max_wire_length > 0} {
+    repair_design -max_wire_length $max_wire_length
+  } else {
+    repair_design
+  }
+  unset_dont_touch $held
+}
+
+# The legalizer moves any placed cell, the clock tree's too, and the incremental router then routes
+# the moved cells' nets again. In the first run of this stage the legalizations after design repair
+# moved the delay buffers on slice 2's clock feed, and their new routes made the slice's clock
+# 124 ps later at SS; its input ports then missed hold by 98 ps, and 1,056 hold buffers crowded
+# the I/O column until legalization failed. The cells that drive a clock net are locked while
+# the repairs legalize.
+proc clock_drivers {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc legalize {} {
+  set locked [clock_drivers]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  move_off_slices
+  set failed [catch {detailed_placement -max_displacement {60 30}} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    write_db $::out/5_groute_failed.odb
+    error "legalization after repair failed: $message"
+  }
+  puts "legalized with [llength $locked] clock drivers locked"
+}
+
 estimate_parasitics -global_routing
-puts "[clock format [clock seconds] -format %T] design repair"
-repair_design
+set nets [electrical_violator_nets $out/5_groute_before.electrical.rpt]
+for {set round 1} {$round <= 3 && [llength $nets] > 0} {incr round} {
+  puts "[clock format [clock seconds] -format %T] design repair, round $round"
+  $slice_master setType CORE
+  global_route -start_incremental -allow_congestion -resistance_aware
+  $slice_master setType BLOCK
+  if {$round == 1} {
+    limited_design_repair $nets {M3 M4} 0
+  } else {
+    limited_design_repair $nets {M2 M3} 40
+  }
+  legalize
+  $slice_master setType CORE
+  global_route -end_incremental -allow_congestion -resistance_aware
+  $slice_master setType BLOCK
+  estimate_parasitics -global_routing
+  set nets [electrical_violator_nets $out/5_groute_design$round.electrical.rpt]
+}
+
 puts "[clock format [clock seconds] -format %T] timing repair"
+$slice_master setType CORE
 global_route -start_incremental -allow_congestion -resistance_aware
+$slice_master setType BLOCK
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_dont_use $hold_cells
-global_route -end_incremental -allow_congestion -resistance_aware
-puts "[clock format [clock seconds] -format %T] repairs done"
-move_off_slices
-detailed_placement -max_displacement {60 30}
+legalize
 check_placement -verbose
+$slice_master setType CORE
+global_route -end_incremental -allow_congestion -resistance_aware
+$slice_master setType BLOCK
+puts "[clock format [clock seconds] -format %T] repairs done"
 
 # the whole design routed again, as in the global-route stage
 pin_access

@@ -239,3 +239,63 @@ several times while it buffers the long nets that the global route made slower. 
 misses are on nets that the flow leaves to it (the clock gates' scan enables at up to 4.7 ns of
 slew). A repair limited to the nets over the limit, or the slew repaired before global routing
 with a wire model closer to the routed layers, are the next things to try; neither has run.
+
+Repair limited to the nets over the limits
+------------------------------------------
+
+``repair_design`` legalizes the whole top every few buffers when its parasitics come from the
+global route, and legalizes nothing on placement parasitics. ``flow/top_grepair.tcl`` now reads
+the electrical violators of the stored global route from the tool's own report (a line it cannot
+parse stops the stage), holds every other net with ``dont_touch``, and repairs those nets on
+placement parasitics with a wire model of the lower layers; the incremental router then routes
+the changed nets and the report is read again. Wire models read on ``4_cts`` (placement
+parasitics, scratch session), against 727 pins over the limit on the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``set_wire_rc -signal -layers``
+     - pins over the slew limit
+     - setup WNS (ps)
+     - setup TNS (ps)
+   * - M4 M7 (the flow's model up to the tree)
+     - 59
+     - +17.3
+     - 0
+   * - M3 M4
+     - 1,481
+     - -634.8
+     - -85,595.2
+   * - M2 M3
+     - 1,895
+     - -695.7
+     - -89,755.0
+
+The scan enables of the copied clock gates were already over the limit at ``4_cts`` (3.9 ns on
+``_61141__channel7/SE`` with the M4/M7 model): ``flow/top_cts.tcl`` connects each copy to its
+original's enable nets, and no design repair runs after that in the tree stage.
+
+First run of the limited repair (M3/M4 model in every round), stopped by hand after round 2::
+
+    electrical violators in 5_groute_before.electrical.rpt: 727 pins on 320 nets
+    [INFO RSZ-0038] Inserted 346 buffers in 178 nets.
+    electrical violators in 5_groute_design1.electrical.rpt: 428 pins on 122 nets
+    [INFO RSZ-0038] Inserted 7 buffers in 4 nets.
+
+The 122 nets left were within the limit on the M3/M4 model. Read on ``5_groute_before`` (scratch
+session), their global routes carried far more wire than their pins' span: ``_25988_``
+(AOI211x1, one load 56 um away) 30.6 fF and 496 ps at the driver; ``net8315`` (a BUFx16f of the
+placement stage's long-wire chain, one load 200 um away) 59.4 fF and 932 ps at the load. Later
+rounds therefore use the M2/M3 model with ``-max_wire_length 40``.
+
+Second run: the rounds took 727 pins to 428, then 4, then 2 (one net); setup repair ended at
++2.1 ps; hold repair found 867 endpoints, WNS -98.0 ps at SS on ``u_slice2/scan_in[1]``, added
+1,056 hold buffers, and the legalization after it failed (``DPL-0036``, 23 cells: hold buffers
+and input-port buffers in the I/O column). The database before hold repair, written in a scratch
+run of the same script, showed the cause: slice 2's clock pin arrived at 640.0 ps at SS against
+516.5 ps on ``5_groute_before``, and slice 5's at 559.4 against 521.2. On the feed to slice 2 the
+delay buffers ``clock_delay_192`` and ``clock_delay_193`` took 79.1 and 63.6 ps against 39.3 and
+33.2 ps; the legalizations after design repair had moved them (``clock_delay_192`` from x 57.3 to
+26.1 um), and the incremental router had routed their nets again. The stage now locks every cell
+that drives a clock net (2,198) while the repairs legalize, and writes ``5_groute_failed.odb`` if a
+legalization fails.
