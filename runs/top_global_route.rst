@@ -299,3 +299,22 @@ delay buffers ``clock_delay_192`` and ``clock_delay_193`` took 79.1 and 63.6 ps 
 26.1 um), and the incremental router had routed their nets again. The stage now locks every cell
 that drives a clock net (2,198) while the repairs legalize, and writes ``5_groute_failed.odb`` if a
 legalization fails.
+
+Third run (commit 5452f12): the rounds again took 727 pins to 428, 4 and 2; setup repair ended at
+-6.1 ps (one endpoint, ``u_apb_regs.g_status_sync[16].u_status_sync.d``, at the end of the
+channel-7 status path), and hold repair found 84 endpoints and added 84 hold buffers, ending at
++8.0 ps. The full global route after it (36 min 1 s, 40 extra iterations) left overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              560500        185042           33.01%             1 /  0 /  3
+    M6              653100        186624           28.58%             1 /  0 / 303
+    M7             4892964        993758           20.31%             1 /  0 / 21
+    Total          8601441       2198736           25.56%             4 /  1 / 332
+
+Of the 332 GCells, 321 had no capacity and a usage of 1, at x 64 to 72 um over slices 2 to 5
+(y 1,025 to 1,150 um and 500 to 700 um). The nets on them had all their pins in the 8 um channels
+beside the center band, between slices 2 and 3 (y 1,072.7 to 1,080.8 um) and between slices 4 and
+5 (y 579.4 to 587.6 um): for example ``clock_delay_110_clk`` (x 61.3 to 75.7 um, y 1,074.9 to
+1,076.8 um) and ``net9254``, a stage of a long-wire buffer chain. Those channels' horizontal
+tracks ran out, and the router spilled across the slices. The stage now keeps 95% of M4's and M6's
+tracks in the narrow channels (a region adjustment of 0.05, as M5 has everywhere) for that route.
