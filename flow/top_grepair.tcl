@@ -180,25 +180,11 @@ pin_access
 # In the first full route after repair, 321 of 332 overflowing GCells were M6 and M7 GCells of no
 # capacity over slices 2 to 5, on nets whose pins all lay in the 8 um channels beside the center
 # band (slices 2 and 3, slices 4 and 5): the channels' horizontal tracks ran out and the router
-# spilled across the slices. The upper horizontal layers keep more of their tracks in the
-# narrow channels, as M5 does everywhere.
-set slice_spans {}
-for {set s 0} {$s < 8} {incr s} {
-  set box [[$block findInst u_slice$s] getBBox]
-  lappend slice_spans [list [$box yMin] [$box yMax]]
-}
-for {set s 0} {$s < 7} {incr s} {
-  set low [lindex $slice_spans [expr {$s + 1}] 1]
-  set high [lindex $slice_spans $s 0]
-  if {$high - $low > 20 * $dbu} {
-    continue
-  }
-  set channel [list [expr {[$core xMin] / double($dbu)}] [expr {$low / double($dbu)}] \
-    [expr {[$core xMax] / double($dbu)}] [expr {$high / double($dbu)}]]
-  foreach layer {M4 M6} {
-    set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.05
-  }
-}
+# spilled across the slices. A region adjustment only lowers a GCell's capacity further, so the
+# upper horizontal layers keep more of their tracks everywhere for this route: M4 90% and M6
+# 95%, as M5 has.
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M6 0.05
 $slice_master setType CORE
 set report $out/5_groute_congestion.rpt
 file delete -force $report

@@ -316,5 +316,9 @@ Of the 332 GCells, 321 had no capacity and a usage of 1, at x 64 to 72 um over s
 beside the center band, between slices 2 and 3 (y 1,072.7 to 1,080.8 um) and between slices 4 and
 5 (y 579.4 to 587.6 um): for example ``clock_delay_110_clk`` (x 61.3 to 75.7 um, y 1,074.9 to
 1,076.8 um) and ``net9254``, a stage of a long-wire buffer chain. Those channels' horizontal
-tracks ran out, and the router spilled across the slices. The stage now keeps 95% of M4's and M6's
-tracks in the narrow channels (a region adjustment of 0.05, as M5 has everywhere) for that route.
+tracks ran out, and the router spilled across the slices. A region adjustment of 0.05 on M4 and
+M6 over the narrow channels was tried first (commit 1dacf20) and lowered the derated resources
+(M4 849,155 to 823,338, M6 653,100 to 630,105): a region adjustment reduces a GCell's capacity on
+top of the layer's own adjustment, and cannot raise it. That run was stopped. The stage now
+lowers the layer adjustments themselves for the full route after repair, to 0.1 on M4 and 0.05
+on M6.
