@@ -319,6 +319,22 @@ beside the center band, between slices 2 and 3 (y 1,072.7 to 1,080.8 um) and bet
 tracks ran out, and the router spilled across the slices. A region adjustment of 0.05 on M4 and
 M6 over the narrow channels was tried first (commit 1dacf20) and lowered the derated resources
 (M4 849,155 to 823,338, M6 653,100 to 630,105): a region adjustment reduces a GCell's capacity on
-top of the layer's own adjustment, and cannot raise it. That run was stopped. The stage now
-lowers the layer adjustments themselves for the full route after repair, to 0.1 on M4 and 0.05
-on M6.
+top of the layer's own adjustment, and cannot raise it. That run was stopped.
+
+A scratch probe routed the failed database of the third run again (4 threads), with the layer
+adjustments themselves lowered for that route, to 0.05 on M4 and 0 on M6 (derated M4 1,039,173,
+M6 847,036). It ended with no overflow after 17 extra iterations, in 9 min 41 s of global
+routing, at 1,339,423 um::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             1039173        294200           28.31%             0 /  0 /  0
+    M6              847036        176673           20.86%             0 /  0 /  0
+    Total          8985395       2109559           23.48%             0 /  0 /  0
+
+Yet the congestion report file that the same call wrote listed 332 GCells, entry for entry those of
+the third run, whose routes were stored in the database the probe had read. The stage's test of
+a non-empty report would have failed it. The stage now lowers the M4 and M6 adjustments to those
+values for the full route after repair, captures the router's output with ``tee``, and takes the
+overflow from the ``Total`` line of the router's final congestion table; a missing table or line
+fails the stage, as does any overflow. The parser was run on the third run's line (``Total ...
+4 / 1 / 332``), which it read as 332, and on the probe's, read as 0.
