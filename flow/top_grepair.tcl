@@ -215,6 +215,35 @@ if {$overflow > 0} {
   error "global route after repair leaves overflow $overflow, see $report"
 }
 
+# The full route assigns layers anew, so it undoes part of the repair made on the incremental
+# routes: on the first full route with no overflow, setup read -149.5 ps (stages of the long-wire
+# buffer chains at up to 295 ps) and 108 pins were over the slew limit. One more limited design
+# round and a timing repair run on its parasitics, inside the incremental router; in a scratch
+# run the timing repair alone took it to -17.2 ps with 3 buffers and 15 cells resized. The nets
+# that these changes touch are routed again by the incremental router, whose overflow the stage
+# does not read.
+estimate_parasitics -global_routing
+set nets [electrical_violator_nets $out/5_groute_full.electrical.rpt]
+puts "[clock format [clock seconds] -format %T] repair after the full route"
+$slice_master setType CORE
+global_route -start_incremental -allow_congestion -resistance_aware
+$slice_master setType BLOCK
+if {[llength $nets] > 0} {
+  limited_design_repair $nets {M2 M3} 40
+  legalize
+  estimate_parasitics -global_routing
+}
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+set_dont_use $hold_cells
+legalize
+check_placement -verbose
+$slice_master setType CORE
+global_route -end_incremental -allow_congestion -resistance_aware
+$slice_master setType BLOCK
+puts "[clock format [clock seconds] -format %T] repairs after the full route done"
+
 estimate_parasitics -global_routing
 report_stage $out/5_groute
 report_checks -path_delay min_max -through [get_pins u_slice*/*] -group_path_count 10 -digits 1 > $out/5_groute.slice.rpt

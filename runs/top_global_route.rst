@@ -338,3 +338,26 @@ values for the full route after repair, captures the router's output with ``tee`
 overflow from the ``Total`` line of the router's final congestion table; a missing table or line
 fails the stage, as does any overflow. The parser was run on the third run's line (``Total ...
 4 / 1 / 332``), which it read as 332, and on the probe's, read as 0.
+
+Fourth run (commit 8ce5983, 4 threads, 25 min 37 s for the stage): the design rounds took 727
+pins to 427, 4 and 2; setup repair ended at -6.1 ps and hold repair added 84 buffers; the full
+route then ended with no overflow (9 min 36 s, 17 extra iterations, 1,338,235 um)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             1039173        293759           28.27%             0 /  0 /  0
+    M6              847036        176076           20.79%             0 /  0 /  0
+    Total          8985395       2107796           23.46%             0 /  0 /  0
+    final global route overflow: 0
+
+On its parasitics setup read -149.5 ps (TNS -2,208.5 ps, 20 endpoints under 0), hold +5.7 ps,
+and 108 pins were over the slew limit. The worst paths ran from ``core_run`` to
+``u_step_scheduler.remaining[*]`` through the long-wire buffer chain that placement put in the
+channels one slice pitch apart (``wire6263`` at y 1,075 um, ``wire6262`` at 1,270 um,
+``wire6261`` at 1,466 um), whose stages took 294.6, 230.5 and 116.6 ps: the full route had
+assigned their layers anew. In a scratch session on that database, ``repair_timing -setup``
+inside the incremental router took it to -17.2 ps in about two minutes (3 buffers, 15 cells
+resized; one endpoint left, the channel-7 status path), with hold at +5.7 ps. The stage now ends
+with one more limited design round and setup and hold repair on the full route's parasitics,
+inside the incremental router. The overflow check stays on the full route: the nets that the
+last repairs touch are routed again by the incremental router, whose overflow the tool does not
+print, so it is not read.
