@@ -244,6 +244,28 @@ global_route -end_incremental -allow_congestion -resistance_aware
 $slice_master setType BLOCK
 puts "[clock format [clock seconds] -format %T] repairs after the full route done"
 
+# The incremental router's final routes of the changed nets differ from the routes that timing
+# repair saw inside it: after the repairs above, which ended at -17.3 ps inside the router, the
+# routed result read -110.4 ps, on the paths from core_run to the step scheduler's counter through
+# the new buffer chains. Setup repair is therefore run again on the routed result, up to three
+# times, while it stays under 0.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "setup after the incremental routes, pass %d: %.1f ps" $pass $wns]
+  if {$wns >= 0} {
+    break
+  }
+  $slice_master setType CORE
+  global_route -start_incremental -allow_congestion -resistance_aware
+  $slice_master setType BLOCK
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
+  legalize
+  $slice_master setType CORE
+  global_route -end_incremental -allow_congestion -resistance_aware
+  $slice_master setType BLOCK
+}
+
 estimate_parasitics -global_routing
 report_stage $out/5_groute
 report_checks -path_delay min_max -through [get_pins u_slice*/*] -group_path_count 10 -digits 1 > $out/5_groute.slice.rpt

@@ -295,6 +295,46 @@ excludes taps and macros.
      - not run
      - not read
      - `top_global_route`_
+   * - ``kv_write_scheduler`` repair limited to the nets over the limits, M3/M4 model in every round (``top-groute``, commit 5452f12's first form; stopped)
+     - c6065ec
+     - round 2 of design repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` the same, M2/M3 with 40 um wires from round 2 (second run; legalization failed after 1,056 hold buffers)
+     - c6065ec
+     - hold repair; 5_groute not written
+     - +2.1 after setup repair
+     - not read
+     - -98.0 before hold repair
+     - not read
+     - not run
+     - not read
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` clock drivers locked while legalizing (commit 5452f12; third run)
+     - c6065ec
+     - full route after repair, failed
+     - -6.1 after repair (incremental routes)
+     - not read
+     - +8.0 after repair
+     - 332
+     - not run
+     - not read
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` M4 0.05 and M6 0 for the full route (commit 8ce5983; fourth run)
+     - c6065ec
+     - 5_groute (full route, no repair after it)
+     - -149.5
+     - -2,208.5
+     - +5.7
+     - 0
+     - not run
+     - 10,483.2
+     - `top_global_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

@@ -361,3 +361,18 @@ with one more limited design round and setup and hold repair on the full route's
 inside the incremental router. The overflow check stays on the full route: the nets that the
 last repairs touch are routed again by the incremental router, whose overflow the tool does not
 print, so it is not read.
+
+Fifth run (commit e585a78, 4 threads, 26 min 39 s): the same up to the full route, again with no
+overflow (8 min 55 s of global routing) and 108 pins on 84 nets over the slew limit on it. The
+design round after it added 453 buffers on those 84 nets; inside the incremental router setup
+then read -27.4 ps, timing repair took it to -17.3 ps (1 buffer, 4 cells resized) and hold repair
+added 6 buffers. On the routes that the incremental router then gave the changed nets, setup read
+-110.4 ps (TNS -238.6 ps, four endpoints: three from ``core_run`` to
+``u_step_scheduler.remaining[*]`` and the channel-7 status path), hold +8.1 ps, and no pin was
+over an electrical limit. The worst path now ran through the 40 um pieces of the long-wire chain
+(17 stages of BUFx3 to BUFx16f between ``load_slew6264`` and ``wire6261``).
+
+A scratch session on that database ran setup repair on the routed result in a loop (repair inside
+the incremental router, legalize, route the changed nets, read again): -110.4 ps, then -32.4 ps
+after the first pass, and -32.4 ps again after the second, with one endpoint left and hold at
++8.1 ps. The stage now ends with that loop (up to three passes while setup is under 0).
