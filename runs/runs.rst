@@ -335,6 +335,26 @@ excludes taps and macros.
      - not run
      - 10,483.2
      - `top_global_route`_
+   * - ``kv_write_scheduler`` repair again after the full route (commit e585a78; fifth run)
+     - c6065ec
+     - 5_groute
+     - -110.4
+     - -238.6
+     - +8.1
+     - 0 at the full route; later incremental routes not read
+     - not run
+     - 10,533.1
+     - `top_global_route`_
+   * - ``kv_write_scheduler`` setup repair on the routed result in up to three passes (commit 20087a6; sixth run)
+     - c6065ec
+     - 5_groute
+     - -19.5
+     - -19.5
+     - +8.1
+     - 0 at the full route; later incremental routes not read
+     - not run
+     - 10,533.6
+     - `top_global_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

@@ -376,3 +376,19 @@ A scratch session on that database ran setup repair on the routed result in a lo
 the incremental router, legalize, route the changed nets, read again): -110.4 ps, then -32.4 ps
 after the first pass, and -32.4 ps again after the second, with one endpoint left and hold at
 +8.1 ps. The stage now ends with that loop (up to three passes while setup is under 0).
+
+Sixth run (commit 20087a6, 4 threads, 30 min 9 s for the stage): the same up to the repairs after
+the full route (full route with no overflow again). The loop on the routed result then read::
+
+    setup after the incremental routes, pass 1: -110.4 ps
+    setup after the incremental routes, pass 2: -19.5 ps
+    setup after the incremental routes, pass 3: -19.5 ps
+
+(the scratch session of the same loop, started from the fifth run's database, had stopped at
+-32.4 ps). ``5_groute.odb``: setup -19.5 ps on one endpoint, hold +8.1 ps, no pin over an
+electrical limit, 65,327 cells. The endpoint left is the channel-7 status path
+(``g_channel[7].token_dropped`` to ``u_apb_regs.g_status_sync[16].u_status_sync.d``), which
+crosses the strip from the south end to the north through 23 SLVT repeaters (985 ps of data
+delay) and whose launching flop is clocked 84 ps later than its capturing flop (779.6 against
+696.0 ps at SS). Repair did not move it in any pass. It lies within the -30 ps at which the
+detailed-route stage starts, and ``make top-route`` was started from this database (8 threads).

@@ -20,11 +20,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off: the slice passes its sign-off; the top has a global route and no detailed route. The figures on this page come from the runs named in the table, on the RTL of
+Not signed off: the slice passes its sign-off; the top has a global route with no overflow and no detailed route. The figures on this page come from the runs named in the table, on the RTL of
 commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
 in [runs/runs.rst](runs/runs.rst), the slice's sign-off figures from its full run on commit af87468 (the same figures as the
-run on the flow of commit ccd0504), and the top's global-route figures from its run on commit
-858759d.
+run on the flow of commit ccd0504), and the top's global-route figures from its runs on commits
+858759d (before repair) and 20087a6 (after repair).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2) from its routed run; `kv_write_scheduler`
 117.612 x 1,672.380 um (196,692 um2) from its floorplan, not yet routed.
@@ -43,7 +43,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 - The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). On a new machine `make slice` rebuilt it from commit af87468 and the same full run passed again with the same figures. The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
-- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)): with the kit's hold buffers freed for hold repair, +14.5 ps setup and -1.0 ps hold. It has no detailed route. Its global route, resistance-aware and with obstructions on the slices' east strips, leaves no overflow, at -34.6 ps setup and -1.9 ps hold before repair (without resistance-aware layer assignment the same route read -262.8 ps and -62.1 ps). The repair after it and the second global route (`flow/top_grepair.tcl`) have not finished a run: timing repair takes under two minutes, but `repair_design`, which buffers the long nets that the route made slower (727 pins over the slew limit, up to 4.7 ns on the clock gates' scan enables), took over 37 minutes in every form tried ([runs/top_global_route.rst](runs/top_global_route.rst)). The top is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner.
+- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)): with the kit's hold buffers freed for hold repair, +14.5 ps setup and -1.0 ps hold. It has no detailed route. Its global route, resistance-aware and with obstructions on the slices' east strips, leaves no overflow, at -34.6 ps setup and -1.9 ps hold before repair. The repair stage after it (`flow/top_grepair.tcl`, [runs/top_global_route.rst](runs/top_global_route.rst)) now finishes in under half an hour: design repair limited to the nets over the electrical limits on placement parasitics (727 pins over the slew limit to 2 in three rounds, where `repair_design` on global-route parasitics had run over 37 minutes), the clock drivers locked while legalizing, setup and hold repair inside the incremental router, a full route with no overflow (M4 and M6 adjustments lowered to 0.05 and 0 for it), and repair again on its parasitics. On commit 20087a6's run (30 min) it ends at -19.5 ps setup on one endpoint (the status path from channel 7 to the APB registers, which crosses the strip and starts 84 ps later on the clock than it ends), +8.1 ps hold and no pin over an electrical limit, within the -30 ps at which the detailed-route stage starts; the nets that the last repairs touch are routed by the incremental router, whose overflow is not read. The top's detailed route was started from it and had not ended when this page was written. The top is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner.
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
@@ -54,8 +54,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair | `kv_slice` 8_final, `kv_write_scheduler` 4_cts and 5_groute_before ([runs/runs.rst](runs/runs.rst)) |
-| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair | same |
+| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
+| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
