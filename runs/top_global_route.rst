@@ -392,3 +392,22 @@ crosses the strip from the south end to the north through 23 SLVT repeaters (985
 delay) and whose launching flop is clocked 84 ps later than its capturing flop (779.6 against
 696.0 ps at SS). Repair did not move it in any pass. It lies within the -30 ps at which the
 detailed-route stage starts, and ``make top-route`` was started from this database (8 threads).
+
+Detailed route started
+----------------------
+
+``make top-route`` (8 threads) was started from the sixth run's ``5_groute.odb``. Its first
+iteration took 25 min 33 s and ended with 43,062 violations on 1,221,268 um of wire (the slice's
+first iteration: 8,056 in 12 min)::
+
+    [INFO DRT-0199]   Number of violations = 43062.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    965      0    811      0    383      0    869      0
+    EOL                  0   1113      0    622      0    625      0    313      0    149      0    204
+    Metal Spacing       95    562      0   1770      0    553      0    637      0   1035      0    401
+    Short                0   1510    150   1566     78   1418    158    969    116   1637     88    531
+    eolKeepOut           0   6480      0   1866      0   3487      0   1550      0   1027      0    639
+
+The second iteration stood at 24,575 violations at 70% after about 21 minutes when this record
+was written. The run was stopped there with the session, so the top has no routed database yet;
+the next run of ``make top-route`` starts again from ``5_groute.odb``.
