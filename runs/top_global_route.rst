@@ -408,6 +408,6 @@ first iteration: 8,056 in 12 min)::
     Short                0   1510    150   1566     78   1418    158    969    116   1637     88    531
     eolKeepOut           0   6480      0   1866      0   3487      0   1550      0   1027      0    639
 
-The second iteration stood at 24,575 violations at 70% after about 21 minutes when this record
-was written. The run was stopped there with the session, so the top has no routed database yet;
-the next run of ``make top-route`` starts again from ``5_groute.odb``.
+The second iteration ended with 18,067 violations in 33 min 12 s, and the third began at 17,990 at
+10%. The run was stopped there with the session, so the top has no routed database yet; the next
+run of ``make top-route`` starts again from ``5_groute.odb``.

@@ -43,7 +43,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 - The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). On a new machine `make slice` rebuilt it from commit af87468 and the same full run passed again with the same figures. The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
-- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)): with the kit's hold buffers freed for hold repair, +14.5 ps setup and -1.0 ps hold. It has no detailed route. Its global route, resistance-aware and with obstructions on the slices' east strips, leaves no overflow, at -34.6 ps setup and -1.9 ps hold before repair. The repair stage after it (`flow/top_grepair.tcl`, [runs/top_global_route.rst](runs/top_global_route.rst)) now finishes in under half an hour: design repair limited to the nets over the electrical limits on placement parasitics (727 pins over the slew limit to 2 in three rounds, where `repair_design` on global-route parasitics had run over 37 minutes), the clock drivers locked while legalizing, setup and hold repair inside the incremental router, a full route with no overflow (M4 and M6 adjustments lowered to 0.05 and 0 for it), and repair again on its parasitics. On commit 20087a6's run (30 min) it ends at -19.5 ps setup on one endpoint (the status path from channel 7 to the APB registers, which crosses the strip and starts 84 ps later on the clock than it ends), +8.1 ps hold and no pin over an electrical limit, within the -30 ps at which the detailed-route stage starts; the nets that the last repairs touch are routed by the incremental router, whose overflow is not read. The top's detailed route was started from it (8 threads): its first iteration ended with 43,062 violations in 25.5 minutes, and the run was stopped in its second iteration, so the top has no routed database, GDS or sign-off run yet. Still open at the top as well: the tree stage connects each copied clock gate to its original's enable nets and runs no design repair after that, so the scan enables of the copies reach the global route at up to 4.7 ns of slew and are repaired only there. The top is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner.
+- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)): with the kit's hold buffers freed for hold repair, +14.5 ps setup and -1.0 ps hold. It has no detailed route. Its global route, resistance-aware and with obstructions on the slices' east strips, leaves no overflow, at -34.6 ps setup and -1.9 ps hold before repair. The repair stage after it (`flow/top_grepair.tcl`, [runs/top_global_route.rst](runs/top_global_route.rst)) now finishes in under half an hour: design repair limited to the nets over the electrical limits on placement parasitics (727 pins over the slew limit to 2 in three rounds, where `repair_design` on global-route parasitics had run over 37 minutes), the clock drivers locked while legalizing, setup and hold repair inside the incremental router, a full route with no overflow (M4 and M6 adjustments lowered to 0.05 and 0 for it), and repair again on its parasitics. On commit 20087a6's run (30 min) it ends at -19.5 ps setup on one endpoint (the status path from channel 7 to the APB registers, which crosses the strip and starts 84 ps later on the clock than it ends), +8.1 ps hold and no pin over an electrical limit, within the -30 ps at which the detailed-route stage starts; the nets that the last repairs touch are routed by the incremental router, whose overflow is not read. The top's detailed route was started from it (8 threads): its first iteration ended with 43,062 violations in 25.5 minutes, its second with 18,067 in 33 minutes, and the run was stopped in its third, so the top has no routed database, GDS or sign-off run yet. Still open at the top as well: the tree stage connects each copied clock gate to its original's enable nets and runs no design repair after that, so the scan enables of the copies reach the global route at up to 4.7 ns of slew and are repaired only there. The top is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner.
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
