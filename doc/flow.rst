@@ -321,6 +321,9 @@ with the same settings, and the stage fails on any overflow (``runs/top_global_r
 
 From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
 than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a
-session of its own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO does,
-and ``top-finish`` adds fill, writes the final netlist, DEF and SPEF, and reports timing at both
+session of its own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO does
+(``6_eco_hold.odb``). ``flow/top_eco_setup.tcl`` then takes each path under 2 ps of setup slack
+and makes its cells, the launching flop included and the capturing flop left out, one flavour
+faster, reads the parasitics again, and undoes each swap that leaves a hold slack under 3 ps at
+the cell; up to three rounds, listed in ``6_eco.setup_swaps``. ``top-finish`` adds fill, writes the final netlist, DEF and SPEF, and reports timing at both
 corners from ``6_eco.odb``.
