@@ -58,8 +58,8 @@ TOP_ROUTE_THREADS := 8
 top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
-	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl,\
-	  $(TOP_RUN) $(OPENROAD) flow/top_cts.tcl)
+	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl \
+	  flow/top_cts_repair.tcl,$(TOP_RUN) sh -c '$(OPENROAD) flow/top_cts.tcl && $(OPENROAD) flow/top_cts_repair.tcl')
 
 # global route, written before repair, then repair and a second global route
 top-groute: top-cts

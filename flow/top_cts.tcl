@@ -373,39 +373,3 @@ dict for {name value} $final {
 }
 puts "clock delay buffers: $padded"
 write_db $out/4_cts_tree.odb
-
-# clock arrival at each slice's flops against the top's own
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-estimate_parasitics -placement
-report_clock_latency -clock clk -include_internal_latency -digits 1 > $out/4_cts.latency.rpt
-report_clock_skew -setup
-report_clock_skew -hold
-
-# setup binds at the slow corner, hold at both
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 100
-
-# Hold repair with BUFx2 alone left 3,000 ingress pins 40 ps short at the fast corner, so the
-# kit's hold buffers, which the platform bars, are freed for it.
-set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-set_dont_use $hold_cells
-move_off_slices
-detailed_placement -max_displacement {60 30}
-
-# legalizing the hold buffers lengthens the clock-gate enable broadcast, which is repaired
-# again without removing any buffer
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
-move_off_slices
-detailed_placement -max_displacement {60 30}
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage $out/4_cts
-report_checks -path_delay min_max -through [get_pins u_slice*/*] -group_path_count 10 -digits 1 > $out/4_cts.slice.rpt
-write_db $out/4_cts.odb

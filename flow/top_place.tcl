@@ -28,34 +28,108 @@ set_wire_rc -signal -layers {M4 M7}
 # run, and the repairs after it buffer the long wires; congestion is judged at global routing
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# scan chains: four clk chains and the pclk chain of the top's own flops
-stitch_scan_chains clk {32 33 34 35}
-stitch_scan_chains pclk {36}
-
-# a chain that ends on the first stage of a synchronizer fails the crossing check, because that
-# stage then drives a port, so the nearest other flop moves behind the synchronizer stages
-proc end_chain_off_synchronizer {port_name} {
-  set port [[ord::get_db_block] findBTerm $port_name]
-  set port_net [$port getNet]
-  set last [[$port_net getFirstOutput] getInst]
-  set first $last
-  set flop $last
-  while {[string match *.meta* [$flop getName]]} {
-    set first $flop
-    set driver [[[$flop findITerm SI] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "$port_name: the chain holds synchronizer stages only"
+# Scan chains: four clk chains and the pclk chain of the top's own flops. Stitched by location
+# alone (flow/scan.tcl), neighbouring flops of a chain often hang on different clock gates, whose
+# branches share only the region's tap, and the derates on the rest made 8,519 of the 12,097
+# hold buffers of the earlier run end on scan inputs. Here a chain walks all flops of one clock
+# net in one region of the tree stage (north band, center band, channels) before it moves on, so
+# that consecutive flops mostly share a gate and the shift path's hold is met without buffers.
+proc stitch_scan_chains_by_gate {clock chains} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [expr {round(4.32 * $dbu)}]
+  # region boundaries: the gaps between the slices, as the tree stage draws them
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
     }
-    set flop [$driver getInst]
   }
-  if {$flop eq $last} {
-    return
+  set edges [lsort -integer $edges]
+  set groups [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # the region is the gap nearest to the flop: a flop beside a slice goes to the nearer end
+    set region 0
+    set best -1
+    for {set i 0} {$i <= [llength $edges]} {incr i 2} {
+      set low [expr {$i == 0 ? -1 << 40 : [lindex $edges [expr {$i - 1}]]}]
+      set high [expr {$i == [llength $edges] ? 1 << 40 : [lindex $edges $i]}]
+      set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set region $i
+      }
+    }
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [list $region [$net getName]] [list $inst $x $y]
   }
-  [$first findITerm SI] connect [[$flop findITerm SI] getNet]
-  [$flop findITerm SI] connect $port_net
-  $port disconnect
-  $port connect [[$flop findITerm QN] getNet]
+  # groups north to south by region, and within a region by the centre of their flops
+  set keyed {}
+  dict for {key flops} $groups {
+    set sum_y 0
+    set sum_x 0
+    foreach flop $flops {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    set n [llength $flops]
+    set row [expr {($sum_y / $n) / $strip}]
+    lappend keyed [list $flops [lindex $key 0] [expr {-$row}] [expr {$row % 2 ? -$sum_x / $n : $sum_x / $n}]]
+  }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -decreasing -index 1 $keyed]
+  # each group is walked in strips of alternating direction, as by location
+  set order {}
+  foreach group $keyed {
+    set walk {}
+    foreach flop [lindex $group 0] {
+      lassign $flop inst x y
+      set row [expr {-$y / $strip}]
+      lappend walk [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    }
+    set walk [lsort -integer -index 1 $walk]
+    foreach item [lsort -integer -index 2 $walk] {
+      lappend order [lindex $item 0]
+    }
+  }
+  puts "scan on $clock: [llength $order] flops in [llength $keyed] clock-net and region groups"
+
+  set per_chain [expr {int(ceil([llength $order] / double([llength $chains])))}]
+  foreach chain $chains {
+    set first [expr {[lsearch $chains $chain] * $per_chain}]
+    set members [lrange $order $first [expr {$first + $per_chain - 1}]]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+      odb::dbNet_destroy $tied
+    }
+    puts "scan chain $chain on $clock: [llength $members] flops"
+  }
 }
+stitch_scan_chains_by_gate clk {32 33 34 35}
+stitch_scan_chains_by_gate pclk {36}
+
 foreach chain {32 33 34 35 36} {
   end_chain_off_synchronizer "scan_out\[$chain\]"
 }
