@@ -2,10 +2,11 @@ CHECKS_DIR := build/checks
 
 .PHONY: scan-check scan-check-level scan-check-fault xcheck xcheck-rtl xcheck-fault
 
-# scan shift through every chain of a placed database, then once through a broken chain
+# scan shift through every chain of a placed database (the top's after its tree, where its chains are
+# stitched again leaf by leaf), then once through a broken chain
 LEVEL ?= kv_slice
 SCAN_ODB_kv_slice := $(SLICE_DIR)/3_gplace.odb
-SCAN_ODB_kv_write_scheduler := $(TOP_DIR)/3_place.odb
+SCAN_ODB_kv_write_scheduler := $(TOP_DIR)/4_cts.odb
 ODB ?= $(SCAN_ODB_$(LEVEL))
 SLICE_ODB ?= $(if $(filter kv_write_scheduler,$(LEVEL)),$(SLICE_DIR)/4_place.odb)
 SCAN_RUN := env PLATFORM_DIR=$(PLATFORM_DIR) tests/scan/scan_check.sh

@@ -22,7 +22,13 @@ if [ "$renamed" -gt 0 ]; then
 fi
 
 PLATFORM_DIR=$PLATFORM_DIR MODELS=$out/cells.v yosys -q -l "$out/models.log" -c "$here/cell_models.tcl"
-models="$out/cells.v $here/ICGx1_ASAP7_75t_R.v $here/fakeram_256x64.v $here/fakeram7_256x32.v"
+# every clock gate of the netlists gets the ICGx1 model under its own name, since the tree stage
+# makes them stronger (ICGx4) and the function is the same
+for icg in $(grep -ho '^ *ICG[A-Za-z0-9_]*' $netlists | sort -u); do
+  [ "$icg" = ICGx1_ASAP7_75t_R ] && continue
+  sed "s/^module ICGx1_ASAP7_75t_R /module $icg /" "$here/ICGx1_ASAP7_75t_R.v"
+done > "$out/clock_gates.v"
+models="$out/cells.v $here/ICGx1_ASAP7_75t_R.v $out/clock_gates.v $here/fakeram_256x64.v $here/fakeram7_256x32.v"
 
 python3 "$here/scan_chains.py" prepare --out "$out" --top "$level" --netlist $netlists --models $models $abstract
 
