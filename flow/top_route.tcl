@@ -17,8 +17,10 @@ if {$wns < -30} {
   error [format "global route leaves %.1f ps of setup slack, too far to route" $wns]
 }
 
+# the marker file is written every fourth iteration as well, so that a run stopped before its
+# end still shows where its violations lie
 detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_route_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
 write_db $out/6_route.odb
 
 define_process_corner -ext_model_index 0 X
