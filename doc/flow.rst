@@ -145,6 +145,20 @@ placement the flops are split by height into four equal bands, and each band is 
 um strips of alternating direction from ``scan_in[k]`` to ``scan_out[k]``. The tie that the RTL
 puts on ``scan_out`` is removed. ``SDFH`` has only ``QN``, so each stage of a chain inverts.
 
+The top's own chains (``scan_in[32:36]``) follow its clock tree. After global placement each
+chain walks all flops of one clock net (a clock gate's output) in one region of the strip before
+it moves on (``stitch_scan_chains_by_gate`` in ``flow/top_place.tcl``). After the tree they are
+stitched again leaf by leaf (``restitch_scan_by_leaf`` in ``flow/top_common.tcl``, run by
+``flow/top_cts_repair.tcl``): every flop on one leaf net, walked by location, then the next
+leaf, the leaves taken in 4.32 um strips of alternating direction; a chain that would end on a
+synchronizer's first stage ends on its last other flop; port buffers stay at both ends, the
+buffers left without loads go, and ``repair_design`` buffers the new nets. Consecutive flops then
+share their clock path but at the leaf boundaries, so the shift paths need hold buffers only
+there: on the same placement the tree stage's hold buffers fell from 12,007 (8,519 of them on
+scan inputs) to 4,665 (1,027), ``runs/top_detailed_route.rst``. ``repair_design`` crashed with
+signal 11 in the session that had built the tree and ran through on the tree read from its
+database, so the tree stage is two sessions (``flow/top_cts.tcl``, ``flow/top_cts_repair.tcl``).
+
 
 Placement
 ---------
