@@ -21,8 +21,10 @@ run by make:
    * - ``make scan-check LEVEL=kv_slice ODB=build/kv_slice/3_gplace.odb``
      - ``SCAN CHECK PASS`` or ``FAIL``, then the broken-chain case, which must fail
    * - ``make scan-check LEVEL=kv_write_scheduler``
-     - the same for the top (``build/kv_write_scheduler/3_place.odb``), after the slice of
-       ``SLICE_ODB`` (default ``build/kv_slice/4_place.odb``)
+     - the same for the top (``build/kv_write_scheduler/4_cts.odb``, after its tree, where its
+       chains are stitched again leaf by leaf), after the slice of ``SLICE_ODB`` (default
+       ``build/kv_slice/4_place.odb``). On the tree stage of commit 205502c's flow (run C of
+       ``runs/top_detailed_route.rst``): 37 chains pass, 86,893 scan flops, every one in a chain
    * - ``make xcheck``
      - ``XCHECK PASS`` or ``FAIL``, then the case without a reset, which must fail
    * - ``make flat-timing``

@@ -355,6 +355,56 @@ excludes taps and macros.
      - not run
      - 10,533.6
      - `top_global_route`_
+   * - ``kv_write_scheduler`` detailed route of the sixth run's global route (commit 20087a6; stopped in iteration 14 after 3 h 12 min)
+     - c6065ec
+     - 6_route, not finished
+     - not read
+     - not read
+     - not read
+     - 0 at the global route
+     - 2,099 after iteration 13
+     - 10,533.6
+     - `top_detailed_route`_
+   * - ``kv_write_scheduler`` scan chains stitched by clock gate after placement (run B, build folder of its own)
+     - c6065ec
+     - 5_groute_before (failed on overflow)
+     - +14.8 at 4_cts
+     - 0.0 at 4_cts
+     - -0.5 at 4_cts
+     - 4 after 40 extra iterations
+     - not run
+     - 9,742.4 at 4_cts
+     - `top_detailed_route`_
+   * - ``kv_write_scheduler`` chains also stitched again leaf by leaf after the tree (commit 205502c; run C, build folder of its own), tree stage
+     - c6065ec
+     - 4_cts
+     - +14.1
+     - 0.0
+     - +6.2
+     - not run
+     - not run
+     - 9,614.9
+     - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run C, global route before repair
+     - c6065ec
+     - 5_groute_before
+     - -26.2
+     - -181.1
+     - +8.2
+     - 0
+     - 32,968 after the first iteration of a scratch detailed route
+     - not read
+     - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run C, after the repair stage
+     - c6065ec
+     - 5_groute
+     - -6.8
+     - -9.9
+     - +9.6
+     - 0 at the full route; later incremental routes not read
+     - not run
+     - 9,769.3
+     - `top_detailed_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -365,3 +415,4 @@ excludes taps and macros.
 .. _top_clock_tree: top_clock_tree.rst
 .. _kv_slice_signoff: kv_slice_signoff.rst
 .. _top_global_route: top_global_route.rst
+.. _top_detailed_route: top_detailed_route.rst

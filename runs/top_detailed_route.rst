@@ -141,3 +141,33 @@ chains change there).
 B's global route before repair ended with an overflow of 4 after 40 extra iterations (where the
 previous layout had needed 30 for none), on GCells of zero capacity beside slices 2 and 3, with
 18,230 um more wire than the previous layout; C supersedes it.
+
+C's global route before repair (``5_groute_before``, 4 threads, 18 min 54 s for the stage): no
+overflow after 18 extra iterations (the previous layout needed 30), 1,345,047 um of wire
+(1,347,181), setup -26.2 ps (TNS -181.1 ps) and hold +8.2 ps against -34.6 ps (TNS -283.3 ps)
+and -1.9 ps, 56,866 cells against 64,166, and 540 lines in the electrical violator report
+against 733.
+
+A scratch detailed route of that database before repair (8 threads, iterations 0 and 1 only)
+ended its first iteration with 32,968 violations in 23 min 8 s, where the previous layout's
+route, started after its repair stage, had 43,062 in 28 min::
+
+    [INFO DRT-0199]   Number of violations = 32968.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    684      0    558      0    163      0    278      0
+    EOL                  0      0   1006      0    513      0    478      0    209      0     47      0     53
+    Metal Spacing      104      0    504      0   1673      0    412      0    488      0    736      0    106
+    Recheck             16      0   3657      0   2716      0    943      0    465      0    186      0     26
+    Short                0      1   1334    126   1287     70    766    119    704     76    530     38    232
+    eolKeepOut           0      0   6195      0   1549      0   2371      0    969      0    412      0    168
+
+The two routes did not start from the same stage, so the comparison is indicative only.
+
+C's repair stage (``5_groute``, ``flow/top_grepair.tcl`` unchanged, 25 min 52 s): electrical
+violators 537 pins on 273 nets on the global route, then 355, 2 and 2 pins after the three
+design rounds; the full route again without overflow, 132 pins on 92 nets over a limit on its
+parasitics; setup on the incremental routes -141.0, -6.8 and -6.8 ps over the three passes of
+the setup loop. ``5_groute.odb``: setup -6.8 ps (TNS -9.9 ps), hold +9.6 ps, 57,876 cells
+(9,769.3 um2) against 65,327 (10,533.6 um2), and one pin over the slew limit
+(``wire15998/A``, 448.2 ps against 320 ps) that the previous layout did not have. The detailed
+route of this database has not been run.

@@ -20,11 +20,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off: the slice passes its sign-off; the top has a global route with no overflow and no detailed route. The figures on this page come from the runs named in the table, on the RTL of
+Not signed off: the slice passes its sign-off; the top's detailed route has not converged, and its flow was changed at commit 205502c so that its scan chains follow the clock tree (the top is laid out to global route on it, not further). The figures on this page come from the runs named in the table, on the RTL of
 commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
 in [runs/runs.rst](runs/runs.rst), the slice's sign-off figures from its full run on commit af87468 (the same figures as the
-run on the flow of commit ccd0504), and the top's global-route figures from its runs on commits
-858759d (before repair) and 20087a6 (after repair).
+run on the flow of commit ccd0504), the top's global-route figures from its runs on commits
+858759d (before repair) and 20087a6 (after repair), its detailed-route figures from the run of
+commit 20087a6's global route, and the figures of the top's new flow from its run on commit
+205502c ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2) from its routed run; `kv_write_scheduler`
 117.612 x 1,672.380 um (196,692 um2) from its floorplan, not yet routed.
@@ -43,7 +45,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 - The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). On a new machine `make slice` rebuilt it from commit af87468 and the same full run passed again with the same figures. The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
-- The top has its clock tree ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)): with the kit's hold buffers freed for hold repair, +14.5 ps setup and -1.0 ps hold. It has no detailed route. Its global route, resistance-aware and with obstructions on the slices' east strips, leaves no overflow, at -34.6 ps setup and -1.9 ps hold before repair. The repair stage after it (`flow/top_grepair.tcl`, [runs/top_global_route.rst](runs/top_global_route.rst)) now finishes in under half an hour: design repair limited to the nets over the electrical limits on placement parasitics (727 pins over the slew limit to 2 in three rounds, where `repair_design` on global-route parasitics had run over 37 minutes), the clock drivers locked while legalizing, setup and hold repair inside the incremental router, a full route with no overflow (M4 and M6 adjustments lowered to 0.05 and 0 for it), and repair again on its parasitics. On commit 20087a6's run (30 min) it ends at -19.5 ps setup on one endpoint (the status path from channel 7 to the APB registers, which crosses the strip and starts 84 ps later on the clock than it ends), +8.1 ps hold and no pin over an electrical limit, within the -30 ps at which the detailed-route stage starts; the nets that the last repairs touch are routed by the incremental router, whose overflow is not read. The top's detailed route was started from it (8 threads): its first iteration ended with 43,062 violations in 25.5 minutes, its second with 18,067 in 33 minutes, and the run was stopped in its third, so the top has no routed database, GDS or sign-off run yet. Still open at the top as well: the tree stage connects each copied clock gate to its original's enable nets and runs no design repair after that, so the scan enables of the copies reach the global route at up to 4.7 ns of slew and are repaired only there. The top is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner.
+- The top is not routed. The layout of commit 20087a6's flow reached a global route with no overflow (-19.5 ps setup on one endpoint, +8.1 ps hold after repair, [runs/top_global_route.rst](runs/top_global_route.rst)), but its detailed route (8 threads) did not converge: 43,062 violations after the first iteration, 2,099 after the fourteenth, 3 h 12 min in, each iteration then removing 6 to 22% in 9 to 17 minutes, so it was stopped ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)). Its center band held 65% cell area on average and up to 94% in 10 um bins, and 12,097 of its 65,327 cells were the kit's hold buffers, 8,519 of them on scan inputs: the chains had been stitched by location with no regard to the clock tree, so neighbouring flops often sat on different branches. From commit 205502c the top's chains follow the tree (by clock gate after placement, leaf by leaf after the tree, then `repair_design` on the new nets and on the copied clock gates' enables, which had reached the global route at up to 4.7 ns of slew). On the same placement that tree stage ends with 4,665 hold buffers (1,027 on scan inputs), 56,858 cells, +14.1 ps setup and +6.2 ps hold, and its global route before repair needs 18 extra iterations (against 30) for no overflow, at -26.2 ps setup and +8.2 ps hold (against -34.6 and -1.9 ps), and after the repair stage -6.8 ps setup (TNS -9.9 ps) and +9.6 ps hold with 57,876 cells against 65,327 and one pin over the slew limit (run C, in a build folder of its own on the flow of commit 205502c). A scratch detailed route of its global route before repair ended the first iteration with 32,968 violations in 23 minutes, against 43,062 in 28 minutes for the previous layout after its repair. The top's detailed route on this flow has not been run; `make top-route` rebuilds the top from placement. The top has no routed database, GDS or sign-off run. It is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner. The ECO stage now also repairs setup by threshold-voltage swaps (`flow/top_eco_setup.tcl`; tried on the routed slice only).
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
@@ -54,8 +56,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
-| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair | same |
+| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top (commit 20087a6's flow) +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair; top on commit 205502c's flow +14.1, -26.2 and -6.8 ps at the same stages | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
+| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair; on commit 205502c's flow +6.2, +8.2 and +9.6 ps | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
