@@ -300,6 +300,13 @@ latest of them, in three rounds, the later ones at the delay that each chain has
 then repaired as in the slice, and buffers that repair places over a slice are moved to the nearer
 channel before legalization.
 
+The top's pins other than ingress and scan (which stand level with the slice pins they feed) are
+placed by ``place_pins`` on M4 and M6 with at least two tracks between neighbours, as the slice's
+are. With one track, the 632 M4 and 600 M6 east pins (``wr_*``, ``ack_*``) sat on consecutive
+tracks over 30.3 and 38.3 um of the band's 110 um; after the first iterations of the detailed
+route a third of its violations lay within 6 um of that stretch of the edge and most of the rest
+in the write-port logic behind it (``runs/top_detailed_route.rst``).
+
 The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
 since it is the only layer over the slices), detailed route, fill and extraction. The top's
 GDS takes each slice's cell from the slice's own GDS.

@@ -263,7 +263,10 @@ set_io_pin_constraint -region left:$band_low-$band_high \
   -pin_names [get_ports {gather_* clk rst_n scan_en scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 set_io_pin_constraint -region right:$band_low-$band_high -pin_names [get_ports {wr_* ack_*}]
 set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* pclk presetn scan_in[36] scan_out[36]}]
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Pins on every track were packed into a 30 um stretch of the east edge, where the detailed router
+# could not reach them and the write-port logic piled up behind them, so every pin keeps a free
+# track to its neighbours, as the slice's do.
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # power grid
 # M1 and M2 rails feed M7 straps directly, M7 meets the slices' M6 pins, and M8 and M9 carry the
