@@ -405,6 +405,36 @@ excludes taps and macros.
      - not run
      - 9,769.3
      - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run C, detailed route (stopped in iteration 15)
+     - c6065ec
+     - 6_route, no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 42,441 after iteration 0, 1,861 after 12 (1,290 in the east pin field), 1,496 after 14
+     - 9,769.3
+     - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run D, east pins spread evenly (not adopted)
+     - c6065ec
+     - 5_groute_before, failed
+     - not read
+     - not read
+     - -29.9 after the tree
+     - 9 after 40 extra iterations
+     - not run
+     - 9,550.6 after the tree
+     - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run E, east pins two tracks apart (commit b54b6d5)
+     - c6065ec
+     - 5_groute
+     - +12.7
+     - 0.0
+     - +8.2
+     - 0
+     - 38,364 after iteration 0
+     - 9,700.1
+     - `top_detailed_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

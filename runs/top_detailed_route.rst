@@ -171,3 +171,182 @@ the setup loop. ``5_groute.odb``: setup -6.8 ps (TNS -9.9 ps), hold +9.6 ps, 57,
 (9,769.3 um2) against 65,327 (10,533.6 um2), and one pin over the slew limit
 (``wire15998/A``, 448.2 ps against 320 ps) that the previous layout did not have. The detailed
 route of this database has not been run.
+
+Detailed route of run C
+-----------------------
+
+``make top-route TOP_DIR=build/kv_top_c`` (8 threads, commit 84ecabe's flow) routed C's
+``5_groute.odb``. Violations at the end of each iteration, with its wall time and the threads
+busy (processor time over wall time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+     - Threads busy
+   * - 0
+     - 42,441
+     - 24.2
+     - 7.7
+   * - 1
+     - 18,306
+     - 26.4
+     - 7.6
+   * - 2
+     - 17,729
+     - 10.7
+     - 6.9
+   * - 3
+     - 7,902
+     - 10.8
+     - 5.6
+   * - 4
+     - 6,194
+     - 6.8
+     - 5.1
+   * - 5
+     - 4,954
+     - 6.2
+     - 4.9
+   * - 6
+     - 4,270
+     - 5.4
+     - 4.4
+   * - 7
+     - 3,842
+     - 5.8
+     - 3.6
+   * - 8
+     - 3,711
+     - 4.9
+     - 4.2
+   * - 9
+     - 3,242
+     - 8.5
+     - 2.6
+   * - 10
+     - 2,347
+     - 10.2
+     - 2.5
+   * - 11
+     - 2,006
+     - 6.5
+     - 3.2
+   * - 12
+     - 1,861
+     - 9.3
+     - 2.7
+   * - 13
+     - 1,754
+     - 12.3
+     - 2.3
+   * - 14
+     - 1,496
+     - 30.7
+     - 1.6
+
+Each iteration ran ahead of the previous layout's (2,234 against 1,861 at iteration 12), but
+iteration 14 took 31 minutes on 1.6 threads, and the run was stopped in iteration 15 after
+3 h 20 min, with no routed database.
+
+The marker files that the stage now writes every fourth iteration place the violations (10 um
+bins; the die is 117.6 um wide and the center band spans y = 774.9 to 885.3 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Within 7.6 um of the east edge (x > 110 um)
+     - x = 60 to 90 um
+     - y = 800 to 860 um
+   * - 4
+     - 6,194
+     - 2,134
+     - 3,782
+     - 6,118
+   * - 12
+     - 1,861
+     - 1,290
+     - 549
+     - 1,846
+
+At iteration 12, 69% of what was left sat in the east pin field, shorts and end-of-line
+keep-outs on M3 to M5 between nets such as ``wr_data[328]`` and ``wr_tag[31]`` and their
+neighbours. The scratch route of C's database before repair (above) showed the same at its
+iteration 2: 3,594 of 13,020 violations at x = 112 to 118 um, and the band's worst 10 um bins
+at y = 810 to 840 um and x = 50 to 90 um.
+
+The east pins
+-------------
+
+The pins of C's tree-stage database, read with ``odb``: ``place_pins -min_distance 1
+-min_distance_in_tracks`` had put the 632 M4 east pins (``wr_*``, ``ack_*``) on 632 consecutive
+M4 tracks (0.048 um apart) from y = 823.4 to 853.7 um, and the 600 M6 pins on consecutive M6
+tracks (0.064 um) from 815.3 to 853.6 um, in the middle of the band's 110 um. No via from M3 or M5
+can reach a pin with a pin on the track beside it without an end-of-line or spacing conflict, and
+the write-port registers and buffers that the placer drew toward the pins made the band's worst
+bins the ones behind that stretch.
+
+Two floorplans, each run from the same synthesis through the repair stage at 4 threads:
+
+* D: the east pins of each layer were taken in their order and set evenly over the band (3.51
+  M4 tracks and 2.77 M6 tracks apart). The tree stage left hold at -29.9 ps (ingress pins of
+  slice 2, whose clock gate stood 17 um from its feed buffer against 7 um in C; 850 endpoints
+  under 0 at the fast corner, where the stage's hold repair had reported +15 ps; not traced
+  further), and the global route ended with an overflow of 9 after 40 extra
+  iterations, on GCells of zero horizontal capacity over slices 2 and 3 at x = 68 to 70 um, each
+  used by one net of the channel 3 and channel 2 broadcasts of ``scale_base`` and
+  ``step_budget`` and by the ``gather_query_page[1]`` feed. Not adopted; the cause of the
+  overflow was not found.
+* E: ``-min_distance 2 -min_distance_in_tracks``, the slice's own setting (commit b54b6d5): the
+  M4 pins now lie two tracks apart over 60.6 um (812.3 to 872.9 um) and the M6 pins over 76.7 um
+  (802.5 to 879.2 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - C cells
+     - C setup ps
+     - C hold ps
+     - E cells
+     - E setup ps
+     - E hold ps
+   * - 4_cts
+     - 56,858
+     - +14.1
+     - +6.2
+     - 56,060
+     - +18.7
+     - +12.4
+   * - 5_groute_before
+     - 56,866
+     - -26.2 (TNS -181.1)
+     - +8.2
+     - 56,068
+     - -36.3 (TNS -154.1)
+     - +5.9
+   * - 5_groute
+     - 57,876
+     - -6.8 (TNS -9.9)
+     - +9.6
+     - 57,073
+     - +12.7
+     - +8.2
+
+E's global route needed 17 extra iterations for no overflow (C 18), with 1,331,729 um of wire
+(1,345,047), and its repair stage left no pin over a slew, capacitance or fanout limit (C one).
+E's detailed route (8 threads) ended its first iteration with 38,364 violations in about 26
+minutes, against C's 42,441::
+
+    [INFO DRT-0199]   Number of violations = 38364.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    814      0    745      0    326      0    515      0
+    EOL                  0   1020      0    632      0    560      0    267      0     95      0     53
+    Metal Spacing      100    520      0   1931      0    551      0    626      0    989      0    106
+    Recheck             24   3857      0   2567      0    930      0    527      0    285      0     45
+    Short                0   1431    140   1471     65   1201    172    876    135   1152     52    371
+    eolKeepOut           0   6108      0   1860      0   3087      0   1204      0    788      0    165

@@ -20,13 +20,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off: the slice passes its sign-off; the top's detailed route has not converged, and its flow was changed at commit 205502c so that its scan chains follow the clock tree (the top is laid out to global route on it, not further). The figures on this page come from the runs named in the table, on the RTL of
+Not signed off: the slice passes its sign-off; the top has no routed database yet. Its detailed route on commit 84ecabe's flow (run C) was stopped after 3 h 20 min with 1,496 violations, most of them in the east pin field, and from commit b54b6d5 the east pins keep a free track between neighbours; that layout (run E) is laid out to global route and repair, and its detailed route was started, not finished. The figures on this page come from the runs named in the table, on the RTL of
 commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
 in [runs/runs.rst](runs/runs.rst), the slice's sign-off figures from its full run on commit af87468 (the same figures as the
 run on the flow of commit ccd0504), the top's global-route figures from its runs on commits
-858759d (before repair) and 20087a6 (after repair), its detailed-route figures from the run of
-commit 20087a6's global route, and the figures of the top's new flow from its run on commit
-205502c ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)).
+858759d (before repair) and 20087a6 (after repair), and the figures of the top's later flows from
+its runs C (commit 205502c's flow, routed on 84ecabe's) and E (commit b54b6d5)
+([runs/top_detailed_route.rst](runs/top_detailed_route.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2) from its routed run; `kv_write_scheduler`
 117.612 x 1,672.380 um (196,692 um2) from its floorplan, not yet routed.
@@ -45,7 +45,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 - The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). On a new machine `make slice` rebuilt it from commit af87468 and the same full run passed again with the same figures. The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
-- The top is not routed. The layout of commit 20087a6's flow reached a global route with no overflow (-19.5 ps setup on one endpoint, +8.1 ps hold after repair, [runs/top_global_route.rst](runs/top_global_route.rst)), but its detailed route (8 threads) did not converge: 43,062 violations after the first iteration, 2,099 after the fourteenth, 3 h 12 min in, each iteration then removing 6 to 22% in 9 to 17 minutes, so it was stopped ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)). Its center band held 65% cell area on average and up to 94% in 10 um bins, and 12,097 of its 65,327 cells were the kit's hold buffers, 8,519 of them on scan inputs: the chains had been stitched by location with no regard to the clock tree, so neighbouring flops often sat on different branches. From commit 205502c the top's chains follow the tree (by clock gate after placement, leaf by leaf after the tree, then `repair_design` on the new nets and on the copied clock gates' enables, which had reached the global route at up to 4.7 ns of slew). On the same placement that tree stage ends with 4,665 hold buffers (1,027 on scan inputs), 56,858 cells, +14.1 ps setup and +6.2 ps hold, and its global route before repair needs 18 extra iterations (against 30) for no overflow, at -26.2 ps setup and +8.2 ps hold (against -34.6 and -1.9 ps), and after the repair stage -6.8 ps setup (TNS -9.9 ps) and +9.6 ps hold with 57,876 cells against 65,327 and one pin over the slew limit (run C, in a build folder of its own on the flow of commit 205502c). A scratch detailed route of its global route before repair ended the first iteration with 32,968 violations in 23 minutes, against 43,062 in 28 minutes for the previous layout after its repair. The top's detailed route on this flow has not been run; `make top-route` rebuilds the top from placement. The top has no routed database, GDS or sign-off run. It is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views, whose clock-tree latency is within 0.1 to 1.4 ps of the post-CTS view's at the slow corner and 5.1 to 5.4 ps below it at the fast corner. The ECO stage now also repairs setup by threshold-voltage swaps (`flow/top_eco_setup.tcl`; tried on the routed slice only).
+- The top is not routed. The layout of commit 20087a6's flow reached a global route with no overflow, but its detailed route did not converge (2,099 violations after 3 h 12 min); 12,097 of its 65,327 cells were hold buffers, 8,519 on scan inputs, because its chains were stitched by location with no regard to the clock tree. From commit 205502c the top's chains follow the tree, and that layout (run C) reached its repair stage with 57,876 cells, -6.8 ps setup (TNS -9.9 ps), +9.6 ps hold and no overflow. Its detailed route (8 threads) went from 42,441 violations after the first iteration to 1,861 after the twelfth and 1,496 after the fourteenth, which took 31 minutes on 1.6 threads, and was stopped with no database. At iteration 12, 1,290 of the 1,861 lay within 7.6 um of the east edge: `place_pins` with one track of minimum distance had put the 632 M4 and 600 M6 write-port and ack pins on consecutive tracks over 30 to 38 um of the band's 110 um, where no via can reach a pin beside another, and the write-port logic behind them made the band's worst bins. From commit b54b6d5 those pins keep a free track between them (two-track minimum distance, the slice's setting); on the same synthesis that layout (run E) reads +18.7 ps setup and +12.4 ps hold after its tree and +12.7 ps setup (TNS 0), +8.2 ps hold, 57,073 cells, no overflow and no electrical violator after its repair stage, and its detailed route ended the first iteration with 38,364 violations against C's 42,441; it was not finished ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)). Spreading the pins evenly over the whole band instead (run D) ended the global route with an overflow of 9 over slices 2 and 3 and was not adopted. The top has no routed database, GDS or sign-off run. It is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views (`flow/top_eco_setup.tcl` adds setup repair by threshold-voltage swaps; tried on the routed slice only).
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
@@ -56,8 +56,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top (commit 20087a6's flow) +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair; top on commit 205502c's flow +14.1, -26.2 and -6.8 ps at the same stages | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
-| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair; on commit 205502c's flow +6.2, +8.2 and +9.6 ps | same |
+| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top (commit 20087a6's flow) +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair; top on commit 205502c's flow +14.1, -26.2 and -6.8 ps at the same stages; on commit b54b6d5's flow +18.7, -36.3 and +12.7 ps | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
+| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair; on commit 205502c's flow +6.2, +8.2 and +9.6 ps; on commit b54b6d5's flow +12.4, +5.9 and +8.2 ps | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
