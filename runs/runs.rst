@@ -427,12 +427,12 @@ excludes taps and macros.
      - `top_detailed_route`_
    * - ``kv_write_scheduler`` run E, east pins two tracks apart (commit b54b6d5)
      - c6065ec
-     - 5_groute
+     - 6_route, not finished
      - +12.7
      - 0.0
      - +8.2
      - 0
-     - 38,364 after iteration 0
+     - 38,364 after iteration 0, 5,213 after 4 (none in the east pin field), 2,835 after 8; not finished
      - 9,700.1
      - `top_detailed_route`_
 

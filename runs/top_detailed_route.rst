@@ -339,8 +339,8 @@ Two floorplans, each run from the same synthesis through the repair stage at 4 t
 
 E's global route needed 17 extra iterations for no overflow (C 18), with 1,331,729 um of wire
 (1,345,047), and its repair stage left no pin over a slew, capacitance or fanout limit (C one).
-E's detailed route (8 threads) ended its first iteration with 38,364 violations in about 26
-minutes, against C's 42,441::
+E's detailed route (8 threads) ended its first iteration with 38,364 violations in 24 minutes,
+against C's 42,441::
 
     [INFO DRT-0199]   Number of violations = 38364.
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -350,3 +350,85 @@ minutes, against C's 42,441::
     Recheck             24   3857      0   2567      0    930      0    527      0    285      0     45
     Short                0   1431    140   1471     65   1201    172    876    135   1152     52    371
     eolKeepOut           0   6108      0   1860      0   3087      0   1204      0    788      0    165
+
+Violations at the end of each iteration of E's route, with C's at the same iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - E violations
+     - E minutes
+     - E threads busy
+     - C violations
+   * - 0
+     - 38,364
+     - 24.1
+     - 7.7
+     - 42,441
+   * - 1
+     - 16,401
+     - 29.0
+     - 7.6
+     - 18,306
+   * - 2
+     - 16,850
+     - 12.0
+     - 7.2
+     - 17,729
+   * - 3
+     - 6,599
+     - 11.8
+     - 5.9
+     - 7,902
+   * - 4
+     - 5,213
+     - 8.3
+     - 4.8
+     - 6,194
+   * - 5
+     - 4,213
+     - 7.1
+     - 4.4
+     - 4,954
+   * - 6
+     - 3,575
+     - 6.3
+     - 4.3
+     - 4,270
+   * - 7
+     - 3,236
+     - 6.0
+     - 3.8
+     - 3,842
+   * - 8
+     - 2,835
+     - 6.6
+     - 3.7
+     - 3,711
+
+The route was still running in iteration 9 when these records were written, and the session's
+runs end with it, so it has no routed database.
+
+E's marker file after iteration 4 has no violation east of x = 110 um (C: 2,134 of 6,194): the
+east pins are reached. All but 106 of its 5,213 violations lie in the band between y = 800 and
+860 um, and 4,930 between x = 60 and 90 um. In 5 um bins they form two columns, x = 65 to 70 um
+and x = 75 to 85 um, from y = 810 to 845 um (up to 631 in one 5 um bin), with few between them
+at x = 70 to 75 um. The top's M7 supply straps cross the band in pairs at x = 65.4 to 67.4 um
+and 78.2 to 80.2 um (read from E's floorplan database), and every M1 and M2 rail meets them
+through a via stack from M2 to M7. The columns coincide with those two pairs where they cross the
+densest part of the band; that the via stacks cause the violations is a reading of the
+coincidence, not yet tested. Shorts and end-of-line keep-outs on M2 to M4 are most of them
+(M3 1,638, M2 1,428, M4 1,012); 375 involve VDD or VSS.
+
+Finishing and GDS, tried ahead of the route
+-------------------------------------------
+
+``flow/top_finish.tcl`` and ``flow/gds.py`` had never run on the top. On a scratch copy of E's
+``5_groute.odb`` (no detailed routes) the finishing script placed 334,946 filler cells, passed
+``check_placement`` and wrote the database, DEF and netlist, then stopped where it must on an
+unrouted design: extraction found no wires (``RCX-0107``) and wrote no SPEF. ``flow/gds.py`` then
+streamed that DEF with the routed slice's GDS into a 127 MB GDS, with only the SRAM cells
+without layout. KLayout warned ``Macro not found in LEF file: kv_slice - creating dummy macro``
+although the slice LEF was in its list (named by a relative path); the slice's cell took its
+layout from the slice's GDS all the same. The cause was not traced.
