@@ -1,5 +1,5 @@
 Top detailed route, and the scan chains that crowded it
-======================================================
+=======================================================
 
 Detailed route of commit 20087a6's global route
 -----------------------------------------------
