@@ -419,7 +419,9 @@ and 78.2 to 80.2 um (read from E's floorplan database), and every M1 and M2 rail
 through a via stack from M2 to M7. The columns coincide with those two pairs where they cross the
 densest part of the band; that the via stacks cause the violations is a reading of the
 coincidence, not yet tested. Shorts and end-of-line keep-outs on M2 to M4 are most of them
-(M3 1,638, M2 1,428, M4 1,012); 375 involve VDD or VSS.
+(M3 1,638, M2 1,428, M4 1,012); 375 involve VDD or VSS. After iteration 8 the pattern is sharper: 2,723 of
+the 2,835 violations lie at x = 65 to 70 um (527) and 75 to 85 um (2,196), and 7 at x = 70 to
+75 um.
 
 Finishing and GDS, tried ahead of the route
 -------------------------------------------
