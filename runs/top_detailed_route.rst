@@ -407,8 +407,8 @@ Violations at the end of each iteration of E's route, with C's at the same itera
      - 3.7
      - 3,711
 
-The route was still running in iteration 9 when these records were written, and the session's
-runs end with it, so it has no routed database.
+The route was stopped in iteration 9, about 2 h 10 min in, to land this work; it has no routed
+database.
 
 E's marker file after iteration 4 has no violation east of x = 110 um (C: 2,134 of 6,194): the
 east pins are reached. All but 106 of its 5,213 violations lie in the band between y = 800 and
