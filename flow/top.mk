@@ -91,10 +91,11 @@ top-finish: top-eco
 	$(call stage,$(TOP_DIR)/7_final.odb,$(TOP_DIR)/6_eco.odb.key $(SLICE_FINAL_VIEWS) flow/top_finish.tcl,\
 	  $(TOP_FINAL_RUN) FINISH_IN=6_eco $(OPENROAD) flow/top_finish.tcl)
 
+# KLayout's reader finds a relative LEF path from the DEF's folder, so the slice's LEF goes by its full path
 top-gds: top-finish slice-gds
 	$(call stage,$(TOP_DIR)/kv_write_scheduler.gds,$(TOP_DIR)/7_final.odb.key $(SLICE_DIR)/kv_slice.gds.key flow/gds.py,\
 	  env DEF=$(TOP_DIR)/7_final.def GDS=$(TOP_DIR)/kv_write_scheduler.gds DESIGN=kv_write_scheduler \
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" MACRO_GDS=$(SLICE_DIR)/kv_slice.gds klayout -zz -r flow/gds.py)
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(SLICE_DIR)/kv_slice.lef)" MACRO_GDS=$(SLICE_DIR)/kv_slice.gds klayout -zz -r flow/gds.py)
 
 top-layout-image: top-gds
 	$(call stage,$(TOP_DIR)/kv_write_scheduler_image.png,$(TOP_DIR)/kv_write_scheduler.gds.key flow/layout_image.py,\

@@ -282,7 +282,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.9 -pitch 12.8 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Two cuts per via level: a full-width stack at every rail walled off the M3 and M5 tracks under
+# each 0.544 um strap and took a track of M4 and M6 at every rail, and the top's detailed route
+# piled up its violations in the two strap columns that cross the band's densest rows; the stack's
+# single M5-to-M6 cut already set its resistance.
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -macro -cells kv_slice
