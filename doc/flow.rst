@@ -307,6 +307,16 @@ tracks over 30.3 and 38.3 um of the band's 110 um; after the first iterations of
 route a third of its violations lay within 6 um of that stretch of the edge and most of the rest
 in the write-port logic behind it (``runs/top_detailed_route.rst``).
 
+The top's supply grid has rails on M1 and M2 along every row, M7 straps (0.544 um, VDD and VSS
+0.9 um apart, 12.8 um pitch) that meet the rails and the slices' M6 pins, and M8 and M9 for the
+bump current (``flow/top_floorplan.tcl``). Each rail meets an M7 strap of its net through a via
+stack from M2 to M7. At full width those stacks filled the strap's width on M3 to M6 at every
+rail, so that M3 and M5 could not pass under a strap; from commit bd4405f each level of the stack
+has at most two cuts (``-max_columns 2``), 0.05 to 0.12 um wide, while the single cut from M5 to
+M6 that pdngen gives every stack is unchanged. The detailed route still leaves its last violations
+in the two strap columns that cross the center band's routing hot spot
+(``runs/top_detailed_route.rst``, run F).
+
 The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
 since it is the only layer over the slices), detailed route, fill and extraction. The top's
 GDS takes each slice's cell from the slice's own GDS.

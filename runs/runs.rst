@@ -435,6 +435,16 @@ excludes taps and macros.
      - 38,364 after iteration 0, 5,213 after 4 (none in the east pin field), 2,835 after 8; not finished
      - 9,700.1
      - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run F, M2-to-M7 via stacks two cuts wide (commit bd4405f)
+     - c6065ec
+     - 6_route, not finished
+     - +8.9
+     - 0.0
+     - +8.2
+     - 0
+     - 29,748 after iteration 0, 3,047 after 4, 632 after 12, 248 after 20; not finished, the rest in the two M7 strap columns
+     - 9,696.3
+     - `top_detailed_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

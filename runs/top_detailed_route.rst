@@ -423,6 +423,132 @@ coincidence, not yet tested. Shorts and end-of-line keep-outs on M2 to M4 are mo
 the 2,835 violations lie at x = 65 to 70 um (527) and 75 to 85 um (2,196), and 7 at x = 70 to
 75 um.
 
+Narrow via stacks under the M7 straps (run F)
+---------------------------------------------
+
+Each rail met its M7 strap through a via stack as wide as the strap on every level (read from
+E's floorplan database): an M3 pad 0.52 um wide, 10 to 15 cuts per level, every 0.54 um along each
+strap. M3 and M5 could not pass under a strap, and every rail took an M4 and an M6 track across
+it. pdngen gives each stack a single M5-to-M6 cut, so the wide levels did not lower its
+resistance. Commit bd4405f limits the stack to two cuts per level (``add_pdn_connect -layers {M2
+M7} -max_columns 2``): the pads are 0.05 to 0.12 um wide at one spot of the strap.
+
+Run F is that floorplan on E's synthesis, with E's flow otherwise (``build/kv_top_f``, 4 threads to
+the repair stage, 8 for the detailed route). Its placement and tree stage read the same figures as
+E's (+18.7 ps setup, +12.4 ps hold, 56,060 cells). The global route before repair has 905,155 M3
+and 817,653 M5 resource against E's 866,333 and 779,389, 1,319,910 um of wire (E 1,331,729),
+no overflow after 17 extra iterations (E 17), and -36.3 ps of setup (TNS -423.8 ps, E -154.1) and
++0.4 ps of hold (E +5.9). After the repair stage: +8.9 ps setup (TNS 0), +8.2 ps hold, 57,029
+cells, no electrical violator (E +12.7, +8.2, 57,073). ``signoff run --early`` on F's
+``5_groute.odb`` passes (placement, constrained, exceptions, sdc).
+
+Violations at the end of each iteration of F's detailed route, with E's (E's route was stopped
+after iteration 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - F violations
+     - E violations
+   * - 0
+     - 29,748
+     - 38,364
+   * - 1
+     - 11,332
+     - 16,401
+   * - 2
+     - 10,969
+     - 16,850
+   * - 3
+     - 3,889
+     - 6,599
+   * - 4
+     - 3,047
+     - 5,213
+   * - 5
+     - 2,475
+     - 4,213
+   * - 6
+     - 2,239
+     - 3,575
+   * - 7
+     - 1,901
+     - 3,236
+   * - 8
+     - 1,810
+     - 2,835
+   * - 9
+     - 1,412
+     - stopped
+   * - 10
+     - 889
+     - stopped
+   * - 11
+     - 772
+     - stopped
+   * - 12
+     - 632
+     - stopped
+   * - 13
+     - 580
+     - stopped
+   * - 14
+     - 464
+     - stopped
+   * - 15
+     - 450
+     - stopped
+   * - 16
+     - 380
+     - stopped
+   * - 17
+     - 380
+     - stopped
+   * - 18
+     - 317
+     - stopped
+   * - 19
+     - 251
+     - stopped
+   * - 20
+     - 248
+     - stopped
+
+
+The first two iterations took about an hour together, the later ones 6 to 14 minutes each (times
+read off the log as it was written, not reported by the tool). The route was stopped in iteration 21 to land this work, about 3 h 50 min after
+it started; it has no routed database.
+
+F's marker files place what is left in the same two columns as E's. After iteration 4, 3,008 of
+the 3,047 violations lie at x = 60 to 90 um and y = 800 to 860 um; in 2 um bins, x = 64 to 68 um
+(952) and 76 to 82 um (1,927), with 56 at x = 68 to 76 um. After iteration 12, 609 of the 632
+lie at x = 64 to 68 um (244) and 76 to 82 um (365) between y = 800 and 860 um; 148 of the 632
+involve VDD or VSS. M3 (248), M2
+(147) and M4 (96) hold most; end-of-line keep-outs (242), shorts (184) and metal spacing (111)
+are most of the kinds. The strap pairs lie at x = 65.4 to 67.4 um and 78.2 to 80.2 um.
+
+The columns are not where the band's cells are densest. Read on F's ``5_groute.odb`` (standard
+cells by their centre, taps aside, 4 by 10 um bins), cell area is 43 to 53% of the bin at x = 48
+to 96 um in the rows y = 810 to 830 um, and 51 to 86% in the rows y = 800 to 810 and 850 to
+860 um: the placer spread the cells of this spot,
+which is the band's routing hot spot. The nets with violations after iteration 8 (741) are of many
+kinds: buffered fan-outs of ten (``BUFx2``), ``AO221`` and ``AOI22`` merges; of the 300 with the
+most violations (287 found by name in the database), 108 span more than 20 um in x. So the reading is that two strap pairs, with their via stacks at
+every rail, cross a spot whose routing is near capacity, and that the narrower stacks helped but
+did not clear it.
+
+A scratch probe tested that reading on F's ``5_groute.odb``: the two strap pairs were cut out
+between y = 790 and 870 um with their 3,010 vias (M2-to-M7 stacks and M7-to-M8 vias), leaving the
+rails there fed from the neighbouring straps 12.8 um away, and the detailed route ran with the same
+settings at 6 threads. Its first iteration left 27,138 violations against F's 29,748 (-8.8%),
+and its second 8,822 against F's 11,332 (-22%); but 4,267 of those 8,822 still lay at x = 60 to
+90 um and y = 800 to 860 um, so the hot spot stays the worst place without the straps as well
+(F's marker files start at iteration 4, so there is no figure of F's for the spot at iteration 1).
+The probe was stopped after its second iteration. This was a probe on a scratch database, not a flow change: the grid without those
+strap segments has not been through the IR check, and the rails between the neighbouring straps
+carry the hot spot's current alone.
+
 Finishing and GDS, tried ahead of the route
 -------------------------------------------
 

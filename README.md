@@ -20,12 +20,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off: the slice passes its sign-off; the top has no routed database yet. Its detailed route on commit 84ecabe's flow (run C) was stopped after 3 h 20 min with 1,496 violations, most of them in the east pin field, and from commit b54b6d5 the east pins keep a free track between neighbours; that layout (run E) is laid out to global route and repair, and its detailed route reached 2,835 violations after nine iterations, none of them at the east pins, and was not finished. The figures on this page come from the runs named in the table, on the RTL of
+Not signed off: the slice passes its sign-off; the top has no routed database yet. Its detailed route on commit 84ecabe's flow (run C) was stopped after 3 h 20 min with 1,496 violations, most of them in the east pin field, and from commit b54b6d5 the east pins keep a free track between neighbours; that layout (run E) reached 2,835 violations after nine iterations of its detailed route, none of them at the east pins, and was not finished. From commit bd4405f the via stacks from the rails to the M7 straps are two cuts wide rather than the strap's width; that layout (run F) reached 248 violations after twenty-one iterations of its detailed route and was not finished; after its twelfth, 609 of its 632 lay in the two M7 strap columns that cross the center band's routing hot spot. The figures on this page come from the runs named in the table, on the RTL of
 commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
 in [runs/runs.rst](runs/runs.rst), the slice's sign-off figures from its full run on commit af87468 (the same figures as the
 run on the flow of commit ccd0504), the top's global-route figures from its runs on commits
 858759d (before repair) and 20087a6 (after repair), and the figures of the top's later flows from
-its runs C (commit 205502c's flow, routed on 84ecabe's) and E (commit b54b6d5)
+its runs C (commit 205502c's flow, routed on 84ecabe's), E (commit b54b6d5) and F (commit bd4405f)
 ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2) from its routed run; `kv_write_scheduler`
@@ -45,7 +45,7 @@ Closed:
 Open:
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 - The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). On a new machine `make slice` rebuilt it from commit af87468 and the same full run passed again with the same figures. The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
-- The top is not routed. The layout of commit 20087a6's flow reached a global route with no overflow, but its detailed route did not converge (2,099 violations after 3 h 12 min); 12,097 of its 65,327 cells were hold buffers, 8,519 on scan inputs, because its chains were stitched by location with no regard to the clock tree. From commit 205502c the top's chains follow the tree, and that layout (run C) reached its repair stage with 57,876 cells, -6.8 ps setup (TNS -9.9 ps), +9.6 ps hold and no overflow. Its detailed route (8 threads) went from 42,441 violations after the first iteration to 1,861 after the twelfth and 1,496 after the fourteenth, which took 31 minutes on 1.6 threads, and was stopped with no database. At iteration 12, 1,290 of the 1,861 lay within 7.6 um of the east edge: `place_pins` with one track of minimum distance had put the 632 M4 and 600 M6 write-port and ack pins on consecutive tracks over 30 to 38 um of the band's 110 um, where no via can reach a pin beside another, and the write-port logic behind them made the band's worst bins. From commit b54b6d5 those pins keep a free track between them (two-track minimum distance, the slice's setting); on the same synthesis that layout (run E) reads +18.7 ps setup and +12.4 ps hold after its tree and +12.7 ps setup (TNS 0), +8.2 ps hold, 57,073 cells, no overflow and no electrical violator after its repair stage, and its detailed route ran ahead of C's at every iteration (38,364 violations after the first, 2,835 after the ninth against 3,711) with none left in the east pin field after the fifth; it was not finished. The 5,213 violations left after its fifth iteration lie in the band's middle, in two columns that coincide with the two pairs of M7 supply straps that cross its densest part (x = 65 to 67 and 78 to 80 um), whose via stacks from M2 to M7 meet every rail; that is the next thing to test ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)). Spreading the pins evenly over the whole band instead (run D) ended the global route with an overflow of 9 over slices 2 and 3 and was not adopted. The top has no routed database, GDS or sign-off run. It is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views (`flow/top_eco_setup.tcl` adds setup repair by threshold-voltage swaps; tried on the routed slice only).
+- The top is not routed. The layout of commit 20087a6's flow reached a global route with no overflow, but its detailed route did not converge (2,099 violations after 3 h 12 min); 12,097 of its 65,327 cells were hold buffers, 8,519 on scan inputs, because its chains were stitched by location with no regard to the clock tree. From commit 205502c the top's chains follow the tree, and that layout (run C) reached its repair stage with 57,876 cells, -6.8 ps setup (TNS -9.9 ps), +9.6 ps hold and no overflow. Its detailed route (8 threads) went from 42,441 violations after the first iteration to 1,861 after the twelfth and 1,496 after the fourteenth, which took 31 minutes on 1.6 threads, and was stopped with no database. At iteration 12, 1,290 of the 1,861 lay within 7.6 um of the east edge: `place_pins` with one track of minimum distance had put the 632 M4 and 600 M6 write-port and ack pins on consecutive tracks over 30 to 38 um of the band's 110 um, where no via can reach a pin beside another, and the write-port logic behind them made the band's worst bins. From commit b54b6d5 those pins keep a free track between them (two-track minimum distance, the slice's setting); on the same synthesis that layout (run E) reads +18.7 ps setup and +12.4 ps hold after its tree and +12.7 ps setup (TNS 0), +8.2 ps hold, 57,073 cells, no overflow and no electrical violator after its repair stage, and its detailed route ran ahead of C's at every iteration (38,364 violations after the first, 2,835 after the ninth against 3,711) with none left in the east pin field after the fifth; it was not finished. The 5,213 violations left after its fifth iteration lie in the band's middle, in two columns that coincide with the two pairs of M7 supply straps (x = 65 to 67 and 78 to 80 um) that cross its routing hot spot, where the placer had spread the cells to 43 to 53% of the area; the via stacks from M2 to M7 filled each strap's width on M3 to M6 at every rail. From commit bd4405f those stacks have two cuts per level. On the same placement (run F) the global route gained 4.5% of M3 and 4.9% of M5 resource, the repair stage ended at +8.9 ps setup (TNS 0), +8.2 ps hold and 57,029 cells with no overflow and no electrical violator, and the detailed route ran ahead of E's at every iteration (29,748 violations after the first, 1,810 after the ninth against 2,835, 248 after the twenty-first); it was stopped to land this work with no database. After its twelfth iteration, 609 of the 632 violations lay in the two strap columns. A scratch probe that cut those two strap pairs out of the hot spot (80 um of each, with their 3,010 vias) left 22% fewer violations after two iterations than F (8,822 against 11,332), but half of them still in the hot spot; the route has to get through that spot, with or without the straps ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)). Spreading the pins evenly over the whole band instead (run D) ended the global route with an overflow of 9 over slices 2 and 3 and was not adopted. The top has no routed database, GDS or sign-off run. It is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views (`flow/top_eco_setup.tcl` adds setup repair by threshold-voltage swaps; tried on the routed slice only).
 - No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
 - The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
 
@@ -56,8 +56,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top (commit 20087a6's flow) +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair; top on commit 205502c's flow +14.1, -26.2 and -6.8 ps at the same stages; on commit b54b6d5's flow +18.7, -36.3 and +12.7 ps | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
-| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair; on commit 205502c's flow +6.2, +8.2 and +9.6 ps; on commit b54b6d5's flow +12.4, +5.9 and +8.2 ps | same |
+| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top (commit 20087a6's flow) +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair; top on commit 205502c's flow +14.1, -26.2 and -6.8 ps at the same stages; on commit b54b6d5's flow +18.7, -36.3 and +12.7 ps; on commit bd4405f's flow +18.7, -36.3 and +8.9 ps | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
+| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair; on commit 205502c's flow +6.2, +8.2 and +9.6 ps; on commit b54b6d5's flow +12.4, +5.9 and +8.2 ps; on commit bd4405f's flow +12.4, +0.4 and +8.2 ps | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
