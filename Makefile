@@ -2,6 +2,9 @@ NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACE_DENSITY ?= 0.60
+# the slice's south pins: "packed" as place_pins leaves them, or "spread" over 80% of the edge
+# (tried in runs/top_hot_spot.rst, not adopted: the slice then missed timing on its port paths)
+SLICE_SOUTH_PINS ?= packed
 
 SLICE_DIR := build/kv_slice
 TOP_DIR := build/kv_write_scheduler
@@ -17,7 +20,7 @@ SLICE_VIEWS := $(SLICE_DIR)/kv_slice.lef $(SLICE_DIR)/kv_slice_slow.lib $(SLICE_
   $(SLICE_DIR)/kv_slice_fast.lib
 
 TOOLS := $(shell yosys -V; openroad -version)
-SETTINGS = $(TOOLS) threads $(NUM_THREADS) density $(PLACE_DENSITY)
+SETTINGS = $(TOOLS) threads $(NUM_THREADS) density $(PLACE_DENSITY) south_pins $(SLICE_SOUTH_PINS)
 
 # A stage runs again only when the content of its inputs, the tools or the settings change.
 # $(call stage,OUTPUT,INPUTS,COMMAND)
@@ -39,7 +42,7 @@ define stage
 endef
 
 OPENROAD := openroad -exit -no_init
-SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
+SLICE_ENV := env DESIGN=kv_slice OUT_DIR=$(SLICE_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) SOUTH_PINS=$(SLICE_SOUTH_PINS) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) PLACE_DENSITY=$(PLACE_DENSITY) \
   SDC=constraints/kv_slice.func.sdc SCAN_CHAINS="clk {0 1 2 3}" MACRO_LEFS="$(RAM_LEFS)" \
   MACRO_LIBS_SLOW="$(RAM_LIBS)" MACRO_LIBS_TYPICAL="$(RAM_LIBS)" MACRO_LIBS_FAST="$(RAM_LIBS)"

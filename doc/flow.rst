@@ -129,7 +129,11 @@ tree is built.
 
 The west pins stay on M4 alone. The top mirrors slices 4 to 7 about the x axis, and no
 mirrored origin puts both M4 and M6 pins on the top's tracks. The ``clk`` pin is a 0.5 um M5 pin
-at the middle of the south edge, drawn inside the die from its edge.
+at the middle of the south edge, drawn inside the die from its edge. The other south pins stay
+where ``place_pins`` puts them, within 25 um of the edge beside the egress logic
+(``SLICE_SOUTH_PINS=packed``). ``make slice SLICE_SOUTH_PINS=spread`` spreads them evenly over the
+middle 80% of the edge in the same order; that lowered the top's routing demand but the slice then
+missed timing on its input-port paths, so it is not the flow's setting (``runs/top_hot_spot.rst``).
 
 The supply grid has rails on M1 and M2 along every row and straps on M5 (0.12 um) and M6
 (0.288 um) at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAMs' M4 supply

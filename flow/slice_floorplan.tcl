@@ -162,6 +162,52 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2.0}] 0] -
 # west pins on M4 alone, because M4 and M6 tracks never both line up on a slice that the top mirrors
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# With SOUTH_PINS=spread the south pins are spread evenly over the middle 80% of the edge, in the
+# order that place_pins gave them; with "packed", the flow's setting, they stay where place_pins
+# put them, within 25 um of the edge beside the slice's egress logic. Spread, they cut the top's
+# global-route wirelength by 7% and its demand on M2 to M6 by 8 to 26%, but the slice then missed
+# timing on its input-port paths after its route (runs/top_hot_spot.rst, run S).
+set south_pins [expr {[info exists ::env(SOUTH_PINS)] ? $::env(SOUTH_PINS) : "packed"}]
+if {$south_pins ni {packed spread}} {
+  error "SOUTH_PINS is $south_pins, not packed or spread"
+}
+if {$south_pins eq "spread"} {
+  set pitch_m5 [expr {round(0.048 * $dbu)}]
+  set south {}
+  set clk_x 0
+  foreach bterm [$block getBTerms] {
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    if {[$box yMin] != [[$block getDieArea] yMin]} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$bterm getName] eq "clk"} {
+      set clk_x $x
+      continue
+    }
+    lappend south [list $x [$bterm getName] [[$box getTechLayer] getName] [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+}
+set south [lsort -integer -index 0 $south]
+set count [llength $south]
+set track_offset [expr {[lindex $south 0 0] % $pitch_m5}]
+set low [expr {round(0.10 * $die_width * $dbu)}]
+set high [expr {round(0.90 * $die_width * $dbu)}]
+set step [expr {max(2, ($high - $low) / $pitch_m5 / $count)}]
+set x [expr {($low / $pitch_m5) * $pitch_m5 + $track_offset}]
+foreach pin $south {
+  lassign $pin old name layer width height
+  if {abs($x - $clk_x) < 4 * $pitch_m5} {
+    set x [expr {$clk_x + 4 * $pitch_m5}]
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$height / 2.0 / $dbu}]] \
+    -pin_size [list [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]] -force_to_die_boundary
+  set x [expr {$x + $step * $pitch_m5}]
+}
+puts [format "south pins: %d spread from %.3f to %.3f um, %d tracks apart" $count [expr {$low / double($dbu)}] \
+  [expr {($x - $step * $pitch_m5) / double($dbu)}] $step]
+}
+
 # power grid: rails on M1 and M2, straps on M5 and M6, pins on the M6 straps
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

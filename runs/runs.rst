@@ -445,6 +445,56 @@ excludes taps and macros.
      - 29,748 after iteration 0, 3,047 after 4, 632 after 12, 248 after 20; not finished, the rest in the two M7 strap columns
      - 9,696.3
      - `top_detailed_route`_
+   * - ``kv_write_scheduler`` run F rebuilt on a new machine (commit 8846143)
+     - c6065ec
+     - 5_groute
+     - +7.9
+     - 0.0
+     - +8.4
+     - 0
+     - not run
+     - 9,700.1
+     - `top_hot_spot`_
+   * - ``kv_write_scheduler`` runs G and G2, global-route tracks lowered over the band's hot spot
+     - c6065ec
+     - 5_groute_before, stopped
+     - not read
+     - not read
+     - not read
+     - not cleared after 21 extra iterations
+     - not run
+     - 9,550.0 after the tree
+     - `top_hot_spot`_
+   * - ``kv_write_scheduler`` run R, routability-driven placement
+     - c6065ec
+     - 3_place, stopped
+     - not read
+     - not read
+     - not read
+     - 77.7% of the placer's tiles over, no cell inflated
+     - not run
+     - not read
+     - `top_hot_spot`_
+   * - ``kv_slice`` run S, south pins spread over 80% of the edge
+     - c6065ec
+     - 8_final
+     - -7.1
+     - -7.1
+     - -8.9
+     - 0
+     - not run
+     - 8,800.9
+     - `top_hot_spot`_
+   * - ``kv_write_scheduler`` run S, on run S's slice
+     - c6065ec
+     - 6_route, not finished
+     - +11.2
+     - 0.0
+     - +8.7
+     - 0
+     - 26,798 after iteration 0, 8,858 after 1; not finished
+     - 9,417.8
+     - `top_hot_spot`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -456,3 +506,4 @@ excludes taps and macros.
 .. _kv_slice_signoff: kv_slice_signoff.rst
 .. _top_global_route: top_global_route.rst
 .. _top_detailed_route: top_detailed_route.rst
+.. _top_hot_spot: top_hot_spot.rst
