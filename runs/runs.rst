@@ -492,7 +492,7 @@ excludes taps and macros.
      - 0.0
      - +8.7
      - 0
-     - 26,798 after iteration 0, 8,858 after 1; not finished
+     - 26,798 after iteration 0, 1,133 after 4, 420 after 9, 71 after 18; stopped, the rest under one M7 strap pair in the hot spot
      - 9,417.8
      - `top_hot_spot`_
 

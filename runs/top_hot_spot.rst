@@ -164,3 +164,78 @@ flow with the packed pins (``runs/top_detailed_route.rst``):
    * - 1
      - 8,858
      - 11,332
+   * - 2
+     - 8,383
+     - 10,969
+   * - 3
+     - 2,069
+     - 3,889
+   * - 4
+     - 1,133
+     - 3,047
+   * - 5
+     - 872
+     - 2,475
+   * - 6
+     - 730
+     - 2,239
+   * - 7
+     - 569
+     - 1,901
+   * - 8
+     - 517
+     - 1,810
+   * - 9
+     - 420
+     - 1,412
+   * - 10
+     - 261
+     - 889
+   * - 11
+     - 215
+     - 772
+   * - 12
+     - 179
+     - 632
+   * - 13
+     - 135
+     - 580
+   * - 14
+     - 93
+     - 464
+   * - 15
+     - 76
+     - 450
+   * - 16
+     - 76
+     - 380
+   * - 17
+     - 84
+     - 380
+   * - 18
+     - 71
+     - 317
+
+Its first two iterations took 33 minutes each and the third 12; the later ones took three to nine
+minutes (the tool's ``DRT-0267`` lines), against six to fourteen for F's iterations 9 to 20.
+Iterations 15, 16, 18 and 19 were the router's guide-tile passes; from iteration 15 on the count
+stood between 71 and 84.
+After its fourth iteration 984 of its 1,133 violations lay at x = 60 to 90 um and y = 800 to
+860 um, and after its eighth 452 of 517, most of them at x = 64 to 68 um and y = 820 to 840 um,
+under the strap pair at x = 65.4 to 67.4 um, and at x = 54 to 56 um, under the pair at 52.6 to
+54.1 um (``runs/scripts/markers.py`` on the marker files of iterations 4 and 8). The route was
+stopped in iteration 19, 2 h 53 min after it started, to land this work; it has no database.
+After iteration 16, 70 of the 76 violations lay in the same window, 63 of them at x = 64 to 68 um
+and y = 820 to 840 um (M3 41, M2 14; shorts 35, metal spacing 29).
+
+Where this leaves the top
+-------------------------
+
+With the slice's south pins spread, the top's detailed route had fewer violations after ten
+iterations (420) than run F after sixteen (450), and 71 after nineteen against F's 248 after
+twenty-one, with late iterations of half the length; but from its fifteenth iteration it stood at
+71 to 84 under one strap pair in the hot spot, and whether it would have ended clean within its
+limit of 64 iterations was not seen. The slice must first close with its pins spread: its
+input-port paths (``chunk_header``, ``chunk_rope``, ``append_data``, ``ack_valid``) need hold margin of their
+own before the route, since the ECO after it only swaps threshold voltages. Then the top's route on
+that slice, and the rest of the top's flow and sign-off, can follow.
