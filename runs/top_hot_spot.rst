@@ -69,9 +69,9 @@ sign-off's. Worst drop of the top's cells:
 
 The rails of M1 and M2 are thin, so the band's drop grows quickly with the distance between its
 straps: cutting the two pairs across the spot raised the worst drop by a fifth on VDD and two fifths
-on VSS, and one pair in three doubled it. A scratch probe of the last session had found that
-cutting the two pairs left a fifth fewer violations after two iterations, with half of the rest
-still in the spot. Neither grid was adopted.
+on VSS, and one pair in three doubled it or more. A scratch probe on run F's global route
+(``runs/top_detailed_route.rst``) had found that cutting the two pairs left a fifth fewer
+violations after two iterations, with half of the rest still in the spot. Neither grid was adopted.
 
 Fewer global-route tracks over the spot
 ---------------------------------------
