@@ -2,9 +2,10 @@ NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACE_DENSITY ?= 0.60
-# the slice's south pins: "packed" as place_pins leaves them, or "spread" over 80% of the edge
-# (tried in runs/top_hot_spot.rst, not adopted: the slice then missed timing on its port paths)
-SLICE_SOUTH_PINS ?= packed
+# the slice's south pins: "spread" over 80% of the edge, or "packed" as place_pins leaves them
+# (runs/top_hot_spot.rst: spread pins eased the top's center band; the slice's port paths then
+# take their hold margin at its global route, flow/groute.tcl)
+SLICE_SOUTH_PINS ?= spread
 
 SLICE_DIR := build/kv_slice
 TOP_DIR := build/kv_write_scheduler
@@ -84,10 +85,15 @@ slice-route: slice-groute
 	$(call stage,$(SLICE_DIR)/7_route.odb,$(SLICE_DIR)/6_groute.odb.key flow/route.tcl,\
 	  $(SLICE_ENV) $(OPENROAD) flow/route.tcl)
 
-# hold and slew repair on the routed slice by threshold-voltage swaps, which change no wire
+# hold, slew and setup repair on the routed slice by threshold-voltage swaps, which change no
+# wire, then hold buffers for what the swaps leave, with the changed nets routed again
 slice-eco: slice-route
-	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/extract.tcl flow/eco.tcl,\
-	  $(SLICE_ENV) ECO_IN=7_route ECO_OUT=7_eco sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl')
+	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/extract.tcl flow/eco.tcl \
+	  flow/top_eco_setup.tcl flow/eco_route.tcl,$(SLICE_ENV) sh -c '\
+	  ECO_IN=7_route ECO_OUT=7_eco_vt $(OPENROAD) flow/extract.tcl && \
+	  ECO_IN=7_route ECO_OUT=7_eco_vt $(OPENROAD) flow/eco.tcl && \
+	  ECO_IN=7_eco_vt ECO_SPEF=7_eco_vt ECO_OUT=7_eco_setup SETUP_TARGET=5 $(OPENROAD) flow/top_eco_setup.tcl && \
+	  ECO_IN=7_eco_setup ECO_SPEF=7_eco_vt ECO_OUT=7_eco $(OPENROAD) flow/eco_route.tcl')
 
 # fill, final netlist, DEF, extracted parasitics and timing at both corners
 slice-finish: slice-eco

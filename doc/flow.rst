@@ -36,8 +36,9 @@ in ``flow/top.mk`` and read the slice through the views written after its clock 
      - ``flow/route.tcl``: detailed route, antenna check
    * - ``slice-eco``
      - ``7_eco.odb``
-     - ``flow/extract.tcl`` and ``flow/eco.tcl``: hold and slew repair by threshold-voltage
-       swaps on extracted parasitics (below)
+     - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/top_eco_setup.tcl`` and
+       ``flow/eco_route.tcl``: hold, slew and setup repair by threshold-voltage swaps on
+       extracted parasitics, then hold buffers with the changed nets routed again (below)
    * - ``slice-finish``
      - ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef``
      - ``flow/finish.tcl``: fill, final netlist, extraction, timing at both corners
@@ -129,11 +130,14 @@ tree is built.
 
 The west pins stay on M4 alone. The top mirrors slices 4 to 7 about the x axis, and no
 mirrored origin puts both M4 and M6 pins on the top's tracks. The ``clk`` pin is a 0.5 um M5 pin
-at the middle of the south edge, drawn inside the die from its edge. The other south pins stay
-where ``place_pins`` puts them, within 25 um of the edge beside the egress logic
-(``SLICE_SOUTH_PINS=packed``). ``make slice SLICE_SOUTH_PINS=spread`` spreads them evenly over the
-middle 80% of the edge in the same order; that lowered the top's routing demand but the slice then
-missed timing on its input-port paths, so it is not the flow's setting (``runs/top_hot_spot.rst``).
+at the middle of the south edge, drawn inside the die from its edge. The other south pins
+are spread evenly over the middle 80% of the edge, in the order that ``place_pins`` gives them,
+seven M5 tracks apart (``SLICE_SOUTH_PINS=spread``, the flow's setting). Left where ``place_pins``
+puts them (``SLICE_SOUTH_PINS=packed``), they stood within 25 um of the edge beside the egress
+logic, and in the top all eight slices' write data met the crossbar in one column of the center
+band; spread, they cut the top's global-route wirelength by 7% and its detailed-route violations
+by four fifths at every iteration (``runs/top_hot_spot.rst``). The slice's port paths are then
+longer, and its ECO adds hold buffers for the few that the swaps cannot close (below).
 
 The supply grid has rails on M1 and M2 along every row and straps on M5 (0.12 um) and M6
 (0.288 um) at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAMs' M4 supply
@@ -253,9 +257,23 @@ limit are made one flavour faster where hold keeps its 3 ps. Extraction drops th
 patches from the database held in its session, so ``flow/extract.tcl`` writes the SPEF in a
 session of its own and ``flow/eco.tcl`` reads it. The swaps are listed in ``7_eco.swaps``.
 
-An earlier form of the stage inserted hold buffers and routed the touched nets again. The
+``flow/top_eco_setup.tcl``, the top's setup ECO, then takes each path under 5 ps of setup slack
+and makes its cells (the launching flop included) one flavour faster, undoing a swap that leaves
+a hold slack under 3 ps at the cell. With the south pins spread, the chunk_header inputs reach the
+chunk entry registers through one input buffer that is already of the slowest flavour, while
+those registers' clock arrives about 33 ps after the mean that the port budgets count from, so
+swaps cannot close their hold. ``flow/eco_route.tcl`` therefore puts a BUFx2 (RVT) ahead of the
+D pin of each endpoint still under 3 ps of hold where setup keeps 50 ps, up to three rounds,
+places each at its register and legalizes incrementally, destroys the wires of every net whose
+pins were added or moved, and routes those nets again with the incremental global router and
+the detailed router. A design with no endpoint under the margin is written unchanged.
+
+An earlier form of the stage inserted hold buffers without the incremental global router. The
 detailed router then started over on the whole slice and stood at 698,400 violations halfway
-through its first pass, so buffers are not added after routing.
+through its first pass. With ``global_route -start_incremental`` before the edits and
+``-end_incremental`` after them, the router took only the changed nets' 5,203 pins; on run S's
+routed slice, 110 buffers for 76 endpoints left 374 violations at 40% of the first iteration,
+when that trial was stopped to free memory for the slice's route.
 
 
 Finishing and views
@@ -323,6 +341,10 @@ in the two strap columns that cross the center band's routing hot spot
 
 The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
 since it is the only layer over the slices), detailed route, fill and extraction. The top's
+detailed route ends after 20 iterations: on run S's layout it fell to 93 violations by its
+fourteenth and then stood at 71 to 84 under one M7 strap pair of the hot spot through its
+nineteenth, at 3 to 9 minutes an iteration, so later iterations would not fit a session. What is
+left stands in ``6_route_drc.rpt`` and in sign-off's DRC. The top's
 GDS takes each slice's cell from the slice's own GDS.
 
 The global router blocks every routing layer over a block instance, whatever the block's abstract

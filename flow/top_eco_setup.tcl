@@ -1,5 +1,5 @@
-# Setup repair on the routed top by threshold-voltage swaps, after flow/eco.tcl's hold and slew
-# swaps: the cells of each path under the setup target, its launching flop included, go one
+# Setup repair on the routed top, and on the routed slice, by threshold-voltage swaps, after
+# flow/eco.tcl's hold and slew swaps: the cells of each path under the setup target, its launching flop included, go one
 # flavour faster, and a swap that leaves a hold slack under the margin at the cell is undone.
 # A swap changes no wire. The parasitics are those that flow/extract.tcl wrote for the same
 # wiring; they are read again after each round of swaps, since the swapped pins lose them.

@@ -18,9 +18,12 @@ if {$wns < -30} {
 }
 
 # the marker file is written every fourth iteration as well, so that a run stopped before its
-# end still shows where its violations lie
+# end still shows where its violations lie. The route ends after 20 iterations: run S (slice south
+# pins spread) fell to 93 violations by its fourteenth and then stood at 71 to 84 under one M7
+# strap pair of the center band's hot spot through its nineteenth, at 3 to 9 minutes an iteration,
+# so later iterations would not fit a session; what is left stands in the DRC report.
 detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_route_maze.log \
-  -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
+  -drc_report_iter_step 4 -droute_end_iter 20 -verbose 1
 write_db $out/6_route.odb
 
 define_process_corner -ext_model_index 0 X
