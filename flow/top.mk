@@ -99,5 +99,7 @@ top-gds: top-finish slice-gds
 
 top-layout-image: top-gds
 	$(call stage,$(TOP_DIR)/kv_write_scheduler_image.png,$(TOP_DIR)/kv_write_scheduler.gds.key flow/layout_image.py,\
-	  env GDS=$(TOP_DIR)/kv_write_scheduler.gds PNG=$(TOP_DIR)/kv_write_scheduler_image.png PLATFORM_DIR=$(PLATFORM_DIR) \
-	  klayout -zz -r flow/layout_image.py)
+	  sh -c 'env GDS=$(TOP_DIR)/kv_write_scheduler.gds PNG=$(TOP_DIR)/kv_write_scheduler_image.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  WIDTH=240 HEIGHT=3300 klayout -zz -r flow/layout_image.py && \
+	  env GDS=$(TOP_DIR)/kv_write_scheduler.gds PNG=$(TOP_DIR)/kv_write_scheduler_center.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BOX="0 760 117.6 920" WIDTH=900 HEIGHT=1230 klayout -zz -r flow/layout_image.py')

@@ -495,6 +495,26 @@ excludes taps and macros.
      - 26,798 after iteration 0, 1,133 after 4, 420 after 9, 71 after 18; stopped, the rest under one M7 strap pair in the hot spot
      - 9,417.8
      - `top_hot_spot`_
+   * - ``kv_slice`` run T, south pins spread, ECO with setup swaps and hold buffers
+     - c6065ec
+     - 8_final
+     - +5.0 (sign-off -10.1)
+     - 0 (sign-off -10.1)
+     - -6.1 (sign-off +1.3)
+     - 0
+     - 0 after the route and after the ECO's route
+     - 8,809 (sign-off)
+     - `top_first_route`_
+   * - ``kv_write_scheduler`` run T, on run T's slice, from run S's global route
+     - c6065ec
+     - 7_final, GDS
+     - -256.2
+     - -1,873.8
+     - -7.1 (sign-off -13.9 at FF)
+     - 0
+     - 60 after iteration 20 (43 under one M7 strap pair in the hot spot)
+     - 19,186.8 with fill
+     - `top_first_route`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -507,3 +527,4 @@ excludes taps and macros.
 .. _top_global_route: top_global_route.rst
 .. _top_detailed_route: top_detailed_route.rst
 .. _top_hot_spot: top_hot_spot.rst
+.. _top_first_route: top_first_route.rst

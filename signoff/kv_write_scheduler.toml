@@ -1,5 +1,7 @@
 include = "signoff/kv_write_scheduler.limits.toml"
 design = "design.json"
+# the top holds eight routed slices and about 400,000 instances with fill: every tool gets four times its time-out
+patience = 4
 
 [[macro]]
 name = "fakeram_256x64"
@@ -128,6 +130,40 @@ sources.VSS = [
   ["M9", 78.080, 1635.320], ["M9", 78.080, 1641.320], ["M9", 78.080, 1647.320],
   ["M9", 90.580, 1635.320], ["M9", 90.580, 1641.320], ["M9", 90.580, 1647.320],
 ]
+
+# no APB register has a bit 31 (doc/interface.rst: SCALE_BASE is the widest, [30:0])
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "no register has a bit 31, so it always reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[31]"]
+reason = "no register has a bit 31, so a write's bit 31 is dropped"
+
+# The APB side (pclk) and the core (clk) exchange the configuration by a request and acknowledge
+# handshake (rtl/kv_apb_regs.sv, rtl/kv_config_core.sv), and the core's status and epoch go to
+# pclk through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["transfer_request", "transfer_ack", "reload_request", "epoch_gray", "u_apb_regs.g_status_sync[*].u_status_sync.d"]
+reason = "the transfer request into clk and its acknowledge and the reload request back into pclk, single bits held until the other side answers; the 2-bit Gray-coded reset epoch; the sticky status flags, each a level that only a clear lowers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["transfer_period", "transfer_budget", "transfer_scale_base", "transfer_clear", "transfer_reload"]
+reason = "the transfer registers are loaded on the pclk side only while no request is open and are held until the acknowledge; the core captures them only when its synchronized copy of transfer_request rises (capture = request_sync and not transfer_ack)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset, asynchronous at the port, reaches the core and per-channel reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "the APB reset, asynchronous at the port, reaches the APB-side and core-side reset synchronizers"
 
 [[mode]]
 name = "func"

@@ -20,7 +20,17 @@ else
   sources="$sources $(python3 "$here/rtl_files.py" top-only)"
 fi
 PLATFORM_DIR=$PLATFORM_DIR MODELS=$out/cells.v yosys -q -l "$out/models.log" -c "$scan/cell_models.tcl"
-models="$out/cells.v $scan/ICGx1_ASAP7_75t_R.v $here/fakeram_256x64.v $here/fakeram7_256x32.v"
+# every clock gate of the netlists gets the ICGx1 model under its own name, since the tree stages
+# make them stronger (ICGx4, LVT at the top) and the function is the same
+netlists="$out/kv_slice.v"
+if [ -n "$top_odb" ]; then
+  netlists="$netlists $out/kv_write_scheduler.v"
+fi
+for icg in $(grep -ho '^ *ICG[A-Za-z0-9_]*' $netlists | sort -u); do
+  [ "$icg" = ICGx1_ASAP7_75t_R ] && continue
+  sed "s/^module ICGx1_ASAP7_75t_R /module $icg /" "$scan/ICGx1_ASAP7_75t_R.v"
+done > "$out/clock_gates.v"
+models="$out/cells.v $scan/ICGx1_ASAP7_75t_R.v $out/clock_gates.v $here/fakeram_256x64.v $here/fakeram7_256x32.v"
 
 # one build serves every window, and kv_slice is compiled once for its eight instances
 verilator --binary --timing --timescale 1ns/1ps --top-module kv_power_tb \

@@ -12,25 +12,21 @@ slice (`kv_slice`, one KV head each) and a top (`kv_write_scheduler`) with the c
 write ports, acknowledgment return, gather broadcast and merge, step scheduler and APB registers.
 The strip stands between the tensor array (west) and the HBM controllers (east).
 
-![routed slice](runs/kv_slice_routed.png)
-
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off: the slice passes its sign-off; the top has no routed database yet. Its detailed route on commit 84ecabe's flow (run C) was stopped after 3 h 20 min with 1,496 violations, most of them in the east pin field, and from commit b54b6d5 the east pins keep a free track between neighbours; that layout (run E) reached 2,835 violations after nine iterations of its detailed route, none of them at the east pins, and was not finished. From commit bd4405f the via stacks from the rails to the M7 straps are two cuts wide rather than the strap's width; that layout (run F) reached 248 violations after twenty-one iterations of its detailed route and was not finished; after its twelfth, 609 of its 632 lay in the two M7 strap columns that cross the center band's routing hot spot. With the slice's south pins spread over its edge (run S, `make slice SLICE_SOUTH_PINS=spread`, not the flow's setting) the top's detailed route reached 71 violations after nineteen iterations, still in that spot, and was not finished; that slice missed timing on its input-port paths after its route. The figures on this page come from the runs named in the table, on the RTL of
-commit c6065ec and the testbench of commit 613de49; the layout figures are from the runs recorded
-in [runs/runs.rst](runs/runs.rst), the slice's sign-off figures from its full run on commit af87468 (the same figures as the
-run on the flow of commit ccd0504), the top's global-route figures from its runs on commits
-858759d (before repair) and 20087a6 (after repair), and the figures of the top's later flows from
-its runs C (commit 205502c's flow, routed on 84ecabe's), E (commit b54b6d5) and F (commit bd4405f)
-([runs/top_detailed_route.rst](runs/top_detailed_route.rst)), and the hot-spot runs on commit 8846143's files
-([runs/top_hot_spot.rst](runs/top_hot_spot.rst)).
+Not signed off. Both levels now go from RTL to GDS with the committed flow, and the first full
+sign-off runs of both have been made; their misses are the closure work. The figures in this
+section come from run T ([runs/top_first_route.rst](runs/top_first_route.rst),
+[runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) on the flow of commit 0ef324f, the RTL
+of commit c6065ec and the testbench of commit 613de49; the table below names the runs of its
+other figures ([runs/runs.rst](runs/runs.rst)).
 
-Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2) from its routed run; `kv_write_scheduler`
-117.612 x 1,672.380 um (196,692 um2) from its floorplan, not yet routed.
+Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2); `kv_write_scheduler` 117.612 x
+1,672.380 um (196,692 um2).
 
 RTL freeze is declared at commit c6065ec: coverage and the mutant bars are met at both levels.
 Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
@@ -42,13 +38,43 @@ Closed:
 - The self-checking testbench passes all eleven runs at both levels, also from random and all-ones start states on the RTL and the synthesized netlists, with the throughput and gather-latency goals met ([doc/verification.rst](doc/verification.rst)).
 - Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20).
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
+- Both levels routed, filled and streamed to GDS by `make slice` and `make top-gds`; the top's
+  checks of bench, coverage, gatesim, equiv, rtl, size, placement, grid, parasitics, corners and
+  standard-cell power pass in its first full sign-off run, and structure and crossings pass on
+  the configuration as now committed (`--only crossings,structure`).
 
-Open:
+Open (run T):
+- The slice's south pins are now spread over 80% of its edge (`SLICE_SOUTH_PINS=spread`), which
+  let the top's detailed route come within 60 violations in 21 iterations. The slice with spread
+  pins fails its sign-off by little: setup -10.1 ps at SS on one port path (append_header[12] to
+  lookup_page[36]) and one pin at 329.1 ps of slew against 320; hold +1.3 ps, 36.13 mW. The
+  slice of commit ccd0504 with packed pins had passed in full (setup +24.0 ps, hold +0.26 ps),
+  but the top did not route on it ([runs/top_hot_spot.rst](runs/top_hot_spot.rst)).
+- The top's detailed route stops after 20 iterations with 60 violations (27 shorts, 22 metal
+  spacing), 43 of them under one M7 strap pair of the center band's hot spot (x = 65 to 70 um,
+  y = 820 to 860 um); sign-off's routing and LVS checks fail on them (four shorts, two of them
+  to a supply net).
+- The routed top misses setup by 256.2 ps at SS (26 endpoints; TNS -1.87 ns) on the enables of
+  the write-port clock gates, long nets of 200 to 300 um buffered along the strip; 463 pins
+  exceed the 320 ps slew limit at SS (up to 599 ps, the slice queues' input registers); hold
+  misses by 13.9 ps at FF (scan_in[33] into slice 3's queue). The global route had read +11.2 ps
+  and +8.7 ps.
+- Static IR drop at the top: 2.97% (VDD) and 2.35% (VSS) in slice 7, against the locked 1.8%.
+- The slice LEF that the top was laid out with (post-CTS) has obstructions 0.3 um smaller than
+  the routed slice's, and sign-off's macros check fails on the difference.
+- Flat timing (`make flat-timing`, both final netlists and every SPEF) fails: setup -256.2 ps at
+  SS, hold -39.9 ps at SS and -25.2 ps at FF in the functional mode, the worst into the slices'
+  chunk entry registers, where the top's real drivers are faster than the slice's budget, and
+  hold -71.5 ps in the shift mode.
+- DRC, mutants and power on extracted parasitics: see
+  [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) and `signoff/pending`.
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
-- The slice is signed off: a full `signoff run signoff/kv_slice.toml --record` on the flow of commit ccd0504 ended with SIGNOFF PASS (27 checks; setup +24.0 ps, hold +0.26 ps, 35.98 mW), after an ECO of 160 threshold-voltage swaps that changes no wire ([runs/kv_slice_signoff.rst](runs/kv_slice_signoff.rst)). On a new machine `make slice` rebuilt it from commit af87468 and the same full run passed again with the same figures. On another new machine `make slice` rebuilt it from commit 8846143 and the full run (`signoff run signoff/kv_slice.toml`, 28 checks) passed again with the same figures (setup +24.01 ps, hold +0.26 ps, 35.98 mW). The hold margin of 0.26 ps is below the 4 to 6 ps by which flat timing can read a block's hold worse, and flat timing has not run.
-- The top is not routed. The layout of commit 20087a6's flow reached a global route with no overflow, but its detailed route did not converge (2,099 violations after 3 h 12 min); 12,097 of its 65,327 cells were hold buffers, 8,519 on scan inputs, because its chains were stitched by location with no regard to the clock tree. From commit 205502c the top's chains follow the tree, and that layout (run C) reached its repair stage with 57,876 cells, -6.8 ps setup (TNS -9.9 ps), +9.6 ps hold and no overflow. Its detailed route (8 threads) went from 42,441 violations after the first iteration to 1,861 after the twelfth and 1,496 after the fourteenth, which took 31 minutes on 1.6 threads, and was stopped with no database. At iteration 12, 1,290 of the 1,861 lay within 7.6 um of the east edge: `place_pins` with one track of minimum distance had put the 632 M4 and 600 M6 write-port and ack pins on consecutive tracks over 30 to 38 um of the band's 110 um, where no via can reach a pin beside another, and the write-port logic behind them made the band's worst bins. From commit b54b6d5 those pins keep a free track between them (two-track minimum distance, the slice's setting); on the same synthesis that layout (run E) reads +18.7 ps setup and +12.4 ps hold after its tree and +12.7 ps setup (TNS 0), +8.2 ps hold, 57,073 cells, no overflow and no electrical violator after its repair stage, and its detailed route ran ahead of C's at every iteration (38,364 violations after the first, 2,835 after the ninth against 3,711) with none left in the east pin field after the fifth; it was not finished. The 5,213 violations left after its fifth iteration lie in the band's middle, in two columns that coincide with the two pairs of M7 supply straps (x = 65 to 67 and 78 to 80 um) that cross its routing hot spot, where the placer had spread the cells to 43 to 53% of the area; the via stacks from M2 to M7 filled each strap's width on M3 to M6 at every rail. From commit bd4405f those stacks have two cuts per level. On the same placement (run F) the global route gained 4.5% of M3 and 4.9% of M5 resource, the repair stage ended at +8.9 ps setup (TNS 0), +8.2 ps hold and 57,029 cells with no overflow and no electrical violator, and the detailed route ran ahead of E's at every iteration (29,748 violations after the first, 1,810 after the ninth against 2,835, 248 after the twenty-first); it was stopped to land this work with no database. After its twelfth iteration, 609 of the 632 violations lay in the two strap columns. A scratch probe that cut those two strap pairs out of the hot spot (80 um of each, with their 3,010 vias) left 22% fewer violations after two iterations than F (8,822 against 11,332), but half of them still in the hot spot; the route has to get through that spot, with or without the straps ([runs/top_detailed_route.rst](runs/top_detailed_route.rst)). Spreading the pins evenly over the whole band instead (run D) ended the global route with an overflow of 9 over slices 2 and 3 and was not adopted. On a new machine ([runs/top_hot_spot.rst](runs/top_hot_spot.rst)), run F's flow was rebuilt (tree stage identical, global route a few picoseconds apart: +7.9 ps setup, +8.4 ps hold, 57,056 cells after repair) and the hot spot was read from the global router's guides: the write-port crossbar's select logic (6,626 cells in 35 by 45 um) fills M3 and M5 to 80 to 110% of their tracks and M7 to 60 to 95% over x = 55 to 90 um, while M5 and M7 west of x = 45 um stand at 5 to 20%. Four remedies were tried and none adopted: cutting the M7 straps over the band (an own PSM estimate raised the worst drop of the top's cells by a fifth to two fifths with the two pairs across the spot cut, and doubled it with one pair in three kept); fewer global-route tracks over the spot (the global router had not cleared its overflow after 21 extra iterations and was stopped, also with milder figures); routability-driven placement (the placer read the slices as blocking and inflated nothing); and spreading the slice's 261 south pins over 80% of its edge (run S). Run S cut the top's global-route wirelength by 7%, its demand on M2 to M6 by 8 to 26% and its cells after repair by 2,400, and its detailed route ran well ahead of F's (26,798 violations after the first iteration, 2,069 after the fourth, 420 after the tenth and 71 after the nineteenth, against 29,748, 3,889, 1,412 and 317), with late iterations of three to nine minutes; but from its fifteenth iteration it stood at 71 to 84 violations under one M7 strap pair in the spot and was stopped in its twentieth, 2 h 53 min in, with no database. The slice itself then missed timing after its route (-7.1 ps setup and -8.9 ps hold in its flow's final report, on input-port paths), so the committed slice keeps its packed pins (`SLICE_SOUTH_PINS=packed`); the next step is hold margin on the slice's port paths before its route, so that it closes with its pins spread. The top has no routed database, GDS or sign-off run. It is laid out against the slice's views after its clock tree; from the ECO on, the flow times it against the routed slice's views (`flow/top_eco_setup.tcl` adds setup repair by threshold-voltage swaps; tried on the routed slice only).
-- No sign-off run of the top, no flat timing, and no power on extracted parasitics; `make signoff` runs all of them once both levels are routed.
-- The power figures below rest on parasitics estimated from placement (`make power-estimate`); `make power` reads the extracted parasitics and fails until both levels are routed.
+
+Earlier layouts of the top (runs C, E and F with the slice's south pins packed, and the hot-spot
+probes) are recorded in [runs/top_detailed_route.rst](runs/top_detailed_route.rst) and
+[runs/top_hot_spot.rst](runs/top_hot_spot.rst).
+
+![routed slice](runs/kv_slice_routed.png)
 
 ## Targets and measured results
 
