@@ -288,7 +288,9 @@ What the figures leave out
 - Glitches. The simulation has no delays, so only functional toggles are counted.
 - The clock tree. The placed databases have none, so clock power covers the gates and the flops'
   clock pins with estimated wires, and it will rise once the tree is built.
-- Extracted parasitics. Until the levels are routed every figure is an estimate.
+- Extracted parasitics. The figures above rest on estimates; ``make power`` on run T's routed
+  levels reads extracted parasitics, and its figures stand in ``runs/first_pass_signoff.rst``
+  (block 2.6% idle and 24.1% decode-only; the top level alone 15.6% idle, over its 15%).
 - Other workloads. One seed of the testbench's workload gives all the activity.
 - The macros. Their power is left out of every figure here. The IR analysis takes it as the
   specification states.

@@ -9,7 +9,10 @@ testbench of commit 613de49:
   electrical and record; not applicable lock (the run was made from a working copy outside the
   project's usual place, where the locked files are not found), frozen, antenna, rebuilt, levels,
   goals, faults. 20 minutes.
-* ``signoff run signoff/kv_write_scheduler.toml -j 8``, with ``patience = 4``: results below. The
+* ``signoff run signoff/kv_write_scheduler.toml -j 8``, with ``patience = 4``: SIGNOFF FAIL, 17
+  checks passed; failed structure, crossings, macros, routing, ir, drc, lvs, slack, clocks,
+  electrical, levels and record; not applicable lock, frozen, antenna, rebuilt, faults. 96
+  minutes, most of it in drc. Power 306.85 mW on the full-load window, 1,110,100 um of wire. The
   configuration's two ``[[allow]]`` entries (APB bit 31) and four ``[[crossing]]`` entries were
   written after this run from its drafts and the RTL; a later ``--only crossings,structure`` run
   on the same layout passed both checks (7 of 7 and 6 of 6 items).
@@ -108,9 +111,31 @@ The top
    * - power
      - pass
      - 4 of 4 items; each slice counts with the 36.13 mW of its own run
-   * - drc, mutants, clocks, sdc, constrained, exceptions, record
-     - see below
-     -
+   * - drc
+     - fail
+     - 3 of 8 items; the deck ran on 404 of the die's 2,016 windows (83.7 minutes). 'M5 may not
+       bend' 22,192 markers, V6 spacing (45 nm) 5,548, M4 spacing 8 and 2, 'M4 may not bend' 8.
+       Read from the windows' marker files: every M5 and V6 marker lies in the center band
+       (y = 800 to 900 um) on the M7 strap columns (x = 29, 40, 42, 53, 54, 66, 67, 78 to 80,
+       91, 93, 104 and 106 um), where the top's via stacks from the rails meet the M7 straps
+       (the shapes themselves were not read further); the M4 markers lie at x = 66 to 67 um, where the detailed
+       route left its violations
+   * - clocks
+     - fail
+     - 14 of 16 items: port skew 96.1 ps at SS (limit 58.8 ps; 131 of 1,389 port registers over,
+       ``g_channel[6].reset_n`` the earliest at 657.3 ps against a mean of 753.4 ps) and 66.1 ps
+       at TT (92 over)
+   * - levels
+     - fail
+     - the slice's own run (above) fails
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for the top; a row is written with ``--record`` once the
+       top passes
+   * - mutants, sdc, constrained, exceptions, goals
+     - pass
+     - mutants 2 of 2 items; 18 exceptions over 488 endpoints; ``presetn`` and ``rst_n`` timed by
+       ``set_max_delay`` alone
 
 Flat timing
 -----------
@@ -169,3 +194,66 @@ chunk entry registers (slices 3 and 4, -32.4 ps at SS, -21.1 ps at FF), the path
 slice's own sign-off passes against its budget of zero minimum input delay at its mean clock
 arrival (+1.3 ps at FF); the top's paths to those ports were not read further; out of the slices, hold misses up to -18.9 ps at the queue input registers of
 slices 2 and 5.
+
+Power, SRAM enables, clock gating and threshold voltages
+--------------------------------------------------------
+
+``make power-checks`` (the project's own checks, ``doc/power.rst``) on run T's final databases,
+netlists and SPEF: 5 passed, 1 failed. A first attempt stopped in the gate-level simulation's
+build, since the routed top's clock gates are ICGx4 (LVT) and the simulation had a model of
+ICGx1 only; ``tests/power/simulate.sh`` now gives every clock gate of the netlists that model
+under its own name, as the scan check does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - idle mW
+     - full load mW
+     - decode-only mW
+     - idle share
+     - decode-only share
+   * - each slice (extracted)
+     - 0.164
+     - 17.58 to 17.81
+     - 4.14 to 4.18
+     - 0.9%
+     - 23.4 to 23.6%
+   * - top (extracted)
+     - 2.767
+     - 17.719
+     - 5.159
+     - 15.6% (fail, limit 15%)
+     - 29.1%
+   * - block (extracted)
+     - 4.079
+     - 158.948
+     - 38.374
+     - 2.6%
+     - 24.1%
+   * - top (estimated parasitics)
+     - 2.389
+     - 16.270
+     - 4.543
+     - 14.7%
+     - 27.9%
+   * - block (estimated parasitics)
+     - 16.868
+     - 152.401
+     - 35.533
+     - 11.1%
+     - 23.3%
+
+Standard-cell power at TT, 100% of the 564,238 net drivers with a load annotated from SPEF. The
+estimate on placement-style parasitics (``make power-estimate``) reads each slice at 1.810 mW
+idle, eleven times the extracted 0.164 mW, with 12.08 mW of SRAM power in its idle window
+against 0.644 mW in the extracted run's; that difference was not looked into.
+
+* SRAM enables: pass (no SRAM enabled while idle; the combining buffer under 5% of decode-only
+  cycles).
+* Clock gating: slice 96.1% of flops behind a gate; top 94.8% of its own 12,019 flops, 99.3% with
+  the slices'.
+* SLVT share: slice 14.1% of 63,754 cells, top 17.7% of 54,641.
+* Each fault case (idle given the full-load window, activity under the wrong scope, half of the
+  slice's SPEF dropped, SRAM check on the full-load window, clock gates bypassed, every cell
+  swapped to SLVT) failed its check as it must.

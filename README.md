@@ -66,8 +66,14 @@ Open (run T):
   SS, hold -39.9 ps at SS and -25.2 ps at FF in the functional mode, the worst into the slices'
   chunk entry registers, where the top's real drivers are faster than the slice's budget, and
   hold -71.5 ps in the shift mode.
-- DRC, mutants and power on extracted parasitics: see
-  [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) and `signoff/pending`.
+- The top's full sign-off run ends SIGNOFF FAIL (17 checks pass; bench, coverage, mutants,
+  gatesim, equiv, rtl, power, sdc, constrained and exceptions among them). Beyond the items
+  above: DRC finds 22,192 'M5 may not bend' and 5,548 V6 spacing markers, all on the M7 strap
+  columns of the center band where the top's grid meets its straps; port skew is 96.1 ps at SS
+  against 58.8 ps; `levels` fails with the slice. Every miss stands in `signoff/pending`.
+- Standard-cell power on extracted parasitics (`make power`): the block idles at 2.6% and
+  decodes at 24.1% of full load, each slice at 0.9% and 23.5%, but the top level alone idles at
+  15.6% of its full load against 15%.
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 
 Earlier layouts of the top (runs C, E and F with the slice's south pins packed, and the hot-spot
@@ -83,8 +89,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +24.0 ps in sign-off (commit ccd0504, met in both modes at every corner); top (commit 20087a6's flow) +14.5 ps after its clock tree (placement parasitics), -34.6 ps on its global route before repair, -19.5 ps (one endpoint) after repair; top on commit 205502c's flow +14.1, -26.2 and -6.8 ps at the same stages; on commit b54b6d5's flow +18.7, -36.3 and +12.7 ps; on commit bd4405f's flow +18.7, -36.3 and +8.9 ps | `kv_slice` 8_final, `kv_write_scheduler` 4_cts, 5_groute_before and 5_groute ([runs/runs.rst](runs/runs.rst)) |
-| hold at SS and FF | slice +0.26 ps in sign-off (commit ccd0504); top -1.0 ps after its clock tree, -1.9 ps on its global route before repair, +8.1 ps after repair; on commit 205502c's flow +6.2, +8.2 and +9.6 ps; on commit b54b6d5's flow +12.4, +5.9 and +8.2 ps; on commit bd4405f's flow +12.4, +0.4 and +8.2 ps | same |
+| 850 MHz at SS, setup | run T: slice -10.1 ps in sign-off (one port path), top -256.2 ps in sign-off (26 endpoints) and in flat timing; before, slice +24.0 ps in sign-off with packed pins (commit ccd0504), top +11.2 ps on its global route (run S) | `signoff run` at both levels, `make flat-timing` ([runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) |
+| hold at SS and FF | run T: slice +1.3 ps in sign-off; top -13.9 ps at FF in sign-off; flat timing -39.9 ps at SS and -25.2 ps at FF (functional mode), -71.5 ps (shift mode) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
@@ -93,14 +99,14 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 | block about 241,000 instances as placed | about 509,000 | eight placed slices and the placed top |
 | slice utilization 54% | 54.6% placed, 59.4% after the clock tree | `kv_slice` 4_place, 5_cts |
 | channels between slices at most 10 um | 8.1 um | `kv_write_scheduler` floorplan |
-| SLVT at most 35% of cells per level | slice 14.3%, top 14.2% | `kv_slice` 5_cts, `kv_write_scheduler` 4_cts |
-| at least 90% of flops behind clock gates | slice 96.1% (8,993 of 9,362), top 94.8% (11,400 of 12,019) by the flow's count | same |
-| idle standard-cell power at most 15% of full load | 3.6% of 118.4 mW for the block (slices 3.3%, top 6.3%), estimate | `make power-estimate` on the placed netlists of the previous layout ([doc/power.rst](doc/power.rst)) |
-| decode-only at most 30% of full load | 16.4% for the block (slices 15.9%, top 20.8%), estimate | same |
-| no SRAM enabled when idle | none enabled | same |
+| SLVT at most 35% of cells per level | run T: slice 14.1%, top 17.7% | `make power-threshold` on run T |
+| at least 90% of flops behind clock gates | slice 96.1% (8,993 of 9,362), top 94.8% of its own 12,019 flops, 99.3% with the slices' | `make power-gating` on run T |
+| idle standard-cell power at most 15% of full load | run T, extracted: block 2.6% of 158.9 mW, slices 0.9%, top 15.6% (fail) | `make power` on run T's final netlists and SPEF ([runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) |
+| decode-only at most 30% of full load | run T, extracted: block 24.1%, slices 23.4 to 23.6%, top 29.1% | same |
+| no SRAM enabled when idle | none enabled | `make power-sram` on run T |
 | combining buffer enabled in under 5% of decode-only cycles | 0% | same |
-| static IR drop at most 3% per rail at 1.25 times full-load power | slice 0.55% (VDD) and 0.52% (VSS) at 36.0 mW of full load against 0.6% for the slice, estimate (SRAM power from the specification's figures); top not run | `signoff run --only power,ir` on the routed slice |
-| DRC and LVS | slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top not run | `signoff run --only drc,lvs` on the routed slice |
+| static IR drop at most 3% per rail at 1.25 times full-load power (slice 0.6%, top 1.8% at full load in the locked limits) | run T: slice 0.53%; top 2.97% (VDD) and 2.35% (VSS) | `signoff run` at both levels |
+| DRC and LVS | run T: slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top: LVS 4 shorts, the detailed route's 60 violations; DRC in [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) | `signoff run` at both levels |
 | mutants (85% of 30, 70% of 20 in control) | slice 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | `signoff run --only mutants` on 613de49 |
 | coverage (90% of lines and branches) | slice 99.7% and 99.7%, top 99.7% and 99.6% | `signoff run --only coverage` on 613de49 |
 
