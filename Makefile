@@ -86,14 +86,24 @@ slice-route: slice-groute
 	  $(SLICE_ENV) $(OPENROAD) flow/route.tcl)
 
 # hold, slew and setup repair on the routed slice by threshold-voltage swaps, which change no
-# wire, then hold buffers for what the swaps leave, with the changed nets routed again
+# wire, then hold buffers for what the swaps leave, with the changed nets routed again, and the
+# swaps once more on the parasitics of the new routes (run T's slice: a pin at 329 ps of slew and a
+# register at -6.1 ps of hold appeared on nets that the buffers' step routed again). Sign-off reads
+# the slice's port paths about 15 ps worse than the flow (run T: -10.1 ps where the flow read
+# +5.0), so setup is repaired to a higher target and the hold swaps keep a wider setup margin.
+SLICE_SETUP_TARGET := 20
+SLICE_ECO_SETUP_MARGIN := 25
+slice-eco: private SETTINGS += setup_target $(SLICE_SETUP_TARGET) setup_margin $(SLICE_ECO_SETUP_MARGIN)
 slice-eco: slice-route
 	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/extract.tcl flow/eco.tcl \
-	  flow/top_eco_setup.tcl flow/eco_route.tcl,$(SLICE_ENV) sh -c '\
+	  flow/top_eco_setup.tcl flow/eco_route.tcl,$(SLICE_ENV) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) sh -c '\
 	  ECO_IN=7_route ECO_OUT=7_eco_vt $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=7_route ECO_OUT=7_eco_vt $(OPENROAD) flow/eco.tcl && \
-	  ECO_IN=7_eco_vt ECO_SPEF=7_eco_vt ECO_OUT=7_eco_setup SETUP_TARGET=5 $(OPENROAD) flow/top_eco_setup.tcl && \
-	  ECO_IN=7_eco_setup ECO_SPEF=7_eco_vt ECO_OUT=7_eco $(OPENROAD) flow/eco_route.tcl')
+	  ECO_IN=7_eco_vt ECO_SPEF=7_eco_vt ECO_OUT=7_eco_setup SETUP_TARGET=$(SLICE_SETUP_TARGET) $(OPENROAD) flow/top_eco_setup.tcl && \
+	  ECO_IN=7_eco_setup ECO_SPEF=7_eco_vt ECO_OUT=7_eco_buf $(OPENROAD) flow/eco_route.tcl && \
+	  ECO_IN=7_eco_buf ECO_OUT=7_eco_vt2 $(OPENROAD) flow/extract.tcl && \
+	  ECO_IN=7_eco_buf ECO_OUT=7_eco_vt2 $(OPENROAD) flow/eco.tcl && \
+	  ECO_IN=7_eco_vt2 ECO_SPEF=7_eco_vt2 ECO_OUT=7_eco SETUP_TARGET=$(SLICE_SETUP_TARGET) $(OPENROAD) flow/top_eco_setup.tcl')
 
 # fill, final netlist, DEF, extracted parasitics and timing at both corners
 slice-finish: slice-eco

@@ -18,7 +18,10 @@ report_stage $out/$::env(ECO_OUT)_before
 # The three threshold-voltage flavours of a cell share one layout, so a swap between them changes
 # no wire. Adding buffers to the routed database instead made the detailed router start over.
 set hold_margin 3
-set setup_margin 10
+# The slice's port paths read about 15 ps worse in sign-off than in the flow, which counts the port
+# budgets from a clock arrival of its own parasitics (run T: +5.0 ps against -10.1 ps), so the
+# slice asks for more setup margin (ECO_SETUP_MARGIN).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set slew_limit 320
 set swaps {}
 

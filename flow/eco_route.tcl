@@ -47,6 +47,31 @@ proc endpoints_under {margin} {
 
 set ends [endpoints_under $hold_margin]
 puts "hold endpoints under $hold_margin ps before buffering: [llength $ends]"
+# A net that loses loads to the buffers is routed again, often shorter, which takes hold slack
+# from the loads that it keeps: on run T's slice one such register went from over 3 ps to -6.1 ps.
+# So the other loads of those nets within reroute_margin more are buffered too.
+set reroute_margin 10
+set listed [dict create]
+foreach entry $ends {
+  dict set listed [lindex $entry 0] 1
+}
+set extra {}
+foreach entry $ends {
+  set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {[dict exists $listed $name]} {
+      continue
+    }
+    set slack [get_property $load slack_min]
+    if {$slack ne "" && $slack < $hold_margin + $reroute_margin} {
+      dict set listed $name 1
+      lappend extra [list $name $slack]
+    }
+  }
+}
+puts "other loads of their nets under [expr {$hold_margin + $reroute_margin}] ps: [llength $extra]"
+set ends [concat $ends $extra]
 if {![llength $ends]} {
   write_db $out/$::env(ECO_OUT).odb
   exit
