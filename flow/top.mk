@@ -5,16 +5,18 @@ TOP_PLACE_DENSITY := 0.75
 TOP_SDC := constraints/kv_write_scheduler.func.sdc
 TOP_SHIFT_SDC := constraints/kv_write_scheduler.shift.sdc
 
-# The top is laid out against the slice's views after its clock tree, so that it need not wait
-# for the slice's detailed route. Their outline, pins and blockages equal the routed slice's, and
-# sign-off reads the routed slice's views.
-SLICE_LEF ?= $(SLICE_DIR)/cts_views/kv_slice.lef
+# The top is laid out against the routed slice's LEF, which sign-off reads (run T laid it out
+# against the post-CTS LEF, whose obstructions stop 0.3 um short of the routed one's, and the
+# macros check failed on it), and against the slice's timing views after its clock tree, which a
+# slice ECO does not change; from the top's ECO on it is timed against the routed slice's views.
+SLICE_LEF ?= $(SLICE_DIR)/kv_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_DIR)/cts_views/kv_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_DIR)/cts_views/kv_slice_fast.lib
 SLICE_ABSTRACT := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 # the top reads the slice's views as they stand, keyed by their content, and builds them only when
 # one is missing, so that it never starts the slice flow over a slice run in progress
-TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)),slice-cts-views)
+TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)),$(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)),slice-cts-views) \
+  $(if $(wildcard $(SLICE_LEF)),,slice-views)
 
 TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
@@ -39,7 +41,7 @@ top-floorplan: top-synth
 	  $(TOP_RUN) $(OPENROAD) flow/top_floorplan.tcl)
 
 top-place: top-floorplan
-	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_common.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
+	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_common.tcl flow/top_layer_rc.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
 	  $(TOP_RUN) $(OPENROAD) flow/top_place.tcl)
 
 
@@ -58,14 +60,14 @@ TOP_ROUTE_THREADS := 8
 top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
-	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_cts.tcl \
+	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_cts.tcl \
 	  flow/top_cts_repair.tcl,$(TOP_RUN) sh -c '$(OPENROAD) flow/top_cts.tcl && $(OPENROAD) flow/top_cts_repair.tcl')
 
 # global route, written before repair, then repair and a second global route
 top-groute: top-cts
-	$(call stage,$(TOP_DIR)/5_groute_before.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_groute.tcl,\
+	$(call stage,$(TOP_DIR)/5_groute_before.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_groute.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_groute.tcl)
-	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_grepair.tcl,\
+	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_grepair.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_grepair.tcl)
 
 top-route: top-groute

@@ -204,3 +204,15 @@ proc prune_scan_nets {nets} {
   }
   puts "buffers left without loads by the restitch removed: $removed"
 }
+
+# The top's wires are estimated with the layer values that extraction read on a routed top
+# (flow/top_layer_rc.tcl, written by flow/layer_rc.py) in place of the platform's: on run T the
+# global route's parasitics read the worst path at +11.2 ps and the routed layout at -256.2 ps,
+# with M7 read 35% slower by extraction than by the platform's values.
+if {[info procs platform_flow_settings] eq ""} {
+  rename flow_settings platform_flow_settings
+  proc flow_settings {} {
+    platform_flow_settings
+    source $::env(FLOW_DIR)/top_layer_rc.tcl
+  }
+}

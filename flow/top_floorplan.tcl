@@ -216,6 +216,52 @@ for {set s 0} {$s < 8} {incr s} {
   puts "channel $s: $index cells beside the slice pins"
 }
 
+# Control registers of the clock domain of clk that feed every channel, set in the middle of the
+# center band through global placement. In run T the placer drew them to the north band, beside
+# the APB registers that load them (the step scheduler, the core copies of the configuration and
+# the status synchronizers' first registers), or into a channel, and their single-cycle paths to
+# the far channels and their clock-gate enables ran 1,000 to 1,500 um: 26 endpoints missed setup
+# by up to 256 ps. From the middle of the band every channel lies within 650 um. The APB side
+# reaches them through the transfer handshake, whose paths are bounded to one core period.
+set control_patterns {
+  {^u_step_scheduler\.} {^broadcast_budget\[} {^budget_latched\$} {^core_step_budget\[}
+  {^core_step_period\[} {^core_scale_base\[} {^core_run\$} {^config_loaded\$} {^reload_request\$}
+  {^transfer_ack\$} {^stale_dropped\$} {^query_ready\$} {^u_config_core\.} {^u_apb_reset_core\.}
+  {^apb_reset_clk_n\$} {^u_apb_regs\.g_status_sync\[[0-9]+\]\.u_status_sync\.d\$}
+}
+set control {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern $control_patterns {
+    if {[regexp $pattern $name]} {
+      lappend control [list $name $inst]
+      break
+    }
+  }
+}
+if {[llength $control] < 100} {
+  error "only [llength $control] control registers found for the center band"
+}
+set per_row 24
+set control_x [expr {$core_left + round(24.0 * $dbu) / $site_dbu * $site_dbu}]
+set pitch_x [expr {round(2.16 * $dbu)}]
+set band_middle [expr {$core_bottom + round(($center_bottom + $center_top) / 2.0 * $dbu - $core_bottom) / $row_dbu * $row_dbu}]
+set index 0
+foreach item [lsort -index 0 $control] {
+  set inst [lindex $item 1]
+  set row [expr {$index / $per_row}]
+  set y [expr {$band_middle + (2 * $row - 6) * $row_dbu}]
+  set x [expr {$control_x + ($index % $per_row) * $pitch_x}]
+  $inst setOrient [expr {(($y - $core_bottom) / $row_dbu) % 2 ? "MX" : "R0"}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "center band: $index control registers set in its middle"
+
 # pins beside the slice pin that each one feeds or is fed by
 # ingress and scan of slice s sit at its west edge, so their top pins are placed level with them
 proc slice_pin_of {port} {
@@ -269,8 +315,12 @@ set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* pclk presetn sc
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # power grid
-# M1 and M2 rails feed M7 straps directly, M7 meets the slices' M6 pins, and M8 and M9 carry the
-# bump current; a VDD and VSS pair of M7 lies in the I/O column, whose rows the slices cut short
+# In the top's rows (north band, channels, center band, I/O column) the M1 and M2 rails climb to
+# M5 straps and M5 meets M6 straps, as in the slice's grid; M6 meets the M7 straps, M7 meets the
+# slices' M6 pins, and M8 and M9 carry the bump current. pdngen keeps the M5 and M6 straps off the
+# slices. Run T's grid stacked vias from each rail straight to M7: the stack's M5 and M6 landings
+# were two overlapping rectangles of different size, which the deck reads as bends (22,192
+# 'M5 may not bend' markers), and its V6 cuts stood 34 nm apart where 45 are needed (5,548).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -278,15 +328,18 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 12.8 -offset 6.4
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.9 -pitch 12.8 -offset 0.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+# M8 and M9 at 1.8 um (the deck allows 2.0) with 1.0 um spacing on a 5.6 um pitch, about twice
+# run T's metal (1.6 um on 10 and 12.5 um): run T's static drop was 2.97% at slice 7 against
+# 1.8%, where the slice alone drops 0.53%, and M9 is thin
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-# Two cuts per via level: a full-width stack at every rail walled off the M3 and M5 tracks under
-# each 0.544 um strap and took a track of M4 and M6 at every rail, and the top's detailed route
-# piled up its violations in the two strap columns that cross the band's densest rows; the stack's
-# single M5-to-M6 cut already set its resistance.
-add_pdn_connect -grid core -layers {M2 M7} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -macro -cells kv_slice
