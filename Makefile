@@ -93,10 +93,11 @@ slice-route: slice-groute
 # +5.0), so setup is repaired to a higher target and the hold swaps keep a wider setup margin.
 SLICE_SETUP_TARGET := 20
 SLICE_ECO_SETUP_MARGIN := 25
-slice-eco: private SETTINGS += setup_target $(SLICE_SETUP_TARGET) setup_margin $(SLICE_ECO_SETUP_MARGIN)
+SLICE_ECO_SLEW_LIMIT := 300
+slice-eco: private SETTINGS += setup_target $(SLICE_SETUP_TARGET) setup_margin $(SLICE_ECO_SETUP_MARGIN) slew_limit $(SLICE_ECO_SLEW_LIMIT)
 slice-eco: slice-route
 	$(call stage,$(SLICE_DIR)/7_eco.odb,$(SLICE_DIR)/7_route.odb.key flow/extract.tcl flow/eco.tcl \
-	  flow/top_eco_setup.tcl flow/eco_route.tcl,$(SLICE_ENV) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) sh -c '\
+	  flow/top_eco_setup.tcl flow/eco_route.tcl,$(SLICE_ENV) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(SLICE_ECO_SLEW_LIMIT) sh -c '\
 	  ECO_IN=7_route ECO_OUT=7_eco_vt $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=7_route ECO_OUT=7_eco_vt $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=7_eco_vt ECO_SPEF=7_eco_vt ECO_OUT=7_eco_setup SETUP_TARGET=$(SLICE_SETUP_TARGET) $(OPENROAD) flow/top_eco_setup.tcl && \

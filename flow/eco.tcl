@@ -22,7 +22,9 @@ set hold_margin 3
 # budgets from a clock arrival of its own parasitics (run T: +5.0 ps against -10.1 ps), so the
 # slice asks for more setup margin (ECO_SETUP_MARGIN).
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-set slew_limit 320
+# Sign-off's extraction read one SRAM address driver of run T's slice at 329.1 ps where the
+# flow's read it under 320, so the slice repairs slew to a lower limit (ECO_SLEW_LIMIT).
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320}]
 set swaps {}
 
 proc flavour_of {master} {
@@ -120,12 +122,18 @@ for {set round 1} {$round <= 3} {incr round} {
 set faster {R L L SL}
 for {set round 1} {$round <= 2} {incr round} {
   set drivers {}
-  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  # sign-off judges the slew at a driver's own output as well as at its loads
+  foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $slew_limit} {
       continue
     }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[get_property $pin direction] eq "output"} {
+      set driven [list $pin]
+    } else {
+      set driven [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $driven {
       set cell [get_cells -of_objects $driver]
       if {[lsearch -exact $drivers $cell] < 0} {
         lappend drivers $cell
