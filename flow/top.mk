@@ -61,13 +61,13 @@ top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TO
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_cts.tcl \
-	  flow/top_cts_repair.tcl,$(TOP_RUN) sh -c '$(OPENROAD) flow/top_cts.tcl && $(OPENROAD) flow/top_cts_repair.tcl')
+	  flow/top_legalize.tcl flow/top_cts_repair.tcl,$(TOP_RUN) sh -c '$(OPENROAD) flow/top_cts.tcl && $(OPENROAD) flow/top_cts_repair.tcl')
 
 # global route, written before repair, then repair and a second global route
 top-groute: top-cts
 	$(call stage,$(TOP_DIR)/5_groute_before.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_groute.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_groute.tcl)
-	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_grepair.tcl,\
+	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_legalize.tcl flow/top_grepair.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_grepair.tcl)
 
 top-route: top-groute

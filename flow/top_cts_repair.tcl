@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/top_legalize.tcl
 set out $::env(OUT_DIR)
 
 read_db $out/4_cts_tree.odb
@@ -30,8 +31,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-move_off_slices
-detailed_placement -max_displacement {60 30}
+legalize $out/4_cts_failed.odb
 
 # clock arrival at each slice's flops against the top's own
 estimate_parasitics -placement
@@ -48,15 +48,13 @@ set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $hold_cells
-move_off_slices
-detailed_placement -max_displacement {60 30}
+legalize $out/4_cts_failed.odb
 
 # legalizing the hold buffers lengthens the clock-gate enable broadcast, which is repaired
 # again without removing any buffer
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
-move_off_slices
-detailed_placement -max_displacement {60 30}
+legalize $out/4_cts_failed.odb
 optimize_mirroring
 check_placement -verbose
 

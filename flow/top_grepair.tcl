@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/top_legalize.tcl
 set out $::env(OUT_DIR)
 
 # Repair on the global route's parasitics. The routes stored in 5_groute_before.odb serve
@@ -99,45 +100,6 @@ proc limited_design_repair {names layers max_wire_length} {
   unset_dont_touch $held
 }
 
-# The legalizer moves any placed cell, the clock tree's too, and the incremental router then routes
-# the moved cells' nets again. In the first run of this stage the legalizations after design repair
-# moved the delay buffers on slice 2's clock feed, and their new routes made the slice's clock
-# 124 ps later at SS; its input ports then missed hold by 98 ps, and 1,056 hold buffers crowded
-# the I/O column until legalization failed. The cells that drive a clock net are locked while
-# the repairs legalize.
-proc clock_drivers {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        lappend cells $inst
-        break
-      }
-    }
-  }
-  return $cells
-}
-
-proc legalize {} {
-  set locked [clock_drivers]
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  move_off_slices
-  set failed [catch {detailed_placement -max_displacement {60 30}} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    write_db $::out/5_groute_failed.odb
-    error "legalization after repair failed: $message"
-  }
-  puts "legalized with [llength $locked] clock drivers locked"
-}
 
 estimate_parasitics -global_routing
 set nets [electrical_violator_nets $out/5_groute_before.electrical.rpt]
@@ -151,7 +113,7 @@ for {set round 1} {$round <= 3 && [llength $nets] > 0} {incr round} {
   } else {
     limited_design_repair $nets {M2 M3} 40
   }
-  legalize
+  legalize $::out/5_groute_failed.odb
   $slice_master setType CORE
   global_route -end_incremental -allow_congestion -resistance_aware
   $slice_master setType BLOCK
@@ -168,7 +130,7 @@ set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_dont_use $hold_cells
-legalize
+legalize $::out/5_groute_failed.odb
 check_placement -verbose
 $slice_master setType CORE
 global_route -end_incremental -allow_congestion -resistance_aware
@@ -230,14 +192,14 @@ global_route -start_incremental -allow_congestion -resistance_aware
 $slice_master setType BLOCK
 if {[llength $nets] > 0} {
   limited_design_repair $nets {M2 M3} 40
-  legalize
+  legalize $::out/5_groute_failed.odb
   estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_dont_use $hold_cells
-legalize
+legalize $::out/5_groute_failed.odb
 check_placement -verbose
 $slice_master setType CORE
 global_route -end_incremental -allow_congestion -resistance_aware
@@ -260,7 +222,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   global_route -start_incremental -allow_congestion -resistance_aware
   $slice_master setType BLOCK
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
-  legalize
+  legalize $::out/5_groute_failed.odb
   $slice_master setType CORE
   global_route -end_incremental -allow_congestion -resistance_aware
   $slice_master setType BLOCK
