@@ -145,37 +145,40 @@ pin_access
 # spilled across the slices. A region adjustment only lowers a GCell's capacity further, so the
 # upper horizontal layers keep their tracks for this route: M4 95%, M6 all of them. On the same
 # placement that route ended with no overflow in under ten minutes.
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M6 0.0
-$slice_master setType CORE
-set report $out/5_groute_congestion.rpt
-file delete -force $report
-tee -variable route_log "global_route -congestion_report_file $report -congestion_iterations 40 \
-  -allow_congestion -verbose -resistance_aware"
-$slice_master setType BLOCK
+proc full_route {report} {
+  global route_log
+  set_global_routing_layer_adjustment M4 0.05
+  set_global_routing_layer_adjustment M6 0.0
+  $::slice_master setType CORE
+  file delete -force $report
+  tee -variable route_log "global_route -congestion_report_file $report -congestion_iterations 40 \
+    -allow_congestion -verbose -resistance_aware"
+  $::slice_master setType BLOCK
 
-# The router's final congestion table decides. After a route stored in the database, the router
-# wrote a congestion report of 332 GCells under a final table with no overflow: its entries were
-# those of the route stored in the database it had read, not of the new one.
-set overflow ""
-set final 0
-foreach line [split $route_log \n] {
-  if {[string match "*Final congestion report*" $line]} {
-    set final 1
-  } elseif {$final && [regexp {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s+/\s+(\d+)\s+/\s+(\d+)\s*$} $line -> h v total]} {
-    set overflow $total
-    break
+  # The router's final congestion table decides. After a route stored in the database, the router
+  # wrote a congestion report of 332 GCells under a final table with no overflow: its entries were
+  # those of the route stored in the database it had read, not of the new one.
+  set overflow ""
+  set final 0
+  foreach line [split $route_log \n] {
+    if {[string match "*Final congestion report*" $line]} {
+      set final 1
+    } elseif {$final && [regexp {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s+/\s+(\d+)\s+/\s+(\d+)\s*$} $line -> h v total]} {
+      set overflow $total
+      break
+    }
+  }
+  if {$overflow eq ""} {
+    write_db $::out/5_groute_failed.odb
+    error "no total line in the router's final congestion table"
+  }
+  puts "final global route overflow: $overflow"
+  if {$overflow > 0} {
+    write_db $::out/5_groute_failed.odb
+    error "global route after repair leaves overflow $overflow, see $report"
   }
 }
-if {$overflow eq ""} {
-  write_db $out/5_groute_failed.odb
-  error "no total line in the router's final congestion table"
-}
-puts "final global route overflow: $overflow"
-if {$overflow > 0} {
-  write_db $out/5_groute_failed.odb
-  error "global route after repair leaves overflow $overflow, see $report"
-}
+full_route $out/5_groute_congestion.rpt
 
 # The full route assigns layers anew, so it undoes part of the repair made on the incremental
 # routes: on the first full route with no overflow, setup read -149.5 ps (stages of the long-wire
@@ -221,12 +224,25 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   $slice_master setType CORE
   global_route -start_incremental -allow_congestion -resistance_aware
   $slice_master setType BLOCK
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 -skip_buffer_removal
+  # Run U's first pass stopped here with RSZ-0074 (no tree from the global routes of a net whose
+  # guides the router could not restore), after 1,001 'missing route to pin' warnings on the
+  # incremental routes; the repair is then left, and the full route below routes every net again.
+  set failed [catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100 \
+    -skip_buffer_removal} message]
   legalize $::out/5_groute_failed.odb
   $slice_master setType CORE
   global_route -end_incremental -allow_congestion -resistance_aware
   $slice_master setType BLOCK
+  if {$failed} {
+    puts "setup repair on the incremental routes, pass $pass, stopped: $message"
+    break
+  }
 }
+
+# Every net is routed once more by the full router, so that the routes that detailed routing
+# follows and the parasitics reported here are whole: the incremental routes of run U left pins
+# without a route.
+full_route $out/5_groute_final_congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage $out/5_groute

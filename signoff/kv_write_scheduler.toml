@@ -28,107 +28,206 @@ to_ns = "full_load_end_ns"
 # Feed points under the bump pads, printed by flow/top_power_sources.tcl from the top's grid:
 # a 50 um bump grid in a VDD and VSS checkerboard, two columns across the strip, 16 um pads.
 sources.VDD = [
-  ["M9", 34.330, 35.320], ["M9", 34.330, 41.320], ["M9", 34.330, 47.320],
-  ["M9", 84.330, 85.320], ["M9", 84.330, 91.320], ["M9", 84.330, 97.320],
-  ["M9", 34.330, 135.320], ["M9", 34.330, 141.320], ["M9", 34.330, 147.320],
-  ["M9", 84.330, 185.320], ["M9", 84.330, 191.320], ["M9", 84.330, 197.320],
-  ["M9", 34.330, 235.320], ["M9", 34.330, 241.320], ["M9", 34.330, 247.320],
-  ["M9", 84.330, 285.320], ["M9", 84.330, 291.320], ["M9", 84.330, 297.320],
-  ["M9", 34.330, 335.320], ["M9", 34.330, 341.320], ["M9", 34.330, 347.320],
-  ["M9", 84.330, 385.320], ["M9", 84.330, 391.320], ["M9", 84.330, 397.320],
-  ["M9", 34.330, 435.320], ["M9", 34.330, 441.320], ["M9", 34.330, 447.320],
-  ["M9", 84.330, 485.320], ["M9", 84.330, 491.320], ["M9", 84.330, 497.320],
-  ["M9", 34.330, 535.320], ["M9", 34.330, 541.320], ["M9", 34.330, 547.320],
-  ["M9", 84.330, 585.320], ["M9", 84.330, 591.320], ["M9", 84.330, 597.320],
-  ["M9", 34.330, 635.320], ["M9", 34.330, 641.320], ["M9", 34.330, 647.320],
-  ["M9", 84.330, 685.320], ["M9", 84.330, 691.320], ["M9", 84.330, 697.320],
-  ["M9", 34.330, 735.320], ["M9", 34.330, 741.320], ["M9", 34.330, 747.320],
-  ["M9", 84.330, 785.320], ["M9", 84.330, 791.320], ["M9", 84.330, 797.320],
-  ["M9", 34.330, 835.320], ["M9", 34.330, 841.320], ["M9", 34.330, 847.320],
-  ["M9", 84.330, 885.320], ["M9", 84.330, 891.320], ["M9", 84.330, 897.320],
-  ["M9", 34.330, 935.320], ["M9", 34.330, 941.320], ["M9", 34.330, 947.320],
-  ["M9", 84.330, 985.320], ["M9", 84.330, 991.320], ["M9", 84.330, 997.320],
-  ["M9", 34.330, 1035.320], ["M9", 34.330, 1041.320], ["M9", 34.330, 1047.320],
-  ["M9", 84.330, 1085.320], ["M9", 84.330, 1091.320], ["M9", 84.330, 1097.320],
-  ["M9", 34.330, 1135.320], ["M9", 34.330, 1141.320], ["M9", 34.330, 1147.320],
-  ["M9", 84.330, 1185.320], ["M9", 84.330, 1191.320], ["M9", 84.330, 1197.320],
-  ["M9", 34.330, 1235.320], ["M9", 34.330, 1241.320], ["M9", 34.330, 1247.320],
-  ["M9", 84.330, 1285.320], ["M9", 84.330, 1291.320], ["M9", 84.330, 1297.320],
-  ["M9", 34.330, 1335.320], ["M9", 34.330, 1341.320], ["M9", 34.330, 1347.320],
-  ["M9", 84.330, 1385.320], ["M9", 84.330, 1391.320], ["M9", 84.330, 1397.320],
-  ["M9", 34.330, 1435.320], ["M9", 34.330, 1441.320], ["M9", 34.330, 1447.320],
-  ["M9", 84.330, 1485.320], ["M9", 84.330, 1491.320], ["M9", 84.330, 1497.320],
-  ["M9", 34.330, 1535.320], ["M9", 34.330, 1541.320], ["M9", 34.330, 1547.320],
-  ["M9", 84.330, 1585.320], ["M9", 84.330, 1591.320], ["M9", 84.330, 1597.320],
-  ["M9", 34.330, 1635.320], ["M9", 34.330, 1641.320], ["M9", 34.330, 1647.320],
+  ["M9", 27.280, 30.190], ["M9", 27.280, 36.190], ["M9", 27.280, 42.190],
+  ["M9", 32.880, 30.190], ["M9", 32.880, 36.190], ["M9", 32.880, 42.190],
+  ["M9", 38.480, 30.190], ["M9", 38.480, 36.190], ["M9", 38.480, 42.190],
+  ["M9", 77.680, 80.190], ["M9", 77.680, 86.190], ["M9", 77.680, 92.190],
+  ["M9", 83.280, 80.190], ["M9", 83.280, 86.190], ["M9", 83.280, 92.190],
+  ["M9", 88.880, 80.190], ["M9", 88.880, 86.190], ["M9", 88.880, 92.190],
+  ["M9", 27.280, 130.190], ["M9", 27.280, 136.190], ["M9", 27.280, 142.190],
+  ["M9", 32.880, 130.190], ["M9", 32.880, 136.190], ["M9", 32.880, 142.190],
+  ["M9", 38.480, 130.190], ["M9", 38.480, 136.190], ["M9", 38.480, 142.190],
+  ["M9", 77.680, 180.190], ["M9", 77.680, 186.190], ["M9", 77.680, 192.190],
+  ["M9", 83.280, 180.190], ["M9", 83.280, 186.190], ["M9", 83.280, 192.190],
+  ["M9", 88.880, 180.190], ["M9", 88.880, 186.190], ["M9", 88.880, 192.190],
+  ["M9", 27.280, 230.190], ["M9", 27.280, 236.190], ["M9", 27.280, 242.190],
+  ["M9", 32.880, 230.190], ["M9", 32.880, 236.190], ["M9", 32.880, 242.190],
+  ["M9", 38.480, 230.190], ["M9", 38.480, 236.190], ["M9", 38.480, 242.190],
+  ["M9", 77.680, 280.190], ["M9", 77.680, 286.190], ["M9", 77.680, 292.190],
+  ["M9", 83.280, 280.190], ["M9", 83.280, 286.190], ["M9", 83.280, 292.190],
+  ["M9", 88.880, 280.190], ["M9", 88.880, 286.190], ["M9", 88.880, 292.190],
+  ["M9", 27.280, 330.190], ["M9", 27.280, 336.190], ["M9", 27.280, 342.190],
+  ["M9", 32.880, 330.190], ["M9", 32.880, 336.190], ["M9", 32.880, 342.190],
+  ["M9", 38.480, 330.190], ["M9", 38.480, 336.190], ["M9", 38.480, 342.190],
+  ["M9", 77.680, 380.190], ["M9", 77.680, 386.190], ["M9", 77.680, 392.190],
+  ["M9", 83.280, 380.190], ["M9", 83.280, 386.190], ["M9", 83.280, 392.190],
+  ["M9", 88.880, 380.190], ["M9", 88.880, 386.190], ["M9", 88.880, 392.190],
+  ["M9", 27.280, 430.190], ["M9", 27.280, 436.190], ["M9", 27.280, 442.190],
+  ["M9", 32.880, 430.190], ["M9", 32.880, 436.190], ["M9", 32.880, 442.190],
+  ["M9", 38.480, 430.190], ["M9", 38.480, 436.190], ["M9", 38.480, 442.190],
+  ["M9", 77.680, 480.190], ["M9", 77.680, 486.190], ["M9", 77.680, 492.190],
+  ["M9", 83.280, 480.190], ["M9", 83.280, 486.190], ["M9", 83.280, 492.190],
+  ["M9", 88.880, 480.190], ["M9", 88.880, 486.190], ["M9", 88.880, 492.190],
+  ["M9", 27.280, 530.190], ["M9", 27.280, 536.190], ["M9", 27.280, 542.190],
+  ["M9", 32.880, 530.190], ["M9", 32.880, 536.190], ["M9", 32.880, 542.190],
+  ["M9", 38.480, 530.190], ["M9", 38.480, 536.190], ["M9", 38.480, 542.190],
+  ["M9", 77.680, 580.190], ["M9", 77.680, 586.190], ["M9", 77.680, 592.190],
+  ["M9", 83.280, 580.190], ["M9", 83.280, 586.190], ["M9", 83.280, 592.190],
+  ["M9", 88.880, 580.190], ["M9", 88.880, 586.190], ["M9", 88.880, 592.190],
+  ["M9", 27.280, 630.190], ["M9", 27.280, 636.190], ["M9", 27.280, 642.190],
+  ["M9", 32.880, 630.190], ["M9", 32.880, 636.190], ["M9", 32.880, 642.190],
+  ["M9", 38.480, 630.190], ["M9", 38.480, 636.190], ["M9", 38.480, 642.190],
+  ["M9", 77.680, 680.190], ["M9", 77.680, 686.190], ["M9", 77.680, 692.190],
+  ["M9", 83.280, 680.190], ["M9", 83.280, 686.190], ["M9", 83.280, 692.190],
+  ["M9", 88.880, 680.190], ["M9", 88.880, 686.190], ["M9", 88.880, 692.190],
+  ["M9", 27.280, 730.190], ["M9", 27.280, 736.190], ["M9", 27.280, 742.190],
+  ["M9", 32.880, 730.190], ["M9", 32.880, 736.190], ["M9", 32.880, 742.190],
+  ["M9", 38.480, 730.190], ["M9", 38.480, 736.190], ["M9", 38.480, 742.190],
+  ["M9", 77.680, 780.190], ["M9", 77.680, 786.190], ["M9", 77.680, 792.190],
+  ["M9", 83.280, 780.190], ["M9", 83.280, 786.190], ["M9", 83.280, 792.190],
+  ["M9", 88.880, 780.190], ["M9", 88.880, 786.190], ["M9", 88.880, 792.190],
+  ["M9", 27.280, 830.190], ["M9", 27.280, 836.190], ["M9", 27.280, 842.190],
+  ["M9", 32.880, 830.190], ["M9", 32.880, 836.190], ["M9", 32.880, 842.190],
+  ["M9", 38.480, 830.190], ["M9", 38.480, 836.190], ["M9", 38.480, 842.190],
+  ["M9", 77.680, 880.190], ["M9", 77.680, 886.190], ["M9", 77.680, 892.190],
+  ["M9", 83.280, 880.190], ["M9", 83.280, 886.190], ["M9", 83.280, 892.190],
+  ["M9", 88.880, 880.190], ["M9", 88.880, 886.190], ["M9", 88.880, 892.190],
+  ["M9", 27.280, 930.190], ["M9", 27.280, 936.190], ["M9", 27.280, 942.190],
+  ["M9", 32.880, 930.190], ["M9", 32.880, 936.190], ["M9", 32.880, 942.190],
+  ["M9", 38.480, 930.190], ["M9", 38.480, 936.190], ["M9", 38.480, 942.190],
+  ["M9", 77.680, 980.190], ["M9", 77.680, 986.190], ["M9", 77.680, 992.190],
+  ["M9", 83.280, 980.190], ["M9", 83.280, 986.190], ["M9", 83.280, 992.190],
+  ["M9", 88.880, 980.190], ["M9", 88.880, 986.190], ["M9", 88.880, 992.190],
+  ["M9", 27.280, 1030.190], ["M9", 27.280, 1036.190], ["M9", 27.280, 1042.190],
+  ["M9", 32.880, 1030.190], ["M9", 32.880, 1036.190], ["M9", 32.880, 1042.190],
+  ["M9", 38.480, 1030.190], ["M9", 38.480, 1036.190], ["M9", 38.480, 1042.190],
+  ["M9", 77.680, 1080.190], ["M9", 77.680, 1086.190], ["M9", 77.680, 1092.190],
+  ["M9", 83.280, 1080.190], ["M9", 83.280, 1086.190], ["M9", 83.280, 1092.190],
+  ["M9", 88.880, 1080.190], ["M9", 88.880, 1086.190], ["M9", 88.880, 1092.190],
+  ["M9", 27.280, 1130.190], ["M9", 27.280, 1136.190], ["M9", 27.280, 1142.190],
+  ["M9", 32.880, 1130.190], ["M9", 32.880, 1136.190], ["M9", 32.880, 1142.190],
+  ["M9", 38.480, 1130.190], ["M9", 38.480, 1136.190], ["M9", 38.480, 1142.190],
+  ["M9", 77.680, 1180.190], ["M9", 77.680, 1186.190], ["M9", 77.680, 1192.190],
+  ["M9", 83.280, 1180.190], ["M9", 83.280, 1186.190], ["M9", 83.280, 1192.190],
+  ["M9", 88.880, 1180.190], ["M9", 88.880, 1186.190], ["M9", 88.880, 1192.190],
+  ["M9", 27.280, 1230.190], ["M9", 27.280, 1236.190], ["M9", 27.280, 1242.190],
+  ["M9", 32.880, 1230.190], ["M9", 32.880, 1236.190], ["M9", 32.880, 1242.190],
+  ["M9", 38.480, 1230.190], ["M9", 38.480, 1236.190], ["M9", 38.480, 1242.190],
+  ["M9", 77.680, 1280.190], ["M9", 77.680, 1286.190], ["M9", 77.680, 1292.190],
+  ["M9", 83.280, 1280.190], ["M9", 83.280, 1286.190], ["M9", 83.280, 1292.190],
+  ["M9", 88.880, 1280.190], ["M9", 88.880, 1286.190], ["M9", 88.880, 1292.190],
+  ["M9", 27.280, 1330.190], ["M9", 27.280, 1336.190], ["M9", 27.280, 1342.190],
+  ["M9", 32.880, 1330.190], ["M9", 32.880, 1336.190], ["M9", 32.880, 1342.190],
+  ["M9", 38.480, 1330.190], ["M9", 38.480, 1336.190], ["M9", 38.480, 1342.190],
+  ["M9", 77.680, 1380.190], ["M9", 77.680, 1386.190], ["M9", 77.680, 1392.190],
+  ["M9", 83.280, 1380.190], ["M9", 83.280, 1386.190], ["M9", 83.280, 1392.190],
+  ["M9", 88.880, 1380.190], ["M9", 88.880, 1386.190], ["M9", 88.880, 1392.190],
+  ["M9", 27.280, 1430.190], ["M9", 27.280, 1436.190], ["M9", 27.280, 1442.190],
+  ["M9", 32.880, 1430.190], ["M9", 32.880, 1436.190], ["M9", 32.880, 1442.190],
+  ["M9", 38.480, 1430.190], ["M9", 38.480, 1436.190], ["M9", 38.480, 1442.190],
+  ["M9", 77.680, 1480.190], ["M9", 77.680, 1486.190], ["M9", 77.680, 1492.190],
+  ["M9", 83.280, 1480.190], ["M9", 83.280, 1486.190], ["M9", 83.280, 1492.190],
+  ["M9", 88.880, 1480.190], ["M9", 88.880, 1486.190], ["M9", 88.880, 1492.190],
+  ["M9", 27.280, 1530.190], ["M9", 27.280, 1536.190], ["M9", 27.280, 1542.190],
+  ["M9", 32.880, 1530.190], ["M9", 32.880, 1536.190], ["M9", 32.880, 1542.190],
+  ["M9", 38.480, 1530.190], ["M9", 38.480, 1536.190], ["M9", 38.480, 1542.190],
+  ["M9", 77.680, 1580.190], ["M9", 77.680, 1586.190], ["M9", 77.680, 1592.190],
+  ["M9", 83.280, 1580.190], ["M9", 83.280, 1586.190], ["M9", 83.280, 1592.190],
+  ["M9", 88.880, 1580.190], ["M9", 88.880, 1586.190], ["M9", 88.880, 1592.190],
+  ["M9", 27.280, 1630.190], ["M9", 27.280, 1636.190], ["M9", 27.280, 1642.190],
+  ["M9", 32.880, 1630.190], ["M9", 32.880, 1636.190], ["M9", 32.880, 1642.190],
+  ["M9", 38.480, 1630.190], ["M9", 38.480, 1636.190], ["M9", 38.480, 1642.190],
 ]
 sources.VSS = [
-  ["M9", 78.080, 35.320], ["M9", 78.080, 41.320], ["M9", 78.080, 47.320],
-  ["M9", 90.580, 35.320], ["M9", 90.580, 41.320], ["M9", 90.580, 47.320],
-  ["M9", 28.080, 85.320], ["M9", 28.080, 91.320], ["M9", 28.080, 97.320],
-  ["M9", 40.580, 85.320], ["M9", 40.580, 91.320], ["M9", 40.580, 97.320],
-  ["M9", 78.080, 135.320], ["M9", 78.080, 141.320], ["M9", 78.080, 147.320],
-  ["M9", 90.580, 135.320], ["M9", 90.580, 141.320], ["M9", 90.580, 147.320],
-  ["M9", 28.080, 185.320], ["M9", 28.080, 191.320], ["M9", 28.080, 197.320],
-  ["M9", 40.580, 185.320], ["M9", 40.580, 191.320], ["M9", 40.580, 197.320],
-  ["M9", 78.080, 235.320], ["M9", 78.080, 241.320], ["M9", 78.080, 247.320],
-  ["M9", 90.580, 235.320], ["M9", 90.580, 241.320], ["M9", 90.580, 247.320],
-  ["M9", 28.080, 285.320], ["M9", 28.080, 291.320], ["M9", 28.080, 297.320],
-  ["M9", 40.580, 285.320], ["M9", 40.580, 291.320], ["M9", 40.580, 297.320],
-  ["M9", 78.080, 335.320], ["M9", 78.080, 341.320], ["M9", 78.080, 347.320],
-  ["M9", 90.580, 335.320], ["M9", 90.580, 341.320], ["M9", 90.580, 347.320],
-  ["M9", 28.080, 385.320], ["M9", 28.080, 391.320], ["M9", 28.080, 397.320],
-  ["M9", 40.580, 385.320], ["M9", 40.580, 391.320], ["M9", 40.580, 397.320],
-  ["M9", 78.080, 435.320], ["M9", 78.080, 441.320], ["M9", 78.080, 447.320],
-  ["M9", 90.580, 435.320], ["M9", 90.580, 441.320], ["M9", 90.580, 447.320],
-  ["M9", 28.080, 485.320], ["M9", 28.080, 491.320], ["M9", 28.080, 497.320],
-  ["M9", 40.580, 485.320], ["M9", 40.580, 491.320], ["M9", 40.580, 497.320],
-  ["M9", 78.080, 535.320], ["M9", 78.080, 541.320], ["M9", 78.080, 547.320],
-  ["M9", 90.580, 535.320], ["M9", 90.580, 541.320], ["M9", 90.580, 547.320],
-  ["M9", 28.080, 585.320], ["M9", 28.080, 591.320], ["M9", 28.080, 597.320],
-  ["M9", 40.580, 585.320], ["M9", 40.580, 591.320], ["M9", 40.580, 597.320],
-  ["M9", 78.080, 635.320], ["M9", 78.080, 641.320], ["M9", 78.080, 647.320],
-  ["M9", 90.580, 635.320], ["M9", 90.580, 641.320], ["M9", 90.580, 647.320],
-  ["M9", 28.080, 685.320], ["M9", 28.080, 691.320], ["M9", 28.080, 697.320],
-  ["M9", 40.580, 685.320], ["M9", 40.580, 691.320], ["M9", 40.580, 697.320],
-  ["M9", 78.080, 735.320], ["M9", 78.080, 741.320], ["M9", 78.080, 747.320],
-  ["M9", 90.580, 735.320], ["M9", 90.580, 741.320], ["M9", 90.580, 747.320],
-  ["M9", 28.080, 785.320], ["M9", 28.080, 791.320], ["M9", 28.080, 797.320],
-  ["M9", 40.580, 785.320], ["M9", 40.580, 791.320], ["M9", 40.580, 797.320],
-  ["M9", 78.080, 835.320], ["M9", 78.080, 841.320], ["M9", 78.080, 847.320],
-  ["M9", 90.580, 835.320], ["M9", 90.580, 841.320], ["M9", 90.580, 847.320],
-  ["M9", 28.080, 885.320], ["M9", 28.080, 891.320], ["M9", 28.080, 897.320],
-  ["M9", 40.580, 885.320], ["M9", 40.580, 891.320], ["M9", 40.580, 897.320],
-  ["M9", 78.080, 935.320], ["M9", 78.080, 941.320], ["M9", 78.080, 947.320],
-  ["M9", 90.580, 935.320], ["M9", 90.580, 941.320], ["M9", 90.580, 947.320],
-  ["M9", 28.080, 985.320], ["M9", 28.080, 991.320], ["M9", 28.080, 997.320],
-  ["M9", 40.580, 985.320], ["M9", 40.580, 991.320], ["M9", 40.580, 997.320],
-  ["M9", 78.080, 1035.320], ["M9", 78.080, 1041.320], ["M9", 78.080, 1047.320],
-  ["M9", 90.580, 1035.320], ["M9", 90.580, 1041.320], ["M9", 90.580, 1047.320],
-  ["M9", 28.080, 1085.320], ["M9", 28.080, 1091.320], ["M9", 28.080, 1097.320],
-  ["M9", 40.580, 1085.320], ["M9", 40.580, 1091.320], ["M9", 40.580, 1097.320],
-  ["M9", 78.080, 1135.320], ["M9", 78.080, 1141.320], ["M9", 78.080, 1147.320],
-  ["M9", 90.580, 1135.320], ["M9", 90.580, 1141.320], ["M9", 90.580, 1147.320],
-  ["M9", 28.080, 1185.320], ["M9", 28.080, 1191.320], ["M9", 28.080, 1197.320],
-  ["M9", 40.580, 1185.320], ["M9", 40.580, 1191.320], ["M9", 40.580, 1197.320],
-  ["M9", 78.080, 1235.320], ["M9", 78.080, 1241.320], ["M9", 78.080, 1247.320],
-  ["M9", 90.580, 1235.320], ["M9", 90.580, 1241.320], ["M9", 90.580, 1247.320],
-  ["M9", 28.080, 1285.320], ["M9", 28.080, 1291.320], ["M9", 28.080, 1297.320],
-  ["M9", 40.580, 1285.320], ["M9", 40.580, 1291.320], ["M9", 40.580, 1297.320],
-  ["M9", 78.080, 1335.320], ["M9", 78.080, 1341.320], ["M9", 78.080, 1347.320],
-  ["M9", 90.580, 1335.320], ["M9", 90.580, 1341.320], ["M9", 90.580, 1347.320],
-  ["M9", 28.080, 1385.320], ["M9", 28.080, 1391.320], ["M9", 28.080, 1397.320],
-  ["M9", 40.580, 1385.320], ["M9", 40.580, 1391.320], ["M9", 40.580, 1397.320],
-  ["M9", 78.080, 1435.320], ["M9", 78.080, 1441.320], ["M9", 78.080, 1447.320],
-  ["M9", 90.580, 1435.320], ["M9", 90.580, 1441.320], ["M9", 90.580, 1447.320],
-  ["M9", 28.080, 1485.320], ["M9", 28.080, 1491.320], ["M9", 28.080, 1497.320],
-  ["M9", 40.580, 1485.320], ["M9", 40.580, 1491.320], ["M9", 40.580, 1497.320],
-  ["M9", 78.080, 1535.320], ["M9", 78.080, 1541.320], ["M9", 78.080, 1547.320],
-  ["M9", 90.580, 1535.320], ["M9", 90.580, 1541.320], ["M9", 90.580, 1547.320],
-  ["M9", 28.080, 1585.320], ["M9", 28.080, 1591.320], ["M9", 28.080, 1597.320],
-  ["M9", 40.580, 1585.320], ["M9", 40.580, 1591.320], ["M9", 40.580, 1597.320],
-  ["M9", 78.080, 1635.320], ["M9", 78.080, 1641.320], ["M9", 78.080, 1647.320],
-  ["M9", 90.580, 1635.320], ["M9", 90.580, 1641.320], ["M9", 90.580, 1647.320],
+  ["M9", 80.480, 30.190], ["M9", 80.480, 36.190], ["M9", 80.480, 42.190],
+  ["M9", 86.080, 30.190], ["M9", 86.080, 36.190], ["M9", 86.080, 42.190],
+  ["M9", 91.680, 30.190], ["M9", 91.680, 36.190], ["M9", 91.680, 42.190],
+  ["M9", 30.080, 80.190], ["M9", 30.080, 86.190], ["M9", 30.080, 92.190],
+  ["M9", 35.680, 80.190], ["M9", 35.680, 86.190], ["M9", 35.680, 92.190],
+  ["M9", 41.280, 80.190], ["M9", 41.280, 86.190], ["M9", 41.280, 92.190],
+  ["M9", 80.480, 130.190], ["M9", 80.480, 136.190], ["M9", 80.480, 142.190],
+  ["M9", 86.080, 130.190], ["M9", 86.080, 136.190], ["M9", 86.080, 142.190],
+  ["M9", 91.680, 130.190], ["M9", 91.680, 136.190], ["M9", 91.680, 142.190],
+  ["M9", 30.080, 180.190], ["M9", 30.080, 186.190], ["M9", 30.080, 192.190],
+  ["M9", 35.680, 180.190], ["M9", 35.680, 186.190], ["M9", 35.680, 192.190],
+  ["M9", 41.280, 180.190], ["M9", 41.280, 186.190], ["M9", 41.280, 192.190],
+  ["M9", 80.480, 230.190], ["M9", 80.480, 236.190], ["M9", 80.480, 242.190],
+  ["M9", 86.080, 230.190], ["M9", 86.080, 236.190], ["M9", 86.080, 242.190],
+  ["M9", 91.680, 230.190], ["M9", 91.680, 236.190], ["M9", 91.680, 242.190],
+  ["M9", 30.080, 280.190], ["M9", 30.080, 286.190], ["M9", 30.080, 292.190],
+  ["M9", 35.680, 280.190], ["M9", 35.680, 286.190], ["M9", 35.680, 292.190],
+  ["M9", 41.280, 280.190], ["M9", 41.280, 286.190], ["M9", 41.280, 292.190],
+  ["M9", 80.480, 330.190], ["M9", 80.480, 336.190], ["M9", 80.480, 342.190],
+  ["M9", 86.080, 330.190], ["M9", 86.080, 336.190], ["M9", 86.080, 342.190],
+  ["M9", 91.680, 330.190], ["M9", 91.680, 336.190], ["M9", 91.680, 342.190],
+  ["M9", 30.080, 380.190], ["M9", 30.080, 386.190], ["M9", 30.080, 392.190],
+  ["M9", 35.680, 380.190], ["M9", 35.680, 386.190], ["M9", 35.680, 392.190],
+  ["M9", 41.280, 380.190], ["M9", 41.280, 386.190], ["M9", 41.280, 392.190],
+  ["M9", 80.480, 430.190], ["M9", 80.480, 436.190], ["M9", 80.480, 442.190],
+  ["M9", 86.080, 430.190], ["M9", 86.080, 436.190], ["M9", 86.080, 442.190],
+  ["M9", 91.680, 430.190], ["M9", 91.680, 436.190], ["M9", 91.680, 442.190],
+  ["M9", 30.080, 480.190], ["M9", 30.080, 486.190], ["M9", 30.080, 492.190],
+  ["M9", 35.680, 480.190], ["M9", 35.680, 486.190], ["M9", 35.680, 492.190],
+  ["M9", 41.280, 480.190], ["M9", 41.280, 486.190], ["M9", 41.280, 492.190],
+  ["M9", 80.480, 530.190], ["M9", 80.480, 536.190], ["M9", 80.480, 542.190],
+  ["M9", 86.080, 530.190], ["M9", 86.080, 536.190], ["M9", 86.080, 542.190],
+  ["M9", 91.680, 530.190], ["M9", 91.680, 536.190], ["M9", 91.680, 542.190],
+  ["M9", 30.080, 580.190], ["M9", 30.080, 586.190], ["M9", 30.080, 592.190],
+  ["M9", 35.680, 580.190], ["M9", 35.680, 586.190], ["M9", 35.680, 592.190],
+  ["M9", 41.280, 580.190], ["M9", 41.280, 586.190], ["M9", 41.280, 592.190],
+  ["M9", 80.480, 630.190], ["M9", 80.480, 636.190], ["M9", 80.480, 642.190],
+  ["M9", 86.080, 630.190], ["M9", 86.080, 636.190], ["M9", 86.080, 642.190],
+  ["M9", 91.680, 630.190], ["M9", 91.680, 636.190], ["M9", 91.680, 642.190],
+  ["M9", 30.080, 680.190], ["M9", 30.080, 686.190], ["M9", 30.080, 692.190],
+  ["M9", 35.680, 680.190], ["M9", 35.680, 686.190], ["M9", 35.680, 692.190],
+  ["M9", 41.280, 680.190], ["M9", 41.280, 686.190], ["M9", 41.280, 692.190],
+  ["M9", 80.480, 730.190], ["M9", 80.480, 736.190], ["M9", 80.480, 742.190],
+  ["M9", 86.080, 730.190], ["M9", 86.080, 736.190], ["M9", 86.080, 742.190],
+  ["M9", 91.680, 730.190], ["M9", 91.680, 736.190], ["M9", 91.680, 742.190],
+  ["M9", 30.080, 780.190], ["M9", 30.080, 786.190], ["M9", 30.080, 792.190],
+  ["M9", 35.680, 780.190], ["M9", 35.680, 786.190], ["M9", 35.680, 792.190],
+  ["M9", 41.280, 780.190], ["M9", 41.280, 786.190], ["M9", 41.280, 792.190],
+  ["M9", 80.480, 830.190], ["M9", 80.480, 836.190], ["M9", 80.480, 842.190],
+  ["M9", 86.080, 830.190], ["M9", 86.080, 836.190], ["M9", 86.080, 842.190],
+  ["M9", 91.680, 830.190], ["M9", 91.680, 836.190], ["M9", 91.680, 842.190],
+  ["M9", 30.080, 880.190], ["M9", 30.080, 886.190], ["M9", 30.080, 892.190],
+  ["M9", 35.680, 880.190], ["M9", 35.680, 886.190], ["M9", 35.680, 892.190],
+  ["M9", 41.280, 880.190], ["M9", 41.280, 886.190], ["M9", 41.280, 892.190],
+  ["M9", 80.480, 930.190], ["M9", 80.480, 936.190], ["M9", 80.480, 942.190],
+  ["M9", 86.080, 930.190], ["M9", 86.080, 936.190], ["M9", 86.080, 942.190],
+  ["M9", 91.680, 930.190], ["M9", 91.680, 936.190], ["M9", 91.680, 942.190],
+  ["M9", 30.080, 980.190], ["M9", 30.080, 986.190], ["M9", 30.080, 992.190],
+  ["M9", 35.680, 980.190], ["M9", 35.680, 986.190], ["M9", 35.680, 992.190],
+  ["M9", 41.280, 980.190], ["M9", 41.280, 986.190], ["M9", 41.280, 992.190],
+  ["M9", 80.480, 1030.190], ["M9", 80.480, 1036.190], ["M9", 80.480, 1042.190],
+  ["M9", 86.080, 1030.190], ["M9", 86.080, 1036.190], ["M9", 86.080, 1042.190],
+  ["M9", 91.680, 1030.190], ["M9", 91.680, 1036.190], ["M9", 91.680, 1042.190],
+  ["M9", 30.080, 1080.190], ["M9", 30.080, 1086.190], ["M9", 30.080, 1092.190],
+  ["M9", 35.680, 1080.190], ["M9", 35.680, 1086.190], ["M9", 35.680, 1092.190],
+  ["M9", 41.280, 1080.190], ["M9", 41.280, 1086.190], ["M9", 41.280, 1092.190],
+  ["M9", 80.480, 1130.190], ["M9", 80.480, 1136.190], ["M9", 80.480, 1142.190],
+  ["M9", 86.080, 1130.190], ["M9", 86.080, 1136.190], ["M9", 86.080, 1142.190],
+  ["M9", 91.680, 1130.190], ["M9", 91.680, 1136.190], ["M9", 91.680, 1142.190],
+  ["M9", 30.080, 1180.190], ["M9", 30.080, 1186.190], ["M9", 30.080, 1192.190],
+  ["M9", 35.680, 1180.190], ["M9", 35.680, 1186.190], ["M9", 35.680, 1192.190],
+  ["M9", 41.280, 1180.190], ["M9", 41.280, 1186.190], ["M9", 41.280, 1192.190],
+  ["M9", 80.480, 1230.190], ["M9", 80.480, 1236.190], ["M9", 80.480, 1242.190],
+  ["M9", 86.080, 1230.190], ["M9", 86.080, 1236.190], ["M9", 86.080, 1242.190],
+  ["M9", 91.680, 1230.190], ["M9", 91.680, 1236.190], ["M9", 91.680, 1242.190],
+  ["M9", 30.080, 1280.190], ["M9", 30.080, 1286.190], ["M9", 30.080, 1292.190],
+  ["M9", 35.680, 1280.190], ["M9", 35.680, 1286.190], ["M9", 35.680, 1292.190],
+  ["M9", 41.280, 1280.190], ["M9", 41.280, 1286.190], ["M9", 41.280, 1292.190],
+  ["M9", 80.480, 1330.190], ["M9", 80.480, 1336.190], ["M9", 80.480, 1342.190],
+  ["M9", 86.080, 1330.190], ["M9", 86.080, 1336.190], ["M9", 86.080, 1342.190],
+  ["M9", 91.680, 1330.190], ["M9", 91.680, 1336.190], ["M9", 91.680, 1342.190],
+  ["M9", 30.080, 1380.190], ["M9", 30.080, 1386.190], ["M9", 30.080, 1392.190],
+  ["M9", 35.680, 1380.190], ["M9", 35.680, 1386.190], ["M9", 35.680, 1392.190],
+  ["M9", 41.280, 1380.190], ["M9", 41.280, 1386.190], ["M9", 41.280, 1392.190],
+  ["M9", 80.480, 1430.190], ["M9", 80.480, 1436.190], ["M9", 80.480, 1442.190],
+  ["M9", 86.080, 1430.190], ["M9", 86.080, 1436.190], ["M9", 86.080, 1442.190],
+  ["M9", 91.680, 1430.190], ["M9", 91.680, 1436.190], ["M9", 91.680, 1442.190],
+  ["M9", 30.080, 1480.190], ["M9", 30.080, 1486.190], ["M9", 30.080, 1492.190],
+  ["M9", 35.680, 1480.190], ["M9", 35.680, 1486.190], ["M9", 35.680, 1492.190],
+  ["M9", 41.280, 1480.190], ["M9", 41.280, 1486.190], ["M9", 41.280, 1492.190],
+  ["M9", 80.480, 1530.190], ["M9", 80.480, 1536.190], ["M9", 80.480, 1542.190],
+  ["M9", 86.080, 1530.190], ["M9", 86.080, 1536.190], ["M9", 86.080, 1542.190],
+  ["M9", 91.680, 1530.190], ["M9", 91.680, 1536.190], ["M9", 91.680, 1542.190],
+  ["M9", 30.080, 1580.190], ["M9", 30.080, 1586.190], ["M9", 30.080, 1592.190],
+  ["M9", 35.680, 1580.190], ["M9", 35.680, 1586.190], ["M9", 35.680, 1592.190],
+  ["M9", 41.280, 1580.190], ["M9", 41.280, 1586.190], ["M9", 41.280, 1592.190],
+  ["M9", 80.480, 1630.190], ["M9", 80.480, 1636.190], ["M9", 80.480, 1642.190],
+  ["M9", 86.080, 1630.190], ["M9", 86.080, 1636.190], ["M9", 86.080, 1642.190],
+  ["M9", 91.680, 1630.190], ["M9", 91.680, 1636.190], ["M9", 91.680, 1642.190],
 ]
 
 # no APB register has a bit 31 (doc/interface.rst: SCALE_BASE is the widest, [30:0])
