@@ -4,7 +4,8 @@ Physical flow
 The flow is plain Yosys and OpenROAD Tcl, one script a stage, driven by the root ``Makefile``.
 Each stage reads the database of the stage before it and writes its own, with a log, a run time
 and reports beside it in ``build/<level>/``. The slice's stages are below. The top's stages are
-in ``flow/top.mk`` and read the slice through the views written after its clock tree.
+in ``flow/top.mk`` and read the routed slice's LEF and the slice's timing views written after its
+clock tree; from the top's ECO on they read the routed slice's timing views.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +267,17 @@ swaps cannot close their hold. ``flow/eco_route.tcl`` therefore puts a BUFx2 (RV
 D pin of each endpoint still under 3 ps of hold where setup keeps 50 ps, up to three rounds,
 places each at its register and legalizes incrementally, destroys the wires of every net whose
 pins were added or moved, and routes those nets again with the incremental global router and
-the detailed router. A design with no endpoint under the margin is written unchanged.
+the detailed router. A design with no endpoint under the margin is written unchanged. The other
+loads of each net that it reroutes are buffered too when their hold slack is within 10 ps more of
+the margin, since a rerouted net can take hold slack from the loads that it keeps.
+
+After the buffers, the slice's ECO extracts the new routes and runs the swaps once more (hold and
+slew, then setup), since the rerouted nets change their loads' timing (run T's slice left a pin
+at 329 ps of slew and a register at -6.1 ps of hold on such nets). The slice asks more than the
+defaults: setup repaired to 20 ps, hold swaps only where setup keeps 25 ps, and slew to 300 ps,
+read at each driver's own output as well as at its loads. Sign-off read run T's port paths 15 ps
+worse than the flow, and one SRAM address driver at 329.1 ps where the flow's extraction read it
+under 320 ps (``runs/run_u.rst``).
 
 An earlier form of the stage inserted hold buffers without the incremental global router. The
 detailed router then started over on the whole slice and stood at 698,400 violations halfway
@@ -291,9 +302,10 @@ instances of the kit's layouts. The SRAMs have no layout in the platform and rem
 
 The timing views are written from the routed database and its parasitics, one corner a session,
 with ``constraints/kv_slice.view.sdc``. The abstract comes from the slow session. The same script
-writes the views after the clock tree from ``5_cts.odb`` with placement parasitics. Their outline,
-pins and blockages equal the routed slice's (the abstract blocks M1 to M6 over the whole slice in
-both), so the top is laid out against them and need not wait for the slice's detailed route.
+writes the views after the clock tree from ``5_cts.odb`` with placement parasitics. Their outline
+and pins equal the routed slice's, but their obstructions stop about 0.3 um short of the routed
+abstract's, and sign-off's macros check failed on run T's top, which had been laid out against
+them. The top now takes the routed slice's LEF and the post-CTS timing views for its layout.
 Sign-off and flat timing read the routed slice.
 
 
@@ -329,15 +341,28 @@ tracks over 30.3 and 38.3 um of the band's 110 um; after the first iterations of
 route a third of its violations lay within 6 um of that stretch of the edge and most of the rest
 in the write-port logic behind it (``runs/top_detailed_route.rst``).
 
-The top's supply grid has rails on M1 and M2 along every row, M7 straps (0.544 um, VDD and VSS
-0.9 um apart, 12.8 um pitch) that meet the rails and the slices' M6 pins, and M8 and M9 for the
-bump current (``flow/top_floorplan.tcl``). Each rail meets an M7 strap of its net through a via
-stack from M2 to M7. At full width those stacks filled the strap's width on M3 to M6 at every
-rail, so that M3 and M5 could not pass under a strap; from commit bd4405f each level of the stack
-has at most two cuts (``-max_columns 2``), 0.05 to 0.12 um wide, while the single cut from M5 to
-M6 that pdngen gives every stack is unchanged. The detailed route still leaves its last violations
-in the two strap columns that cross the center band's routing hot spot
-(``runs/top_detailed_route.rst``, run F).
+The top's supply grid (``flow/top_floorplan.tcl``) follows the slice's in the top's own rows:
+rails on M1 and M2, M5 straps (0.12 um, 12.8 um pitch) that the rails climb to, M6 straps
+(0.288 um, 5.4 um pitch), and M7 straps (0.544 um, VDD and VSS 0.9 um apart, 12.8 um pitch) that
+meet the M6 straps with a cut pitch of 0.078 um and the slices' M6 pins; pdngen keeps the M5 and
+M6 straps off the slices. M8 and M9 straps of 1.8 um on a 5.6 um pitch carry the bump current.
+Until run U each rail met an M7 strap through a via stack from M2 to M7, whose M5 and M6 landings
+the deck read as bends and whose V6 cuts stood 34 nm apart; sign-off found 22,192 and 5,548
+markers on them (``runs/first_pass_signoff.rst``), and a trial of the new grid without cells
+shows neither (``runs/run_u.rst``).
+
+The top's stages from placement to global route estimate wires with layer resistance and
+capacitance that extraction read on run T's routed top (``flow/top_layer_rc.tcl``, written by
+``flow/layer_rc.py``): M7 at 13.4 ohm and 0.184 fF a micron against the platform's 12.5 and
+0.147. With the platform's values the global route read run T's worst path at +11.2 ps and
+extraction at -256.2 ps.
+
+The clock-domain registers that serve every channel (the step scheduler, the core copies of the
+configuration, core_run, config_loaded and the status synchronizers' first registers, 114 in
+all) are set in the middle of the center band through global placement, as the channel cells are
+set beside their slices; from there every channel lies within 650 um. The tree stage's repairs and
+the global-route repairs legalize with every cell that drives a clock net locked
+(``flow/top_legalize.tcl``).
 
 The top's later stages follow the slice's: global route on M2 to M7 (M7 keeps 90% of its tracks,
 since it is the only layer over the slices), detailed route, fill and extraction. The top's

@@ -515,6 +515,26 @@ excludes taps and macros.
      - 60 after iteration 20 (43 under one M7 strap pair in the hot spot)
      - 19,186.8 with fill
      - `top_first_route`_
+   * - ``kv_slice`` run U, two-pass ECO (hold buffers, then the swaps again on the new routes)
+     - c6065ec
+     - 8_final, GDS, sign-off
+     - +28.5 (sign-off +15.0)
+     - 0 (sign-off 0)
+     - -4.3 (sign-off +2.4)
+     - 0
+     - 0 after the ECO's route; sign-off DRC passes
+     - 8,811.2 (sign-off)
+     - `run_u`_
+   * - ``kv_write_scheduler`` run U, new grid, extracted layer RC, control registers in the center band
+     - c6065ec
+     - 5_groute (failed: overflow 4)
+     - -96.1 (read on the failed database)
+     - -261.3
+     - -0.3
+     - 4 (M6, beside the I/O column)
+     - not run
+     - 9,999.5 (4_cts)
+     - `run_u`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -528,3 +548,4 @@ excludes taps and macros.
 .. _top_detailed_route: top_detailed_route.rst
 .. _top_hot_spot: top_hot_spot.rst
 .. _top_first_route: top_first_route.rst
+.. _run_u: run_u.rst

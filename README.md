@@ -18,12 +18,14 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. Both levels now go from RTL to GDS with the committed flow, and the first full
-sign-off runs of both have been made; their misses are the closure work. The figures in this
-section come from run T ([runs/top_first_route.rst](runs/top_first_route.rst),
-[runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) on the flow of commit 0ef324f, the RTL
-of commit c6065ec and the testbench of commit 613de49; the table below names the runs of its
-other figures ([runs/runs.rst](runs/runs.rst)).
+Not signed off as a whole. The slice (`kv_slice`) passes its full sign-off: `SIGNOFF PASS
+kv_slice` on run U, flow of commit 439e815, RTL of commit c6065ec
+([runs/run_u.rst](runs/run_u.rst)). The top (`kv_write_scheduler`) has gone from RTL to GDS and
+through a full sign-off run once (run T, SIGNOFF FAIL, [runs/top_first_route.rst](runs/top_first_route.rst),
+[runs/first_pass_signoff.rst](runs/first_pass_signoff.rst), flow of commit 0ef324f); run U then
+changed its grid, estimates, control placement and tree stage and took it to global route, where
+it stops on an overflow of 4 (flow of commit fbceb32). Figures below name their run; the table
+further down names the runs of its other figures ([runs/runs.rst](runs/runs.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2); `kv_write_scheduler` 117.612 x
 1,672.380 um (196,692 um2).
@@ -38,18 +40,27 @@ Closed:
 - The self-checking testbench passes all eleven runs at both levels, also from random and all-ones start states on the RTL and the synthesized netlists, with the throughput and gather-latency goals met ([doc/verification.rst](doc/verification.rst)).
 - Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20).
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
+- The slice: `SIGNOFF PASS kv_slice` (28 checks passed; setup +15.0 ps, hold +2.4 ps, no slew
+  or capacitance miss, 36.139 mW, IR, DRC and LVS passed; run U, recorded in
+  [runs/signoff.csv](runs/signoff.csv)). Its ECO repairs by threshold-voltage swaps, hold buffers
+  with the changed nets routed again, and the swaps once more on the new routes.
 - Both levels routed, filled and streamed to GDS by `make slice` and `make top-gds`; the top's
   checks of bench, coverage, gatesim, equiv, rtl, size, placement, grid, parasitics, corners and
   standard-cell power pass in its first full sign-off run, and structure and crossings pass on
   the configuration as now committed (`--only crossings,structure`).
 
-Open (run T):
-- The slice's south pins are now spread over 80% of its edge (`SLICE_SOUTH_PINS=spread`), which
-  let the top's detailed route come within 60 violations in 21 iterations. The slice with spread
-  pins fails its sign-off by little: setup -10.1 ps at SS on one port path (append_header[12] to
-  lookup_page[36]) and one pin at 329.1 ps of slew against 320; hold +1.3 ps, 36.13 mW. The
-  slice of commit ccd0504 with packed pins had passed in full (setup +24.0 ps, hold +0.26 ps),
-  but the top did not route on it ([runs/top_hot_spot.rst](runs/top_hot_spot.rst)).
+Open:
+- Run U's top (global route, not routed): the new grid (M5 and M6 straps as in the slice, M6 to
+  M7 at a 0.078 um cut pitch, M8 and M9 at 1.8 um on a 5.6 um pitch) shows none of run T's
+  'M5 may not bend' and V6 spacing markers in a trial without cells; the estimates now use the
+  layer RC that extraction read on run T (the global route now reads the long wires as
+  extraction did); 114 control registers are set in the center band; the tree stage legalizes
+  with the clock drivers locked. The global route after repair ends with an overflow of 4 on M6
+  beside the I/O column, and reads setup -96.1 ps on five endpoints (the clock-gate enable copy
+  in channel 0, three `slice_ack_valid` registers, `scan_out[35]`), hold -0.3 ps. Next: keep the
+  M6 straps out of the I/O column, judge the repair on a full route, shorten the enable and
+  acknowledgment paths and the end of scan chain 35, then route.
+- The rest of this list is the top of run T, whose sign-off stands until the top is routed again.
 - The top's detailed route stops after 20 iterations with 60 violations (27 shorts, 22 metal
   spacing), 43 of them under one M7 strap pair of the center band's hot spot (x = 65 to 70 um,
   y = 820 to 860 um); sign-off's routing and LVS checks fail on them (four shorts, two of them
@@ -60,8 +71,9 @@ Open (run T):
   misses by 13.9 ps at FF (scan_in[33] into slice 3's queue). The global route had read +11.2 ps
   and +8.7 ps.
 - Static IR drop at the top: 2.97% (VDD) and 2.35% (VSS) in slice 7, against the locked 1.8%.
-- The slice LEF that the top was laid out with (post-CTS) has obstructions 0.3 um smaller than
-  the routed slice's, and sign-off's macros check fails on the difference.
+- The slice LEF that run T's top was laid out with (post-CTS) has obstructions 0.3 um smaller
+  than the routed slice's, and sign-off's macros check fails on the difference; from run U the
+  top takes the routed LEF.
 - Flat timing (`make flat-timing`, both final netlists and every SPEF) fails: setup -256.2 ps at
   SS, hold -39.9 ps at SS and -25.2 ps at FF in the functional mode, the worst into the slices'
   chunk entry registers, where the top's real drivers are faster than the slice's budget, and
@@ -70,7 +82,7 @@ Open (run T):
   gatesim, equiv, rtl, power, sdc, constrained and exceptions among them). Beyond the items
   above: DRC finds 22,192 'M5 may not bend' and 5,548 V6 spacing markers, all on the M7 strap
   columns of the center band where the top's grid meets its straps; port skew is 96.1 ps at SS
-  against 58.8 ps; `levels` fails with the slice. Every miss stands in `signoff/pending`.
+  against 58.8 ps; `levels` failed with run T's slice. Every miss stands in `signoff/pending`.
 - Standard-cell power on extracted parasitics (`make power`): the block idles at 2.6% and
   decodes at 24.1% of full load, each slice at 0.9% and 23.5%, but the top level alone idles at
   15.6% of its full load against 15%.
@@ -89,8 +101,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | run T: slice -10.1 ps in sign-off (one port path), top -256.2 ps in sign-off (26 endpoints) and in flat timing; before, slice +24.0 ps in sign-off with packed pins (commit ccd0504), top +11.2 ps on its global route (run S) | `signoff run` at both levels, `make flat-timing` ([runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) |
-| hold at SS and FF | run T: slice +1.3 ps in sign-off; top -13.9 ps at FF in sign-off; flat timing -39.9 ps at SS and -25.2 ps at FF (functional mode), -71.5 ps (shift mode) | same |
+| 850 MHz at SS, setup | slice +15.0 ps in sign-off (run U); top -256.2 ps in sign-off (run T, 26 endpoints) and in flat timing, -96.1 ps on run U's global route with extracted layer RC (5 endpoints) | `signoff run` at both levels, `make flat-timing` ([runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) |
+| hold at SS and FF | slice +2.4 ps in sign-off (run U); run T: top -13.9 ps at FF in sign-off; flat timing -39.9 ps at SS and -25.2 ps at FF (functional mode), -71.5 ps (shift mode) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
@@ -105,8 +117,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 | decode-only at most 30% of full load | run T, extracted: block 24.1%, slices 23.4 to 23.6%, top 29.1% | same |
 | no SRAM enabled when idle | none enabled | `make power-sram` on run T |
 | combining buffer enabled in under 5% of decode-only cycles | 0% | same |
-| static IR drop at most 3% per rail at 1.25 times full-load power (slice 0.6%, top 1.8% at full load in the locked limits) | run T: slice 0.53%; top 2.97% (VDD) and 2.35% (VSS) | `signoff run` at both levels |
-| DRC and LVS | run T: slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top: LVS 4 shorts, the detailed route's 60 violations; DRC in [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) | `signoff run` at both levels |
+| static IR drop at most 3% per rail at 1.25 times full-load power (slice 0.6%, top 1.8% at full load in the locked limits) | slice passes (run U); run T: slice 0.53%, top 2.97% (VDD) and 2.35% (VSS) | `signoff run` at both levels |
+| DRC and LVS | slice pass (run U); run T: slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top: LVS 4 shorts, the detailed route's 60 violations; DRC in [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) | `signoff run` at both levels |
 | mutants (85% of 30, 70% of 20 in control) | slice 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | `signoff run --only mutants` on 613de49 |
 | coverage (90% of lines and branches) | slice 99.7% and 99.7%, top 99.7% and 99.6% | `signoff run --only coverage` on 613de49 |
 
@@ -124,7 +136,7 @@ copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice through global placement, the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side; its last line counts the steps |
 | `make slice` | the slice from RTL to GDS and its views for the top (`build/kv_slice/`) |
-| `make top-gds` | the top from RTL to GDS, laid out against the slice's views after its clock tree (`build/kv_write_scheduler/`) |
+| `make top-gds` | the top from RTL to GDS, laid out against the routed slice's LEF and the slice's timing views after its clock tree (`build/kv_write_scheduler/`) |
 | `make signoff` | every level to GDS, `signoff run` in full at both levels, and the project's own checks |
 | `make model` | the Murphi models of the tracker, acknowledgment and gather ordering (outside CI) |
 | `make check-floorplan scan-check xcheck power-checks flat-timing` | the project's own checks ([doc/checks.rst](doc/checks.rst), [doc/power.rst](doc/power.rst)) |
