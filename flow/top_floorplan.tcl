@@ -346,6 +346,72 @@ define_pdn_grid -name slice -macro -cells kv_slice
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# M6 straps in the I/O column beside the slices: one in four stays. There every M6 strap ran the
+# column's 4.3 um width up to the slice edge, and run U's global route after repair ended with an
+# overflow of 4 on M6 in GCells of no capacity there, beside slices 1 and 2. The straps that go
+# take their M5-M6 and M6-M7 vias with them; the column's rails still reach M7 through the rest.
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set column_edge [expr {[[[lindex $slices 0] getBBox] xMin] + round(0.1 * $dbu)}]
+set slice_spans {}
+foreach slice $slices {
+  lappend slice_spans [list [[$slice getBBox] yMin] [[$slice getBBox] yMax]]
+}
+set removed_straps 0
+set removed_vias 0
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] > $column_edge} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach span $slice_spans {
+        if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+          lappend straps [list $y $box]
+          break
+        }
+      }
+    }
+  }
+  set gone {}
+  set index 0
+  foreach item [lsort -integer -index 0 $straps] {
+    set box [lindex $item 1]
+    if {$index % 4 != 0} {
+      lappend gone [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbSBox_destroy $box
+      incr removed_straps
+    }
+    incr index
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || "M6" ni [via_layers $box]} {
+        continue
+      }
+      foreach area $gone {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+          break
+        }
+      }
+    }
+  }
+}
+if {$removed_straps == 0} {
+  error "no M6 strap of the I/O column was found beside the slices"
+}
+puts "I/O column: $removed_straps M6 straps and $removed_vias of their vias removed, one in four kept"
+
 # M7 tracks that the straps take over a slice
 set slice_box [[lindex $slices 0] getBBox]
 set straps 0
