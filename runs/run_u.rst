@@ -78,6 +78,8 @@ own M1 to M9 and vias, and a copy of the platform's KLayout deck cut to its M4 t
      - M5.AUX.3 41,452; V7.M8.AUX.2 147; V6.M7.AUX.2 30; V4.M5.AUX.2 4; V5.M6.AUX.2 1; V6.S.1-2-3 1
    * - run U's
      - V7.M8.AUX.2 161; V6.M7.AUX.2 28; V5.M6.AUX.2 20; V4.M5.AUX.2 4
+   * - run V's, run U's with one M6 strap in four kept in the I/O column (commit 92b1d1c)
+     - the same: V7.M8.AUX.2 161; V6.M7.AUX.2 28; V5.M6.AUX.2 20; V4.M5.AUX.2 4
 
 The AUX.2 rules are among those that stock blocks break too and sign-off does not judge. The
 trial holds no cells and no signal wires, so it does not show the V6 spacing markers that run T's
@@ -200,8 +202,15 @@ endpoints, hold -0.3 ps:
 Run T had routed to -256.2 ps on 26 endpoints, from five launching registers; of those, the
 status synchronizer and step-scheduler paths no longer appear. Not done in this run, and next:
 
-* the M6 straps cross the I/O column, where the M6 GCells beside the slices have no capacity
-  left; keep the straps out of the column or give the column's rows their M6 back;
+* the overflow lies in GCells that straddle the slices' west edge (x = 5.13 to 5.7 um), where
+  the slice's obstruction leaves M6 no capacity. Run V (commit 92b1d1c) kept only one M6 strap
+  in four in the I/O column beside the slices (414 straps and 828 vias removed; the grid trial
+  above gave the same markers) and ran from the floorplan to global route: 4_cts -5.0 / +12.4 ps,
+  5_groute_before -57.2 / -4.6 ps, and the first full route after the design repairs ended
+  with an overflow of 3 on M6 in the same GCells beside slice 2 (nets net9407, net6849 and the
+  clock trunk's ``clock_trunk_north_1_clk``). The straps were not the cause, and the change was
+  reverted. The GCell grid's edge against the slices, or where the trunk and those nets cross
+  into the column, is the next thing to look at;
 * the incremental router's routes after repair leave pins without a route ('missing route to
   pin', 1,001 warnings) and read 200 ps worse than inside the router; the repair should be judged
   on a full route;

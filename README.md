@@ -44,8 +44,9 @@ Closed:
   or capacitance miss, 36.139 mW, IR, DRC and LVS passed; run U, recorded in
   [runs/signoff.csv](runs/signoff.csv)). Its ECO repairs by threshold-voltage swaps, hold buffers
   with the changed nets routed again, and the swaps once more on the new routes.
-- Both levels routed, filled and streamed to GDS by `make slice` and `make top-gds`; the top's
-  checks of bench, coverage, gatesim, equiv, rtl, size, placement, grid, parasitics, corners and
+- Both levels routed, filled and streamed to GDS by `make slice` and `make top-gds` (the top by
+  the flow of commit 0ef324f, run T; at this commit the top's flow stops at global route, below);
+  the top's checks of bench, coverage, gatesim, equiv, rtl, size, placement, grid, parasitics, corners and
   standard-cell power pass in its first full sign-off run, and structure and crossings pass on
   the configuration as now committed (`--only crossings,structure`).
 
@@ -56,10 +57,12 @@ Open:
   layer RC that extraction read on run T (the global route now reads the long wires as
   extraction did); 114 control registers are set in the center band; the tree stage legalizes
   with the clock drivers locked. The global route after repair ends with an overflow of 4 on M6
-  beside the I/O column, and reads setup -96.1 ps on five endpoints (the clock-gate enable copy
-  in channel 0, three `slice_ack_valid` registers, `scan_out[35]`), hold -0.3 ps. Next: keep the
-  M6 straps out of the I/O column, judge the repair on a full route, shorten the enable and
-  acknowledgment paths and the end of scan chain 35, then route.
+  in GCells that straddle the slices' west edge beside slices 1 and 2 (run V, with fewer M6
+  straps in the I/O column, ended with 3 there, so the straps are not the cause), and reads
+  setup -96.1 ps on five endpoints (the clock-gate enable copy in channel 0, three
+  `slice_ack_valid` registers, `scan_out[35]`), hold -0.3 ps. Next: clear that overflow, judge
+  the repair on a full route, shorten the enable and acknowledgment paths and the end of scan
+  chain 35, then route.
 - The rest of this list is the top of run T, whose sign-off stands until the top is routed again.
 - The top's detailed route stops after 20 iterations with 60 violations (27 shorts, 22 metal
   spacing), 43 of them under one M7 strap pair of the center band's hot spot (x = 65 to 70 um,
