@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/top_checks.tcl
+source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/top_full_route.tcl
+set out $::env(OUT_DIR)
+
+# The last full global route of the repaired top, in a fresh session: a region adjustment applies
+# on top of those set before it in a session, so a column that must keep more tracks than in the
+# repair's routes needs a session of its own.
+read_db $out/5_groute_repaired.odb
+flow_settings
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# the global-route stage's settings; its obstructions on the slices' east strips are in the database
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.2
+set_global_routing_layer_adjustment M7 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster kv_slice]
+set core [$block getCoreArea]
+set first [[$block findInst u_slice0] getBBox]
+set column [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$first xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+
+# Run U routed this last pass with the I/O column keeping a tenth of its M3 and M5 tracks, as in
+# the repair's routes, and it ended with an overflow of 4 on M6: four north-south nets of the
+# repair's wire buffers in the column (the north clock trunk among them) had run out of vertical
+# tracks there and turned east into the GCells that straddle the slices' west edge, where M6 has
+# no track. Routed again on run U's database with the column keeping 30% of those tracks, the
+# same design ended with no overflow, and setup read -65.8 ps against -96.1 ps (the long enable
+# and acknowledgment wires took fewer detours).
+foreach layer {M3 M5} {
+  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.7
+}
+
+pin_access
+full_route $out/5_groute_final_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage $out/5_groute
+report_checks -path_delay min_max -through [get_pins u_slice*/*] -group_path_count 10 -digits 1 > $out/5_groute.slice.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/5_groute.electrical.rpt
+write_db $out/5_groute.odb
