@@ -67,9 +67,12 @@ top-cts: top-place
 top-groute: top-cts
 	$(call stage,$(TOP_DIR)/5_groute_before.odb,$(TOP_DIR)/4_cts.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_groute.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_groute.tcl)
-	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_legalize.tcl \
-	  flow/top_full_route.tcl flow/top_grepair.tcl flow/top_groute_final.tcl,\
-	  $(TOP_RUN) sh -c '$(OPENROAD) flow/top_grepair.tcl && $(OPENROAD) flow/top_groute_final.tcl')
+	$(call stage,$(TOP_DIR)/5_groute_repaired.odb,$(TOP_DIR)/5_groute_before.odb.key flow/top_common.tcl flow/top_layer_rc.tcl \
+	  flow/top_legalize.tcl flow/top_full_route.tcl flow/top_grepair.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_grepair.tcl)
+	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_repaired.odb.key flow/top_common.tcl flow/top_layer_rc.tcl \
+	  flow/top_legalize.tcl flow/top_full_route.tcl flow/top_groute_final.tcl,\
+	  $(TOP_RUN) $(OPENROAD) flow/top_groute_final.tcl)
 
 top-route: top-groute
 	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\
