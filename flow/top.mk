@@ -71,7 +71,7 @@ top-groute: top-cts
 	  flow/top_legalize.tcl flow/top_full_route.tcl flow/top_grepair.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_grepair.tcl)
 	$(call stage,$(TOP_DIR)/5_groute.odb,$(TOP_DIR)/5_groute_repaired.odb.key flow/top_common.tcl flow/top_layer_rc.tcl \
-	  flow/top_legalize.tcl flow/top_full_route.tcl flow/top_groute_final.tcl,\
+	  flow/top_legalize.tcl flow/top_full_route.tcl flow/top_enable_trees.tcl flow/top_groute_final.tcl,\
 	  $(TOP_RUN) $(OPENROAD) flow/top_groute_final.tcl)
 
 top-route: top-groute

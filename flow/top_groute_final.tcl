@@ -2,7 +2,9 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/top_legalize.tcl
 source $::env(FLOW_DIR)/top_full_route.tcl
+source $::env(FLOW_DIR)/top_enable_trees.tcl
 set out $::env(OUT_DIR)
 
 # The last full global route of the repaired top, in a fresh session: a region adjustment applies
@@ -31,15 +33,23 @@ set first [[$block findInst u_slice0] getBBox]
 set column [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$first xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 
+# The enables of the clock-gate copies get their buffer trees built again (flow/top_enable_trees.tcl).
+set nets [rebuild_enable_trees]
+repair_enable_trees $nets
+legalize $out/5_groute_failed.odb
+check_placement -verbose
+
 # Run U routed this last pass with the I/O column keeping a tenth of its M3 and M5 tracks, as in
-# the repair's routes, and it ended with an overflow of 4 on M6: four north-south nets of the
-# repair's wire buffers in the column (the north clock trunk among them) had run out of vertical
-# tracks there and turned east into the GCells that straddle the slices' west edge, where M6 has
-# no track. Routed again on run U's database with the column keeping 30% of those tracks, the
-# same design ended with no overflow, and setup read -65.8 ps against -96.1 ps (the long enable
-# and acknowledgment wires took fewer detours).
+# the repair's routes, and it ended with an overflow of 4 on M6: north-south nets of the repair's
+# wire buffers in the column (the north clock trunk among them) had run out of vertical tracks
+# there and turned east into the GCells that straddle the slices' west edge, where the horizontal
+# layers have no track. On run U's repaired database with the enable trees rebuilt, the column
+# keeping 30% of those tracks left an overflow of 2 in the same GCells, 50% none (setup -20.2 ps)
+# and 70% none (setup -17.3 ps, TNS -23.0 ps, hold -0.1 ps). The column's M3 and M5 had been held
+# to a tenth because the router once ran 300 nets along it on M3; with resistance-aware layer
+# assignment the worst paths of that trial were acknowledgment returns, not runs in the column.
 foreach layer {M3 M5} {
-  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.7
+  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.3
 }
 
 pin_access
