@@ -400,6 +400,24 @@ with the kit's hold buffers) are then repaired inside the incremental mode, allo
 moves new buffers off the slices and locks the cells that drive clock nets, since moved delay
 buffers on a slice's clock feed made its clock 124 ps late. The whole design is then routed again
 with the same settings, and the stage fails on any overflow (``runs/top_global_route.rst``).
+After that route the nets that the violator report names get one more limited round, and setup and
+hold are repaired inside the incremental mode again, setup up to three times while it stays under
+0; a setup pass that stops with RSZ-0074 (no tree from a net's stored global routes) ends the
+loop. The result is written to ``5_groute_repaired.odb``.
+
+The last full global route runs in a stage and a session of its own
+(``flow/top_groute_final.tcl``, ``5_groute.odb``), since a region adjustment applies on top of
+those set earlier in a session. It first builds the buffer trees of the clock-gate enables again
+(``flow/top_enable_trees.tcl``): the tree stage gives a gate whose flops lie in several regions a
+copy in each, all on one enable net, and in run U the step-budget gates' enable reached its eight
+copies through a 1,620 um chain of repair buffers for a 640 um distance (channel 0 at -96.1 ps).
+Each enable tree that reaches gates in three regions or more loses its buffers and inverters; its
+inverted loads get one inverter a region, and the source net is buffered again by
+``repair_design`` on an M7 wire model, every other net held. The route then gives the I/O column
+70% of its M3 and M5 tracks (0.3), where the repair stage gives it 10%: at 0.9, north-south nets of
+the repair's buffers in the column ran out of vertical tracks and turned east into the GCells that
+straddle the slices' west edge, where no horizontal layer has a track (run U: overflow 4). The
+stage fails on any overflow (``runs/run_w.rst``).
 
 From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
 than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a
