@@ -87,9 +87,10 @@ TOP_FINAL_RUN := $(TOP_RUN) MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" \
 # hold, slew and then setup repair on the routed top by threshold-voltage swaps, which change no
 # wire; the slice's ECO runs flow/eco.tcl alone
 top-eco: top-route slice-views
-	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/extract.tcl flow/eco.tcl \
-	  flow/top_eco_setup.tcl,$(TOP_FINAL_RUN) sh -c 'ECO_IN=6_route ECO_OUT=6_eco_hold $(OPENROAD) flow/extract.tcl && \
-	  ECO_IN=6_route ECO_OUT=6_eco_hold $(OPENROAD) flow/eco.tcl && \
+	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/top_net_names.tcl flow/extract.tcl \
+	  flow/eco.tcl flow/top_eco_setup.tcl,$(TOP_FINAL_RUN) sh -c 'ECO_IN=6_route ECO_OUT=6_route_named $(OPENROAD) flow/top_net_names.tcl && \
+	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/extract.tcl && \
+	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco $(OPENROAD) flow/top_eco_setup.tcl')
 
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
