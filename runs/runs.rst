@@ -535,6 +535,16 @@ excludes taps and macros.
      - not run
      - 9,999.5 (4_cts)
      - `run_u`_
+   * - ``kv_write_scheduler`` run W, enable trees built again, I/O column at 0.3 in the last global route, routed
+     - c6065ec
+     - 7_final, GDS; sign-off partly read (machine replaced)
+     - -53.9 (5_groute -17.3)
+     - -106.5
+     - -35.1 at FF (port inputs into slices 1 and 2)
+     - 0
+     - 0 after detailed-route iteration 16; sign-off DRC not read
+     - 10,098.9 (5_groute)
+     - `run_w`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -549,3 +559,4 @@ excludes taps and macros.
 .. _top_hot_spot: top_hot_spot.rst
 .. _top_first_route: top_first_route.rst
 .. _run_u: run_u.rst
+.. _run_w: run_w.rst
