@@ -4,8 +4,7 @@ Physical flow
 The flow is plain Yosys and OpenROAD Tcl, one script a stage, driven by the root ``Makefile``.
 Each stage reads the database of the stage before it and writes its own, with a log, a run time
 and reports beside it in ``build/<level>/``. The slice's stages are below. The top's stages are
-in ``flow/top.mk`` and read the routed slice's LEF and the slice's timing views written after its
-clock tree; from the top's ECO on they read the routed slice's timing views.
+in ``flow/top.mk`` and read the routed slice's LEF and timing views from synthesis to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +304,10 @@ with ``constraints/kv_slice.view.sdc``. The abstract comes from the slow session
 writes the views after the clock tree from ``5_cts.odb`` with placement parasitics. Their outline
 and pins equal the routed slice's, but their obstructions stop about 0.3 um short of the routed
 abstract's, and sign-off's macros check failed on run T's top, which had been laid out against
-them. The top now takes the routed slice's LEF and the post-CTS timing views for its layout.
-Sign-off and flat timing read the routed slice.
+them. The top now takes the routed slice's LEF and timing views in every stage, as sign-off and
+flat timing do: run W, laid out against the post-CTS timing views, found hold -37.2 ps at FF on
+port inputs into slices 1 and 2 only when its ECO read the routed ones. The post-CTS views remain
+a target of their own (``slice-cts-views``) and no stage reads them.
 
 
 Top clock tree
@@ -414,14 +415,19 @@ copies through a 1,620 um chain of repair buffers for a 640 um distance (channel
 Each enable tree that reaches gates in three regions or more loses its buffers and inverters; its
 inverted loads get one inverter a region, and the source net is buffered again by
 ``repair_design`` on an M7 wire model, every other net held. The route then gives the I/O column
-70% of its M3 and M5 tracks (0.3), where the repair stage gives it 10%: at 0.9, north-south nets of
-the repair's buffers in the column ran out of vertical tracks and turned east into the GCells that
-straddle the slices' west edge, where no horizontal layer has a track (run U: overflow 4). The
+all of its M5 tracks and a tenth of its M3 (adjustments 0.0 and 0.9), where the repair stage gives
+it a tenth of each: with a tenth of both, north-south nets of the repair's buffers in the column
+ran out of vertical tracks and turned east into the GCells that straddle the slices' west edge,
+where no horizontal layer has a track (run U: overflow 4); with 70% of both (run W's stage), the
+route ran wire-buffer nets 200 to 270 um along the column on M3, whose 290 ps stages ended on run
+W's worst setup paths after the detailed route. The
 stage fails on any overflow (``runs/run_w.rst``).
 
-From the ECO on, the top is timed against the routed slice's views, which sign-off reads, rather
-than the post-CTS views that it was laid out against. ``top-eco`` extracts the routed top in a
-session of its own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO does
+``top-eco`` first renames every net that bears an instance's name (``flow/top_net_names.tcl``):
+run W's enable-tree inverters and their nets shared names, and sign-off's Yosys and OpenSTA could
+not read the final netlist and SPEF. The inverters' nets now take names of their own, so the step
+finds none, and it stays as a guard. ``top-eco`` then extracts the routed top in a session of its
+own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO does
 (``6_eco_hold.odb``). ``flow/top_eco_setup.tcl`` then takes each path under 2 ps of setup slack
 and makes its cells, the launching flop included and the capturing flop left out, one flavour
 faster, reads the parasitics again, and undoes each swap that leaves a hold slack under 3 ps at

@@ -5,18 +5,19 @@ TOP_PLACE_DENSITY := 0.75
 TOP_SDC := constraints/kv_write_scheduler.func.sdc
 TOP_SHIFT_SDC := constraints/kv_write_scheduler.shift.sdc
 
-# The top is laid out against the routed slice's LEF, which sign-off reads (run T laid it out
-# against the post-CTS LEF, whose obstructions stop 0.3 um short of the routed one's, and the
-# macros check failed on it), and against the slice's timing views after its clock tree, which a
-# slice ECO does not change; from the top's ECO on it is timed against the routed slice's views.
+# The top is laid out and timed throughout against the routed slice's views, which sign-off reads.
+# Run T laid it out against the post-CTS LEF, whose obstructions stop 0.3 um short of the routed
+# one's, and the macros check failed on it. Run W repaired its tree and global route against the
+# post-CTS timing views and its ECO against the routed ones: the ECO found hold -37.2 ps at FF on
+# port inputs into slices 1 and 2 (chunk_header, scan_in, chunk_valid) that the repairs had read as
+# met, and its swaps alone could not mend them (-35.1 ps in 7_final).
 SLICE_LEF ?= $(SLICE_DIR)/kv_slice.lef
-SLICE_LIB_SLOW ?= $(SLICE_DIR)/cts_views/kv_slice_slow.lib
-SLICE_LIB_FAST ?= $(SLICE_DIR)/cts_views/kv_slice_fast.lib
+SLICE_LIB_SLOW ?= $(SLICE_DIR)/kv_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_DIR)/kv_slice_fast.lib
 SLICE_ABSTRACT := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 # the top reads the slice's views as they stand, keyed by their content, and builds them only when
 # one is missing, so that it never starts the slice flow over a slice run in progress
-TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)),$(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)),slice-cts-views) \
-  $(if $(wildcard $(SLICE_LEF)),,slice-views)
+TOP_SLICE_VIEWS := $(if $(filter-out $(wildcard $(SLICE_ABSTRACT)),$(SLICE_ABSTRACT)),slice-views)
 
 TOP_RUN := env DESIGN=kv_write_scheduler OUT_DIR=$(TOP_DIR) FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(TOP_THREADS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
@@ -78,11 +79,9 @@ top-route: top-groute
 	$(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_groute.odb.key flow/top_route.tcl,\
 	  $(TOP_RUN) NUM_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_route.tcl)
 
-# From the ECO on, the top is timed against the routed slice's views, which sign-off reads: the
-# post-CTS views that the layout was built against can differ in the slice's clock latency.
-SLICE_FINAL_VIEWS := $(SLICE_DIR)/kv_slice.lef $(SLICE_DIR)/kv_slice_slow.lib $(SLICE_DIR)/kv_slice_fast.lib
-TOP_FINAL_RUN := $(TOP_RUN) MACRO_LEFS="$(SLICE_DIR)/kv_slice.lef" \
-  MACRO_LIBS_SLOW="$(SLICE_DIR)/kv_slice_slow.lib" MACRO_LIBS_FAST="$(SLICE_DIR)/kv_slice_fast.lib"
+# the ECO and the finish read the same routed slice views as the stages before them
+SLICE_FINAL_VIEWS := $(SLICE_ABSTRACT)
+TOP_FINAL_RUN := $(TOP_RUN)
 
 # hold, slew and then setup repair on the routed top by threshold-voltage swaps, which change no
 # wire; the slice's ECO runs flow/eco.tcl alone

@@ -145,7 +145,9 @@ proc rebuild_enable_trees {} {
       $inst setLocation [expr {round($x)}] [expr {round($y)}]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $root
-      set net [odb::dbNet_create $block $name]
+      # the net takes a name of its own: in run W inverter and net shared one, and the final
+      # netlist and its SPEF could not be read (flow/top_net_names.tcl)
+      set net [odb::dbNet_create $block ${name}_y]
       [$inst findITerm Y] connect $net
       foreach iterm $iterms {
         $iterm connect $net

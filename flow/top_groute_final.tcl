@@ -43,14 +43,14 @@ check_placement -verbose
 # the repair's routes, and it ended with an overflow of 4 on M6: north-south nets of the repair's
 # wire buffers in the column (the north clock trunk among them) had run out of vertical tracks
 # there and turned east into the GCells that straddle the slices' west edge, where the horizontal
-# layers have no track. On run U's repaired database with the enable trees rebuilt, the column
-# keeping 30% of those tracks left an overflow of 2 in the same GCells, 50% none (setup -20.2 ps)
-# and 70% none (setup -17.3 ps, TNS -23.0 ps, hold -0.1 ps). The column's M3 and M5 had been held
-# to a tenth because the router once ran 300 nets along it on M3; with resistance-aware layer
-# assignment the worst paths of that trial were acknowledgment returns, not runs in the column.
-foreach layer {M3 M5} {
-  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.3
-}
+# layers have no track. On run U's repaired database with the enable trees rebuilt (adjustment of
+# M3 / M5, overflow, setup WNS): 0.7 / 0.7 left an overflow of 2 in the same GCells; 0.5 / 0.5 none,
+# -20.2 ps; 0.3 / 0.3 none, -17.3 ps and 178 pins over the slew limit (run W's stage); 0.9 / 0.0
+# none, -12.7 ps and 101 pins. With M3 open, run W's route ran wire-buffer nets 200 to 270 um
+# north-south on M3 in the column, two stages of 290 ps on its worst setup path after the detailed
+# route; with M3 held to a tenth and M5 open they take M5 (runs/run_w.rst).
+set_global_routing_region_adjustment $column -layer M3 -adjustment 0.9
+set_global_routing_region_adjustment $column -layer M5 -adjustment 0.0
 
 pin_access
 full_route $out/5_groute_final_congestion.rpt
