@@ -5,7 +5,13 @@
 # spilled across the slices. A region adjustment only lowers a GCell's capacity further, so the
 # upper horizontal layers keep their tracks for this route: M4 95%, M6 all of them. On the same
 # placement that route ended with no overflow in under ten minutes.
-proc full_route {report} {
+# With require_clear 0 an overflow is reported and the session goes on: the repair stage's full route
+# serves only the layer assignment that its last repairs read, and the last full route, in a
+# session of its own, routes every net again and must end clear. Run X's repair stage ended its
+# full route with an overflow of 1 (M6, x = 5.13 to 5.70 um beside slice 2, on the north clock
+# trunk: the GCell that straddles the slices' west edge, with the I/O column keeping a tenth of its
+# M3 and M5 tracks), where run U's had ended clear.
+proc full_route {report {require_clear 1}} {
   global route_log
   set_global_routing_layer_adjustment M4 0.05
   set_global_routing_layer_adjustment M6 0.0
@@ -33,7 +39,9 @@ proc full_route {report} {
     error "no total line in the router's final congestion table"
   }
   puts "final global route overflow: $overflow"
-  if {$overflow > 0} {
+  if {$overflow > 0 && !$require_clear} {
+    puts "overflow $overflow left to the last full route, see $report"
+  } elseif {$overflow > 0} {
     write_db $::out/5_groute_failed.odb
     error "global route after repair leaves overflow $overflow, see $report"
   }

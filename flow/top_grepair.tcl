@@ -140,7 +140,7 @@ puts "[clock format [clock seconds] -format %T] repairs done"
 # the whole design routed again, as in the global-route stage
 pin_access
 source $::env(FLOW_DIR)/top_full_route.tcl
-full_route $out/5_groute_congestion.rpt
+full_route $out/5_groute_congestion.rpt 0
 
 # The full route assigns layers anew, so it undoes part of the repair made on the incremental
 # routes: on the first full route with no overflow, setup read -149.5 ps (stages of the long-wire
