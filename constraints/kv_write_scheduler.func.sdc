@@ -16,6 +16,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The kit's cells carry their 320 ps transition limit on their output pins only, and the slices'
+# timing views carry none, so without a limit of the design's own the slices' input pins had none:
+# on run X's first global route the gather query broadcast, acknowledgment and credit nets reached
+# 204 slice pins at up to 1,839 ps, which the views' fixed setup times do not see: flat timing read
+# -265.0 ps into slice 7's query registers where the top alone read -6.2 ps at worst on its paths
+# to the slices' query pins (runs/run_x.rst). The limit here is the kit's, on every pin.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
