@@ -24,6 +24,14 @@ early and late. The two SRAM macros come with a typical view only, so their cell
 count from the mean clock arrival at the registers (``at_mean_arrival``), so they hold before and
 after the clock tree is built.
 
+The top's SDCs set the kit's 320 ps transition limit on every pin (``set_max_transition 320
+[current_design]``). The kit's cells carry that limit on their output pins only, which is the
+only place where OpenSTA applies a library's limit, and the slice's views carry none, so without
+it the slices' input pins had no limit: in run X the gather query, acknowledgment and credit
+broadcasts reached 204 of them at up to 1,839 ps, and flat timing read those paths 200 ps and
+more worse than the top alone (``runs/run_x.rst``). The slice's own inputs are driven by the
+``BUFx2`` of its SDC, so its sign-off is unchanged by this.
+
 ``constraints/kv_slice.view.sdc`` is used only to write the slice's timing views for the top. It
 has no driving cell and no derate, because the top applies its own to the arcs of the view. Its
 clock is propagated, since the views are written from the routed slice with its extracted

@@ -1,0 +1,90 @@
+Run X: both levels rebuilt from the repository, the top against the routed slice's views, and the gap between flat and top-alone timing
+========================================================================================================================================
+
+The machine that held run W's build was replaced, and with it every database. Run X rebuilt both
+levels from committed files: the slice from RTL to GDS and views, and the top to global route,
+with the changes that run W called for (commit e489404): every top stage reads the routed slice's
+views, the last global route gives the I/O column all of its M5 tracks and a tenth of its M3, and
+the enable trees' nets take names of their own. RTL of commit c6065ec.
+
+The slice
+---------
+
+``make slice`` (8 threads) repeated run U: 52,852 cells synthesized; after the ECO setup +28.5 ps
+and hold -4.3 ps in the flow's own report, 15.5% SLVT, the same figures as run U. Its detailed
+route took 4,785 s against run U's 3,157 s on the machine before, with CI running beside its
+first iterations. ``signoff run signoff/kv_slice.toml -j 6`` on it ended::
+
+    SIGNOFF PASS kv_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +14.952 ps, hold +2.411 ps, 36.139 mW and 8,811.2 um2 of cells in its figures line, as
+in run U.
+
+The top to global route
+-----------------------
+
+``make top-groute`` (4 threads), read in each stage's log and metrics (slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - read
+   * - 3_place
+     - setup +3.2 ps, hold -17.3 ps (before the tree), 50,778 cells, 17.8% SLVT
+   * - 4_cts
+     - setup -1.8 ps, hold +12.7 ps; hold repair found 4,332 endpoints (worst -84.1 ps, a scan input
+       of a write-port skid register) and inserted 3,677 buffers; 58,174 cells, 10,011.3 um2, 16.0% SLVT
+   * - 5_groute_before
+     - no overflow, setup -40.1 ps (TNS -140.2 ps), hold -4.6 ps; 360 pins on 165 nets over the
+       electrical limits
+   * - 5_groute_repaired, first run
+     - design rounds: 360 pins, then 246 on 76 nets, 2, and 1; timing repair; then the full route
+       ended with an overflow of 1 and the stage stopped
+   * - 5_groute_repaired, again (commit b3fea4e)
+     - the same up to the full route, whose overflow of 1 is now reported and left to the last
+       route; 149 pins on 93 nets over the electrical limits on it; the repairs after it; setup
+       -89.8 ps on the incremental routes, whose setup pass then stopped with RSZ-0074 as in runs
+       U and W; 1,975 s
+
+The repair stage's full route ended, both times, with one track of overflow on M6 in the GCell at
+x = 5.13 to 5.70 um, y = 1,128.6 um beside slice 2, on ``clock_trunk_north_1_clk``: the GCell that
+straddles the slices' west edge, which run U's last route had overflowed with the I/O column
+keeping a tenth of its M3 and M5 tracks, as the repair stage keeps it. Run U's repair stage had
+ended that route clear. That route serves only the layer assignment that the stage's last repairs
+read, and the last full route, in a session of its own, routes every net again and still fails
+on any overflow; so the repair stage now reports an overflow and goes on
+(``flow/top_full_route.tcl``).
+
+The gap between flat and top-alone timing
+-----------------------------------------
+
+Run W's flat timing had read -253.2 ps into slice 7's gather query registers where the top
+alone, against the slice's views, read -53.9 ps on its worst path. ``runs/scripts/flat_gap_top.tcl``
+wrote the netlist of run X's ``5_groute_before.odb`` and the SPEF of its global-route parasitics,
+and reported the top's own paths into the slices' ``gather_query_page`` pins; ``make
+flat-timing`` then ran on that netlist and SPEF with the routed slice (``SESSIONS=func.slow``):
+
+- top alone: setup -40.1 ps; into the slices' query pins at worst -6.2 ps
+  (``u_slice7/gather_query_page[5]``), +7.6 ps at ``u_slice7/gather_query_page[1]``;
+- flat: setup -265.0 ps (TNS -5,664.3 ps) at ``u_slice7/u_tracker.query_page_q[1]``, hold
+  -13.3 ps, 100% of the drivers annotated.
+
+The same path, read in both reports: the broadcast of the query page runs from the center band
+through ``wire6792`` and ``max_cap6791`` (BUFx24, 128 fF) to four slices. The top alone reads
+502.4 ps of wire to ``u_slice7/gather_query_page[5]`` with a slew of 1,510.1 ps there and ends
+the path at the view's pin. Flat timing carries that slew into the slice, where the input's first
+cell (``u_slice7/hold12113``, BUFx2) takes 871.9 ps. The slice's views hold scalar setup and hold
+times, taken at their own input slew, so they cannot see the slew that the top delivers.
+
+Nor did anything limit it: the kit's cells carry their 320 ps transition limit on their output
+pins only (OpenSTA uses a library's default limit for outputs alone), and the views carry none,
+so the slices' input pins had no limit in the top. With ``set_max_transition 320
+[current_design]`` added to the same session, 565 pins read over the limit instead of 360, 204 of
+them slice inputs: 159 ``gather_query_page``, 32 ``ack_entry``, 8 ``gather_query_valid`` and 5
+``credit`` pins, up to 1,838.9 ps at ``u_slice7/gather_query_page[1]``.
+
+Fix: the top's SDCs (both modes) set that limit on every pin (commit of this record's run Y), so
+that the top's design repairs buffer those nets and sign-off's electrical check reads them. The
+views' fixed setup times remain a weakness: within 320 ps of input slew the slice's first cell
+still reads slower than the view assumes; flat timing is the check that measures it.

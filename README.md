@@ -19,13 +19,17 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 Not signed off as a whole. The slice (`kv_slice`) passes its full sign-off: `SIGNOFF PASS
-kv_slice` on run U, flow of commit 439e815, RTL of commit c6065ec
-([runs/run_u.rst](runs/run_u.rst)). The top (`kv_write_scheduler`) has gone from RTL to GDS and
-through a full sign-off run once (run T, SIGNOFF FAIL, [runs/top_first_route.rst](runs/top_first_route.rst),
-[runs/first_pass_signoff.rst](runs/first_pass_signoff.rst), flow of commit 0ef324f); run U then
-changed its grid, estimates, control placement and tree stage and took it to global route, where
-it stops on an overflow of 4 (flow of commit fbceb32). Figures below name their run; the table
-further down names the runs of its other figures ([runs/runs.rst](runs/runs.rst)).
+kv_slice` on run X, the slice rebuilt from this repository at commit e489404 (RTL of commit
+c6065ec), with the same figures as run U ([runs/run_x.rst](runs/run_x.rst),
+[runs/run_u.rst](runs/run_u.rst)). The top (`kv_write_scheduler`) has been routed twice: run T
+(flow of commit 0ef324f, a full sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst))
+and run W (flow of commit 0651d62 to the route and 24ae82e from the ECO: the detailed route ended with no violation, then ECO, fill and
+GDS; [runs/run_w.rst](runs/run_w.rst)). Run W's sign-off was cut short when the machine that held
+its build was replaced; only its figures recorded in runs/ remain. Run X rebuilt both levels
+and took the top to global route against the routed slice's views; comparing flat and top-alone
+timing on it found that the slices' input pins had no transition limit in the top, and the top's
+SDC now sets one (run Y, started from that SDC). Figures below name their run; the table further
+down names the runs of its other figures ([runs/runs.rst](runs/runs.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2); `kv_write_scheduler` 117.612 x
 1,672.380 um (196,692 um2).
@@ -42,58 +46,40 @@ Closed:
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
 - The slice: `SIGNOFF PASS kv_slice` (28 checks passed; setup +15.0 ps, hold +2.4 ps, no slew
   or capacitance miss, 36.139 mW, IR, DRC and LVS passed; run U, recorded in
-  [runs/signoff.csv](runs/signoff.csv)). Its ECO repairs by threshold-voltage swaps, hold buffers
-  with the changed nets routed again, and the swaps once more on the new routes.
-- Both levels routed, filled and streamed to GDS by `make slice` and `make top-gds` (the top by
-  the flow of commit 0ef324f, run T; at this commit the top's flow stops at global route, below);
-  the top's checks of bench, coverage, gatesim, equiv, rtl, size, placement, grid, parasitics, corners and
-  standard-cell power pass in its first full sign-off run, and structure and crossings pass on
-  the configuration as now committed (`--only crossings,structure`).
+  [runs/signoff.csv](runs/signoff.csv), and again on run X). Its ECO repairs by threshold-voltage
+  swaps, hold buffers with the changed nets routed again, and the swaps once more on the new routes.
+- The slice routed, filled and streamed to GDS by `make slice`; the top by `make top-gds` in runs
+  T and W. Run W's detailed route (2 h 02 min at 8 threads) ended with no violation after its
+  sixteenth iteration, on the grid of run U.
+- In run T's full sign-off the top's checks of bench, coverage, gatesim, equiv, rtl, size,
+  placement, grid, parasitics, corners and standard-cell power passed; on run W, lock, size,
+  placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
-- Run U's top (global route, not routed): the new grid (M5 and M6 straps as in the slice, M6 to
-  M7 at a 0.078 um cut pitch, M8 and M9 at 1.8 um on a 5.6 um pitch) shows none of run T's
-  'M5 may not bend' and V6 spacing markers in a trial without cells; the estimates now use the
-  layer RC that extraction read on run T (the global route now reads the long wires as
-  extraction did); 114 control registers are set in the center band; the tree stage legalizes
-  with the clock drivers locked. The global route after repair ends with an overflow of 4 on M6
-  in GCells that straddle the slices' west edge beside slices 1 and 2 (run V, with fewer M6
-  straps in the I/O column, ended with 3 there, so the straps are not the cause), and reads
-  setup -96.1 ps on five endpoints (the clock-gate enable copy in channel 0, three
-  `slice_ack_valid` registers, `scan_out[35]`), hold -0.3 ps. Next: clear that overflow, judge
-  the repair on a full route, shorten the enable and acknowledgment paths and the end of scan
-  chain 35, then route.
-- The rest of this list is the top of run T, whose sign-off stands until the top is routed again.
-- The top's detailed route stops after 20 iterations with 60 violations (27 shorts, 22 metal
-  spacing), 43 of them under one M7 strap pair of the center band's hot spot (x = 65 to 70 um,
-  y = 820 to 860 um); sign-off's routing and LVS checks fail on them (four shorts, two of them
-  to a supply net).
-- The routed top misses setup by 256.2 ps at SS (26 endpoints; TNS -1.87 ns) on the enables of
-  the write-port clock gates, long nets of 200 to 300 um buffered along the strip; 463 pins
-  exceed the 320 ps slew limit at SS (up to 599 ps, the slice queues' input registers); hold
-  misses by 13.9 ps at FF (scan_in[33] into slice 3's queue). The global route had read +11.2 ps
-  and +8.7 ps.
-- Static IR drop at the top: 2.97% (VDD) and 2.35% (VSS) in slice 7, against the locked 1.8%.
-- The slice LEF that run T's top was laid out with (post-CTS) has obstructions 0.3 um smaller
-  than the routed slice's, and sign-off's macros check fails on the difference; from run U the
-  top takes the routed LEF.
-- Flat timing (`make flat-timing`, both final netlists and every SPEF) fails: setup -256.2 ps at
-  SS, hold -39.9 ps at SS and -25.2 ps at FF in the functional mode, the worst into the slices'
-  chunk entry registers, where the top's real drivers are faster than the slice's budget, and
-  hold -71.5 ps in the shift mode.
-- The top's full sign-off run ends SIGNOFF FAIL (17 checks pass; bench, coverage, mutants,
-  gatesim, equiv, rtl, power, sdc, constrained and exceptions among them). Beyond the items
-  above: DRC finds 22,192 'M5 may not bend' and 5,548 V6 spacing markers, all on the M7 strap
-  columns of the center band where the top's grid meets its straps; port skew is 96.1 ps at SS
-  against 58.8 ps; `levels` failed with run T's slice. Every miss stands in `signoff/pending`.
-- Standard-cell power on extracted parasitics (`make power`): the block idles at 2.6% and
-  decodes at 24.1% of full load, each slice at 0.9% and 23.5%, but the top level alone idles at
-  15.6% of its full load against 15%.
+- The top is not signed off. Run W (routed) read setup -53.9 ps at SS (TNS -106.5 ps, the
+  acknowledgment returns through 290 ps wire-buffer stages on M3 in the I/O column, which the last
+  global route now keeps to a tenth of its M3 tracks), hold -35.1 ps at FF (port inputs into
+  slices 1 and 2: the top had been repaired against the slice's post-CTS views; every stage now
+  reads the routed ones), and 524 lines of slew violators, in the flow's own reports. Its
+  sign-off's timing, electrical, routing, LVS, IR, DRC, clocks, levels and power checks were
+  not read. Run T's sign-off misses (DRC on the old grid, IR 2.97% against 1.8%, port skew 96.1 ps
+  against 58.8 ps) stand in `signoff/pending` until the top is signed off again.
+- Flat timing (`make flat-timing`) fails on run W: setup -253.2 ps at SS into slice 7's gather
+  query registers, hold -54.0 ps at SS and -46.8 ps at FF, and -106.7 ps at SS in the shift mode.
+  Run X traced the setup gap (the top alone read -53.9 ps): the gather query, acknowledgment and
+  credit broadcasts reached the slices' input pins with slews up to 1.8 ns, which neither the
+  kit's cells (limits on outputs only) nor the slice's views (fixed setup times) limit or see;
+  the top's SDC now sets the kit's 320 ps limit on every pin. The views' fixed setup times
+  remain a weakness within that limit. The shift-mode hold misses are not yet traced.
+- Standard-cell power on extracted parasitics (run T): the top level alone idles at 15.6% of its
+  full load against 15%; not measured on run W.
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
 
-Earlier layouts of the top (runs C, E and F with the slice's south pins packed, and the hot-spot
-probes) are recorded in [runs/top_detailed_route.rst](runs/top_detailed_route.rst) and
-[runs/top_hot_spot.rst](runs/top_hot_spot.rst).
+Earlier layouts of the top (runs C, E and F with the slice's south pins packed, the hot-spot
+probes, run T) are recorded in [runs/top_detailed_route.rst](runs/top_detailed_route.rst),
+[runs/top_hot_spot.rst](runs/top_hot_spot.rst) and [runs/top_first_route.rst](runs/top_first_route.rst).
+
+![routed top, run W](runs/run_w_top_routed.png)
 
 ![routed slice](runs/kv_slice_routed.png)
 
@@ -104,8 +90,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +15.0 ps in sign-off (run U); top -256.2 ps in sign-off (run T, 26 endpoints) and in flat timing, -96.1 ps on run U's global route with extracted layer RC (5 endpoints) | `signoff run` at both levels, `make flat-timing` ([runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) |
-| hold at SS and FF | slice +2.4 ps in sign-off (run U); run T: top -13.9 ps at FF in sign-off; flat timing -39.9 ps at SS and -25.2 ps at FF (functional mode), -71.5 ps (shift mode) | same |
+| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U and X); top -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
+| hold at SS and FF | slice +2.4 ps in sign-off (runs U and X); top -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
@@ -139,7 +125,7 @@ copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the slice through global placement, the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side; its last line counts the steps |
 | `make slice` | the slice from RTL to GDS and its views for the top (`build/kv_slice/`) |
-| `make top-gds` | the top from RTL to GDS, laid out against the routed slice's LEF and the slice's timing views after its clock tree (`build/kv_write_scheduler/`) |
+| `make top-gds` | the top from RTL to GDS, laid out and timed against the routed slice's LEF and timing views (`build/kv_write_scheduler/`) |
 | `make signoff` | every level to GDS, `signoff run` in full at both levels, and the project's own checks |
 | `make model` | the Murphi models of the tracker, acknowledgment and gather ordering (outside CI) |
 | `make check-floorplan scan-check xcheck power-checks flat-timing` | the project's own checks ([doc/checks.rst](doc/checks.rst), [doc/power.rst](doc/power.rst)) |
