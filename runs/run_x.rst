@@ -88,3 +88,36 @@ Fix: the top's SDCs (both modes) set that limit on every pin (commit of this rec
 that the top's design repairs buffer those nets and sign-off's electrical check reads them. The
 views' fixed setup times remain a weakness: within 320 ps of input slew the slice's first cell
 still reads slower than the view assumes; flat timing is the check that measures it.
+
+Run Y: the top with the transition limit
+----------------------------------------
+
+Run Y repeats run X's top from the link with the SDCs of commit 921f74a (the limit above), in a
+build folder of its own beside run X's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run X
+     - run Y
+   * - 3_place
+     - +3.2 ps, 50,778 cells
+     - +2.8 ps, 50,912 cells
+   * - 4_cts
+     - setup -1.8 ps, hold +12.7 ps, 58,174 cells, 3,677 hold buffers
+     - setup -13.9 ps, hold +12.9 ps, 58,331 cells, 4,291 hold buffers
+   * - 5_groute_before
+     - -40.1 ps (TNS -140.2 ps), hold -4.6 ps; 360 pins over the electrical limits, none of
+       them a slice pin (no limit there)
+     - -39.2 ps (TNS -78.9 ps), hold +6.7 ps; 536 pins over the limits, one of them a slice pin
+       (``u_slice1/credit``, 381.0 ps)
+   * - flat timing on 5_groute_before (``func.slow``)
+     - setup -265.0 ps (boundary -265.0 ps), hold -13.3 ps
+     - setup -36.0 ps (TNS -40.4 ps), boundary setup +28.2 ps, hold -6.7 ps
+   * - top alone on the same database, worst into the query pins
+     - -6.2 ps
+     - +112.5 ps
+
+With the limit, flat timing and the top alone agree within 3.2 ps at this stage (-36.0 against
+-39.2 ps), where they had differed by 225 ps.

@@ -69,8 +69,10 @@ Open:
   Run X traced the setup gap (the top alone read -53.9 ps): the gather query, acknowledgment and
   credit broadcasts reached the slices' input pins with slews up to 1.8 ns, which neither the
   kit's cells (limits on outputs only) nor the slice's views (fixed setup times) limit or see;
-  the top's SDC now sets the kit's 320 ps limit on every pin. The views' fixed setup times
-  remain a weakness within that limit. The shift-mode hold misses are not yet traced.
+  the top's SDC now sets the kit's 320 ps limit on every pin. On run Y's first global route,
+  with that limit, flat timing read -36.0 ps where the top alone read -39.2 ps (run X's: -265.0
+  against -40.1 ps). The views' fixed setup times remain a weakness within the limit. The
+  shift-mode hold misses are not yet traced.
 - Standard-cell power on extracted parasitics (run T): the top level alone idles at 15.6% of its
   full load against 15%; not measured on run W.
 - The slice and the top are about twice the planned size (below), so the strip is 117.6 um wide and 1,672 um tall rather than 94 by 1,360 um. The corrected planned sizes are in [doc/spec.rst](doc/spec.rst). The top's own logic is 36,706 cells (buffers and ties aside) against 34,000 in the locked limits, within sign-off's bar of 1.5 times that.
