@@ -46,6 +46,12 @@ The top to global route
        route; 149 pins on 93 nets over the electrical limits on it; the repairs after it; setup
        -89.8 ps on the incremental routes, whose setup pass then stopped with RSZ-0074 as in runs
        U and W; 1,975 s
+   * - 5_groute (the last full route, I/O column M3 0.9 / M5 0.0)
+     - enable trees as in run W (36 and 11 repeaters taken out, 7 and 7 inverters); overflow 0;
+       setup -25.0 ps (TNS -40.9 ps: ``scan_out[35]`` from a ``slice_ack_valid`` register, and
+       ``scan_in[32]`` into a channel's ``scale_base``), hold -0.1 ps; 58,937 cells, 10,112.1 um2,
+       16.0% SLVT; 80 pins over the electrical limits (run W: 178), without a limit on the slices'
+       pins; 775 s
 
 The repair stage's full route ended, both times, with one track of overflow on M6 in the GCell at
 x = 5.13 to 5.70 um, y = 1,128.6 um beside slice 2, on ``clock_trunk_north_1_clk``: the GCell that

@@ -545,6 +545,26 @@ excludes taps and macros.
      - 0 after detailed-route iteration 16; sign-off DRC not read
      - 10,098.9 (5_groute)
      - `run_w`_
+   * - ``kv_slice`` run X, rebuilt from the repository (commit e489404)
+     - c6065ec
+     - 8_final, GDS, sign-off
+     - +28.5 (sign-off +15.0)
+     - 0 (sign-off 0)
+     - -4.3 (sign-off +2.4)
+     - 0
+     - sign-off DRC passes
+     - 8,811.2 (sign-off)
+     - `run_x`_
+   * - ``kv_write_scheduler`` run X, routed slice views in every stage, I/O column M3 0.9 / M5 0.0 in the last global route
+     - c6065ec
+     - 5_groute
+     - -25.0
+     - -40.9
+     - -0.1
+     - 0
+     - not run
+     - 10,112.1
+     - `run_x`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -560,3 +580,4 @@ excludes taps and macros.
 .. _top_first_route: top_first_route.rst
 .. _run_u: run_u.rst
 .. _run_w: run_w.rst
+.. _run_x: run_x.rst
