@@ -400,7 +400,10 @@ with the kit's hold buffers) are then repaired inside the incremental mode, allo
 (otherwise the session stops at the first GCell over capacity, GRT-0232). Every legalization
 moves new buffers off the slices and locks the cells that drive clock nets, since moved delay
 buffers on a slice's clock feed made its clock 124 ps late. The whole design is then routed again
-with the same settings, and the stage fails on any overflow (``runs/top_global_route.rst``).
+with the same settings. Its overflow is reported and left to the last full route, which routes
+every net again and fails on any: this route only gives the layer assignment that the stage's
+last repairs read, and in run X it ended with one track over on M6 in the GCell that straddles
+the slices' west edge beside slice 2, where run U's had ended clear (``runs/run_x.rst``).
 After that route the nets that the violator report names get one more limited round, and setup and
 hold are repaired inside the incremental mode again, setup up to three times while it stays under
 0; a setup pass that stops with RSZ-0074 (no tree from a net's stored global routes) ends the
