@@ -125,5 +125,22 @@ build folder of its own beside run X's:
      - -6.2 ps
      - +112.5 ps
 
+   * - 5_groute_repaired
+     - overflow 1 on the full route, left; setup on the incremental routes -89.8 ps, pass stopped
+       with RSZ-0074
+     - overflow 2 on the full route, left; 158 pins on 101 nets over the limits on it; setup on
+       the incremental routes -242.9 ps, -182.9 ps and -182.9 ps in three passes
+   * - 5_groute (last full route)
+     - overflow 0; setup -25.0 ps (TNS -40.9 ps), hold -0.1 ps; 80 electrical pins (slice pins
+       unlimited); 58,937 cells, 10,112.1 um2
+     - overflow 0; setup -67.6 ps (TNS -102.6 ps), hold -9.0 ps at the write ports' skid
+       registers; 112 electrical pins, none a slice pin; enable tree of ``budget_latched``: 49
+       repeaters taken out; 59,205 cells, 10,183.4 um2, 16.0% SLVT; 943 s
+
+Run Y's worst setup paths at its last global route are the ones run X had: ``scan_out[35]`` from
+``slice_ack_valid[28]`` (-67.6 ps against -25.0 ps), ``scan_in[32]`` into a channel's
+``scale_base`` (-22.4 ps) and ``core_run`` to ``slice_ack_valid[0]`` (-11.1 ps); these were not
+traced further before the record was written. Run Y was not routed in detail.
+
 With the limit, flat timing and the top alone agree within 3.2 ps at this stage (-36.0 against
 -39.2 ps), where they had differed by 225 ps.

@@ -565,6 +565,16 @@ excludes taps and macros.
      - not run
      - 10,112.1
      - `run_x`_
+   * - ``kv_write_scheduler`` run Y, run X with a 320 ps transition limit on every pin
+     - c6065ec
+     - 5_groute
+     - -67.6
+     - -102.6
+     - -9.0
+     - 0
+     - not run
+     - 10,183.4
+     - `run_x`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

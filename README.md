@@ -28,7 +28,9 @@ GDS; [runs/run_w.rst](runs/run_w.rst)). Run W's sign-off was cut short when the 
 its build was replaced; only its figures recorded in runs/ remain. Run X rebuilt both levels
 and took the top to global route against the routed slice's views; comparing flat and top-alone
 timing on it found that the slices' input pins had no transition limit in the top, and the top's
-SDC now sets one (run Y, started from that SDC). Figures below name their run; the table further
+SDC now sets one: run Y, from that SDC, reached its last global route with no overflow, setup
+-67.6 ps (the end of scan chain 35) and hold -9.0 ps, and is the top's state at this commit; it
+has not been routed in detail. Figures below name their run; the table further
 down names the runs of its other figures ([runs/runs.rst](runs/runs.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2); `kv_write_scheduler` 117.612 x
