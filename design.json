@@ -53,6 +53,7 @@
       "+test=steps",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=reload_race",
       "+test=gating",
       "+test=numbers",
       "+test=findings",

@@ -27,6 +27,8 @@ module kv_config_core
 
   logic request_sync;
   logic capture;
+  logic reload_armed;
+  logic reload_done;
   logic previous_reset_n;
 
   kv_sync #(.WIDTH(1)) u_request_sync (
@@ -38,6 +40,21 @@ module kv_config_core
   // four-phase receiver: the transfer registers are stable while the request is high
   assign capture = request_sync & !transfer_ack;
 
+  // A core reset clears the acknowledge but not the pclk side's request, which can still be
+  // high for a transfer started before or during the reset, marked from a reload request that
+  // the pclk side saw before the reset. The reload is armed once the core has seen request and
+  // acknowledge low together after the release, so a transfer that ends it was started after the
+  // release and carries every write made before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reload_armed <= 1'b0;
+    end else if (!request_sync && !transfer_ack) begin
+      reload_armed <= 1'b1;
+    end
+  end
+
+  assign reload_done = capture & transfer_reload & reload_armed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transfer_ack <= 1'b0;
@@ -45,10 +62,10 @@ module kv_config_core
       reload_request <= 1'b0;
     end else begin
       transfer_ack <= request_sync;
-      if (capture && transfer_reload) begin
+      if (reload_done) begin
         core_run <= 1'b1;
       end
-      reload_request <= !core_run & !(capture & transfer_reload);
+      reload_request <= !core_run & !reload_done;
     end
   end
 

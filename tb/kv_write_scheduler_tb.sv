@@ -1037,6 +1037,7 @@ module kv_write_scheduler_tb;
       "steps": run_steps();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "reload_race": run_reload_race();
       "gating": run_gating();
       "numbers": run_numbers();
       "findings": run_findings();
@@ -1588,6 +1589,128 @@ module kv_write_scheduler_tb;
     set_scale_base(32'h0400_0000);
     void'(send_chunk(6, new_page(6), new_page(6), 0, 5, 1, 0));
     void'(send_appends(7, new_page(7), new_page(7), 0, 2));
+  endtask
+
+  // core reset around the reload
+
+  // both resets together with clk running, as at power-on
+  task automatic power_cycle(input int length);
+    core_reset_begin(4096);
+    presetn = 1'b0;
+    presetn_release_edges = 0;
+    epoch = 0;
+    step_budget = 4095;
+    model.scale_base = 0;
+    wait_cycles(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    release_edge = cycle + 1;
+  endtask
+
+  // rst_n falls in the cycle that ends at the given edge
+  task automatic core_reset_at(input int first_edge, input int period = 0);
+    while (cycle < first_edge - 2) @(negedge clk);
+    core_reset_begin(period);
+  endtask
+
+  // rst_n held for 30 pclk periods, with registers written from its third cycle on
+  task automatic hold_core_reset(input int base, input int budget);
+    fork
+      begin
+        wait_cycles(3);
+        apb_write(REG_SCALE_BASE, base);
+        model.scale_base = base;
+        if (budget >= 0) begin
+          apb_write(REG_STEP_BUDGET, budget);
+          step_budget = budget;
+        end
+      end
+      repeat (30) @(posedge pclk);
+    join
+    core_reset_end();
+  endtask
+
+  // The reload request passes two pclk flops and starts a transfer on the next edge, which
+  // passes two clk flops on its way back, so no reload ends within 20 ns and two cycles.
+  task automatic check_reload_time();
+    wait_core();
+    $display("cycle %0d: gather_query_ready %0d cycles after the release", cycle, core_run_edge - release_edge);
+    if ((core_run_edge - release_edge) * period_ns < 20.0 + 2.0 * period_ns)
+      fail($sformatf("gather_query_ready rose %0d cycles after the rst_n release, sooner than a reload", core_run_edge - release_edge));
+  endtask
+
+  // An append on slice 0 puts its K scale burst at base + 32 p + t. With a budget, as many chunk
+  // tokens on slice 1 must all be written in the first step.
+  task automatic check_first_traffic(input int base, input int budget);
+    int kpage;
+    int slot;
+    int address;
+    int last_page;
+    kpage = 1103536;
+    slot = 29;
+    address = (base + 32 * kpage + slot) & 32'h7FFF_FFFF;
+    void'(send_appends(0, kpage, kpage + 1, slot, 1));
+    for (int i = 0; i < budget; i++) begin
+      last_page = new_dense_page(1);
+      void'(send_chunk(1, last_page, new_dense_page(1), 0, 1, 1, 1));
+    end
+    wait_ingress(0, APPEND);
+    wait_ingress(1, CHUNK);
+    wait_written(400);
+
+    if (!model.expected.exists(address) || model.expected[address].size() != 0)
+      fail($sformatf("K scale burst of page %0d slot %0d not written at %h, base %h", kpage, slot, address, base));
+    else if (model.pending_bursts != 0)
+      fail($sformatf("%0d bursts of the first traffic never written", model.pending_bursts));
+    if (budget > 0 && (!first_write.exists(last_page) || first_write[last_page] >= core_run_edge + step_period))
+      fail($sformatf("chunk token %0d of a budget of %0d not written in the first step", budget, budget));
+
+    // after a miss the acks of what was written still return before the next reset
+    if (model.pending_bursts == 0) wait_quiet();
+    else wait_cycles(ack_latency_max + 40);
+  endtask
+
+  task automatic run_reload_race();
+    int base;
+    int first_release;
+    int offsets [$];
+    max_cycles = 12000;
+    common_start();
+
+    // rst_n asserted just after the reload that follows power-on
+    for (int k = 2; k <= 4; k++) begin
+      phase($sformatf("rst_n asserted in cycle r + %0d after the power-on reload, SCALE_BASE written while it is held", k));
+      power_cycle(20);
+      wait (core_running);
+      core_reset_at(core_run_edge + k - 1);
+      hold_core_reset(32'h4000_0000, -1);
+      check_reload_time();
+      check_first_traffic(32'h4000_0000, 0);
+    end
+
+    // rst_n asserted again while the reload after a core reset is under way, which takes
+    // 30 cycles here. The budget is 1 before each reset and 2 after it, so that a stale
+    // budget holds the second chunk token back to the next step.
+    apb_write(REG_STEP_PERIOD, 256);
+    set_budget(1);
+    settle();
+    offsets = '{7, 10, 15, 20, 25};
+    foreach (offsets[i]) begin
+      base = 32'h4100_0000 + i * 32'h0100_0000;
+      phase($sformatf("rst_n asserted %0d cycles after a release, SCALE_BASE and STEP_BUDGET written while it is held", offsets[i]));
+      core_reset_begin(256);
+      wait_cycles(16);
+      core_reset_end();
+      first_release = release_edge;
+      core_reset_at(first_release + offsets[i], 256);
+      if (core_run_edge > first_release) fail($sformatf("the reload ended before rst_n was asserted %0d cycles after the release", offsets[i]));
+      hold_core_reset(base, 2);
+      check_reload_time();
+      check_first_traffic(base, 2);
+      set_budget(1);
+      settle();
+    end
   endtask
 
   // clock gating
