@@ -97,7 +97,8 @@ where a dropped token is noted.
   number is 24 bits, and data page p occupies bursts 128 p to 128 p + 127.
 - Page layout is read from beat 0. Every token of one page uses the same layout. A page is
   written either by channel-major chunk tiles or by token-major tokens, and decode appends are
-  always token-major.
+  always token-major. The K and V halves of a token may name one token-major page at different
+  slots.
 - Chunk tokens of a channel-major page come in slot order from slot 0. After a partial flush the
   page stays open, and the next channel-major chunk token on that slice must be either its next
   slot or slot 0 of a new page. A new page closes the open one for good, and a later token of the

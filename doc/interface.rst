@@ -332,7 +332,8 @@ port budgets follow from flat timing and are set in its constraints.
      - 1
      - out
      - center
-     - An ack found its entry with nothing owed.
+     - High for one cycle in each cycle in which one or more acks are dropped because their
+       entry has nothing owed.
    * - ``token_dropped``
      - 1
      - out
@@ -397,7 +398,8 @@ is high in cycle q + 5 for one cycle, with ``gather_resp_hold``. The response ha
 The answer is hold exactly when, in cycle q + 2, the page is valid in a slice's tracker or is
 named by a beat that waits in a slice's skid buffer or held register. In port cycles:
 
-- a beat that names the page and is taken at the port in cycle q + 1 or earlier is seen,
+- a beat that names the page and is taken at the port in cycle q + 1 is seen, and an earlier
+  one while it still waits at ingress or its page is valid in the tracker,
 - an ack presented at the port in cycle q - 2 or earlier has been applied, and one presented
   in cycle q - 1 or later has not.
 
@@ -427,7 +429,8 @@ zero-extended to 32 bits.
      - ``STEP_PERIOD``
      - RW
      - 4096
-     - [15:0] step period in ``clk`` cycles. A value below 64 acts as 64.
+     - [15:0] step period in ``clk`` cycles. A value below 64 reads back as written and acts
+       as 64.
    * - 0x004
      - ``STEP_BUDGET``
      - RW
@@ -462,7 +465,8 @@ A write completes on the ``pclk`` side without waiting for the core. The registe
 to the core as a whole in one transfer, which starts when a write has changed a value or
 ``STATUS_CLEAR`` was written, and when the previous transfer has finished. A write that leaves a
 register at its present ``pclk``-side value starts no transfer. The core uses a new value from
-the cycle after it captures the transfer, which is about four ``pclk`` periods after the write.
+the cycle after it captures the transfer, which is at most six ``pclk`` periods after the write,
+and under two when no transfer is in flight.
 The slices use ``SCALE_BASE`` from the cycle after that.
 ``STATUS`` and ``EPOCH`` reach the ``pclk`` side through two-flop synchronizers, so a read shows
 an event or a clear a few cycles late. A status event in the same core cycle as a clear is kept.
@@ -568,15 +572,16 @@ From the assertion of ``rst_n`` until ``core_run`` rises after its release:
      - Unaffected. Accesses complete. ``STATUS`` reads 0 once the cleared bits have crossed.
 
 All queued work is abandoned and every page that was being written is undefined. ``STATUS`` is
-cleared. At the assertion ``EPOCH`` advances by one. After the release the core requests a reload,
-and ``core_run`` rises when it captures the first transfer that the ``pclk`` side started after
-seeing the request, about four ``pclk`` periods and seven ``clk`` cycles later. A transfer that
-was already in flight is captured first and delays the reload by one transfer.
-``gather_query_ready`` rises in the cycle after ``core_run`` rises, and ``chunk_ready`` and
-``append_ready`` can rise in the cycle after that. The first step reaches the slices two cycles
+cleared. At the assertion ``EPOCH`` advances by one. A release shorter than three ``clk`` edges may
+not end the reset, and the next assertion then does not advance the epoch. After the release the
+core requests a reload, and ``core_run`` rises when it captures the first transfer that the
+``pclk`` side started after seeing the request, about four ``pclk`` periods and seven ``clk``
+cycles later. A transfer that was already in flight is captured first and delays the reload by one
+transfer. ``gather_query_ready`` rises in the cycle after ``core_run`` rises, and ``chunk_ready``
+and ``append_ready`` can rise in the cycle after that. The first step reaches the slices two cycles
 after ``core_run`` rises. The reload needs the APB side, so while ``presetn`` is asserted the core
-stays in reload with every ready low. An ack that arrives after ``core_run`` with a tag of an
-older epoch is dropped and sets ``STATUS`` bit 0.
+stays in reload with every ready low. An ack that arrives after ``core_run`` with a tag of an older
+epoch is dropped and sets ``STATUS`` bit 0.
 
 The 2-bit epoch repeats after four core resets. Every write must be acknowledged before the end
 of the third core reset that follows it, or its ack could be taken as current.
@@ -616,7 +621,9 @@ First cycle after a reset
    * - ``rst_n`` release, gather query
      - Not taken. ``gather_query_ready`` stays low until the cycle after ``core_run`` rises.
    * - ``rst_n`` release, ack
-     - Ignored and not counted.
+     - Ignored and not counted, like every ack presented before the cycle in which ``core_run``
+       rises (the cycle before ``gather_query_ready`` rises). An ack presented in that cycle or
+       later is applied.
    * - ``rst_n`` release, APB access
      - Completes normally.
    * - ``presetn`` release, APB access

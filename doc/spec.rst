@@ -105,7 +105,7 @@ taken only when the step allowance of the start cycle is above zero, which inclu
 ``step_valid`` seen in the decision cycle. Appends are taken whatever the allowance. Every token
 that starts, append or chunk, decrements the allowance, which saturates at zero. The allowance
 is loaded with the step budget in the cycle in which the slice sees ``step_valid``, and that
-load wins over a decrement in the same cycle.
+load wins over a decrement in the same cycle. It is zero after reset.
 
 A token is admitted only when the tracker can take it. Its K page must match a valid entry or
 find a free one, and one more free entry must exist, which is reserved for the V page. The V page
@@ -368,7 +368,7 @@ Rotation
 
 Rotation acts on K beats only. Pair i consists of elements x = 2i and y = 2i + 1 with cos c and
 sin s, and gives x' = x c - y s and y' = x s + y c. The products and their sum are exact, and each
-result is rounded once to BF16, round to nearest even.
+result is rounded once to 8 significant bits with no lower exponent limit, round to nearest even.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,7 @@ A tile is flushed in these cases:
    * - The token in slot 31 fills the tile
      - no
      - That token's beat 31
-   * - The token has end of chunk set
+   * - A channel-major chunk token of the tile has end of chunk set
      - yes
      - That token's beat 31
    * - A token starts while the tile is filling, and the allowance after it is zero (this
