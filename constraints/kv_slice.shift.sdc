@@ -13,8 +13,8 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# scan enable held high while shifting
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held in this mode, so its paths to the scan flops' SE pins and the clock
+# gates' test enables are timed here with every other input
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

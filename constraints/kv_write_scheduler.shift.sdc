@@ -9,8 +9,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan enable held high while shifting
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held in this mode, so its paths to the scan flops' SE pins and the clock
+# gates' test enables are timed here with every other input
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

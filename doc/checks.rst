@@ -285,15 +285,8 @@ the eight instances found by their cell (``read_spef -path u_slice0`` and so on)
 The SDC is read with ``::clock_tree_built`` set, so every clock is propagated, and port delays
 count from the mean clock arrival over every register of the block, the slices' included. The
 top's own sign-off counts only the top's registers, so a port path can differ between the two
-by the difference of the means. The session adds two settings to the SDC:
-
-- The SRAMs have a typical view only and are derated by 10%, as in the slice's own constraints,
-  which the flat run does not read.
-- OpenSTA passes no clock edge through an ICG whose ``SE`` is held at 1, which would leave every
-  gated register untimed in ``shift``. After checking that ``scan_en`` reaches the cells inside
-  every slice at the mode's value, the session moves the case analysis from the ``scan_en`` port
-  to the ``SE`` pins of the scan flops and leaves the gates' ``SE`` free. A gate passes the clock
-  while ``SE`` is high, so the same clocks reach the same registers.
+by the difference of the means. The SRAMs have a typical view only, so the session derates them
+by 10%, as in the slice's own constraints, which the flat run does not read.
 
 The check fails on any of the following:
 
@@ -314,7 +307,8 @@ The check fails on any of the following:
        annotated), or no SPEF is given for a level. A driver without a load, such as a dummy
        load of the clock tree or an unused input, has no wire and is left out.
    * - ``scan_en``
-     - a cell inside a slice does not see 0 in ``func`` or 1 in ``shift``
+     - a cell inside a slice does not see 0 in ``func``, or sees a constant in ``shift``, where
+       ``scan_en`` is free and timed
    * - constraints
      - an endpoint is unconstrained or a register has no clock
    * - setup
@@ -414,10 +408,6 @@ tree after 1,440.9 ps::
     ...
                      1440.9 2616.9   clock network delay (propagated)
                             2581.9 ^ u_slice0/u_buffer.u_combiner.scale_addr[30]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-
-In the first run of ``shift`` the case analysis stayed on the ``scan_en`` port, and 161,771
-endpoints were unconstrained, which are the registers behind clock gates. With the case on the
-flops' ``SE`` pins none is left.
 
 The same netlists were then run with SPEFs that OpenROAD wrote from placement estimates
 (``estimate_parasitics -placement -spef_file``), which carry the names of an extraction but not

@@ -15,7 +15,7 @@ units of the cell libraries.
      - ``clk`` 1,176 ps, ``pclk`` 10,000 ps, ``scan_en`` held at 0
      - ``constraints/kv_write_scheduler.func.sdc``, ``constraints/kv_slice.func.sdc``
    * - ``shift``
-     - ``clk`` and ``pclk`` 10,000 ps, ``scan_en`` held at 1
+     - ``clk`` and ``pclk`` 10,000 ps, ``scan_en`` free
      - ``constraints/kv_write_scheduler.shift.sdc``, ``constraints/kv_slice.shift.sdc``
 
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5%,
@@ -35,7 +35,8 @@ more worse than the top alone (``runs/run_x.rst``). The slice's own inputs are d
 ``constraints/kv_slice.view.sdc`` is used only to write the slice's timing views for the top. It
 has no driving cell and no derate, because the top applies its own to the arcs of the view. Its
 clock is propagated, since the views are written from the routed slice with its extracted
-parasitics.
+parasitics. ``scan_en`` is free in it, so the views carry setup and hold checks on the
+``scan_en`` and ``scan_in`` pins.
 
 
 Top budgets
@@ -146,8 +147,7 @@ Constraints in the flow
 
 Placement and repair read the ``func`` SDC with ``scan_en`` released, so that the shift paths
 through the ``SI`` pins and the ``SE`` pins are timed and get hold repair. The setup of paths from
-``scan_en`` is left to the ``shift`` mode, because its functional input delay does not apply to a
-signal that is static in that mode.
+``scan_en`` is judged in the ``shift`` mode, where ``scan_en`` is free.
 
 Once the clock tree is built, the flow sets ``::clock_tree_built`` to 1 and reads the SDC again.
 ``at_mean_arrival`` then gives each port delay a reference pin at the register nearest the mean
@@ -198,7 +198,10 @@ The exceptions name registers by their RTL names as Yosys keeps them (``u_apb_re
 ``transfer_period`` and so on), and the flow stops when a query in either SDC matches nothing, so
 a rename in the RTL cannot silently drop an exception.
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. The slice instances have slow and fast
+``scan_en`` is held at 0 in ``func``. In ``shift`` it is free, with the 4,000 ps input delay of
+every port in that mode, so its tree to every scan flop's ``SE`` pin and every clock gate's test
+enable is timed for setup at the slow corner and for hold at both. Both legs of each scan
+flop's multiplexer are then timed at the shift period. The slice instances have slow and fast
 views, so they take the 5% derate like the cells. The SRAMs lie inside the slices and are derated
 by the slice's own constraints, and the top has no instance with a typical view only.
 

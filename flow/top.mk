@@ -109,3 +109,10 @@ top-layout-image: top-gds
 	  WIDTH=240 HEIGHT=3300 klayout -zz -r flow/layout_image.py && \
 	  env GDS=$(TOP_DIR)/kv_write_scheduler.gds PNG=$(TOP_DIR)/kv_write_scheduler_center.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  BOX="0 760 117.6 920" WIDTH=900 HEIGHT=1230 klayout -zz -r flow/layout_image.py')
+
+# the slice's supply feed points for its own IR check, where the top's grid meets each slice
+.PHONY: slice-power-sources
+slice-power-sources: top-floorplan
+	$(call stage,$(TOP_DIR)/slice_power_sources.txt,$(TOP_DIR)/2_floorplan.odb.key flow/slice_power_sources.tcl,\
+	  bash -o pipefail -c 'env PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SLICE_LEF)" ODB=$(TOP_DIR)/2_floorplan.odb \
+	  $(OPENROAD) flow/slice_power_sources.tcl | grep -E "^(#|sources|  \[|\])" > $(TOP_DIR)/slice_power_sources.txt')

@@ -78,8 +78,17 @@ proc restitch_scan_by_leaf {clock chains} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
   }
-  # leaves north to south by the centre of their flops, in strips of alternating direction
-  set keyed {}
+  # Each chain starts and ends beside its ports. The leaves on either side of the ports' height
+  # are shared out among the chains by x, and each chain walks away from the ports over the west
+  # half of its leaves and back over the east half.
+  set port_y 0
+  foreach chain $chains {
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    incr port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set port_y [expr {$port_y / [llength $chains]}]
+  set sides {north {} south {}}
+  set side_flops {north 0 south 0}
   dict for {net flops} $groups {
     set sum_x 0
     set sum_y 0
@@ -88,29 +97,48 @@ proc restitch_scan_by_leaf {clock chains} {
       incr sum_y [lindex $flop 2]
     }
     set n [llength $flops]
-    set row [expr {-($sum_y / $n) / $strip}]
-    lappend keyed [list $flops [expr {$row % 2 ? -$sum_x / $n : $sum_x / $n}] $row]
+    set side [expr {$sum_y / $n >= $port_y ? "north" : "south"}]
+    dict lappend sides $side [list $flops [expr {$sum_x / $n}] [expr {abs($sum_y / $n - $port_y)}] $n]
+    dict incr side_flops $side $n
   }
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 2 $keyed]
-  set order {}
-  foreach group $keyed {
-    set walk {}
-    foreach flop [lindex $group 0] {
-      lassign $flop inst x y
-      set row [expr {-$y / $strip}]
-      lappend walk [list $inst [expr {$row % 2 ? -$x : $x}] $row]
-    }
-    set walk [lsort -integer -index 1 $walk]
-    foreach item [lsort -integer -index 2 $walk] {
-      lappend order [lindex $item 0]
+  set total [expr {[dict get $side_flops north] + [dict get $side_flops south]}]
+  set north_chains [expr {round([llength $chains] * [dict get $side_flops north] / double($total))}]
+  if {[dict get $side_flops north] > 0 && $north_chains == 0} {
+    set north_chains 1
+  }
+  if {[dict get $side_flops south] > 0 && $north_chains == [llength $chains]} {
+    incr north_chains -1
+  }
+  set lanes {}
+  foreach side {north south} count [list $north_chains [expr {[llength $chains] - $north_chains}]] {
+    if {$count > 0} {
+      set lanes [concat $lanes [split_leaves [lsort -integer -index 1 [dict get $sides $side]] $count]]
     }
   }
-  set per_chain [expr {int(ceil([llength $order] / double([llength $chains])))}]
+  set routes {}
+  foreach lane $lanes {
+    lassign [split_leaves [lsort -integer -index 1 $lane] 2] out back
+    set order {}
+    foreach leaf [concat [lsort -integer -index 2 $out] [lsort -integer -decreasing -index 2 $back]] {
+      set walk {}
+      foreach flop [lindex $leaf 0] {
+        lassign $flop inst x y
+        set row [expr {-$y / $strip}]
+        lappend walk [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+      }
+      set walk [lsort -integer -index 1 $walk]
+      foreach item [lsort -integer -index 2 $walk] {
+        lappend order [lindex $item 0]
+      }
+    }
+    lappend routes $order
+  }
   set old_nets [dict create]
-  foreach chain $chains {
-    set first [expr {[lsearch $chains $chain] * $per_chain}]
-    set members [lrange $order $first [expr {$first + $per_chain - 1}]]
+  set flop_count 0
+  foreach chain $chains members $routes {
+    if {![llength $members]} {
+      error "scan chain $chain has no flop"
+    }
     # a chain that ends on the first stage of a synchronizer fails the crossing check, so the
     # last other flop moves to the end
     if {[string match *.meta* [[lindex $members end] getName]]} {
@@ -158,9 +186,35 @@ proc restitch_scan_by_leaf {clock chains} {
       $port connect $previous
     }
     puts "scan chain $chain on $clock: [llength $members] flops"
+    incr flop_count [llength $members]
   }
   prune_scan_nets [dict keys $old_nets]
-  puts "scan on $clock restitched: [llength $order] flops on [llength $keyed] leaf nets"
+  puts "scan on $clock restitched: $flop_count flops on [dict size $groups] leaf nets"
+}
+
+# leaves in order split into runs of about equal flop counts
+proc split_leaves {leaves count} {
+  set total 0
+  foreach leaf $leaves {
+    incr total [lindex $leaf 3]
+  }
+  set runs {}
+  set run {}
+  set taken 0
+  foreach leaf $leaves {
+    if {[llength $runs] < $count - 1 && [llength $run] > 0
+        && $taken + [lindex $leaf 3] / 2.0 > $total * ([llength $runs] + 1) / double($count)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $leaf
+    incr taken [lindex $leaf 3]
+  }
+  lappend runs $run
+  while {[llength $runs] < $count} {
+    lappend runs {}
+  }
+  return $runs
 }
 
 # the scan inputs' former nets, by name: a buffer or inverter left driving nothing goes with its net,

@@ -9,7 +9,7 @@ read_db $out/2_floorplan.odb
 flow_settings
 read_constraints $::env(SDC)
 # scan_en stays free in the flow so that shift paths get hold repair, and its setup is judged in
-# the shift mode at 10 ns, where the functional input delay does not apply
+# the shift mode, where it is free as well
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]

@@ -8,7 +8,7 @@ FLAT_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(RAM_LIBS)" JOBS=$(FLAT
   TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
   SHIFT_SDC=constraints/kv_write_scheduler.shift.sdc
 
-.PHONY: flat-timing flat-timing-fault flat-timing-fault-period flat-timing-fault-spef
+.PHONY: flat-timing flat-timing-fault flat-timing-fault-period flat-timing-fault-spef flat-timing-fault-scan-en
 
 # the final top and slice netlists linked flat, with the slice's parasitics on every copy
 flat-timing:
@@ -16,7 +16,7 @@ flat-timing:
 	  tests/timing/flat_timing.sh $(FLAT_TIMING_DIR)/flat
 
 # each fault once, in the functional mode at the slow corner, where the check must fail
-flat-timing-fault: flat-timing-fault-period flat-timing-fault-spef
+flat-timing-fault: flat-timing-fault-period flat-timing-fault-spef flat-timing-fault-scan-en
 
 flat-timing-fault-period:
 	@mkdir -p $(FLAT_TIMING_DIR)
@@ -39,3 +39,13 @@ flat-timing-fault-spef:
 	@grep '^FAIL func slow: .* net drivers .*annotated' $(FLAT_TIMING_DIR)/fault_spef.txt || \
 	  { cat $(FLAT_TIMING_DIR)/fault_spef.txt; echo "flat timing failed, but not on annotation"; exit 1; }
 	@echo "half of the slice's nets without parasitics: flat timing failed as it must"
+
+# scan_en held at 1 in the shift mode, at the slow corner, where the check must fail
+flat-timing-fault-scan-en:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@if $(FLAT_ENV) SLICE_SPEF=$(FLAT_SLICE_SPEF) SHIFT_SDC=tests/cases/shift_scan_en_held.sdc SESSIONS=shift.slow \
+	  tests/timing/flat_timing.sh $(FLAT_TIMING_DIR)/fault_scan_en > $(FLAT_TIMING_DIR)/fault_scan_en.txt 2>&1; then \
+	  cat $(FLAT_TIMING_DIR)/fault_scan_en.txt; echo "flat timing passed scan_en held at 1 in shift"; exit 1; fi
+	@grep -m1 '^FAIL shift slow: scan_en is 1 at ' $(FLAT_TIMING_DIR)/fault_scan_en.txt || \
+	  { cat $(FLAT_TIMING_DIR)/fault_scan_en.txt; echo "flat timing failed, but not on scan_en"; exit 1; }
+	@echo "scan_en held at 1 in shift: flat timing failed as it must"

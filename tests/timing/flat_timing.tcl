@@ -22,8 +22,8 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 log_end
 read_errors $out/$name.sdc.log "the constraints"
 
-# scan_en must reach the cells inside every slice at the value that the mode holds
-set scan_value [dict get {func 0 shift 1} $mode]
+# scan_en must reach the cells inside every slice, held at 0 in func and free in shift
+set scan_value [dict get {func 0 shift X} $mode]
 foreach slice $slices {
   set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $slice]/scan_en] -filter "direction == input"]
   if {![llength $loads]} {
@@ -35,14 +35,6 @@ foreach slice $slices {
       fail "scan_en is $value at [get_full_name $pin], not $scan_value"
     }
   }
-}
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
-# register untimed in shift. The hold therefore moves from the port to the SE pins of the scan
-# flops, and the clock gates, which pass the clock while SE is high, keep their SE free.
-if {$scan_value == 1} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 }
 
 # unconstrained endpoints and registers without a clock
