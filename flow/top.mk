@@ -42,7 +42,8 @@ top-floorplan: top-synth
 	  $(TOP_RUN) $(OPENROAD) flow/top_floorplan.tcl)
 
 top-place: top-floorplan
-	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_common.tcl flow/top_layer_rc.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
+	$(call stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb.key flow/scan.tcl flow/top_common.tcl flow/top_layer_rc.tcl \
+	  flow/top_enable_trees.tcl flow/top_place.tcl $(TOP_SHIFT_SDC),\
 	  $(TOP_RUN) $(OPENROAD) flow/top_place.tcl)
 
 
@@ -62,7 +63,7 @@ top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TO
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_cts.tcl \
-	  flow/top_legalize.tcl flow/top_cts_repair.tcl,$(TOP_RUN) sh -c '$(OPENROAD) flow/top_cts.tcl && $(OPENROAD) flow/top_cts_repair.tcl')
+	  flow/top_legalize.tcl flow/top_enable_trees.tcl flow/top_cts_repair.tcl,$(TOP_RUN) sh -c '$(OPENROAD) flow/top_cts.tcl && $(OPENROAD) flow/top_cts_repair.tcl')
 
 # global route, written before repair, then repair and a second global route
 top-groute: top-cts

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
 source $::env(FLOW_DIR)/top_common.tcl
 source $::env(FLOW_DIR)/top_legalize.tcl
+source $::env(FLOW_DIR)/top_enable_trees.tcl
 set out $::env(OUT_DIR)
 
 read_db $out/4_cts_tree.odb
@@ -31,6 +32,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+legalize $out/4_cts_failed.odb
+
+# the gate copies of one enable share its net, whose tree is built again from its source
+set nets [rebuild_enable_trees]
+repair_enable_trees $nets
 legalize $out/4_cts_failed.odb
 
 # clock arrival at each slice's flops against the top's own

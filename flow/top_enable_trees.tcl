@@ -8,7 +8,9 @@
 # channel 0 missed setup by 96.1 ps at the global route. Here the buffers and inverters of each
 # such tree are taken out, the loads that need the inverted signal get an inverter of their own in
 # their region, and the single net from the source is buffered again by repair_design on an M7
-# wire model, the layer that runs north-south over the slices.
+# wire model, the layer that runs north-south over the slices. A tree is rebuilt when its gates and
+# other loads lie in three regions or more, and a tree that reaches a port is left alone. At
+# placement the registers' own broadcasts are rebuilt in the same way.
 
 proc tree_regions {} {
   set block [ord::get_db_block]
@@ -72,14 +74,22 @@ proc tree_walk {net polarity repeaters_var leaves_var} {
   }
 }
 
-proc rebuild_enable_trees {} {
+proc rebuild_enable_trees {{registers 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set regions [tree_regions]
 
-  # the source net of each gate's enable, up through repeaters
+  # the source net of each gate's enable, up through repeaters, and with registers set the output
+  # of every scan flop as well
   set roots [dict create]
   foreach inst [$block getInsts] {
+    if {$registers && [string match SDFH* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm QN] getNet]
+      if {$net ne "NULL"} {
+        dict lappend roots [$net getName] [tree_region_of $regions [lindex [$inst getLocation] 1]]
+      }
+      continue
+    }
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
@@ -99,22 +109,31 @@ proc rebuild_enable_trees {} {
 
   set rebuilt {}
   dict for {root_name gate_regions} $roots {
-    if {[llength [lsort -unique $gate_regions]] < 3} {
-      continue
-    }
     set root [$block findNet $root_name]
     set repeaters {}
     set leaves {}
-    tree_walk $root 1 repeaters leaves
+    if {[catch {tree_walk $root 1 repeaters leaves}]} {
+      continue
+    }
+    set leaf_regions {}
+    foreach leaf $leaves {
+      lappend leaf_regions [tree_region_of $regions [lindex [[[lindex $leaf 0] getInst] getLocation] 1]]
+    }
+    if {[llength [lsort -unique [concat $gate_regions $leaf_regions]]] < 3} {
+      continue
+    }
     foreach leaf $leaves {
       [lindex $leaf 0] disconnect
     }
+    set outputs {}
     foreach inst $repeaters {
-      set output [[$inst findITerm Y] getNet]
+      lappend outputs [[$inst findITerm Y] getNet]
       foreach iterm [$inst getITerms] {
         $iterm disconnect
       }
       odb::dbInst_destroy $inst
+    }
+    foreach output $outputs {
       if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
         odb::dbNet_destroy $output
       }
@@ -142,12 +161,18 @@ proc rebuild_enable_trees {} {
       }
       set name "${root_name}_inv_$region"
       set inst [odb::dbInst_create $block $master $name]
+      if {$inst eq "NULL"} {
+        error "an instance $name already exists"
+      }
       $inst setLocation [expr {round($x)}] [expr {round($y)}]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $root
       # the net takes a name of its own: in run W inverter and net shared one, and the final
       # netlist and its SPEF could not be read (flow/top_net_names.tcl)
       set net [odb::dbNet_create $block ${name}_y]
+      if {$net eq "NULL"} {
+        error "a net ${name}_y already exists"
+      }
       [$inst findITerm Y] connect $net
       foreach iterm $iterms {
         $iterm connect $net
@@ -178,5 +203,6 @@ proc repair_enable_trees {nets} {
   estimate_parasitics -placement
   repair_design
   unset_dont_touch $held
+  set_wire_rc -signal -layers {M4 M7}
 }
 

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_checks.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/top_common.tcl
+source $::env(FLOW_DIR)/top_enable_trees.tcl
 set out $::env(OUT_DIR)
 
 read_db $out/2_floorplan.odb
@@ -183,6 +184,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# The synthesized buffers and inverters of an enable that crosses the strip sit where global
+# placement left them between their loads. In a trial placement (runs/run_z.rst) the inverter of
+# budget_latched stood 250 um south of it and its buffer 440 um north, and the path to channel 0's
+# step_pending ran 1,900 um (-217.8 ps). Every tree of repeaters below a register or a gate's
+# enable that reaches three regions is built again from its source.
+set nets [rebuild_enable_trees 1]
+repair_enable_trees $nets
 
 # synthesis leaves one tie cell of each kind, whose nets would span the strip, so every load
 # gets its own tie beside it
