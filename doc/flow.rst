@@ -141,7 +141,10 @@ longer, and its ECO adds hold buffers for the few that the swaps cannot close (b
 
 The supply grid has rails on M1 and M2 along every row and straps on M5 (0.12 um) and M6
 (0.288 um) at a 5.4 um pitch. The M6 straps are the slice's supply pins. The SRAMs' M4 supply
-pins are joined to the M5 straps that cross them.
+pins are joined to the M5 straps that cross them. The slice's own IR check is fed where the top's
+grid drops its M7-to-M6 vias on the slice: ``make slice-power-sources`` runs
+``flow/slice_power_sources.tcl`` on the top's floorplan, takes every such via back into the
+slice's coordinates, and prints the points for ``signoff/kv_slice.toml``.
 
 
 Scan
@@ -158,8 +161,10 @@ chain walks all flops of one clock net (a clock gate's output) in one region of 
 it moves on (``stitch_scan_chains_by_gate`` in ``flow/top_place.tcl``). After the tree they are
 stitched again leaf by leaf (``restitch_scan_by_leaf`` in ``flow/top_common.tcl``, run by
 ``flow/top_cts_repair.tcl``): every flop on one leaf net, walked by location, then the next
-leaf, the leaves taken in 4.32 um strips of alternating direction; a chain that would end on a
-synchronizer's first stage ends on its last other flop; port buffers stay at both ends, the
+leaf. The leaves north and south of the ports' height are shared out among the chains by x, in
+proportion to their flops, and each chain walks away from its ports over the west half of its
+leaves and back over the east half, so both of its ends lie beside its ports. A chain that would
+end on a synchronizer's first stage ends on its last other flop; port buffers stay at both ends, the
 buffers left without loads go, and ``repair_design`` buffers the new nets. Consecutive flops then
 share their clock path but at the leaf boundaries, so the shift paths need hold buffers only
 there: on the same placement the tree stage's hold buffers fell from 12,007 (8,519 of them on

@@ -48,10 +48,15 @@ foreach inst [$block getInsts] {
         } else {
           set local_y [expr {([$outline yMax] - $y) / double($dbu)}]
         }
-        dict lappend points $net [format {["M6", %.3f, %.3f]} $local_x $local_y]
+        dict lappend points $net [list [format %.3f $local_x] [format %.3f $local_y]]
       }
     }
-    dict set points $net [lsort -unique [dict get $points $net]]
+    set sorted [lsort -real -index 0 [lsort -real -index 1 -decreasing [lsort -unique [dict get $points $net]]]]
+    set formatted {}
+    foreach point $sorted {
+      lappend formatted [format {["M6", %s, %s]} {*}$point]
+    }
+    dict set points $net $formatted
   }
   dict set per_slice [$inst getName] $points
 }

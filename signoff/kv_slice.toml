@@ -17,81 +17,82 @@ gds = "build/kv_slice/kv_slice.gds"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
-# Feed points where the top's M7 straps (12.8 um pitch, VDD 0.6 um and VSS 2.044 um into each
-# pitch) cross the slice's M6 straps, printed by flow/power_sources.tcl from the routed slice.
+# Feed points where the top's grid drops its M7-to-M6 vias on the slice, in the slice's
+# coordinates, printed by flow/slice_power_sources.tcl (make slice-power-sources) from the top's
+# floorplan; every slice gets the same 280 VDD and 280 VSS vias, slice 7 eight VSS more.
 sources.VDD = [
-  ["M6", 13.672, 185.577], ["M6", 26.472, 185.577], ["M6", 39.272, 185.577], ["M6", 52.072, 185.577], ["M6", 64.872, 185.577], ["M6", 77.672, 185.577], ["M6", 90.472, 185.577], ["M6", 103.272, 185.577],
-  ["M6", 13.672, 180.177], ["M6", 26.472, 180.177], ["M6", 39.272, 180.177], ["M6", 52.072, 180.177], ["M6", 64.872, 180.177], ["M6", 77.672, 180.177], ["M6", 90.472, 180.177], ["M6", 103.272, 180.177],
-  ["M6", 13.672, 174.777], ["M6", 26.472, 174.777], ["M6", 39.272, 174.777], ["M6", 52.072, 174.777], ["M6", 64.872, 174.777], ["M6", 77.672, 174.777], ["M6", 90.472, 174.777], ["M6", 103.272, 174.777],
-  ["M6", 13.672, 169.377], ["M6", 26.472, 169.377], ["M6", 39.272, 169.377], ["M6", 52.072, 169.377], ["M6", 64.872, 169.377], ["M6", 77.672, 169.377], ["M6", 90.472, 169.377], ["M6", 103.272, 169.377],
-  ["M6", 13.672, 163.977], ["M6", 26.472, 163.977], ["M6", 39.272, 163.977], ["M6", 52.072, 163.977], ["M6", 64.872, 163.977], ["M6", 77.672, 163.977], ["M6", 90.472, 163.977], ["M6", 103.272, 163.977],
-  ["M6", 13.672, 158.577], ["M6", 26.472, 158.577], ["M6", 39.272, 158.577], ["M6", 52.072, 158.577], ["M6", 64.872, 158.577], ["M6", 77.672, 158.577], ["M6", 90.472, 158.577], ["M6", 103.272, 158.577],
-  ["M6", 13.672, 153.177], ["M6", 26.472, 153.177], ["M6", 39.272, 153.177], ["M6", 52.072, 153.177], ["M6", 64.872, 153.177], ["M6", 77.672, 153.177], ["M6", 90.472, 153.177], ["M6", 103.272, 153.177],
-  ["M6", 13.672, 147.777], ["M6", 26.472, 147.777], ["M6", 39.272, 147.777], ["M6", 52.072, 147.777], ["M6", 64.872, 147.777], ["M6", 77.672, 147.777], ["M6", 90.472, 147.777], ["M6", 103.272, 147.777],
-  ["M6", 13.672, 142.377], ["M6", 26.472, 142.377], ["M6", 39.272, 142.377], ["M6", 52.072, 142.377], ["M6", 64.872, 142.377], ["M6", 77.672, 142.377], ["M6", 90.472, 142.377], ["M6", 103.272, 142.377],
-  ["M6", 13.672, 136.977], ["M6", 26.472, 136.977], ["M6", 39.272, 136.977], ["M6", 52.072, 136.977], ["M6", 64.872, 136.977], ["M6", 77.672, 136.977], ["M6", 90.472, 136.977], ["M6", 103.272, 136.977],
-  ["M6", 13.672, 131.577], ["M6", 26.472, 131.577], ["M6", 39.272, 131.577], ["M6", 52.072, 131.577], ["M6", 64.872, 131.577], ["M6", 77.672, 131.577], ["M6", 90.472, 131.577], ["M6", 103.272, 131.577],
-  ["M6", 13.672, 126.177], ["M6", 26.472, 126.177], ["M6", 39.272, 126.177], ["M6", 52.072, 126.177], ["M6", 64.872, 126.177], ["M6", 77.672, 126.177], ["M6", 90.472, 126.177], ["M6", 103.272, 126.177],
-  ["M6", 13.672, 120.777], ["M6", 26.472, 120.777], ["M6", 39.272, 120.777], ["M6", 52.072, 120.777], ["M6", 64.872, 120.777], ["M6", 77.672, 120.777], ["M6", 90.472, 120.777], ["M6", 103.272, 120.777],
-  ["M6", 13.672, 115.377], ["M6", 26.472, 115.377], ["M6", 39.272, 115.377], ["M6", 52.072, 115.377], ["M6", 64.872, 115.377], ["M6", 77.672, 115.377], ["M6", 90.472, 115.377], ["M6", 103.272, 115.377],
-  ["M6", 13.672, 109.977], ["M6", 26.472, 109.977], ["M6", 39.272, 109.977], ["M6", 52.072, 109.977], ["M6", 64.872, 109.977], ["M6", 77.672, 109.977], ["M6", 90.472, 109.977], ["M6", 103.272, 109.977],
-  ["M6", 13.672, 104.577], ["M6", 26.472, 104.577], ["M6", 39.272, 104.577], ["M6", 52.072, 104.577], ["M6", 64.872, 104.577], ["M6", 77.672, 104.577], ["M6", 90.472, 104.577], ["M6", 103.272, 104.577],
-  ["M6", 13.672, 99.177], ["M6", 26.472, 99.177], ["M6", 39.272, 99.177], ["M6", 52.072, 99.177], ["M6", 64.872, 99.177], ["M6", 77.672, 99.177], ["M6", 90.472, 99.177], ["M6", 103.272, 99.177],
-  ["M6", 13.672, 93.777], ["M6", 26.472, 93.777], ["M6", 39.272, 93.777], ["M6", 52.072, 93.777], ["M6", 64.872, 93.777], ["M6", 77.672, 93.777], ["M6", 90.472, 93.777], ["M6", 103.272, 93.777],
-  ["M6", 13.672, 88.377], ["M6", 26.472, 88.377], ["M6", 39.272, 88.377], ["M6", 52.072, 88.377], ["M6", 64.872, 88.377], ["M6", 77.672, 88.377], ["M6", 90.472, 88.377], ["M6", 103.272, 88.377],
-  ["M6", 13.672, 82.977], ["M6", 26.472, 82.977], ["M6", 39.272, 82.977], ["M6", 52.072, 82.977], ["M6", 64.872, 82.977], ["M6", 77.672, 82.977], ["M6", 90.472, 82.977], ["M6", 103.272, 82.977],
-  ["M6", 13.672, 77.577], ["M6", 26.472, 77.577], ["M6", 39.272, 77.577], ["M6", 52.072, 77.577], ["M6", 64.872, 77.577], ["M6", 77.672, 77.577], ["M6", 90.472, 77.577], ["M6", 103.272, 77.577],
-  ["M6", 13.672, 72.177], ["M6", 26.472, 72.177], ["M6", 39.272, 72.177], ["M6", 52.072, 72.177], ["M6", 64.872, 72.177], ["M6", 77.672, 72.177], ["M6", 90.472, 72.177], ["M6", 103.272, 72.177],
-  ["M6", 13.672, 66.777], ["M6", 26.472, 66.777], ["M6", 39.272, 66.777], ["M6", 52.072, 66.777], ["M6", 64.872, 66.777], ["M6", 77.672, 66.777], ["M6", 90.472, 66.777], ["M6", 103.272, 66.777],
-  ["M6", 13.672, 61.377], ["M6", 26.472, 61.377], ["M6", 39.272, 61.377], ["M6", 52.072, 61.377], ["M6", 64.872, 61.377], ["M6", 77.672, 61.377], ["M6", 90.472, 61.377], ["M6", 103.272, 61.377],
-  ["M6", 13.672, 55.977], ["M6", 26.472, 55.977], ["M6", 39.272, 55.977], ["M6", 52.072, 55.977], ["M6", 64.872, 55.977], ["M6", 77.672, 55.977], ["M6", 90.472, 55.977], ["M6", 103.272, 55.977],
-  ["M6", 13.672, 50.577], ["M6", 26.472, 50.577], ["M6", 39.272, 50.577], ["M6", 52.072, 50.577], ["M6", 64.872, 50.577], ["M6", 77.672, 50.577], ["M6", 90.472, 50.577], ["M6", 103.272, 50.577],
-  ["M6", 13.672, 45.177], ["M6", 26.472, 45.177], ["M6", 39.272, 45.177], ["M6", 52.072, 45.177], ["M6", 64.872, 45.177], ["M6", 77.672, 45.177], ["M6", 90.472, 45.177], ["M6", 103.272, 45.177],
-  ["M6", 13.672, 39.777], ["M6", 26.472, 39.777], ["M6", 39.272, 39.777], ["M6", 52.072, 39.777], ["M6", 64.872, 39.777], ["M6", 77.672, 39.777], ["M6", 90.472, 39.777], ["M6", 103.272, 39.777],
-  ["M6", 13.672, 34.377], ["M6", 26.472, 34.377], ["M6", 39.272, 34.377], ["M6", 52.072, 34.377], ["M6", 64.872, 34.377], ["M6", 77.672, 34.377], ["M6", 90.472, 34.377], ["M6", 103.272, 34.377],
-  ["M6", 13.672, 28.977], ["M6", 26.472, 28.977], ["M6", 39.272, 28.977], ["M6", 52.072, 28.977], ["M6", 64.872, 28.977], ["M6", 77.672, 28.977], ["M6", 90.472, 28.977], ["M6", 103.272, 28.977],
-  ["M6", 13.672, 23.577], ["M6", 26.472, 23.577], ["M6", 39.272, 23.577], ["M6", 52.072, 23.577], ["M6", 64.872, 23.577], ["M6", 77.672, 23.577], ["M6", 90.472, 23.577], ["M6", 103.272, 23.577],
-  ["M6", 13.672, 18.177], ["M6", 26.472, 18.177], ["M6", 39.272, 18.177], ["M6", 52.072, 18.177], ["M6", 64.872, 18.177], ["M6", 77.672, 18.177], ["M6", 90.472, 18.177], ["M6", 103.272, 18.177],
-  ["M6", 13.672, 12.777], ["M6", 26.472, 12.777], ["M6", 39.272, 12.777], ["M6", 52.072, 12.777], ["M6", 64.872, 12.777], ["M6", 77.672, 12.777], ["M6", 90.472, 12.777], ["M6", 103.272, 12.777],
-  ["M6", 13.672, 7.377], ["M6", 26.472, 7.377], ["M6", 39.272, 7.377], ["M6", 52.072, 7.377], ["M6", 64.872, 7.377], ["M6", 77.672, 7.377], ["M6", 90.472, 7.377], ["M6", 103.272, 7.377],
-  ["M6", 13.672, 1.977], ["M6", 26.472, 1.977], ["M6", 39.272, 1.977], ["M6", 52.072, 1.977], ["M6", 64.872, 1.977], ["M6", 77.672, 1.977], ["M6", 90.472, 1.977], ["M6", 103.272, 1.977],
+  ["M6", 10.500, 185.577], ["M6", 10.500, 180.177], ["M6", 10.500, 174.777], ["M6", 10.500, 169.377], ["M6", 10.500, 163.977], ["M6", 10.500, 158.577], ["M6", 10.500, 153.177], ["M6", 10.500, 147.777],
+  ["M6", 10.500, 142.377], ["M6", 10.500, 136.977], ["M6", 10.500, 131.577], ["M6", 10.500, 126.177], ["M6", 10.500, 120.777], ["M6", 10.500, 115.377], ["M6", 10.500, 109.977], ["M6", 10.500, 104.577],
+  ["M6", 10.500, 99.177], ["M6", 10.500, 93.777], ["M6", 10.500, 88.377], ["M6", 10.500, 82.977], ["M6", 10.500, 77.577], ["M6", 10.500, 72.177], ["M6", 10.500, 66.777], ["M6", 10.500, 61.377],
+  ["M6", 10.500, 55.977], ["M6", 10.500, 50.577], ["M6", 10.500, 45.177], ["M6", 10.500, 39.777], ["M6", 10.500, 34.377], ["M6", 10.500, 28.977], ["M6", 10.500, 23.577], ["M6", 10.500, 18.177],
+  ["M6", 10.500, 12.777], ["M6", 10.500, 7.377], ["M6", 10.500, 1.977], ["M6", 23.300, 185.577], ["M6", 23.300, 180.177], ["M6", 23.300, 174.777], ["M6", 23.300, 169.377], ["M6", 23.300, 163.977],
+  ["M6", 23.300, 158.577], ["M6", 23.300, 153.177], ["M6", 23.300, 147.777], ["M6", 23.300, 142.377], ["M6", 23.300, 136.977], ["M6", 23.300, 131.577], ["M6", 23.300, 126.177], ["M6", 23.300, 120.777],
+  ["M6", 23.300, 115.377], ["M6", 23.300, 109.977], ["M6", 23.300, 104.577], ["M6", 23.300, 99.177], ["M6", 23.300, 93.777], ["M6", 23.300, 88.377], ["M6", 23.300, 82.977], ["M6", 23.300, 77.577],
+  ["M6", 23.300, 72.177], ["M6", 23.300, 66.777], ["M6", 23.300, 61.377], ["M6", 23.300, 55.977], ["M6", 23.300, 50.577], ["M6", 23.300, 45.177], ["M6", 23.300, 39.777], ["M6", 23.300, 34.377],
+  ["M6", 23.300, 28.977], ["M6", 23.300, 23.577], ["M6", 23.300, 18.177], ["M6", 23.300, 12.777], ["M6", 23.300, 7.377], ["M6", 23.300, 1.977], ["M6", 36.100, 185.577], ["M6", 36.100, 180.177],
+  ["M6", 36.100, 174.777], ["M6", 36.100, 169.377], ["M6", 36.100, 163.977], ["M6", 36.100, 158.577], ["M6", 36.100, 153.177], ["M6", 36.100, 147.777], ["M6", 36.100, 142.377], ["M6", 36.100, 136.977],
+  ["M6", 36.100, 131.577], ["M6", 36.100, 126.177], ["M6", 36.100, 120.777], ["M6", 36.100, 115.377], ["M6", 36.100, 109.977], ["M6", 36.100, 104.577], ["M6", 36.100, 99.177], ["M6", 36.100, 93.777],
+  ["M6", 36.100, 88.377], ["M6", 36.100, 82.977], ["M6", 36.100, 77.577], ["M6", 36.100, 72.177], ["M6", 36.100, 66.777], ["M6", 36.100, 61.377], ["M6", 36.100, 55.977], ["M6", 36.100, 50.577],
+  ["M6", 36.100, 45.177], ["M6", 36.100, 39.777], ["M6", 36.100, 34.377], ["M6", 36.100, 28.977], ["M6", 36.100, 23.577], ["M6", 36.100, 18.177], ["M6", 36.100, 12.777], ["M6", 36.100, 7.377],
+  ["M6", 36.100, 1.977], ["M6", 48.900, 185.577], ["M6", 48.900, 180.177], ["M6", 48.900, 174.777], ["M6", 48.900, 169.377], ["M6", 48.900, 163.977], ["M6", 48.900, 158.577], ["M6", 48.900, 153.177],
+  ["M6", 48.900, 147.777], ["M6", 48.900, 142.377], ["M6", 48.900, 136.977], ["M6", 48.900, 131.577], ["M6", 48.900, 126.177], ["M6", 48.900, 120.777], ["M6", 48.900, 115.377], ["M6", 48.900, 109.977],
+  ["M6", 48.900, 104.577], ["M6", 48.900, 99.177], ["M6", 48.900, 93.777], ["M6", 48.900, 88.377], ["M6", 48.900, 82.977], ["M6", 48.900, 77.577], ["M6", 48.900, 72.177], ["M6", 48.900, 66.777],
+  ["M6", 48.900, 61.377], ["M6", 48.900, 55.977], ["M6", 48.900, 50.577], ["M6", 48.900, 45.177], ["M6", 48.900, 39.777], ["M6", 48.900, 34.377], ["M6", 48.900, 28.977], ["M6", 48.900, 23.577],
+  ["M6", 48.900, 18.177], ["M6", 48.900, 12.777], ["M6", 48.900, 7.377], ["M6", 48.900, 1.977], ["M6", 61.700, 185.577], ["M6", 61.700, 180.177], ["M6", 61.700, 174.777], ["M6", 61.700, 169.377],
+  ["M6", 61.700, 163.977], ["M6", 61.700, 158.577], ["M6", 61.700, 153.177], ["M6", 61.700, 147.777], ["M6", 61.700, 142.377], ["M6", 61.700, 136.977], ["M6", 61.700, 131.577], ["M6", 61.700, 126.177],
+  ["M6", 61.700, 120.777], ["M6", 61.700, 115.377], ["M6", 61.700, 109.977], ["M6", 61.700, 104.577], ["M6", 61.700, 99.177], ["M6", 61.700, 93.777], ["M6", 61.700, 88.377], ["M6", 61.700, 82.977],
+  ["M6", 61.700, 77.577], ["M6", 61.700, 72.177], ["M6", 61.700, 66.777], ["M6", 61.700, 61.377], ["M6", 61.700, 55.977], ["M6", 61.700, 50.577], ["M6", 61.700, 45.177], ["M6", 61.700, 39.777],
+  ["M6", 61.700, 34.377], ["M6", 61.700, 28.977], ["M6", 61.700, 23.577], ["M6", 61.700, 18.177], ["M6", 61.700, 12.777], ["M6", 61.700, 7.377], ["M6", 61.700, 1.977], ["M6", 74.500, 185.577],
+  ["M6", 74.500, 180.177], ["M6", 74.500, 174.777], ["M6", 74.500, 169.377], ["M6", 74.500, 163.977], ["M6", 74.500, 158.577], ["M6", 74.500, 153.177], ["M6", 74.500, 147.777], ["M6", 74.500, 142.377],
+  ["M6", 74.500, 136.977], ["M6", 74.500, 131.577], ["M6", 74.500, 126.177], ["M6", 74.500, 120.777], ["M6", 74.500, 115.377], ["M6", 74.500, 109.977], ["M6", 74.500, 104.577], ["M6", 74.500, 99.177],
+  ["M6", 74.500, 93.777], ["M6", 74.500, 88.377], ["M6", 74.500, 82.977], ["M6", 74.500, 77.577], ["M6", 74.500, 72.177], ["M6", 74.500, 66.777], ["M6", 74.500, 61.377], ["M6", 74.500, 55.977],
+  ["M6", 74.500, 50.577], ["M6", 74.500, 45.177], ["M6", 74.500, 39.777], ["M6", 74.500, 34.377], ["M6", 74.500, 28.977], ["M6", 74.500, 23.577], ["M6", 74.500, 18.177], ["M6", 74.500, 12.777],
+  ["M6", 74.500, 7.377], ["M6", 74.500, 1.977], ["M6", 87.300, 185.577], ["M6", 87.300, 180.177], ["M6", 87.300, 174.777], ["M6", 87.300, 169.377], ["M6", 87.300, 163.977], ["M6", 87.300, 158.577],
+  ["M6", 87.300, 153.177], ["M6", 87.300, 147.777], ["M6", 87.300, 142.377], ["M6", 87.300, 136.977], ["M6", 87.300, 131.577], ["M6", 87.300, 126.177], ["M6", 87.300, 120.777], ["M6", 87.300, 115.377],
+  ["M6", 87.300, 109.977], ["M6", 87.300, 104.577], ["M6", 87.300, 99.177], ["M6", 87.300, 93.777], ["M6", 87.300, 88.377], ["M6", 87.300, 82.977], ["M6", 87.300, 77.577], ["M6", 87.300, 72.177],
+  ["M6", 87.300, 66.777], ["M6", 87.300, 61.377], ["M6", 87.300, 55.977], ["M6", 87.300, 50.577], ["M6", 87.300, 45.177], ["M6", 87.300, 39.777], ["M6", 87.300, 34.377], ["M6", 87.300, 28.977],
+  ["M6", 87.300, 23.577], ["M6", 87.300, 18.177], ["M6", 87.300, 12.777], ["M6", 87.300, 7.377], ["M6", 87.300, 1.977], ["M6", 100.100, 185.577], ["M6", 100.100, 180.177], ["M6", 100.100, 174.777],
+  ["M6", 100.100, 169.377], ["M6", 100.100, 163.977], ["M6", 100.100, 158.577], ["M6", 100.100, 153.177], ["M6", 100.100, 147.777], ["M6", 100.100, 142.377], ["M6", 100.100, 136.977], ["M6", 100.100, 131.577],
+  ["M6", 100.100, 126.177], ["M6", 100.100, 120.777], ["M6", 100.100, 115.377], ["M6", 100.100, 109.977], ["M6", 100.100, 104.577], ["M6", 100.100, 99.177], ["M6", 100.100, 93.777], ["M6", 100.100, 88.377],
+  ["M6", 100.100, 82.977], ["M6", 100.100, 77.577], ["M6", 100.100, 72.177], ["M6", 100.100, 66.777], ["M6", 100.100, 61.377], ["M6", 100.100, 55.977], ["M6", 100.100, 50.577], ["M6", 100.100, 45.177],
+  ["M6", 100.100, 39.777], ["M6", 100.100, 34.377], ["M6", 100.100, 28.977], ["M6", 100.100, 23.577], ["M6", 100.100, 18.177], ["M6", 100.100, 12.777], ["M6", 100.100, 7.377], ["M6", 100.100, 1.977],
 ]
 sources.VSS = [
-  ["M6", 2.316, 185.193], ["M6", 15.116, 185.193], ["M6", 27.916, 185.193], ["M6", 40.716, 185.193], ["M6", 53.516, 185.193], ["M6", 66.316, 185.193], ["M6", 79.116, 185.193], ["M6", 91.916, 185.193], ["M6", 104.716, 185.193],
-  ["M6", 2.316, 179.793], ["M6", 15.116, 179.793], ["M6", 27.916, 179.793], ["M6", 40.716, 179.793], ["M6", 53.516, 179.793], ["M6", 66.316, 179.793], ["M6", 79.116, 179.793], ["M6", 91.916, 179.793], ["M6", 104.716, 179.793],
-  ["M6", 2.316, 174.393], ["M6", 15.116, 174.393], ["M6", 27.916, 174.393], ["M6", 40.716, 174.393], ["M6", 53.516, 174.393], ["M6", 66.316, 174.393], ["M6", 79.116, 174.393], ["M6", 91.916, 174.393], ["M6", 104.716, 174.393],
-  ["M6", 2.316, 168.993], ["M6", 15.116, 168.993], ["M6", 27.916, 168.993], ["M6", 40.716, 168.993], ["M6", 53.516, 168.993], ["M6", 66.316, 168.993], ["M6", 79.116, 168.993], ["M6", 91.916, 168.993], ["M6", 104.716, 168.993],
-  ["M6", 2.316, 163.593], ["M6", 15.116, 163.593], ["M6", 27.916, 163.593], ["M6", 40.716, 163.593], ["M6", 53.516, 163.593], ["M6", 66.316, 163.593], ["M6", 79.116, 163.593], ["M6", 91.916, 163.593], ["M6", 104.716, 163.593],
-  ["M6", 2.316, 158.193], ["M6", 15.116, 158.193], ["M6", 27.916, 158.193], ["M6", 40.716, 158.193], ["M6", 53.516, 158.193], ["M6", 66.316, 158.193], ["M6", 79.116, 158.193], ["M6", 91.916, 158.193], ["M6", 104.716, 158.193],
-  ["M6", 2.316, 152.793], ["M6", 15.116, 152.793], ["M6", 27.916, 152.793], ["M6", 40.716, 152.793], ["M6", 53.516, 152.793], ["M6", 66.316, 152.793], ["M6", 79.116, 152.793], ["M6", 91.916, 152.793], ["M6", 104.716, 152.793],
-  ["M6", 2.316, 147.393], ["M6", 15.116, 147.393], ["M6", 27.916, 147.393], ["M6", 40.716, 147.393], ["M6", 53.516, 147.393], ["M6", 66.316, 147.393], ["M6", 79.116, 147.393], ["M6", 91.916, 147.393], ["M6", 104.716, 147.393],
-  ["M6", 2.316, 141.993], ["M6", 15.116, 141.993], ["M6", 27.916, 141.993], ["M6", 40.716, 141.993], ["M6", 53.516, 141.993], ["M6", 66.316, 141.993], ["M6", 79.116, 141.993], ["M6", 91.916, 141.993], ["M6", 104.716, 141.993],
-  ["M6", 2.316, 136.593], ["M6", 15.116, 136.593], ["M6", 27.916, 136.593], ["M6", 40.716, 136.593], ["M6", 53.516, 136.593], ["M6", 66.316, 136.593], ["M6", 79.116, 136.593], ["M6", 91.916, 136.593], ["M6", 104.716, 136.593],
-  ["M6", 2.316, 131.193], ["M6", 15.116, 131.193], ["M6", 27.916, 131.193], ["M6", 40.716, 131.193], ["M6", 53.516, 131.193], ["M6", 66.316, 131.193], ["M6", 79.116, 131.193], ["M6", 91.916, 131.193], ["M6", 104.716, 131.193],
-  ["M6", 2.316, 125.793], ["M6", 15.116, 125.793], ["M6", 27.916, 125.793], ["M6", 40.716, 125.793], ["M6", 53.516, 125.793], ["M6", 66.316, 125.793], ["M6", 79.116, 125.793], ["M6", 91.916, 125.793], ["M6", 104.716, 125.793],
-  ["M6", 2.316, 120.393], ["M6", 15.116, 120.393], ["M6", 27.916, 120.393], ["M6", 40.716, 120.393], ["M6", 53.516, 120.393], ["M6", 66.316, 120.393], ["M6", 79.116, 120.393], ["M6", 91.916, 120.393], ["M6", 104.716, 120.393],
-  ["M6", 2.316, 114.993], ["M6", 15.116, 114.993], ["M6", 27.916, 114.993], ["M6", 40.716, 114.993], ["M6", 53.516, 114.993], ["M6", 66.316, 114.993], ["M6", 79.116, 114.993], ["M6", 91.916, 114.993], ["M6", 104.716, 114.993],
-  ["M6", 2.316, 109.593], ["M6", 15.116, 109.593], ["M6", 27.916, 109.593], ["M6", 40.716, 109.593], ["M6", 53.516, 109.593], ["M6", 66.316, 109.593], ["M6", 79.116, 109.593], ["M6", 91.916, 109.593], ["M6", 104.716, 109.593],
-  ["M6", 2.316, 104.193], ["M6", 15.116, 104.193], ["M6", 27.916, 104.193], ["M6", 40.716, 104.193], ["M6", 53.516, 104.193], ["M6", 66.316, 104.193], ["M6", 79.116, 104.193], ["M6", 91.916, 104.193], ["M6", 104.716, 104.193],
-  ["M6", 2.316, 98.793], ["M6", 15.116, 98.793], ["M6", 27.916, 98.793], ["M6", 40.716, 98.793], ["M6", 53.516, 98.793], ["M6", 66.316, 98.793], ["M6", 79.116, 98.793], ["M6", 91.916, 98.793], ["M6", 104.716, 98.793],
-  ["M6", 2.316, 93.393], ["M6", 15.116, 93.393], ["M6", 27.916, 93.393], ["M6", 40.716, 93.393], ["M6", 53.516, 93.393], ["M6", 66.316, 93.393], ["M6", 79.116, 93.393], ["M6", 91.916, 93.393], ["M6", 104.716, 93.393],
-  ["M6", 2.316, 87.993], ["M6", 15.116, 87.993], ["M6", 27.916, 87.993], ["M6", 40.716, 87.993], ["M6", 53.516, 87.993], ["M6", 66.316, 87.993], ["M6", 79.116, 87.993], ["M6", 91.916, 87.993], ["M6", 104.716, 87.993],
-  ["M6", 2.316, 82.593], ["M6", 15.116, 82.593], ["M6", 27.916, 82.593], ["M6", 40.716, 82.593], ["M6", 53.516, 82.593], ["M6", 66.316, 82.593], ["M6", 79.116, 82.593], ["M6", 91.916, 82.593], ["M6", 104.716, 82.593],
-  ["M6", 2.316, 77.193], ["M6", 15.116, 77.193], ["M6", 27.916, 77.193], ["M6", 40.716, 77.193], ["M6", 53.516, 77.193], ["M6", 66.316, 77.193], ["M6", 79.116, 77.193], ["M6", 91.916, 77.193], ["M6", 104.716, 77.193],
-  ["M6", 2.316, 71.793], ["M6", 15.116, 71.793], ["M6", 27.916, 71.793], ["M6", 40.716, 71.793], ["M6", 53.516, 71.793], ["M6", 66.316, 71.793], ["M6", 79.116, 71.793], ["M6", 91.916, 71.793], ["M6", 104.716, 71.793],
-  ["M6", 2.316, 66.393], ["M6", 15.116, 66.393], ["M6", 27.916, 66.393], ["M6", 40.716, 66.393], ["M6", 53.516, 66.393], ["M6", 66.316, 66.393], ["M6", 79.116, 66.393], ["M6", 91.916, 66.393], ["M6", 104.716, 66.393],
-  ["M6", 2.316, 60.993], ["M6", 15.116, 60.993], ["M6", 27.916, 60.993], ["M6", 40.716, 60.993], ["M6", 53.516, 60.993], ["M6", 66.316, 60.993], ["M6", 79.116, 60.993], ["M6", 91.916, 60.993], ["M6", 104.716, 60.993],
-  ["M6", 2.316, 55.593], ["M6", 15.116, 55.593], ["M6", 27.916, 55.593], ["M6", 40.716, 55.593], ["M6", 53.516, 55.593], ["M6", 66.316, 55.593], ["M6", 79.116, 55.593], ["M6", 91.916, 55.593], ["M6", 104.716, 55.593],
-  ["M6", 2.316, 50.193], ["M6", 15.116, 50.193], ["M6", 27.916, 50.193], ["M6", 40.716, 50.193], ["M6", 53.516, 50.193], ["M6", 66.316, 50.193], ["M6", 79.116, 50.193], ["M6", 91.916, 50.193], ["M6", 104.716, 50.193],
-  ["M6", 2.316, 44.793], ["M6", 15.116, 44.793], ["M6", 27.916, 44.793], ["M6", 40.716, 44.793], ["M6", 53.516, 44.793], ["M6", 66.316, 44.793], ["M6", 79.116, 44.793], ["M6", 91.916, 44.793], ["M6", 104.716, 44.793],
-  ["M6", 2.316, 39.393], ["M6", 15.116, 39.393], ["M6", 27.916, 39.393], ["M6", 40.716, 39.393], ["M6", 53.516, 39.393], ["M6", 66.316, 39.393], ["M6", 79.116, 39.393], ["M6", 91.916, 39.393], ["M6", 104.716, 39.393],
-  ["M6", 2.316, 33.993], ["M6", 15.116, 33.993], ["M6", 27.916, 33.993], ["M6", 40.716, 33.993], ["M6", 53.516, 33.993], ["M6", 66.316, 33.993], ["M6", 79.116, 33.993], ["M6", 91.916, 33.993], ["M6", 104.716, 33.993],
-  ["M6", 2.316, 28.593], ["M6", 15.116, 28.593], ["M6", 27.916, 28.593], ["M6", 40.716, 28.593], ["M6", 53.516, 28.593], ["M6", 66.316, 28.593], ["M6", 79.116, 28.593], ["M6", 91.916, 28.593], ["M6", 104.716, 28.593],
-  ["M6", 2.316, 23.193], ["M6", 15.116, 23.193], ["M6", 27.916, 23.193], ["M6", 40.716, 23.193], ["M6", 53.516, 23.193], ["M6", 66.316, 23.193], ["M6", 79.116, 23.193], ["M6", 91.916, 23.193], ["M6", 104.716, 23.193],
-  ["M6", 2.316, 17.793], ["M6", 15.116, 17.793], ["M6", 27.916, 17.793], ["M6", 40.716, 17.793], ["M6", 53.516, 17.793], ["M6", 66.316, 17.793], ["M6", 79.116, 17.793], ["M6", 91.916, 17.793], ["M6", 104.716, 17.793],
-  ["M6", 2.316, 12.393], ["M6", 15.116, 12.393], ["M6", 27.916, 12.393], ["M6", 40.716, 12.393], ["M6", 53.516, 12.393], ["M6", 66.316, 12.393], ["M6", 79.116, 12.393], ["M6", 91.916, 12.393], ["M6", 104.716, 12.393],
-  ["M6", 2.316, 6.993], ["M6", 15.116, 6.993], ["M6", 27.916, 6.993], ["M6", 40.716, 6.993], ["M6", 53.516, 6.993], ["M6", 66.316, 6.993], ["M6", 79.116, 6.993], ["M6", 91.916, 6.993], ["M6", 104.716, 6.993],
-  ["M6", 2.316, 1.593], ["M6", 15.116, 1.593], ["M6", 27.916, 1.593], ["M6", 40.716, 1.593], ["M6", 53.516, 1.593], ["M6", 66.316, 1.593], ["M6", 79.116, 1.593], ["M6", 91.916, 1.593], ["M6", 104.716, 1.593],
+  ["M6", 9.056, 185.193], ["M6", 9.056, 179.793], ["M6", 9.056, 174.393], ["M6", 9.056, 168.993], ["M6", 9.056, 163.593], ["M6", 9.056, 158.193], ["M6", 9.056, 152.793], ["M6", 9.056, 147.393],
+  ["M6", 9.056, 141.993], ["M6", 9.056, 136.593], ["M6", 9.056, 131.193], ["M6", 9.056, 125.793], ["M6", 9.056, 120.393], ["M6", 9.056, 114.993], ["M6", 9.056, 109.593], ["M6", 9.056, 104.193],
+  ["M6", 9.056, 98.793], ["M6", 9.056, 93.393], ["M6", 9.056, 87.993], ["M6", 9.056, 82.593], ["M6", 9.056, 77.193], ["M6", 9.056, 71.793], ["M6", 9.056, 66.393], ["M6", 9.056, 60.993],
+  ["M6", 9.056, 55.593], ["M6", 9.056, 50.193], ["M6", 9.056, 44.793], ["M6", 9.056, 39.393], ["M6", 9.056, 33.993], ["M6", 9.056, 28.593], ["M6", 9.056, 23.193], ["M6", 9.056, 17.793],
+  ["M6", 9.056, 12.393], ["M6", 9.056, 6.993], ["M6", 9.056, 1.593], ["M6", 21.856, 185.193], ["M6", 21.856, 179.793], ["M6", 21.856, 174.393], ["M6", 21.856, 168.993], ["M6", 21.856, 163.593],
+  ["M6", 21.856, 158.193], ["M6", 21.856, 152.793], ["M6", 21.856, 147.393], ["M6", 21.856, 141.993], ["M6", 21.856, 136.593], ["M6", 21.856, 131.193], ["M6", 21.856, 125.793], ["M6", 21.856, 120.393],
+  ["M6", 21.856, 114.993], ["M6", 21.856, 109.593], ["M6", 21.856, 104.193], ["M6", 21.856, 98.793], ["M6", 21.856, 93.393], ["M6", 21.856, 87.993], ["M6", 21.856, 82.593], ["M6", 21.856, 77.193],
+  ["M6", 21.856, 71.793], ["M6", 21.856, 66.393], ["M6", 21.856, 60.993], ["M6", 21.856, 55.593], ["M6", 21.856, 50.193], ["M6", 21.856, 44.793], ["M6", 21.856, 39.393], ["M6", 21.856, 33.993],
+  ["M6", 21.856, 28.593], ["M6", 21.856, 23.193], ["M6", 21.856, 17.793], ["M6", 21.856, 12.393], ["M6", 21.856, 6.993], ["M6", 21.856, 1.593], ["M6", 34.656, 185.193], ["M6", 34.656, 179.793],
+  ["M6", 34.656, 174.393], ["M6", 34.656, 168.993], ["M6", 34.656, 163.593], ["M6", 34.656, 158.193], ["M6", 34.656, 152.793], ["M6", 34.656, 147.393], ["M6", 34.656, 141.993], ["M6", 34.656, 136.593],
+  ["M6", 34.656, 131.193], ["M6", 34.656, 125.793], ["M6", 34.656, 120.393], ["M6", 34.656, 114.993], ["M6", 34.656, 109.593], ["M6", 34.656, 104.193], ["M6", 34.656, 98.793], ["M6", 34.656, 93.393],
+  ["M6", 34.656, 87.993], ["M6", 34.656, 82.593], ["M6", 34.656, 77.193], ["M6", 34.656, 71.793], ["M6", 34.656, 66.393], ["M6", 34.656, 60.993], ["M6", 34.656, 55.593], ["M6", 34.656, 50.193],
+  ["M6", 34.656, 44.793], ["M6", 34.656, 39.393], ["M6", 34.656, 33.993], ["M6", 34.656, 28.593], ["M6", 34.656, 23.193], ["M6", 34.656, 17.793], ["M6", 34.656, 12.393], ["M6", 34.656, 6.993],
+  ["M6", 34.656, 1.593], ["M6", 47.456, 185.193], ["M6", 47.456, 179.793], ["M6", 47.456, 174.393], ["M6", 47.456, 168.993], ["M6", 47.456, 163.593], ["M6", 47.456, 158.193], ["M6", 47.456, 152.793],
+  ["M6", 47.456, 147.393], ["M6", 47.456, 141.993], ["M6", 47.456, 136.593], ["M6", 47.456, 131.193], ["M6", 47.456, 125.793], ["M6", 47.456, 120.393], ["M6", 47.456, 114.993], ["M6", 47.456, 109.593],
+  ["M6", 47.456, 104.193], ["M6", 47.456, 98.793], ["M6", 47.456, 93.393], ["M6", 47.456, 87.993], ["M6", 47.456, 82.593], ["M6", 47.456, 77.193], ["M6", 47.456, 71.793], ["M6", 47.456, 66.393],
+  ["M6", 47.456, 60.993], ["M6", 47.456, 55.593], ["M6", 47.456, 50.193], ["M6", 47.456, 44.793], ["M6", 47.456, 39.393], ["M6", 47.456, 33.993], ["M6", 47.456, 28.593], ["M6", 47.456, 23.193],
+  ["M6", 47.456, 17.793], ["M6", 47.456, 12.393], ["M6", 47.456, 6.993], ["M6", 47.456, 1.593], ["M6", 60.256, 185.193], ["M6", 60.256, 179.793], ["M6", 60.256, 174.393], ["M6", 60.256, 168.993],
+  ["M6", 60.256, 163.593], ["M6", 60.256, 158.193], ["M6", 60.256, 152.793], ["M6", 60.256, 147.393], ["M6", 60.256, 141.993], ["M6", 60.256, 136.593], ["M6", 60.256, 131.193], ["M6", 60.256, 125.793],
+  ["M6", 60.256, 120.393], ["M6", 60.256, 114.993], ["M6", 60.256, 109.593], ["M6", 60.256, 104.193], ["M6", 60.256, 98.793], ["M6", 60.256, 93.393], ["M6", 60.256, 87.993], ["M6", 60.256, 82.593],
+  ["M6", 60.256, 77.193], ["M6", 60.256, 71.793], ["M6", 60.256, 66.393], ["M6", 60.256, 60.993], ["M6", 60.256, 55.593], ["M6", 60.256, 50.193], ["M6", 60.256, 44.793], ["M6", 60.256, 39.393],
+  ["M6", 60.256, 33.993], ["M6", 60.256, 28.593], ["M6", 60.256, 23.193], ["M6", 60.256, 17.793], ["M6", 60.256, 12.393], ["M6", 60.256, 6.993], ["M6", 60.256, 1.593], ["M6", 73.056, 185.193],
+  ["M6", 73.056, 179.793], ["M6", 73.056, 174.393], ["M6", 73.056, 168.993], ["M6", 73.056, 163.593], ["M6", 73.056, 158.193], ["M6", 73.056, 152.793], ["M6", 73.056, 147.393], ["M6", 73.056, 141.993],
+  ["M6", 73.056, 136.593], ["M6", 73.056, 131.193], ["M6", 73.056, 125.793], ["M6", 73.056, 120.393], ["M6", 73.056, 114.993], ["M6", 73.056, 109.593], ["M6", 73.056, 104.193], ["M6", 73.056, 98.793],
+  ["M6", 73.056, 93.393], ["M6", 73.056, 87.993], ["M6", 73.056, 82.593], ["M6", 73.056, 77.193], ["M6", 73.056, 71.793], ["M6", 73.056, 66.393], ["M6", 73.056, 60.993], ["M6", 73.056, 55.593],
+  ["M6", 73.056, 50.193], ["M6", 73.056, 44.793], ["M6", 73.056, 39.393], ["M6", 73.056, 33.993], ["M6", 73.056, 28.593], ["M6", 73.056, 23.193], ["M6", 73.056, 17.793], ["M6", 73.056, 12.393],
+  ["M6", 73.056, 6.993], ["M6", 73.056, 1.593], ["M6", 85.856, 185.193], ["M6", 85.856, 179.793], ["M6", 85.856, 174.393], ["M6", 85.856, 168.993], ["M6", 85.856, 163.593], ["M6", 85.856, 158.193],
+  ["M6", 85.856, 152.793], ["M6", 85.856, 147.393], ["M6", 85.856, 141.993], ["M6", 85.856, 136.593], ["M6", 85.856, 131.193], ["M6", 85.856, 125.793], ["M6", 85.856, 120.393], ["M6", 85.856, 114.993],
+  ["M6", 85.856, 109.593], ["M6", 85.856, 104.193], ["M6", 85.856, 98.793], ["M6", 85.856, 93.393], ["M6", 85.856, 87.993], ["M6", 85.856, 82.593], ["M6", 85.856, 77.193], ["M6", 85.856, 71.793],
+  ["M6", 85.856, 66.393], ["M6", 85.856, 60.993], ["M6", 85.856, 55.593], ["M6", 85.856, 50.193], ["M6", 85.856, 44.793], ["M6", 85.856, 39.393], ["M6", 85.856, 33.993], ["M6", 85.856, 28.593],
+  ["M6", 85.856, 23.193], ["M6", 85.856, 17.793], ["M6", 85.856, 12.393], ["M6", 85.856, 6.993], ["M6", 85.856, 1.593], ["M6", 98.656, 185.193], ["M6", 98.656, 179.793], ["M6", 98.656, 174.393],
+  ["M6", 98.656, 168.993], ["M6", 98.656, 163.593], ["M6", 98.656, 158.193], ["M6", 98.656, 152.793], ["M6", 98.656, 147.393], ["M6", 98.656, 141.993], ["M6", 98.656, 136.593], ["M6", 98.656, 131.193],
+  ["M6", 98.656, 125.793], ["M6", 98.656, 120.393], ["M6", 98.656, 114.993], ["M6", 98.656, 109.593], ["M6", 98.656, 104.193], ["M6", 98.656, 98.793], ["M6", 98.656, 93.393], ["M6", 98.656, 87.993],
+  ["M6", 98.656, 82.593], ["M6", 98.656, 77.193], ["M6", 98.656, 71.793], ["M6", 98.656, 66.393], ["M6", 98.656, 60.993], ["M6", 98.656, 55.593], ["M6", 98.656, 50.193], ["M6", 98.656, 44.793],
+  ["M6", 98.656, 39.393], ["M6", 98.656, 33.993], ["M6", 98.656, 28.593], ["M6", 98.656, 23.193], ["M6", 98.656, 17.793], ["M6", 98.656, 12.393], ["M6", 98.656, 6.993], ["M6", 98.656, 1.593],
 ]
 
 [[mode]]
