@@ -231,6 +231,14 @@ Runs
        after a second release. Traffic keeps the core's ``SCALE_BASE`` until the next write
        moves the whole register set.
      - R3
+   * - ``reload_race``
+     - A core reset asserted in cycle r + 2, r + 3 and r + 4 after the reload that follows
+       power-on, and again 7, 10, 15, 20 and 25 cycles after a core reset's release, while that
+       reload is under way. ``SCALE_BASE`` (and ``STEP_BUDGET`` in the second group) is written
+       while ``rst_n`` is held. ``gather_query_ready`` must not rise sooner than a reload can end,
+       the first append's K scale burst must be written at the new base, and with the new budget
+       every chunk token offered must be written in the first step.
+     - none (a reload ended on a transfer from before the reset)
    * - ``gating``
      - A slice that has written its page and is idle while its acks take 200 cycles must answer
        hold. Every slice and port is woken from idle by one token at one beat in eight, with a

@@ -575,6 +575,26 @@ excludes taps and macros.
      - not run
      - 10,183.4
      - `run_x`_
+   * - ``kv_write_scheduler`` run Z trial on the slice's post-CTS views, chains ending beside their ports
+     - 112c44e
+     - 4_cts
+     - -335.2
+     - -3,068.9
+     - -23.9
+     -
+     - not run
+     - 10,106.6
+     - `run_z`_
+   * - ``kv_write_scheduler`` run Z trial, enable and broadcast trees rebuilt at placement and after the gate copies
+     - 112c44e
+     - 4_cts
+     - +19.2
+     - 0
+     - -47.0
+     -
+     - not run
+     - 10,284.4
+     - `run_z`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
@@ -591,3 +611,4 @@ excludes taps and macros.
 .. _run_u: run_u.rst
 .. _run_w: run_w.rst
 .. _run_x: run_x.rst
+.. _run_z: run_z.rst

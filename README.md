@@ -18,20 +18,31 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off as a whole. The slice (`kv_slice`) passes its full sign-off: `SIGNOFF PASS
-kv_slice` on run X, the slice rebuilt from this repository at commit e489404 (RTL of commit
-c6065ec), with the same figures as run U ([runs/run_x.rst](runs/run_x.rst),
-[runs/run_u.rst](runs/run_u.rst)). The top (`kv_write_scheduler`) has been routed twice: run T
-(flow of commit 0ef324f, a full sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst))
-and run W (flow of commit 0651d62 to the route and 24ae82e from the ECO: the detailed route ended with no violation, then ECO, fill and
-GDS; [runs/run_w.rst](runs/run_w.rst)). Run W's sign-off was cut short when the machine that held
-its build was replaced; only its figures recorded in runs/ remain. Run X rebuilt both levels
-and took the top to global route against the routed slice's views; comparing flat and top-alone
-timing on it found that the slices' input pins had no transition limit in the top, and the top's
-SDC now sets one: run Y, from that SDC, reached its last global route with no overflow, setup
--67.6 ps (the end of scan chain 35) and hold -9.0 ps, and is the top's state at this commit; it
-has not been routed in detail. Figures below name their run; the table further
-down names the runs of its other figures ([runs/runs.rst](runs/runs.rst)).
+Not signed off as a whole. The slice (`kv_slice`) passed its full sign-off on run X (`SIGNOFF
+PASS kv_slice`, commit e489404, RTL of commit c6065ec, the same figures as run U, which are
+estimates because every SRAM arc in them comes from the typical view only;
+[runs/run_x.rst](runs/run_x.rst), [runs/run_u.rst](runs/run_u.rst)). Since then the `shift`
+mode times `scan_en` (it held it at 1 before, which left its tree untimed in every mode), the
+slice's views carry checks on its scan pins, and the slice's IR check is fed at the vias of the
+top's grid: the slice's sign-off has not been run again with these, so its pass stands for the
+older configuration only. Run Z ([runs/run_z.rst](runs/run_z.rst)) rebuilds both levels for
+them and for the reload fix of commit 112c44e (the slice's RTL is unchanged); at this commit it
+has laid out the slice through its ECO, and the top only in a trial on the slice's post-CTS
+views, which placed with setup +4.4 ps and built its tree with setup +19.2 ps and hold -47.0 ps
+once the enable and broadcast trees were rebuilt from their sources at placement.
+
+The top (`kv_write_scheduler`) has been routed twice: run T (flow of commit 0ef324f, a full
+sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
+(flow of commit 0651d62 to the route and 24ae82e from the ECO: the detailed route ended with no
+violation, then ECO, fill and GDS; [runs/run_w.rst](runs/run_w.rst)). Run W's sign-off was cut
+short when the machine that held its build was replaced; only its figures recorded in runs/
+remain. Run X rebuilt both levels and took the top to global route against the routed slice's
+views; comparing flat and top-alone timing on it found that the slices' input pins had no
+transition limit in the top, and the top's SDC now sets one. Run Y, from that SDC, reached its
+last global route with no overflow, setup -67.6 ps (the far end of scan chain 35, whose chains
+now start and end beside their ports) and hold -9.0 ps; it has not been routed in detail. Figures
+below name their run; the table further down names the runs of its other figures
+([runs/runs.rst](runs/runs.rst)).
 
 Die outlines: `kv_slice` 111.078 x 187.380 um (20,814 um2); `kv_write_scheduler` 117.612 x
 1,672.380 um (196,692 um2).
@@ -43,11 +54,12 @@ Closed:
 - The specification, interface, integration notes and design review ([doc/design_review.rst](doc/design_review.rst), R1 to R10 and S1 to S6 with the runs that cover them).
 - The Murphi models of the tracker, acknowledgment and gather ordering pass (`make model`, [doc/model.rst](doc/model.rst)).
 - The RTL at full size: eight `kv_slice` instances, each with four `fakeram_256x64` and one `fakeram7_256x32`, and the top. `ROTATOR_PAIRS` is 4.
-- The self-checking testbench passes all eleven runs at both levels, also from random and all-ones start states on the RTL and the synthesized netlists, with the throughput and gather-latency goals met ([doc/verification.rst](doc/verification.rst)).
-- Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20).
+- The self-checking testbench passes all twelve runs on the RTL at both levels, with the throughput and gather-latency goals met (CI on commit 1bcc3f1). The runs from random and all-ones start states on the RTL and the synthesized netlists were last made with the eleven runs before `reload_race` ([doc/verification.rst](doc/verification.rst)).
+- Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20), again in CI on commit 1bcc3f1.
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
-- The slice: `SIGNOFF PASS kv_slice` (28 checks passed; setup +15.0 ps, hold +2.4 ps, no slew
-  or capacitance miss, 36.139 mW, IR, DRC and LVS passed; run U, recorded in
+- The slice: `SIGNOFF PASS kv_slice` (28 checks passed; setup +15.0 ps, hold +2.4 ps and
+  36.139 mW, which are estimates because the SRAM arcs come from the typical view only; no slew
+  or capacitance miss; IR, DRC and LVS passed; run U, recorded in
   [runs/signoff.csv](runs/signoff.csv), and again on run X). Its ECO repairs by threshold-voltage
   swaps, hold buffers with the changed nets routed again, and the swaps once more on the new routes.
 - The slice routed, filled and streamed to GDS by `make slice`; the top by `make top-gds` in runs
@@ -58,6 +70,10 @@ Closed:
   placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
+- The slice's sign-off with `scan_en` free in `shift`, its views with the scan pins' checks, and
+  the IR check fed at the top grid's vias (run Z); until it passes, the slice's pass stands for
+  the older configuration only. `scan_en` is not yet timed on any routed top, and flat timing
+  has not been run with it free.
 - The top is not signed off. Run W (routed) read setup -53.9 ps at SS (TNS -106.5 ps, the
   acknowledgment returns through 290 ps wire-buffer stages on M3 in the I/O column, which the last
   global route now keeps to a tenth of its M3 tracks), hold -35.1 ps at FF (port inputs into
@@ -94,8 +110,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U and X); top -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
-| hold at SS and FF | slice +2.4 ps in sign-off (runs U and X); top -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
+| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U and X, an estimate with SRAM arcs from the typical view only); top -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
+| hold at SS and FF | slice +2.4 ps in sign-off (runs U and X, an estimate with SRAM arcs from the typical view only); top -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
@@ -112,8 +128,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 | combining buffer enabled in under 5% of decode-only cycles | 0% | same |
 | static IR drop at most 3% per rail at 1.25 times full-load power (slice 0.6%, top 1.8% at full load in the locked limits) | slice passes (run U); run T: slice 0.53%, top 2.97% (VDD) and 2.35% (VSS) | `signoff run` at both levels |
 | DRC and LVS | slice pass (run U); run T: slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top: LVS 4 shorts, the detailed route's 60 violations; DRC in [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) | `signoff run` at both levels |
-| mutants (85% of 30, 70% of 20 in control) | slice 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | `signoff run --only mutants` on 613de49 |
-| coverage (90% of lines and branches) | slice 99.7% and 99.7%, top 99.7% and 99.6% | `signoff run --only coverage` on 613de49 |
+| mutants (85% of 30, 70% of 20 in control) | slice 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | `signoff run --only mutants` on 1bcc3f1 (CI) |
+| coverage (90% of lines and branches) | slice 99.7% and 99.7%, top 99.7% and 99.6% | `signoff run --only coverage` on 1bcc3f1 (CI) |
 
 ## Tools
 
