@@ -204,7 +204,8 @@ clock.
      - in
      - clk
      - 470 ps
-     - Scan shift enable, also the test enable of every clock gate.
+     - Scan shift enable, also the test enable of every clock gate. Its paths are timed in
+       the ``shift`` mode, at the 10 ns period.
    * - ``scan_in``, ``scan_out``
      - 37 each
      - in, out

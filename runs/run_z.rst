@@ -50,3 +50,63 @@ regions of the strip loses its repeaters, its inverted loads get one inverter in
 the net from the source is buffered again on the M7 wire model. The tree stage does the same after
 it copies the gates, and the last global route as before. On the same trial: 89 trees rebuilt,
 setup +4.4 ps at placement (52,936 cells against 50,722).
+
+The same trial went on to its first global route, which failed on an overflow of 19 on M6, every
+one in the GCells at x 5.13 to 5.70 um that straddle the slices' west edge (capacity 0), on nets
+of the I/O column: inverters of the rebuilt trees (``_00976__inv_gap2_y``), repair nets and
+``clock_trunk_south_3_clk``::
+
+    M6              605558        155584           25.69%             1 /  0 / 19
+    Error: top_groute.tcl, 86 global route leaves overflow, see build/kv_write_scheduler/5_groute_congestion.rpt
+
+Runs X and Y had no overflow at this route, and their repair routes had one or two in the same
+GCells. The 2,000 more cells of the rebuilt trees put more north-south wire into the 4.3 um
+column. Not yet mended: the last global route's column adjustment (M3 0.9, M5 0.0) is the first
+candidate for the first route too.
+
+The slice
+---------
+
+``make slice`` repeated run X: 52,852 cells synthesized; after the ECO setup +28.5 ps and hold
+-4.3 ps in the flow's own report, 15.5% SLVT. Its detailed route took 9,672 s and its ECO 6,581 s
+on this machine (the ECO's reroute took four iterations to clear 1,034 violations), with the
+trial top beside it.
+
+``signoff run signoff/kv_slice.toml -j 10`` on it, with the shift mode's ``scan_en`` free and the
+new feed points, ended::
+
+    SIGNOFF FAIL kv_slice (not signed off): 25 passed; failed: slack, record; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+- slack: every path passed (setup +14.952 ps in ``func`` at SS, +3.727 ns in ``shift``; hold
+  +2.4 ps in both modes), and the check failed only on the pending row kept for it, which is
+  removed.
+- record: ``timed_endpoints`` 48,231 where runs/signoff.csv held 38,736, and ``exceptions`` 1
+  where it held 2. The shift mode now times the ``SE`` pins that the held ``scan_en`` left out.
+  runs/signoff.csv takes run Z's figures.
+
+With the row removed and runs/signoff.csv updated, ``signoff run signoff/kv_slice.toml --only
+slack,record`` passed (36 of 36 and 4 of 4); the full run has not been repeated.
+- ir, fed at the 280 VDD and 280 VSS vias of the top's grid (``make slice-power-sources`` on the
+  top's floorplan gave the same points as the trial)::
+
+      fail drop/VDD: 0.65871 % (at most 0.6), 4.61 mV at u_buffer.u_scale_ram.u_macro (105.818, 122.112)
+      fail drop/VSS: 0.74957 % (at most 0.6), 5.25 mV at u_buffer.u_scale_ram.u_macro (105.818, 121.728)
+
+  The top's last VDD strap over a slice lies at x 100.1 um and its last VSS strap at 98.656 um of
+  the slice's 111.078, so the scale SRAM at the east edge draws its current 5 to 7 um further
+  along the M6 straps than the fixed offsets had assumed. Run X's 0.52% to 0.55% does not
+  describe the assembled block. The mend belongs in the top's grid (a strap pair over the slices'
+  east edge), which changes the top's floorplan; it stays open in signoff/pending.
+
+``scan_en`` in the slice, read by OpenSTA on the routed slice with the shift SDC (own query, not a
+sign-off figure): setup +3,740.2 ps at SS, where its repeater tree takes 2,127 ps from the port to
+the worst endpoint's ``SE`` pin; hold +40.1 ps at SS and +7.3 ps at FF at the ingress registers'
+``SE`` pins. The tree meets the 10 ns shift period and would not meet a ``scan_en`` change timed
+at the core period.
+
+The top on the routed slice's views
+-----------------------------------
+
+``make top-cts`` started from the routed slice's views: placement read setup +5.5 ps and hold
+-16.7 ps before the tree (52,948 cells, 9,153.5 um2, 89 trees rebuilt). The session ended before
+the tree stage finished, so the top has not been laid out beyond placement in this run.

@@ -595,6 +595,36 @@ excludes taps and macros.
      - not run
      - 10,284.4
      - `run_z`_
+   * - ``kv_write_scheduler`` run Z trial, first global route
+     - 112c44e
+     - 5_groute_before (failed on overflow)
+     - not read
+     - not read
+     - not read
+     - 19
+     - not run
+     - not read
+     - `run_z`_
+   * - ``kv_slice`` run Z, rebuilt (flow of run X), views with ``scan_en`` free, sign-off with it free in ``shift`` and fed at the top grid's vias
+     - c6065ec
+     - 8_final, GDS, sign-off (IR fails)
+     - +28.5 (sign-off +15.0)
+     - 0 (sign-off 0)
+     - -4.3 (sign-off +2.4)
+     - 0
+     - sign-off DRC passes
+     - 8,811.2 (sign-off)
+     - `run_z`_
+   * - ``kv_write_scheduler`` run Z on the routed slice's views (stopped at the session's end)
+     - 112c44e
+     - 3_place
+     - +5.5
+     - 0
+     - -16.7
+     -
+     - not run
+     - 9,153.5
+     - `run_z`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

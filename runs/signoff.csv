@@ -15,11 +15,11 @@ kv_slice,cell_area_um2,8811.22
 kv_slice,core_area_um2,20173.8
 kv_slice,die_area_um2,20813.8
 kv_slice,excepted_endpoints,0
-kv_slice,exceptions,2
+kv_slice,exceptions,1
 kv_slice,hold_slack_ns,0.002411
 kv_slice,period_ns,1.176
 kv_slice,power_mw,36.1391
 kv_slice,setup_slack_ns,0.014952
 kv_slice,synth_cells,52852
-kv_slice,timed_endpoints,38736
+kv_slice,timed_endpoints,48231
 kv_slice,wire_length_um,386560
