@@ -16,8 +16,9 @@ Run Z rebuilds both levels for three repairs that need one new layout:
   straps by 3.2 um (VDD) and 6.7 um (VSS).
 
 The build was lost with the machine before this run, so the slice was built again from RTL
-(``make slice``, 8 threads). Its flow inputs are those of run X, whose figures it repeats up to
-its views; the views follow the new view SDC.
+(``make slice``, 8 threads). Its flow inputs up to the finish are those of run X (commit e489404),
+whose figures it repeats; its views follow the view SDC of commit af3997d, and its sign-off ran
+with the configuration of commit 1bcc3f1. The top's placement ran at commit 8c1b27f.
 
 A trial top on the slice's post-CTS views
 -----------------------------------------

@@ -19,7 +19,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 Not signed off as a whole. The slice (`kv_slice`) was rebuilt in run Z
-([runs/run_z.rst](runs/run_z.rst)) with the figures of runs U and X (setup +15.0 ps, hold +2.4
+([runs/run_z.rst](runs/run_z.rst); flow of commit e489404, views of af3997d, sign-off
+configuration of 1bcc3f1) with the figures of runs U and X (setup +15.0 ps, hold +2.4
 ps and 36.139 mW in sign-off, which are estimates because every SRAM arc in them comes from the
 typical view only). Its sign-off now times `scan_en` in the `shift` mode, where it was held at 1
 and its tree went untimed, and feeds its IR check at the vias of the top's grid instead of
