@@ -84,9 +84,6 @@ new feed points, ended::
 - record: ``timed_endpoints`` 48,231 where runs/signoff.csv held 38,736, and ``exceptions`` 1
   where it held 2. The shift mode now times the ``SE`` pins that the held ``scan_en`` left out.
   runs/signoff.csv takes run Z's figures.
-
-With the row removed and runs/signoff.csv updated, ``signoff run signoff/kv_slice.toml --only
-slack,record`` passed (36 of 36 and 4 of 4); the full run has not been repeated.
 - ir, fed at the 280 VDD and 280 VSS vias of the top's grid (``make slice-power-sources`` on the
   top's floorplan gave the same points as the trial)::
 
@@ -98,6 +95,9 @@ slack,record`` passed (36 of 36 and 4 of 4); the full run has not been repeated.
   along the M6 straps than the fixed offsets had assumed. Run X's 0.52% to 0.55% does not
   describe the assembled block. The mend belongs in the top's grid (a strap pair over the slices'
   east edge), which changes the top's floorplan; it stays open in signoff/pending.
+
+With the row removed and runs/signoff.csv updated, ``signoff run signoff/kv_slice.toml --only
+slack,record`` passed (36 of 36 and 4 of 4); the full run has not been repeated.
 
 ``scan_en`` in the slice, read by OpenSTA on the routed slice with the shift SDC (own query, not a
 sign-off figure): setup +3,740.2 ps at SS, where its repeater tree takes 2,127 ps from the port to
