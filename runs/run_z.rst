@@ -109,5 +109,7 @@ The top on the routed slice's views
 -----------------------------------
 
 ``make top-cts`` started from the routed slice's views: placement read setup +5.5 ps and hold
--16.7 ps before the tree (52,948 cells, 9,153.5 um2, 89 trees rebuilt). The session ended before
-the tree stage finished, so the top has not been laid out beyond placement in this run.
+-16.7 ps before the tree (52,948 cells, 9,153.5 um2, 89 trees rebuilt); the tree stage rebuilt two
+trees after the gate copies, inserted 2,440 hold buffers for 4,198 endpoints, and read setup
++20.3 ps and hold -52.3 ps (``u_slice1`` into ``g_slice[1].u_queue.in_data[95]``), 60,312 cells,
+10,228.5 um2. The top has not been routed globally in this run.

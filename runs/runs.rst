@@ -615,15 +615,15 @@ excludes taps and macros.
      - sign-off DRC passes
      - 8,811.2 (sign-off)
      - `run_z`_
-   * - ``kv_write_scheduler`` run Z on the routed slice's views (stopped at the session's end)
+   * - ``kv_write_scheduler`` run Z on the routed slice's views
      - 112c44e
-     - 3_place
-     - +5.5
+     - 4_cts
+     - +20.3
      - 0
-     - -16.7
+     - -52.3
      -
      - not run
-     - 9,153.5
+     - 10,228.5
      - `run_z`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst

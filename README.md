@@ -28,8 +28,8 @@ offsets that missed the top's straps. Every timing path passes in both modes, an
 fails: 0.659% (VDD) and 0.750% (VSS) against the 0.6% share, at the scale SRAM by the slice's east
 edge, 11 to 12 um beyond the top's last straps over it (`SIGNOFF FAIL kv_slice`, open: ir). Run
 X's `SIGNOFF PASS kv_slice` (commit e489404) was read with the old feed points and the shift
-mode's `scan_en` held. The reload fix of commit 112c44e is in the top's RTL; run Z placed the
-top on the routed slice's views (setup +5.5 ps) and ended there with the session, and a trial on
+mode's `scan_en` held. The reload fix of commit 112c44e is in the top's RTL; run Z took the
+top on the routed slice's views through its tree stage (setup +20.3 ps, hold -52.3 ps), and a trial on
 the slice's post-CTS views reached the tree stage with setup +19.2 ps and hold -47.0 ps, and its
 first global route overflowed by 19 at the slices' west edge.
 
