@@ -78,7 +78,7 @@ Power
 -----
 
 The block takes VDD and VSS from bumps on a 50 um pitch through M8 and M9, with VDD and VSS
-alternating. The top's M7 straps take 8.8% of the M7 tracks over a slice, within the limit of
+alternating. The top's M7 straps take 9.9% of the M7 tracks over a slice, within the limit of
 10%, and each slice takes its supply on M6 pins. The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full-load power. The block shares it as 1.8% from the bumps to
 the slice pins and 0.6% inside a slice. The drop from the package to the bumps is not part of

@@ -922,9 +922,9 @@ over slice 3 (and slice 4), where the signals of the three slices beyond it pass
      -
      - 726
 
-Over a 110.3 um slice M7 has 1,723 tracks at a pitch of 0.064 um. The 16 supply straps take
-8.8% of them, which leaves 1,571 for signals. The egress bits alone take 32% of those and all
-signals 46%. Each wire gets one repeater in every channel it crosses. The longest run, from
+Over a 110.3 um slice M7 has 1,723 tracks at a pitch of 0.064 um. The 18 supply straps take
+9.9% of them, which leaves 1,552 for signals. The egress bits alone take 32% of those and all
+signals 47%. Each wire gets one repeater in every channel it crosses. The longest run, from
 slice 0's pins to the middle of the band, is 3 x 186.3 + 3 x 8.1 + 54.4 = 638 um with three
 repeaters, and every transfer between a slice channel or slice and the center band is a
 single-cycle path from register to register.
@@ -1122,7 +1122,7 @@ of the two levels add, and the budget is shared between them.
      - 16.8 mV
 
 Three quarters go to the top, because its M7 straps may take only 10% of the M7 tracks over a
-slice (16 straps, 8.8%, in the placed strip) and carry each slice's whole current from the M8 and M9 grid, while inside a slice the
+slice (18 straps, 9.9%, in the placed strip) and carry each slice's whole current from the M8 and M9 grid, while inside a slice the
 current spreads over short M5 and M6 straps. Slices take their supply on M6 pins. M8 and M9 are
 fed from bumps on a 50 um pitch with VDD and VSS alternating. For the IR analysis every 256x64
 macro is taken at 1.4 mW and the 256x32 macro at 0.8 mW, as if each were enabled every cycle,

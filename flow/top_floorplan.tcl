@@ -330,7 +330,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 12.8 -offset 6.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.9 -pitch 12.8 -offset 0.6
+# M7: one pair in the I/O column, which feeds the column's own rails, and nine pairs over the
+# slices, centred on them (first VSS at 3.6 um from a slice's west edge, last VDD 3.3 um from its
+# east edge), so that no point of a slice lies more than 6.4 um from a feed. With one pattern from
+# the column (offset 0.6) the last pair over a slice stopped 11.0 and 12.4 um short of its east
+# edge, and the slice's own drop, fed there, read 0.659% and 0.750% against its 0.6% share.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.9 -pitch 12.8 -offset 0.6 -number_of_straps 1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.9 -pitch 12.8 -offset 7.96
 # M8 and M9 at 1.8 um (the deck allows 2.0) with 1.0 um spacing on a 5.6 um pitch, about twice
 # run T's metal (1.6 um on 10 and 12.5 um): run T's static drop was 2.97% at slice 7 against
 # 1.8%, where the slice alone drops 0.53%, and M9 is thin

@@ -66,9 +66,12 @@ set core [$block getCoreArea]
 set first [[$block findInst u_slice0] getBBox]
 set column [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$first xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-foreach layer {M3 M5} {
-  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.9
-}
+# Held to a tenth on M5 as well, the column's north-south nets ran out of vertical tracks once the
+# enable trees were built again at placement (about 2,000 more cells), turned east into the GCells
+# that straddle the slices' west edge, where no horizontal layer has a track, and the route
+# overflowed by 19 on M6. The column keeps all its M5 tracks, as at the last global route.
+set_global_routing_region_adjustment $column -layer M3 -adjustment 0.9
+set_global_routing_region_adjustment $column -layer M5 -adjustment 0.0
 
 # The router stops after a bounded number of extra iterations with whatever overflow remains,
 # and the stage fails on its map. Twenty left six GCells over by one track; forty left none.

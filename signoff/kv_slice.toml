@@ -19,80 +19,90 @@ from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 # Feed points where the top's grid drops its M7-to-M6 vias on the slice, in the slice's
 # coordinates, printed by flow/slice_power_sources.tcl (make slice-power-sources) from the top's
-# floorplan; every slice gets the same 280 VDD and 280 VSS vias, slice 7 eight VSS more.
+# floorplan; every slice gets the same 315 VDD and 315 VSS vias, slice 7 nine VSS more.
 sources.VDD = [
-  ["M6", 10.500, 185.577], ["M6", 10.500, 180.177], ["M6", 10.500, 174.777], ["M6", 10.500, 169.377], ["M6", 10.500, 163.977], ["M6", 10.500, 158.577], ["M6", 10.500, 153.177], ["M6", 10.500, 147.777],
-  ["M6", 10.500, 142.377], ["M6", 10.500, 136.977], ["M6", 10.500, 131.577], ["M6", 10.500, 126.177], ["M6", 10.500, 120.777], ["M6", 10.500, 115.377], ["M6", 10.500, 109.977], ["M6", 10.500, 104.577],
-  ["M6", 10.500, 99.177], ["M6", 10.500, 93.777], ["M6", 10.500, 88.377], ["M6", 10.500, 82.977], ["M6", 10.500, 77.577], ["M6", 10.500, 72.177], ["M6", 10.500, 66.777], ["M6", 10.500, 61.377],
-  ["M6", 10.500, 55.977], ["M6", 10.500, 50.577], ["M6", 10.500, 45.177], ["M6", 10.500, 39.777], ["M6", 10.500, 34.377], ["M6", 10.500, 28.977], ["M6", 10.500, 23.577], ["M6", 10.500, 18.177],
-  ["M6", 10.500, 12.777], ["M6", 10.500, 7.377], ["M6", 10.500, 1.977], ["M6", 23.300, 185.577], ["M6", 23.300, 180.177], ["M6", 23.300, 174.777], ["M6", 23.300, 169.377], ["M6", 23.300, 163.977],
-  ["M6", 23.300, 158.577], ["M6", 23.300, 153.177], ["M6", 23.300, 147.777], ["M6", 23.300, 142.377], ["M6", 23.300, 136.977], ["M6", 23.300, 131.577], ["M6", 23.300, 126.177], ["M6", 23.300, 120.777],
-  ["M6", 23.300, 115.377], ["M6", 23.300, 109.977], ["M6", 23.300, 104.577], ["M6", 23.300, 99.177], ["M6", 23.300, 93.777], ["M6", 23.300, 88.377], ["M6", 23.300, 82.977], ["M6", 23.300, 77.577],
-  ["M6", 23.300, 72.177], ["M6", 23.300, 66.777], ["M6", 23.300, 61.377], ["M6", 23.300, 55.977], ["M6", 23.300, 50.577], ["M6", 23.300, 45.177], ["M6", 23.300, 39.777], ["M6", 23.300, 34.377],
-  ["M6", 23.300, 28.977], ["M6", 23.300, 23.577], ["M6", 23.300, 18.177], ["M6", 23.300, 12.777], ["M6", 23.300, 7.377], ["M6", 23.300, 1.977], ["M6", 36.100, 185.577], ["M6", 36.100, 180.177],
-  ["M6", 36.100, 174.777], ["M6", 36.100, 169.377], ["M6", 36.100, 163.977], ["M6", 36.100, 158.577], ["M6", 36.100, 153.177], ["M6", 36.100, 147.777], ["M6", 36.100, 142.377], ["M6", 36.100, 136.977],
-  ["M6", 36.100, 131.577], ["M6", 36.100, 126.177], ["M6", 36.100, 120.777], ["M6", 36.100, 115.377], ["M6", 36.100, 109.977], ["M6", 36.100, 104.577], ["M6", 36.100, 99.177], ["M6", 36.100, 93.777],
-  ["M6", 36.100, 88.377], ["M6", 36.100, 82.977], ["M6", 36.100, 77.577], ["M6", 36.100, 72.177], ["M6", 36.100, 66.777], ["M6", 36.100, 61.377], ["M6", 36.100, 55.977], ["M6", 36.100, 50.577],
-  ["M6", 36.100, 45.177], ["M6", 36.100, 39.777], ["M6", 36.100, 34.377], ["M6", 36.100, 28.977], ["M6", 36.100, 23.577], ["M6", 36.100, 18.177], ["M6", 36.100, 12.777], ["M6", 36.100, 7.377],
-  ["M6", 36.100, 1.977], ["M6", 48.900, 185.577], ["M6", 48.900, 180.177], ["M6", 48.900, 174.777], ["M6", 48.900, 169.377], ["M6", 48.900, 163.977], ["M6", 48.900, 158.577], ["M6", 48.900, 153.177],
-  ["M6", 48.900, 147.777], ["M6", 48.900, 142.377], ["M6", 48.900, 136.977], ["M6", 48.900, 131.577], ["M6", 48.900, 126.177], ["M6", 48.900, 120.777], ["M6", 48.900, 115.377], ["M6", 48.900, 109.977],
-  ["M6", 48.900, 104.577], ["M6", 48.900, 99.177], ["M6", 48.900, 93.777], ["M6", 48.900, 88.377], ["M6", 48.900, 82.977], ["M6", 48.900, 77.577], ["M6", 48.900, 72.177], ["M6", 48.900, 66.777],
-  ["M6", 48.900, 61.377], ["M6", 48.900, 55.977], ["M6", 48.900, 50.577], ["M6", 48.900, 45.177], ["M6", 48.900, 39.777], ["M6", 48.900, 34.377], ["M6", 48.900, 28.977], ["M6", 48.900, 23.577],
-  ["M6", 48.900, 18.177], ["M6", 48.900, 12.777], ["M6", 48.900, 7.377], ["M6", 48.900, 1.977], ["M6", 61.700, 185.577], ["M6", 61.700, 180.177], ["M6", 61.700, 174.777], ["M6", 61.700, 169.377],
-  ["M6", 61.700, 163.977], ["M6", 61.700, 158.577], ["M6", 61.700, 153.177], ["M6", 61.700, 147.777], ["M6", 61.700, 142.377], ["M6", 61.700, 136.977], ["M6", 61.700, 131.577], ["M6", 61.700, 126.177],
-  ["M6", 61.700, 120.777], ["M6", 61.700, 115.377], ["M6", 61.700, 109.977], ["M6", 61.700, 104.577], ["M6", 61.700, 99.177], ["M6", 61.700, 93.777], ["M6", 61.700, 88.377], ["M6", 61.700, 82.977],
-  ["M6", 61.700, 77.577], ["M6", 61.700, 72.177], ["M6", 61.700, 66.777], ["M6", 61.700, 61.377], ["M6", 61.700, 55.977], ["M6", 61.700, 50.577], ["M6", 61.700, 45.177], ["M6", 61.700, 39.777],
-  ["M6", 61.700, 34.377], ["M6", 61.700, 28.977], ["M6", 61.700, 23.577], ["M6", 61.700, 18.177], ["M6", 61.700, 12.777], ["M6", 61.700, 7.377], ["M6", 61.700, 1.977], ["M6", 74.500, 185.577],
-  ["M6", 74.500, 180.177], ["M6", 74.500, 174.777], ["M6", 74.500, 169.377], ["M6", 74.500, 163.977], ["M6", 74.500, 158.577], ["M6", 74.500, 153.177], ["M6", 74.500, 147.777], ["M6", 74.500, 142.377],
-  ["M6", 74.500, 136.977], ["M6", 74.500, 131.577], ["M6", 74.500, 126.177], ["M6", 74.500, 120.777], ["M6", 74.500, 115.377], ["M6", 74.500, 109.977], ["M6", 74.500, 104.577], ["M6", 74.500, 99.177],
-  ["M6", 74.500, 93.777], ["M6", 74.500, 88.377], ["M6", 74.500, 82.977], ["M6", 74.500, 77.577], ["M6", 74.500, 72.177], ["M6", 74.500, 66.777], ["M6", 74.500, 61.377], ["M6", 74.500, 55.977],
-  ["M6", 74.500, 50.577], ["M6", 74.500, 45.177], ["M6", 74.500, 39.777], ["M6", 74.500, 34.377], ["M6", 74.500, 28.977], ["M6", 74.500, 23.577], ["M6", 74.500, 18.177], ["M6", 74.500, 12.777],
-  ["M6", 74.500, 7.377], ["M6", 74.500, 1.977], ["M6", 87.300, 185.577], ["M6", 87.300, 180.177], ["M6", 87.300, 174.777], ["M6", 87.300, 169.377], ["M6", 87.300, 163.977], ["M6", 87.300, 158.577],
-  ["M6", 87.300, 153.177], ["M6", 87.300, 147.777], ["M6", 87.300, 142.377], ["M6", 87.300, 136.977], ["M6", 87.300, 131.577], ["M6", 87.300, 126.177], ["M6", 87.300, 120.777], ["M6", 87.300, 115.377],
-  ["M6", 87.300, 109.977], ["M6", 87.300, 104.577], ["M6", 87.300, 99.177], ["M6", 87.300, 93.777], ["M6", 87.300, 88.377], ["M6", 87.300, 82.977], ["M6", 87.300, 77.577], ["M6", 87.300, 72.177],
-  ["M6", 87.300, 66.777], ["M6", 87.300, 61.377], ["M6", 87.300, 55.977], ["M6", 87.300, 50.577], ["M6", 87.300, 45.177], ["M6", 87.300, 39.777], ["M6", 87.300, 34.377], ["M6", 87.300, 28.977],
-  ["M6", 87.300, 23.577], ["M6", 87.300, 18.177], ["M6", 87.300, 12.777], ["M6", 87.300, 7.377], ["M6", 87.300, 1.977], ["M6", 100.100, 185.577], ["M6", 100.100, 180.177], ["M6", 100.100, 174.777],
-  ["M6", 100.100, 169.377], ["M6", 100.100, 163.977], ["M6", 100.100, 158.577], ["M6", 100.100, 153.177], ["M6", 100.100, 147.777], ["M6", 100.100, 142.377], ["M6", 100.100, 136.977], ["M6", 100.100, 131.577],
-  ["M6", 100.100, 126.177], ["M6", 100.100, 120.777], ["M6", 100.100, 115.377], ["M6", 100.100, 109.977], ["M6", 100.100, 104.577], ["M6", 100.100, 99.177], ["M6", 100.100, 93.777], ["M6", 100.100, 88.377],
-  ["M6", 100.100, 82.977], ["M6", 100.100, 77.577], ["M6", 100.100, 72.177], ["M6", 100.100, 66.777], ["M6", 100.100, 61.377], ["M6", 100.100, 55.977], ["M6", 100.100, 50.577], ["M6", 100.100, 45.177],
-  ["M6", 100.100, 39.777], ["M6", 100.100, 34.377], ["M6", 100.100, 28.977], ["M6", 100.100, 23.577], ["M6", 100.100, 18.177], ["M6", 100.100, 12.777], ["M6", 100.100, 7.377], ["M6", 100.100, 1.977],
+  ["M6", 5.060, 185.577], ["M6", 5.060, 180.177], ["M6", 5.060, 174.777], ["M6", 5.060, 169.377], ["M6", 5.060, 163.977], ["M6", 5.060, 158.577], ["M6", 5.060, 153.177], ["M6", 5.060, 147.777],
+  ["M6", 5.060, 142.377], ["M6", 5.060, 136.977], ["M6", 5.060, 131.577], ["M6", 5.060, 126.177], ["M6", 5.060, 120.777], ["M6", 5.060, 115.377], ["M6", 5.060, 109.977], ["M6", 5.060, 104.577],
+  ["M6", 5.060, 99.177], ["M6", 5.060, 93.777], ["M6", 5.060, 88.377], ["M6", 5.060, 82.977], ["M6", 5.060, 77.577], ["M6", 5.060, 72.177], ["M6", 5.060, 66.777], ["M6", 5.060, 61.377],
+  ["M6", 5.060, 55.977], ["M6", 5.060, 50.577], ["M6", 5.060, 45.177], ["M6", 5.060, 39.777], ["M6", 5.060, 34.377], ["M6", 5.060, 28.977], ["M6", 5.060, 23.577], ["M6", 5.060, 18.177],
+  ["M6", 5.060, 12.777], ["M6", 5.060, 7.377], ["M6", 5.060, 1.977], ["M6", 17.860, 185.577], ["M6", 17.860, 180.177], ["M6", 17.860, 174.777], ["M6", 17.860, 169.377], ["M6", 17.860, 163.977],
+  ["M6", 17.860, 158.577], ["M6", 17.860, 153.177], ["M6", 17.860, 147.777], ["M6", 17.860, 142.377], ["M6", 17.860, 136.977], ["M6", 17.860, 131.577], ["M6", 17.860, 126.177], ["M6", 17.860, 120.777],
+  ["M6", 17.860, 115.377], ["M6", 17.860, 109.977], ["M6", 17.860, 104.577], ["M6", 17.860, 99.177], ["M6", 17.860, 93.777], ["M6", 17.860, 88.377], ["M6", 17.860, 82.977], ["M6", 17.860, 77.577],
+  ["M6", 17.860, 72.177], ["M6", 17.860, 66.777], ["M6", 17.860, 61.377], ["M6", 17.860, 55.977], ["M6", 17.860, 50.577], ["M6", 17.860, 45.177], ["M6", 17.860, 39.777], ["M6", 17.860, 34.377],
+  ["M6", 17.860, 28.977], ["M6", 17.860, 23.577], ["M6", 17.860, 18.177], ["M6", 17.860, 12.777], ["M6", 17.860, 7.377], ["M6", 17.860, 1.977], ["M6", 30.660, 185.577], ["M6", 30.660, 180.177],
+  ["M6", 30.660, 174.777], ["M6", 30.660, 169.377], ["M6", 30.660, 163.977], ["M6", 30.660, 158.577], ["M6", 30.660, 153.177], ["M6", 30.660, 147.777], ["M6", 30.660, 142.377], ["M6", 30.660, 136.977],
+  ["M6", 30.660, 131.577], ["M6", 30.660, 126.177], ["M6", 30.660, 120.777], ["M6", 30.660, 115.377], ["M6", 30.660, 109.977], ["M6", 30.660, 104.577], ["M6", 30.660, 99.177], ["M6", 30.660, 93.777],
+  ["M6", 30.660, 88.377], ["M6", 30.660, 82.977], ["M6", 30.660, 77.577], ["M6", 30.660, 72.177], ["M6", 30.660, 66.777], ["M6", 30.660, 61.377], ["M6", 30.660, 55.977], ["M6", 30.660, 50.577],
+  ["M6", 30.660, 45.177], ["M6", 30.660, 39.777], ["M6", 30.660, 34.377], ["M6", 30.660, 28.977], ["M6", 30.660, 23.577], ["M6", 30.660, 18.177], ["M6", 30.660, 12.777], ["M6", 30.660, 7.377],
+  ["M6", 30.660, 1.977], ["M6", 43.460, 185.577], ["M6", 43.460, 180.177], ["M6", 43.460, 174.777], ["M6", 43.460, 169.377], ["M6", 43.460, 163.977], ["M6", 43.460, 158.577], ["M6", 43.460, 153.177],
+  ["M6", 43.460, 147.777], ["M6", 43.460, 142.377], ["M6", 43.460, 136.977], ["M6", 43.460, 131.577], ["M6", 43.460, 126.177], ["M6", 43.460, 120.777], ["M6", 43.460, 115.377], ["M6", 43.460, 109.977],
+  ["M6", 43.460, 104.577], ["M6", 43.460, 99.177], ["M6", 43.460, 93.777], ["M6", 43.460, 88.377], ["M6", 43.460, 82.977], ["M6", 43.460, 77.577], ["M6", 43.460, 72.177], ["M6", 43.460, 66.777],
+  ["M6", 43.460, 61.377], ["M6", 43.460, 55.977], ["M6", 43.460, 50.577], ["M6", 43.460, 45.177], ["M6", 43.460, 39.777], ["M6", 43.460, 34.377], ["M6", 43.460, 28.977], ["M6", 43.460, 23.577],
+  ["M6", 43.460, 18.177], ["M6", 43.460, 12.777], ["M6", 43.460, 7.377], ["M6", 43.460, 1.977], ["M6", 56.260, 185.577], ["M6", 56.260, 180.177], ["M6", 56.260, 174.777], ["M6", 56.260, 169.377],
+  ["M6", 56.260, 163.977], ["M6", 56.260, 158.577], ["M6", 56.260, 153.177], ["M6", 56.260, 147.777], ["M6", 56.260, 142.377], ["M6", 56.260, 136.977], ["M6", 56.260, 131.577], ["M6", 56.260, 126.177],
+  ["M6", 56.260, 120.777], ["M6", 56.260, 115.377], ["M6", 56.260, 109.977], ["M6", 56.260, 104.577], ["M6", 56.260, 99.177], ["M6", 56.260, 93.777], ["M6", 56.260, 88.377], ["M6", 56.260, 82.977],
+  ["M6", 56.260, 77.577], ["M6", 56.260, 72.177], ["M6", 56.260, 66.777], ["M6", 56.260, 61.377], ["M6", 56.260, 55.977], ["M6", 56.260, 50.577], ["M6", 56.260, 45.177], ["M6", 56.260, 39.777],
+  ["M6", 56.260, 34.377], ["M6", 56.260, 28.977], ["M6", 56.260, 23.577], ["M6", 56.260, 18.177], ["M6", 56.260, 12.777], ["M6", 56.260, 7.377], ["M6", 56.260, 1.977], ["M6", 69.060, 185.577],
+  ["M6", 69.060, 180.177], ["M6", 69.060, 174.777], ["M6", 69.060, 169.377], ["M6", 69.060, 163.977], ["M6", 69.060, 158.577], ["M6", 69.060, 153.177], ["M6", 69.060, 147.777], ["M6", 69.060, 142.377],
+  ["M6", 69.060, 136.977], ["M6", 69.060, 131.577], ["M6", 69.060, 126.177], ["M6", 69.060, 120.777], ["M6", 69.060, 115.377], ["M6", 69.060, 109.977], ["M6", 69.060, 104.577], ["M6", 69.060, 99.177],
+  ["M6", 69.060, 93.777], ["M6", 69.060, 88.377], ["M6", 69.060, 82.977], ["M6", 69.060, 77.577], ["M6", 69.060, 72.177], ["M6", 69.060, 66.777], ["M6", 69.060, 61.377], ["M6", 69.060, 55.977],
+  ["M6", 69.060, 50.577], ["M6", 69.060, 45.177], ["M6", 69.060, 39.777], ["M6", 69.060, 34.377], ["M6", 69.060, 28.977], ["M6", 69.060, 23.577], ["M6", 69.060, 18.177], ["M6", 69.060, 12.777],
+  ["M6", 69.060, 7.377], ["M6", 69.060, 1.977], ["M6", 81.860, 185.577], ["M6", 81.860, 180.177], ["M6", 81.860, 174.777], ["M6", 81.860, 169.377], ["M6", 81.860, 163.977], ["M6", 81.860, 158.577],
+  ["M6", 81.860, 153.177], ["M6", 81.860, 147.777], ["M6", 81.860, 142.377], ["M6", 81.860, 136.977], ["M6", 81.860, 131.577], ["M6", 81.860, 126.177], ["M6", 81.860, 120.777], ["M6", 81.860, 115.377],
+  ["M6", 81.860, 109.977], ["M6", 81.860, 104.577], ["M6", 81.860, 99.177], ["M6", 81.860, 93.777], ["M6", 81.860, 88.377], ["M6", 81.860, 82.977], ["M6", 81.860, 77.577], ["M6", 81.860, 72.177],
+  ["M6", 81.860, 66.777], ["M6", 81.860, 61.377], ["M6", 81.860, 55.977], ["M6", 81.860, 50.577], ["M6", 81.860, 45.177], ["M6", 81.860, 39.777], ["M6", 81.860, 34.377], ["M6", 81.860, 28.977],
+  ["M6", 81.860, 23.577], ["M6", 81.860, 18.177], ["M6", 81.860, 12.777], ["M6", 81.860, 7.377], ["M6", 81.860, 1.977], ["M6", 94.660, 185.577], ["M6", 94.660, 180.177], ["M6", 94.660, 174.777],
+  ["M6", 94.660, 169.377], ["M6", 94.660, 163.977], ["M6", 94.660, 158.577], ["M6", 94.660, 153.177], ["M6", 94.660, 147.777], ["M6", 94.660, 142.377], ["M6", 94.660, 136.977], ["M6", 94.660, 131.577],
+  ["M6", 94.660, 126.177], ["M6", 94.660, 120.777], ["M6", 94.660, 115.377], ["M6", 94.660, 109.977], ["M6", 94.660, 104.577], ["M6", 94.660, 99.177], ["M6", 94.660, 93.777], ["M6", 94.660, 88.377],
+  ["M6", 94.660, 82.977], ["M6", 94.660, 77.577], ["M6", 94.660, 72.177], ["M6", 94.660, 66.777], ["M6", 94.660, 61.377], ["M6", 94.660, 55.977], ["M6", 94.660, 50.577], ["M6", 94.660, 45.177],
+  ["M6", 94.660, 39.777], ["M6", 94.660, 34.377], ["M6", 94.660, 28.977], ["M6", 94.660, 23.577], ["M6", 94.660, 18.177], ["M6", 94.660, 12.777], ["M6", 94.660, 7.377], ["M6", 94.660, 1.977],
+  ["M6", 107.460, 185.577], ["M6", 107.460, 180.177], ["M6", 107.460, 174.777], ["M6", 107.460, 169.377], ["M6", 107.460, 163.977], ["M6", 107.460, 158.577], ["M6", 107.460, 153.177], ["M6", 107.460, 147.777],
+  ["M6", 107.460, 142.377], ["M6", 107.460, 136.977], ["M6", 107.460, 131.577], ["M6", 107.460, 126.177], ["M6", 107.460, 120.777], ["M6", 107.460, 115.377], ["M6", 107.460, 109.977], ["M6", 107.460, 104.577],
+  ["M6", 107.460, 99.177], ["M6", 107.460, 93.777], ["M6", 107.460, 88.377], ["M6", 107.460, 82.977], ["M6", 107.460, 77.577], ["M6", 107.460, 72.177], ["M6", 107.460, 66.777], ["M6", 107.460, 61.377],
+  ["M6", 107.460, 55.977], ["M6", 107.460, 50.577], ["M6", 107.460, 45.177], ["M6", 107.460, 39.777], ["M6", 107.460, 34.377], ["M6", 107.460, 28.977], ["M6", 107.460, 23.577], ["M6", 107.460, 18.177],
+  ["M6", 107.460, 12.777], ["M6", 107.460, 7.377], ["M6", 107.460, 1.977],
 ]
 sources.VSS = [
-  ["M6", 9.056, 185.193], ["M6", 9.056, 179.793], ["M6", 9.056, 174.393], ["M6", 9.056, 168.993], ["M6", 9.056, 163.593], ["M6", 9.056, 158.193], ["M6", 9.056, 152.793], ["M6", 9.056, 147.393],
-  ["M6", 9.056, 141.993], ["M6", 9.056, 136.593], ["M6", 9.056, 131.193], ["M6", 9.056, 125.793], ["M6", 9.056, 120.393], ["M6", 9.056, 114.993], ["M6", 9.056, 109.593], ["M6", 9.056, 104.193],
-  ["M6", 9.056, 98.793], ["M6", 9.056, 93.393], ["M6", 9.056, 87.993], ["M6", 9.056, 82.593], ["M6", 9.056, 77.193], ["M6", 9.056, 71.793], ["M6", 9.056, 66.393], ["M6", 9.056, 60.993],
-  ["M6", 9.056, 55.593], ["M6", 9.056, 50.193], ["M6", 9.056, 44.793], ["M6", 9.056, 39.393], ["M6", 9.056, 33.993], ["M6", 9.056, 28.593], ["M6", 9.056, 23.193], ["M6", 9.056, 17.793],
-  ["M6", 9.056, 12.393], ["M6", 9.056, 6.993], ["M6", 9.056, 1.593], ["M6", 21.856, 185.193], ["M6", 21.856, 179.793], ["M6", 21.856, 174.393], ["M6", 21.856, 168.993], ["M6", 21.856, 163.593],
-  ["M6", 21.856, 158.193], ["M6", 21.856, 152.793], ["M6", 21.856, 147.393], ["M6", 21.856, 141.993], ["M6", 21.856, 136.593], ["M6", 21.856, 131.193], ["M6", 21.856, 125.793], ["M6", 21.856, 120.393],
-  ["M6", 21.856, 114.993], ["M6", 21.856, 109.593], ["M6", 21.856, 104.193], ["M6", 21.856, 98.793], ["M6", 21.856, 93.393], ["M6", 21.856, 87.993], ["M6", 21.856, 82.593], ["M6", 21.856, 77.193],
-  ["M6", 21.856, 71.793], ["M6", 21.856, 66.393], ["M6", 21.856, 60.993], ["M6", 21.856, 55.593], ["M6", 21.856, 50.193], ["M6", 21.856, 44.793], ["M6", 21.856, 39.393], ["M6", 21.856, 33.993],
-  ["M6", 21.856, 28.593], ["M6", 21.856, 23.193], ["M6", 21.856, 17.793], ["M6", 21.856, 12.393], ["M6", 21.856, 6.993], ["M6", 21.856, 1.593], ["M6", 34.656, 185.193], ["M6", 34.656, 179.793],
-  ["M6", 34.656, 174.393], ["M6", 34.656, 168.993], ["M6", 34.656, 163.593], ["M6", 34.656, 158.193], ["M6", 34.656, 152.793], ["M6", 34.656, 147.393], ["M6", 34.656, 141.993], ["M6", 34.656, 136.593],
-  ["M6", 34.656, 131.193], ["M6", 34.656, 125.793], ["M6", 34.656, 120.393], ["M6", 34.656, 114.993], ["M6", 34.656, 109.593], ["M6", 34.656, 104.193], ["M6", 34.656, 98.793], ["M6", 34.656, 93.393],
-  ["M6", 34.656, 87.993], ["M6", 34.656, 82.593], ["M6", 34.656, 77.193], ["M6", 34.656, 71.793], ["M6", 34.656, 66.393], ["M6", 34.656, 60.993], ["M6", 34.656, 55.593], ["M6", 34.656, 50.193],
-  ["M6", 34.656, 44.793], ["M6", 34.656, 39.393], ["M6", 34.656, 33.993], ["M6", 34.656, 28.593], ["M6", 34.656, 23.193], ["M6", 34.656, 17.793], ["M6", 34.656, 12.393], ["M6", 34.656, 6.993],
-  ["M6", 34.656, 1.593], ["M6", 47.456, 185.193], ["M6", 47.456, 179.793], ["M6", 47.456, 174.393], ["M6", 47.456, 168.993], ["M6", 47.456, 163.593], ["M6", 47.456, 158.193], ["M6", 47.456, 152.793],
-  ["M6", 47.456, 147.393], ["M6", 47.456, 141.993], ["M6", 47.456, 136.593], ["M6", 47.456, 131.193], ["M6", 47.456, 125.793], ["M6", 47.456, 120.393], ["M6", 47.456, 114.993], ["M6", 47.456, 109.593],
-  ["M6", 47.456, 104.193], ["M6", 47.456, 98.793], ["M6", 47.456, 93.393], ["M6", 47.456, 87.993], ["M6", 47.456, 82.593], ["M6", 47.456, 77.193], ["M6", 47.456, 71.793], ["M6", 47.456, 66.393],
-  ["M6", 47.456, 60.993], ["M6", 47.456, 55.593], ["M6", 47.456, 50.193], ["M6", 47.456, 44.793], ["M6", 47.456, 39.393], ["M6", 47.456, 33.993], ["M6", 47.456, 28.593], ["M6", 47.456, 23.193],
-  ["M6", 47.456, 17.793], ["M6", 47.456, 12.393], ["M6", 47.456, 6.993], ["M6", 47.456, 1.593], ["M6", 60.256, 185.193], ["M6", 60.256, 179.793], ["M6", 60.256, 174.393], ["M6", 60.256, 168.993],
-  ["M6", 60.256, 163.593], ["M6", 60.256, 158.193], ["M6", 60.256, 152.793], ["M6", 60.256, 147.393], ["M6", 60.256, 141.993], ["M6", 60.256, 136.593], ["M6", 60.256, 131.193], ["M6", 60.256, 125.793],
-  ["M6", 60.256, 120.393], ["M6", 60.256, 114.993], ["M6", 60.256, 109.593], ["M6", 60.256, 104.193], ["M6", 60.256, 98.793], ["M6", 60.256, 93.393], ["M6", 60.256, 87.993], ["M6", 60.256, 82.593],
-  ["M6", 60.256, 77.193], ["M6", 60.256, 71.793], ["M6", 60.256, 66.393], ["M6", 60.256, 60.993], ["M6", 60.256, 55.593], ["M6", 60.256, 50.193], ["M6", 60.256, 44.793], ["M6", 60.256, 39.393],
-  ["M6", 60.256, 33.993], ["M6", 60.256, 28.593], ["M6", 60.256, 23.193], ["M6", 60.256, 17.793], ["M6", 60.256, 12.393], ["M6", 60.256, 6.993], ["M6", 60.256, 1.593], ["M6", 73.056, 185.193],
-  ["M6", 73.056, 179.793], ["M6", 73.056, 174.393], ["M6", 73.056, 168.993], ["M6", 73.056, 163.593], ["M6", 73.056, 158.193], ["M6", 73.056, 152.793], ["M6", 73.056, 147.393], ["M6", 73.056, 141.993],
-  ["M6", 73.056, 136.593], ["M6", 73.056, 131.193], ["M6", 73.056, 125.793], ["M6", 73.056, 120.393], ["M6", 73.056, 114.993], ["M6", 73.056, 109.593], ["M6", 73.056, 104.193], ["M6", 73.056, 98.793],
-  ["M6", 73.056, 93.393], ["M6", 73.056, 87.993], ["M6", 73.056, 82.593], ["M6", 73.056, 77.193], ["M6", 73.056, 71.793], ["M6", 73.056, 66.393], ["M6", 73.056, 60.993], ["M6", 73.056, 55.593],
-  ["M6", 73.056, 50.193], ["M6", 73.056, 44.793], ["M6", 73.056, 39.393], ["M6", 73.056, 33.993], ["M6", 73.056, 28.593], ["M6", 73.056, 23.193], ["M6", 73.056, 17.793], ["M6", 73.056, 12.393],
-  ["M6", 73.056, 6.993], ["M6", 73.056, 1.593], ["M6", 85.856, 185.193], ["M6", 85.856, 179.793], ["M6", 85.856, 174.393], ["M6", 85.856, 168.993], ["M6", 85.856, 163.593], ["M6", 85.856, 158.193],
-  ["M6", 85.856, 152.793], ["M6", 85.856, 147.393], ["M6", 85.856, 141.993], ["M6", 85.856, 136.593], ["M6", 85.856, 131.193], ["M6", 85.856, 125.793], ["M6", 85.856, 120.393], ["M6", 85.856, 114.993],
-  ["M6", 85.856, 109.593], ["M6", 85.856, 104.193], ["M6", 85.856, 98.793], ["M6", 85.856, 93.393], ["M6", 85.856, 87.993], ["M6", 85.856, 82.593], ["M6", 85.856, 77.193], ["M6", 85.856, 71.793],
-  ["M6", 85.856, 66.393], ["M6", 85.856, 60.993], ["M6", 85.856, 55.593], ["M6", 85.856, 50.193], ["M6", 85.856, 44.793], ["M6", 85.856, 39.393], ["M6", 85.856, 33.993], ["M6", 85.856, 28.593],
-  ["M6", 85.856, 23.193], ["M6", 85.856, 17.793], ["M6", 85.856, 12.393], ["M6", 85.856, 6.993], ["M6", 85.856, 1.593], ["M6", 98.656, 185.193], ["M6", 98.656, 179.793], ["M6", 98.656, 174.393],
-  ["M6", 98.656, 168.993], ["M6", 98.656, 163.593], ["M6", 98.656, 158.193], ["M6", 98.656, 152.793], ["M6", 98.656, 147.393], ["M6", 98.656, 141.993], ["M6", 98.656, 136.593], ["M6", 98.656, 131.193],
-  ["M6", 98.656, 125.793], ["M6", 98.656, 120.393], ["M6", 98.656, 114.993], ["M6", 98.656, 109.593], ["M6", 98.656, 104.193], ["M6", 98.656, 98.793], ["M6", 98.656, 93.393], ["M6", 98.656, 87.993],
-  ["M6", 98.656, 82.593], ["M6", 98.656, 77.193], ["M6", 98.656, 71.793], ["M6", 98.656, 66.393], ["M6", 98.656, 60.993], ["M6", 98.656, 55.593], ["M6", 98.656, 50.193], ["M6", 98.656, 44.793],
-  ["M6", 98.656, 39.393], ["M6", 98.656, 33.993], ["M6", 98.656, 28.593], ["M6", 98.656, 23.193], ["M6", 98.656, 17.793], ["M6", 98.656, 12.393], ["M6", 98.656, 6.993], ["M6", 98.656, 1.593],
+  ["M6", 3.616, 185.193], ["M6", 3.616, 179.793], ["M6", 3.616, 174.393], ["M6", 3.616, 168.993], ["M6", 3.616, 163.593], ["M6", 3.616, 158.193], ["M6", 3.616, 152.793], ["M6", 3.616, 147.393],
+  ["M6", 3.616, 141.993], ["M6", 3.616, 136.593], ["M6", 3.616, 131.193], ["M6", 3.616, 125.793], ["M6", 3.616, 120.393], ["M6", 3.616, 114.993], ["M6", 3.616, 109.593], ["M6", 3.616, 104.193],
+  ["M6", 3.616, 98.793], ["M6", 3.616, 93.393], ["M6", 3.616, 87.993], ["M6", 3.616, 82.593], ["M6", 3.616, 77.193], ["M6", 3.616, 71.793], ["M6", 3.616, 66.393], ["M6", 3.616, 60.993],
+  ["M6", 3.616, 55.593], ["M6", 3.616, 50.193], ["M6", 3.616, 44.793], ["M6", 3.616, 39.393], ["M6", 3.616, 33.993], ["M6", 3.616, 28.593], ["M6", 3.616, 23.193], ["M6", 3.616, 17.793],
+  ["M6", 3.616, 12.393], ["M6", 3.616, 6.993], ["M6", 3.616, 1.593], ["M6", 16.416, 185.193], ["M6", 16.416, 179.793], ["M6", 16.416, 174.393], ["M6", 16.416, 168.993], ["M6", 16.416, 163.593],
+  ["M6", 16.416, 158.193], ["M6", 16.416, 152.793], ["M6", 16.416, 147.393], ["M6", 16.416, 141.993], ["M6", 16.416, 136.593], ["M6", 16.416, 131.193], ["M6", 16.416, 125.793], ["M6", 16.416, 120.393],
+  ["M6", 16.416, 114.993], ["M6", 16.416, 109.593], ["M6", 16.416, 104.193], ["M6", 16.416, 98.793], ["M6", 16.416, 93.393], ["M6", 16.416, 87.993], ["M6", 16.416, 82.593], ["M6", 16.416, 77.193],
+  ["M6", 16.416, 71.793], ["M6", 16.416, 66.393], ["M6", 16.416, 60.993], ["M6", 16.416, 55.593], ["M6", 16.416, 50.193], ["M6", 16.416, 44.793], ["M6", 16.416, 39.393], ["M6", 16.416, 33.993],
+  ["M6", 16.416, 28.593], ["M6", 16.416, 23.193], ["M6", 16.416, 17.793], ["M6", 16.416, 12.393], ["M6", 16.416, 6.993], ["M6", 16.416, 1.593], ["M6", 29.216, 185.193], ["M6", 29.216, 179.793],
+  ["M6", 29.216, 174.393], ["M6", 29.216, 168.993], ["M6", 29.216, 163.593], ["M6", 29.216, 158.193], ["M6", 29.216, 152.793], ["M6", 29.216, 147.393], ["M6", 29.216, 141.993], ["M6", 29.216, 136.593],
+  ["M6", 29.216, 131.193], ["M6", 29.216, 125.793], ["M6", 29.216, 120.393], ["M6", 29.216, 114.993], ["M6", 29.216, 109.593], ["M6", 29.216, 104.193], ["M6", 29.216, 98.793], ["M6", 29.216, 93.393],
+  ["M6", 29.216, 87.993], ["M6", 29.216, 82.593], ["M6", 29.216, 77.193], ["M6", 29.216, 71.793], ["M6", 29.216, 66.393], ["M6", 29.216, 60.993], ["M6", 29.216, 55.593], ["M6", 29.216, 50.193],
+  ["M6", 29.216, 44.793], ["M6", 29.216, 39.393], ["M6", 29.216, 33.993], ["M6", 29.216, 28.593], ["M6", 29.216, 23.193], ["M6", 29.216, 17.793], ["M6", 29.216, 12.393], ["M6", 29.216, 6.993],
+  ["M6", 29.216, 1.593], ["M6", 42.016, 185.193], ["M6", 42.016, 179.793], ["M6", 42.016, 174.393], ["M6", 42.016, 168.993], ["M6", 42.016, 163.593], ["M6", 42.016, 158.193], ["M6", 42.016, 152.793],
+  ["M6", 42.016, 147.393], ["M6", 42.016, 141.993], ["M6", 42.016, 136.593], ["M6", 42.016, 131.193], ["M6", 42.016, 125.793], ["M6", 42.016, 120.393], ["M6", 42.016, 114.993], ["M6", 42.016, 109.593],
+  ["M6", 42.016, 104.193], ["M6", 42.016, 98.793], ["M6", 42.016, 93.393], ["M6", 42.016, 87.993], ["M6", 42.016, 82.593], ["M6", 42.016, 77.193], ["M6", 42.016, 71.793], ["M6", 42.016, 66.393],
+  ["M6", 42.016, 60.993], ["M6", 42.016, 55.593], ["M6", 42.016, 50.193], ["M6", 42.016, 44.793], ["M6", 42.016, 39.393], ["M6", 42.016, 33.993], ["M6", 42.016, 28.593], ["M6", 42.016, 23.193],
+  ["M6", 42.016, 17.793], ["M6", 42.016, 12.393], ["M6", 42.016, 6.993], ["M6", 42.016, 1.593], ["M6", 54.816, 185.193], ["M6", 54.816, 179.793], ["M6", 54.816, 174.393], ["M6", 54.816, 168.993],
+  ["M6", 54.816, 163.593], ["M6", 54.816, 158.193], ["M6", 54.816, 152.793], ["M6", 54.816, 147.393], ["M6", 54.816, 141.993], ["M6", 54.816, 136.593], ["M6", 54.816, 131.193], ["M6", 54.816, 125.793],
+  ["M6", 54.816, 120.393], ["M6", 54.816, 114.993], ["M6", 54.816, 109.593], ["M6", 54.816, 104.193], ["M6", 54.816, 98.793], ["M6", 54.816, 93.393], ["M6", 54.816, 87.993], ["M6", 54.816, 82.593],
+  ["M6", 54.816, 77.193], ["M6", 54.816, 71.793], ["M6", 54.816, 66.393], ["M6", 54.816, 60.993], ["M6", 54.816, 55.593], ["M6", 54.816, 50.193], ["M6", 54.816, 44.793], ["M6", 54.816, 39.393],
+  ["M6", 54.816, 33.993], ["M6", 54.816, 28.593], ["M6", 54.816, 23.193], ["M6", 54.816, 17.793], ["M6", 54.816, 12.393], ["M6", 54.816, 6.993], ["M6", 54.816, 1.593], ["M6", 67.616, 185.193],
+  ["M6", 67.616, 179.793], ["M6", 67.616, 174.393], ["M6", 67.616, 168.993], ["M6", 67.616, 163.593], ["M6", 67.616, 158.193], ["M6", 67.616, 152.793], ["M6", 67.616, 147.393], ["M6", 67.616, 141.993],
+  ["M6", 67.616, 136.593], ["M6", 67.616, 131.193], ["M6", 67.616, 125.793], ["M6", 67.616, 120.393], ["M6", 67.616, 114.993], ["M6", 67.616, 109.593], ["M6", 67.616, 104.193], ["M6", 67.616, 98.793],
+  ["M6", 67.616, 93.393], ["M6", 67.616, 87.993], ["M6", 67.616, 82.593], ["M6", 67.616, 77.193], ["M6", 67.616, 71.793], ["M6", 67.616, 66.393], ["M6", 67.616, 60.993], ["M6", 67.616, 55.593],
+  ["M6", 67.616, 50.193], ["M6", 67.616, 44.793], ["M6", 67.616, 39.393], ["M6", 67.616, 33.993], ["M6", 67.616, 28.593], ["M6", 67.616, 23.193], ["M6", 67.616, 17.793], ["M6", 67.616, 12.393],
+  ["M6", 67.616, 6.993], ["M6", 67.616, 1.593], ["M6", 80.416, 185.193], ["M6", 80.416, 179.793], ["M6", 80.416, 174.393], ["M6", 80.416, 168.993], ["M6", 80.416, 163.593], ["M6", 80.416, 158.193],
+  ["M6", 80.416, 152.793], ["M6", 80.416, 147.393], ["M6", 80.416, 141.993], ["M6", 80.416, 136.593], ["M6", 80.416, 131.193], ["M6", 80.416, 125.793], ["M6", 80.416, 120.393], ["M6", 80.416, 114.993],
+  ["M6", 80.416, 109.593], ["M6", 80.416, 104.193], ["M6", 80.416, 98.793], ["M6", 80.416, 93.393], ["M6", 80.416, 87.993], ["M6", 80.416, 82.593], ["M6", 80.416, 77.193], ["M6", 80.416, 71.793],
+  ["M6", 80.416, 66.393], ["M6", 80.416, 60.993], ["M6", 80.416, 55.593], ["M6", 80.416, 50.193], ["M6", 80.416, 44.793], ["M6", 80.416, 39.393], ["M6", 80.416, 33.993], ["M6", 80.416, 28.593],
+  ["M6", 80.416, 23.193], ["M6", 80.416, 17.793], ["M6", 80.416, 12.393], ["M6", 80.416, 6.993], ["M6", 80.416, 1.593], ["M6", 93.216, 185.193], ["M6", 93.216, 179.793], ["M6", 93.216, 174.393],
+  ["M6", 93.216, 168.993], ["M6", 93.216, 163.593], ["M6", 93.216, 158.193], ["M6", 93.216, 152.793], ["M6", 93.216, 147.393], ["M6", 93.216, 141.993], ["M6", 93.216, 136.593], ["M6", 93.216, 131.193],
+  ["M6", 93.216, 125.793], ["M6", 93.216, 120.393], ["M6", 93.216, 114.993], ["M6", 93.216, 109.593], ["M6", 93.216, 104.193], ["M6", 93.216, 98.793], ["M6", 93.216, 93.393], ["M6", 93.216, 87.993],
+  ["M6", 93.216, 82.593], ["M6", 93.216, 77.193], ["M6", 93.216, 71.793], ["M6", 93.216, 66.393], ["M6", 93.216, 60.993], ["M6", 93.216, 55.593], ["M6", 93.216, 50.193], ["M6", 93.216, 44.793],
+  ["M6", 93.216, 39.393], ["M6", 93.216, 33.993], ["M6", 93.216, 28.593], ["M6", 93.216, 23.193], ["M6", 93.216, 17.793], ["M6", 93.216, 12.393], ["M6", 93.216, 6.993], ["M6", 93.216, 1.593],
+  ["M6", 106.016, 185.193], ["M6", 106.016, 179.793], ["M6", 106.016, 174.393], ["M6", 106.016, 168.993], ["M6", 106.016, 163.593], ["M6", 106.016, 158.193], ["M6", 106.016, 152.793], ["M6", 106.016, 147.393],
+  ["M6", 106.016, 141.993], ["M6", 106.016, 136.593], ["M6", 106.016, 131.193], ["M6", 106.016, 125.793], ["M6", 106.016, 120.393], ["M6", 106.016, 114.993], ["M6", 106.016, 109.593], ["M6", 106.016, 104.193],
+  ["M6", 106.016, 98.793], ["M6", 106.016, 93.393], ["M6", 106.016, 87.993], ["M6", 106.016, 82.593], ["M6", 106.016, 77.193], ["M6", 106.016, 71.793], ["M6", 106.016, 66.393], ["M6", 106.016, 60.993],
+  ["M6", 106.016, 55.593], ["M6", 106.016, 50.193], ["M6", 106.016, 44.793], ["M6", 106.016, 39.393], ["M6", 106.016, 33.993], ["M6", 106.016, 28.593], ["M6", 106.016, 23.193], ["M6", 106.016, 17.793],
+  ["M6", 106.016, 12.393], ["M6", 106.016, 6.993], ["M6", 106.016, 1.593],
 ]
 
 [[mode]]
