@@ -352,8 +352,8 @@ rails on M1 and M2, M5 straps (0.12 um, 12.8 um pitch) that the rails climb to, 
 (0.288 um, 5.4 um pitch), and M7 straps (0.544 um, VDD and VSS 0.9 um apart, 12.8 um pitch) that
 meet the M6 straps with a cut pitch of 0.078 um and the slices' M6 pins; pdngen keeps the M5 and
 M6 straps off the slices. One M7 pair stands in the I/O column and feeds the column's rails; the
-other nine pairs are centred on the slices, the first VSS strap 3.6 um from a slice's west edge and
-the last VDD strap 3.3 um from its east edge, so that no point of a slice lies more than 6.4 um
+other nine pairs are centred on the slices, the first VSS strap starting and the last VDD strap
+ending 3.3 um inside a slice's edges, so that no point of a slice lies more than 6.4 um
 from a strap. They take 9.9% of the M7 tracks over a slice. Laid as one pattern from the column,
 the last pair over a slice stopped 11.0 and 12.4 um short of its east edge, and the slice's own
 drop, fed there, read 0.659% and 0.750% against its 0.6% share (``runs/run_z.rst``). M8 and M9 straps of 1.8 um on a 5.6 um pitch carry the bump current.

@@ -626,6 +626,27 @@ excludes taps and macros.
      - 10,228.5
      - `run_z`_
 
+   * - ``kv_slice`` run Z's slice, sign-off fed at the vias of run AA's top grid
+     - c6065ec
+     - sign-off (SIGNOFF PASS)
+     - +15.0 (sign-off)
+     - 0 (sign-off)
+     - +2.4 (sign-off)
+     - 0
+     - sign-off DRC passes
+     - 8,811.2 (sign-off)
+     - `run_aa`_
+   * - ``kv_write_scheduler`` run AA, first global route
+     - 112c44e
+     - 5_groute_before
+     - -23.4
+     - -113.9
+     - -58.8
+     - 0
+     - not run
+     - 10,228.4
+     - `run_aa`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst
@@ -642,3 +663,4 @@ excludes taps and macros.
 .. _run_w: run_w.rst
 .. _run_x: run_x.rst
 .. _run_z: run_z.rst
+.. _run_aa: run_aa.rst

@@ -1,0 +1,56 @@
+Run AA: the top's M7 straps centred on the slices, the slice signed off with their feed points, and the top's global route
+=========================================================================================================================
+
+Run AA keeps run Z's slice (``runs/run_z.rst``: the same build, databases and views; flow inputs
+of commit e489404, views of af3997d) and lays the top out again from its floorplan with the grid of
+commit f4c3ea6.
+
+The top's grid
+--------------
+
+Run Z's slice sign-off, fed at the vias of the top's grid, read 0.659% (VDD) and 0.750% (VSS)
+against the slice's 0.6% share at the scale SRAM by the slice's east edge: the top's M7 pattern ran
+from the I/O column (offset 0.6 um, 12.8 um pitch), and its last pair over a slice stopped 11.0
+and 12.4 um short of the east edge, where the slice is 111.078 um wide. ``flow/top_floorplan.tcl``
+now lays one pair in the I/O column (``-number_of_straps 1`` at the old offset), which feeds the
+column's rails, and nine pairs centred on the slices (offset 7.96 um). On the new floorplan
+(``2_floorplan.log``)::
+
+    M7 straps over a slice: 18, 9.9% of its tracks
+
+    VDD M7 xMin (nm): 2852 10212 23012 35812 48612 61412 74212 87012 99812 112612
+    VSS M7 xMin (nm): 1408 8768 21568 34368 47168 59968 72768 85568 98368 111168
+
+The first VSS strap over a slice starts 3.3 um from its west edge (5.424 um) and the last VDD
+strap ends 3.3 um from its east edge (116.502 um). ``make slice-power-sources`` on it gave every
+slice 315 VDD and 315 VSS vias (slice 7 nine VSS more), which signoff/kv_slice.toml now carries.
+Placement and the tree stage repeated run Z's figures on this floorplan (``3_place``: setup
++5.5 ps, hold -16.7 ps; ``4_cts``: setup +20.3 ps, hold -52.3 ps, 60,312 cells), since the
+straps are above every cell's layers.
+
+The slice's sign-off
+--------------------
+
+``signoff run signoff/kv_slice.toml --only ir`` with the new feed points::
+
+    pass drop/VDD: 0.52714 % (at most 0.6), 3.69 mV at sram_clock (65.232, 177.39)
+    pass drop/VSS: 0.47843 % (at most 0.6), 3.35 mV at sram_clock (65.232, 177.12)
+
+and the check failed only on its pending row, which is removed. The full run on run Z's slice
+(``signoff run signoff/kv_slice.toml -j 8``, 1,806 s) then ended::
+
+    SIGNOFF PASS kv_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +14.952 ps and hold +2.411 ps, 48,231 timed endpoints, 36.139 mW, as recorded in
+runs/signoff.csv. The sign-off is read with the SRAMs' typical view at every corner (the kit
+ships no other), so its timing and power figures are estimates.
+
+The top's first global route
+----------------------------
+
+Run Z's trial had failed its first global route on an overflow of 19 on M6 in the GCells that
+straddle the slices' west edge. ``flow/top_groute.tcl`` now keeps every M5 track in the I/O
+column (M3 still at a tenth), as the last global route does. A trial on run Z's tree-stage
+database (old grid) routed with no overflow after 17 extra iterations (setup -52.3 ps, hold
+-60.0 ps before repair). On run AA's database, ``5_groute_before`` (2,240 s at 4 threads, 18
+extra iterations): overflow 0, setup -23.4 ps (TNS -113.9 ps), hold -58.8 ps, 60,320 cells.

@@ -18,20 +18,16 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off as a whole. The slice (`kv_slice`) was rebuilt in run Z
-([runs/run_z.rst](runs/run_z.rst); flow of commit e489404, views of af3997d, sign-off
-configuration of 1bcc3f1) with the figures of runs U and X (setup +15.0 ps, hold +2.4
-ps and 36.139 mW in sign-off, which are estimates because every SRAM arc in them comes from the
-typical view only). Its sign-off now times `scan_en` in the `shift` mode, where it was held at 1
-and its tree went untimed, and feeds its IR check at the vias of the top's grid instead of
-offsets that missed the top's straps. Every timing path passes in both modes, and the IR check
-fails: 0.659% (VDD) and 0.750% (VSS) against the 0.6% share, at the scale SRAM by the slice's east
-edge, 11 to 12 um beyond the top's last straps over it (`SIGNOFF FAIL kv_slice`, open: ir). Run
-X's `SIGNOFF PASS kv_slice` (commit e489404) was read with the old feed points and the shift
-mode's `scan_en` held. The reload fix of commit 112c44e is in the top's RTL; run Z took the
-top on the routed slice's views through its tree stage (setup +20.3 ps, hold -52.3 ps), and a trial on
-the slice's post-CTS views reached the tree stage with setup +19.2 ps and hold -47.0 ps, and its
-first global route overflowed by 19 at the slices' west edge.
+Not signed off as a whole. The slice (`kv_slice`) is signed off: `SIGNOFF PASS kv_slice: 28
+passed` on run Z's slice ([runs/run_z.rst](runs/run_z.rst); flow of commit e489404, views of
+af3997d) with the sign-off configuration of commit f4c3ea6 ([runs/run_aa.rst](runs/run_aa.rst)):
+setup +15.0 ps, hold +2.4 ps and 36.139 mW, which are estimates because every SRAM arc in them
+comes from the typical view only. Its sign-off times `scan_en` in the `shift` mode and feeds its
+IR check at the vias of the top's grid, whose M7 straps are now centred on the slices: 0.527%
+(VDD) and 0.478% (VSS) against the 0.6% share. The reload fix of commit 112c44e is in the top's
+RTL. Run AA lays the top out again on the new grid: placement and tree stage repeat run Z's (setup
++20.3 ps, hold -52.3 ps after the tree), and its first global route has no overflow (setup -23.4
+ps, hold -58.8 ps before repair).
 
 The top (`kv_write_scheduler`) has been routed twice: run T (flow of commit 0ef324f, a full
 sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
@@ -59,10 +55,10 @@ Closed:
 - The self-checking testbench passes all twelve runs on the RTL at both levels, with the throughput and gather-latency goals met (CI on commit 1bcc3f1). The runs from random and all-ones start states on the RTL and the synthesized netlists were last made with the eleven runs before `reload_race` ([doc/verification.rst](doc/verification.rst)).
 - Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20), again in CI on commit 1bcc3f1.
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
-- The slice's timing in sign-off, in both modes with `scan_en` free in `shift` (run Z: setup
-  +15.0 ps, hold +2.4 ps, 36.139 mW, estimates because the SRAM arcs come from the typical view
-  only; no slew or capacitance miss; DRC and LVS passed). Its full sign-off passed on runs U and X
-  (`SIGNOFF PASS kv_slice`, runs/signoff.csv) with the older shift mode and feed points. Its ECO
+- The slice's sign-off (`SIGNOFF PASS kv_slice`, run Z's slice with the feed points of run AA):
+  timing in both modes with `scan_en` free in `shift` (setup +15.0 ps, hold +2.4 ps, 36.139 mW,
+  estimates because the SRAM arcs come from the typical view only; no slew or capacitance miss),
+  IR 0.527% and 0.478%, DRC and LVS. Its ECO
   repairs by threshold-voltage swaps, hold buffers with the changed nets routed again, and the
   swaps once more on the new routes.
 - The slice routed, filled and streamed to GDS by `make slice`; the top by `make top-gds` in runs
@@ -73,11 +69,7 @@ Closed:
   placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
-- The slice's IR drop with the top grid's feed points: 0.659% (VDD) and 0.750% (VSS) against
-  0.6% (run Z). The mend is a strap pair over the slices' east edge in the top's grid.
-- The top's first global route of run Z's trial overflowed by 19 in the GCells that straddle the
-  slices' west edge, once the enable and broadcast trees were rebuilt at placement (about 2,000
-  more cells); the overflowing nets ran in the I/O column. `scan_en` is timed in `shift` at the slice
+- `scan_en` is timed in `shift` at the slice
   (setup +3,740 ps, hold +7.3 ps at FF) but on no routed top yet, and flat timing has not been
   run with it free. Its slice tree takes 2.1 ns, so it meets the 10 ns shift period only.
 - The top is not signed off. Run W (routed) read setup -53.9 ps at SS (TNS -106.5 ps, the
@@ -116,8 +108,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U and X, an estimate with SRAM arcs from the typical view only); top -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
-| hold at SS and FF | slice +2.4 ps in sign-off (runs U and X, an estimate with SRAM arcs from the typical view only); top -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
+| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
+| hold at SS and FF | slice +2.4 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
@@ -132,8 +124,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 | decode-only at most 30% of full load | run T, extracted: block 24.1%, slices 23.4 to 23.6%, top 29.1% | same |
 | no SRAM enabled when idle | none enabled | `make power-sram` on run T |
 | combining buffer enabled in under 5% of decode-only cycles | 0% | same |
-| static IR drop at most 3% per rail at 1.25 times full-load power (slice 0.6%, top 1.8% at full load in the locked limits) | slice 0.659% (VDD) and 0.750% (VSS) fed at the top grid's vias (run Z, fail); run T: top 2.97% (VDD) and 2.35% (VSS) | `signoff run` at both levels |
-| DRC and LVS | slice pass (run U); run T: slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top: LVS 4 shorts, the detailed route's 60 violations; DRC in [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) | `signoff run` at both levels |
+| static IR drop at most 3% per rail at 1.25 times full-load power (slice 0.6%, top 1.8% at full load in the locked limits) | slice 0.527% (VDD) and 0.478% (VSS) fed at the top grid's vias (run AA); run T: top 2.97% (VDD) and 2.35% (VSS) | `signoff run` at both levels |
+| DRC and LVS | slice pass (runs U and Z); run T: slice pass (ASAP7 has no LVS deck, so metal and vias are traced to cell pins); top: LVS 4 shorts, the detailed route's 60 violations; DRC in [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst) | `signoff run` at both levels |
 | mutants (85% of 30, 70% of 20 in control) | slice 30 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | `signoff run --only mutants` on 1bcc3f1 (CI) |
 | coverage (90% of lines and branches) | slice 99.7% and 99.7%, top 99.7% and 99.6% | `signoff run --only coverage` on 1bcc3f1 (CI) |
 
