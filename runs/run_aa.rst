@@ -1,5 +1,5 @@
 Run AA: the top's M7 straps centred on the slices, the slice signed off with their feed points, and the top's global route
-=========================================================================================================================
+==========================================================================================================================
 
 Run AA keeps run Z's slice (``runs/run_z.rst``: the same build, databases and views; flow inputs
 of commit e489404, views of af3997d) and lays the top out again from its floorplan with the grid of
