@@ -57,8 +57,9 @@ top-image: top-place
 
 top-cts top-groute top-eco top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
 
-# detailed routing is most of the top's run time, so it gets more threads of its own
-TOP_ROUTE_THREADS := 8
+# detailed routing is most of the top's run time and nothing of the top runs beside it, so it gets
+# 12 of the machine's 15 cores (run W's took 2 h 02 min at 8)
+TOP_ROUTE_THREADS := 12
 top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
