@@ -1,4 +1,5 @@
-TOP_THREADS := 4
+# the top's stages run one after another with nothing beside them
+TOP_THREADS := 8
 
 # the center band is sized at the slices' 54%, so the placer's target must stand well above it
 TOP_PLACE_DENSITY := 0.75

@@ -40,6 +40,15 @@ proc tree_region_of {regions y} {
   return $best
 }
 
+# where a load sits: the middle of its pin. A slice's location is its lower-left corner, so that
+# slice 7's loads, whose pins face the channel above it, were taken to the south end of the strip:
+# run AA's repair stage put their inverter at the south end of the I/O column, 180 um below the
+# pins, and the gather query into slice 7 ran 360 um further than it needed (-80.6 ps).
+proc tree_load_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 # a repeater: a buffer or an inverter with one input A and one output Y, clock cells excluded
 proc tree_repeater {inst} {
   set name [[$inst getMaster] getName]
@@ -117,7 +126,7 @@ proc rebuild_enable_trees {{registers 0}} {
     }
     set leaf_regions {}
     foreach leaf $leaves {
-      lappend leaf_regions [tree_region_of $regions [lindex [[[lindex $leaf 0] getInst] getLocation] 1]]
+      lappend leaf_regions [tree_region_of $regions [lindex [tree_load_xy [lindex $leaf 0]] 1]]
     }
     if {[llength [lsort -unique [concat $gate_regions $leaf_regions]]] < 3} {
       continue
@@ -147,7 +156,7 @@ proc rebuild_enable_trees {{registers 0}} {
         $iterm connect $root
         incr direct
       } else {
-        dict lappend inverted [tree_region_of $regions [lindex [[$iterm getInst] getLocation] 1]] $iterm
+        dict lappend inverted [tree_region_of $regions [lindex [tree_load_xy $iterm] 1]] $iterm
       }
     }
     set master [$db findMaster INVx3_ASAP7_75t_SL]
@@ -155,7 +164,7 @@ proc rebuild_enable_trees {{registers 0}} {
       set x 0
       set y 0
       foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] load_x load_y
+        lassign [tree_load_xy $iterm] load_x load_y
         set x [expr {$x + $load_x / double([llength $iterms])}]
         set y [expr {$y + $load_y / double([llength $iterms])}]
       }

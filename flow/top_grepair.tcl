@@ -40,9 +40,11 @@ set core [$block getCoreArea]
 set first [[$block findInst u_slice0] getBBox]
 set column [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$first xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-foreach layer {M3 M5} {
-  set_global_routing_region_adjustment $column -layer $layer -adjustment 0.9
-}
+# as at the first global route: with M5 also held to a tenth in the column, run AA's full route
+# in this stage ended with an overflow of 82 (M6 and M4) in the GCells at x = 5.13 to 7.41 um over
+# the slices' west edge, where the first route, with M5 open, had none
+set_global_routing_region_adjustment $column -layer M3 -adjustment 0.9
+set_global_routing_region_adjustment $column -layer M5 -adjustment 0.0
 
 # The nets that drive a pin over its slew limit, or that are over their capacitance or fanout
 # limit, read from the tool's own violator report. A line the parser does not take stops the stage.

@@ -54,3 +54,36 @@ column (M3 still at a tenth), as the last global route does. A trial on run Z's 
 database (old grid) routed with no overflow after 17 extra iterations (setup -52.3 ps, hold
 -60.0 ps before repair). On run AA's database, ``5_groute_before`` (2,240 s at 4 threads, 18
 extra iterations): overflow 0, setup -23.4 ps (TNS -113.9 ps), hold -58.8 ps, 60,320 cells.
+
+The repair stage
+----------------
+
+``5_groute_repaired`` (about 1 h 45 min at 4 threads): three design-repair rounds, then setup
+repair on the incremental routes (-320.0 ps before, -13.2 ps after, at
+``u_slice7/gather_query_page[1]``) and 34 hold buffers. Its full route, with the I/O column still
+keeping a tenth of its M3 and M5 tracks, ended with an overflow of 82 (75 on M6, 2 on M4), every
+one in the GCells at x = 5.13 to 7.41 um over the slices' west edge between y = 533 and 1,185 um,
+where the first route, with the column's M5 open, had none. The repairs after it read -91.1 ps and
+then -227.4 ps after the incremental routes, and the three setup passes ended at -78.9 and -80.6 ps.
+
+Read on the stored routes (``runs/scripts/groute_timing.tcl`` on ``5_groute_repaired.odb``): setup
+-80.6 ps (TNS -294.0 ps), hold -48.5 ps. The worst path runs from ``slice_query_page[0]`` in the
+center band (x 2.5, y 833 um) to ``u_slice7/gather_query_page[0]``, whose pin faces the channel
+above slice 7 (y 190 um)::
+
+    rebuffer13733       2.54  832.95    wire buffers south along the I/O column
+    wire1134            5.99  190.62
+    wire1133            1.57   13.23    79.0 ps of wire from the channel down the column
+    _00982__inv_south   1.19    9.99    the rebuilt tree's inverter for the "south" region
+    wire18345           1.67    8.10    63.6 ps of wire back up the column
+    wire18344          45.74  190.62    east along the channel to the pin
+                                        (cell, x and y in um)
+
+The enable and broadcast trees are rebuilt at placement with one inverter for each region of
+inverted loads, placed at the loads' mean location; a slice's location is its lower-left corner,
+so slice 7's loads were taken to the region south of it, and their inverter to the south end of
+the I/O column, 180 um below their pins: 1,006 ps from the register to the pin for a 640 um
+distance. ``flow/top_enable_trees.tcl`` now takes each load's position from the middle of its pin.
+The repair stage's column setting is made that of the first and last routes (M3 0.9, M5 0.0).
+The last global route of this database was stopped, and the top is laid out again from placement
+with these changes.
