@@ -58,7 +58,7 @@ extra iterations): overflow 0, setup -23.4 ps (TNS -113.9 ps), hold -58.8 ps, 60
 The repair stage
 ----------------
 
-``5_groute_repaired`` (about 1 h 45 min at 4 threads): three design-repair rounds, then setup
+``5_groute_repaired`` (7,617 s at 4 threads): three design-repair rounds, then setup
 repair on the incremental routes (-320.0 ps before, -13.2 ps after, at
 ``u_slice7/gather_query_page[1]``) and 34 hold buffers. Its full route, with the I/O column still
 keeping a tenth of its M3 and M5 tracks, ended with an overflow of 82 (75 on M6, 2 on M4), every
@@ -87,3 +87,27 @@ distance. ``flow/top_enable_trees.tcl`` now takes each load's position from the 
 The repair stage's column setting is made that of the first and last routes (M3 0.9, M5 0.0).
 The last global route of this database was stopped, and the top is laid out again from placement
 with these changes.
+
+Second pass, from placement
+---------------------------
+
+Flow of commit 4077ffc, the top's stages at 8 threads (the settings key changed, so synthesis,
+link and floorplan ran again and repeated the first pass's).
+
+- ``3_place`` (418 s): setup +3.5 ps, hold -16.7 ps, 52,748 cells, 9,108.1 um2 of cells. 86 trees
+  rebuilt; the gather query's inverters now stand in the channel that each slice's pins face, for
+  example for ``_00982_`` (x, y in um)::
+
+      _00982__inv_gap6     79.97   190.62    slice 7's pin at 79.97, 188.39
+      _00982__inv_gap3     79.92   830.25    the center band, slices 3 and 4
+      _00982__inv_gap0     79.97  1469.34    slice 0's pin at 79.97, 1471.78
+
+- ``4_cts`` (1,052 s): setup +20.3 ps, hold -53.0 ps (``u_slice1`` into
+  ``g_slice[1].u_queue.in_data[95]``, left to the global-route repair), 60,765 cells,
+  10,249.4 um2.
+- ``5_groute_before`` (1,819 s, 18 extra iterations): overflow 0, setup -53.6 ps (TNS -468.1 ps;
+  ``epoch[1]`` into ``slice_ack_valid[0]``), hold -58.8 ps before repair. No gather query path is
+  among the failing ones.
+
+The repair stage was started after it and was stopped unfinished at the end of the session; the
+databases through ``5_groute_before`` stand in the build folder.

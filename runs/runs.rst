@@ -647,6 +647,27 @@ excludes taps and macros.
      - 10,228.4
      - `run_aa`_
 
+   * - ``kv_write_scheduler`` run AA, repair stage (loads of the rebuilt trees at their instance's corner)
+     - 112c44e
+     - 5_groute_repaired
+     - -80.6
+     - -294.0
+     - -48.5
+     - 82 (its full route)
+     - not run
+     - not read
+     - `run_aa`_
+   * - ``kv_write_scheduler`` run AA, second pass (trees' loads at their pins), first global route
+     - 112c44e
+     - 5_groute_before
+     - -53.6
+     - -468.1
+     - -58.8
+     - 0
+     - not run
+     - 10,249.4
+     - `run_aa`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst

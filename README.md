@@ -25,9 +25,14 @@ setup +15.0 ps, hold +2.4 ps and 36.139 mW, which are estimates because every SR
 comes from the typical view only. Its sign-off times `scan_en` in the `shift` mode and feeds its
 IR check at the vias of the top's grid, whose M7 straps are now centred on the slices: 0.527%
 (VDD) and 0.478% (VSS) against the 0.6% share. The reload fix of commit 112c44e is in the top's
-RTL. Run AA lays the top out again on the new grid: placement and tree stage repeat run Z's (setup
-+20.3 ps, hold -52.3 ps after the tree), and its first global route has no overflow (setup -23.4
-ps, hold -58.8 ps before repair).
+RTL. Run AA lays the top out again on the new grid. Its first pass reached the last global route
+(first route with no overflow; setup -80.6 ps after repair, on the gather query into slice 7,
+whose broadcast inverter the rebuilt trees had placed at the south end of the I/O column, 180 um
+from the slice's pins). With loads now placed by their pins (commit 4077ffc) the second pass
+reads setup +3.5 ps at placement and +20.3 ps after the tree (hold -53.0 ps, left to the
+global-route repair), and its first global route has no overflow (setup -53.6 ps, hold -58.8 ps
+before repair). The repair stage and everything after it remain; the top is not routed in detail
+on the new grid.
 
 The top (`kv_write_scheduler`) has been routed twice: run T (flow of commit 0ef324f, a full
 sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
@@ -69,6 +74,10 @@ Closed:
   placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
+- Run AA's top (new grid, trees placed by their loads' pins) from its global-route repair on: the
+  repair stage, the last global route, detailed route, ECO, finish, GDS and the top's sign-off.
+  On this machine the chain before the detailed route took about 3 h 20 min at 4 threads, and the
+  top's stages now run at 8 threads and its detailed route at 12.
 - `scan_en` is timed in `shift` at the slice
   (setup +3,740 ps, hold +7.3 ps at FF) but on no routed top yet, and flat timing has not been
   run with it free. Its slice tree takes 2.1 ns, so it meets the 10 ns shift period only.
