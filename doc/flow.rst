@@ -390,7 +390,8 @@ obstructions (M1 to M6 from the abstract) the router reads like any cell's. It i
 block again before the database is written, and the detailed router reads the same obstructions
 (``runs/top_global_route.rst``). Before routing, the stage removes every non-default rule,
 sets the layer adjustments to 0.5 on M2, 0.2 on M3, M4 and M6, 0.05 on M5 and 0 on M7, 0.9 on M3
-and M5 in the I/O column, and places routing obstructions on M3 and M5 over the 1.08 um strip along
+and 0.0 on M5 in the I/O column (with M5 also at 0.9 there, run Z's trial overflowed by 19 and
+run AA's repair stage by 82 in the GCells over the slices' west edge: ``runs/run_aa.rst``), and places routing obstructions on M3 and M5 over the 1.08 um strip along
 each slice's east edge that the abstract leaves open, since long nets took 200 um M3 runs there.
 The router assigns layers resistance-aware (``-resistance_aware``), which kept the long nets
 and the tree's wires off the thin layers: the same route without it read -262.8 ps of setup and
@@ -426,10 +427,12 @@ those set earlier in a session. It first builds the buffer trees of the clock-ga
 copy in each, all on one enable net, and in run U the step-budget gates' enable reached its eight
 copies through a 1,620 um chain of repair buffers for a 640 um distance (channel 0 at -96.1 ps).
 Each enable tree that reaches gates in three regions or more loses its buffers and inverters; its
-inverted loads get one inverter a region, and the source net is buffered again by
-``repair_design`` on an M7 wire model, every other net held. The route then gives the I/O column
-all of its M5 tracks and a tenth of its M3 (adjustments 0.0 and 0.9), where the repair stage gives
-it a tenth of each: with a tenth of both, north-south nets of the repair's buffers in the column
+inverted loads get one inverter a region, at the mean position of their pins (a slice's own
+location is its lower-left corner, and run AA's first pass put slice 7's inverter at the south end
+of the I/O column, 180 um from its pins), and the source net is buffered again by
+``repair_design`` on an M7 wire model, every other net held. The route gives the I/O column
+all of its M5 tracks and a tenth of its M3 (adjustments 0.0 and 0.9), as the first route and the
+repair stage do: with a tenth of both, north-south nets of the repair's buffers in the column
 ran out of vertical tracks and turned east into the GCells that straddle the slices' west edge,
 where no horizontal layer has a track (run U: overflow 4); with 70% of both (run W's stage), the
 route ran wire-buffer nets 200 to 270 um along the column on M3, whose 290 ps stages ended on run
