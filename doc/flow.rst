@@ -275,7 +275,12 @@ the detailed router. A design with no endpoint under the margin is written uncha
 loads of each net that it reroutes are buffered too when their hold slack is within 10 ps more of
 the margin, since a rerouted net can take hold slack from the loads that it keeps.
 
-After the buffers, the slice's ECO extracts the new routes and runs the swaps once more (hold and
+The top's ECO runs the same steps in the same order, with ``flow/top_eco_hold.tcl`` for the
+buffers. It places each buffer at its load pin, moved out of a slice to the nearest channel or
+column, legalizes only the new buffers, and routes with the top's layers (M2 to M7) and its
+slices treated as cells during the incremental global route, as the global-route stages do.
+
+After the buffers, the ECO extracts the new routes and runs the swaps once more (hold and
 slew, then setup), since the rerouted nets change their loads' timing (run T's slice left a pin
 at 329 ps of slew and a register at -6.1 ps of hold on such nets). The slice asks more than the
 defaults: setup repaired to 20 ps, hold swaps only where setup keeps 25 ps, and slew to 300 ps,
@@ -439,6 +444,14 @@ route ran wire-buffer nets 200 to 270 um along the column on M3, whose 290 ps st
 W's worst setup paths after the detailed route. The
 stage fails on any overflow (``runs/run_w.rst``).
 
+The full route gives the clock nets new layers, which moves the arrival of a gated branch against
+the registers' tree by some tens of picoseconds. Hold is therefore read on the route's
+parasitics, and if any path misses, hold buffers (8 ps of margin) go in on the incremental router
+and the whole design is routed once more. On a trial top against the slice's post-CTS views, one
+scan hop from ``config_loaded`` to ``core_step_period[0]`` read -40.4 ps after the first route;
+two buffers and the second route left setup at +7.7 ps and hold at +10.3 ps, with no overflow
+(``runs/run_aa.rst``).
+
 ``top-eco`` first renames every net that bears an instance's name (``flow/top_net_names.tcl``):
 run W's enable-tree inverters and their nets shared names, and sign-off's Yosys and OpenSTA could
 not read the final netlist and SPEF. The inverters' nets now take names of their own, so the step
@@ -447,5 +460,8 @@ own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO doe
 (``6_eco_hold.odb``). ``flow/top_eco_setup.tcl`` then takes each path under 2 ps of setup slack
 and makes its cells, the launching flop included and the capturing flop left out, one flavour
 faster, reads the parasitics again, and undoes each swap that leaves a hold slack under 3 ps at
-the cell; up to three rounds, listed in ``6_eco.setup_swaps``. ``top-finish`` adds fill, writes the final netlist, DEF and SPEF, and reports timing at both
-corners from ``6_eco.odb``.
+the cell; up to three rounds, listed in ``6_eco_setup.setup_swaps`` (``6_eco_setup.odb``).
+``flow/top_eco_hold.tcl`` buffers the hold endpoints that are still under 3 ps and routes the
+changed nets again (``6_eco_buf.odb``), and the extraction, the swaps and the setup swaps run once
+more on the new routes (``6_eco.odb``). ``top-finish`` adds fill, writes the final netlist, DEF
+and SPEF, and reports timing at both corners from ``6_eco.odb``.

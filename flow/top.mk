@@ -87,13 +87,19 @@ SLICE_FINAL_VIEWS := $(SLICE_ABSTRACT)
 TOP_FINAL_RUN := $(TOP_RUN)
 
 # hold, slew and then setup repair on the routed top by threshold-voltage swaps, which change no
-# wire; the slice's ECO runs flow/eco.tcl alone
+# wire, then hold buffers for what the swaps leave, with the changed nets routed again, and the
+# swaps once more on the parasitics of the new routes
 top-eco: top-route slice-views
 	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/top_net_names.tcl flow/extract.tcl \
-	  flow/eco.tcl flow/top_eco_setup.tcl,$(TOP_FINAL_RUN) sh -c 'ECO_IN=6_route ECO_OUT=6_route_named $(OPENROAD) flow/top_net_names.tcl && \
+	  flow/eco.tcl flow/top_eco_setup.tcl flow/top_common.tcl flow/top_layer_rc.tcl flow/top_eco_hold.tcl,\
+	  $(TOP_FINAL_RUN) sh -c 'ECO_IN=6_route ECO_OUT=6_route_named $(OPENROAD) flow/top_net_names.tcl && \
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/eco.tcl && \
-	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco $(OPENROAD) flow/top_eco_setup.tcl')
+	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco_setup $(OPENROAD) flow/top_eco_setup.tcl && \
+	  ECO_IN=6_eco_setup ECO_SPEF=6_eco_hold ECO_OUT=6_eco_buf $(OPENROAD) flow/top_eco_hold.tcl && \
+	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/extract.tcl && \
+	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/eco.tcl && \
+	  ECO_IN=6_eco_vt2 ECO_SPEF=6_eco_vt2 ECO_OUT=6_eco $(OPENROAD) flow/top_eco_setup.tcl')
 
 # fill, final netlist, DEF, the top's extracted parasitics and timing at both corners
 top-finish: top-eco

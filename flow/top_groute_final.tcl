@@ -55,7 +55,30 @@ set_global_routing_region_adjustment $column -layer M5 -adjustment 0.0
 pin_access
 full_route $out/5_groute_final_congestion.rpt
 
+# The full route gives the clock nets new layers, and the repair stage's hold margin does not
+# always cover the change: on a trial top (post-CTS slice views) config_loaded into
+# core_step_period[0]/SI, one scan hop from the registers' tree to a gated branch, read -40.4 ps
+# here. Hold buffers then go in on the incremental router, and every net is routed once more.
 estimate_parasitics -global_routing
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "hold after the last full route: %.1f ps" $hold]
+if {$hold < 0} {
+  $slice_master setType CORE
+  global_route -start_incremental -allow_congestion -resistance_aware
+  $slice_master setType BLOCK
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+  set_dont_use $hold_cells
+  legalize $out/5_groute_failed.odb
+  check_placement -verbose
+  $slice_master setType CORE
+  global_route -end_incremental -allow_congestion -resistance_aware
+  $slice_master setType BLOCK
+  pin_access
+  full_route $out/5_groute_final_congestion.rpt
+  estimate_parasitics -global_routing
+}
 report_stage $out/5_groute
 report_checks -path_delay min_max -through [get_pins u_slice*/*] -group_path_count 10 -digits 1 > $out/5_groute.slice.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/5_groute.electrical.rpt
