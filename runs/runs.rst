@@ -667,6 +667,56 @@ excludes taps and macros.
      - not run
      - 10,249.4
      - `run_aa`_
+   * - ``kv_slice`` rebuilt on a replaced machine (flow of run Z)
+     - c6065ec
+     - 8_final, GDS, sign-off (SIGNOFF PASS)
+     - +28.5 (sign-off +15.0)
+     - 0 (sign-off 0)
+     - -4.3 (sign-off +2.4)
+     - 0
+     - sign-off DRC passes
+     - 8,811.2 (sign-off)
+     - `run_aa`_
+   * - ``kv_write_scheduler`` trial on the rebuilt slice's post-CTS views, last global route
+     - 112c44e
+     - 5_groute
+     - -11.3
+     - -16.9
+     - -40.4
+     - 0
+     - not run
+     - not read
+     - `run_aa`_
+   * - ``kv_write_scheduler`` same trial, hold repair after the last full route
+     - 112c44e
+     - 5_groute
+     - +7.7
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 10,336.8
+     - `run_aa`_
+   * - ``kv_write_scheduler`` run AA on the rebuilt slice, first global route
+     - 112c44e
+     - 5_groute_before
+     - -42.8
+     - -90.2
+     - -58.7
+     - 0
+     - not run
+     - not read
+     - `run_aa`_
+   * - ``kv_write_scheduler`` run AA on the rebuilt slice, last global route with hold repair
+     - 112c44e
+     - 5_groute
+     - -39.4
+     - -106.7
+     - +9.2
+     - 0
+     - not run
+     - 10,394.5
+     - `run_aa`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

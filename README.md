@@ -19,20 +19,18 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 Not signed off as a whole. The slice (`kv_slice`) is signed off: `SIGNOFF PASS kv_slice: 28
-passed` on run Z's slice ([runs/run_z.rst](runs/run_z.rst); flow of commit e489404, views of
-af3997d) with the sign-off configuration of commit f4c3ea6 ([runs/run_aa.rst](runs/run_aa.rst)):
-setup +15.0 ps, hold +2.4 ps and 36.139 mW, which are estimates because every SRAM arc in them
-comes from the typical view only. Its sign-off times `scan_en` in the `shift` mode and feeds its
-IR check at the vias of the top's grid, whose M7 straps are now centred on the slices: 0.527%
-(VDD) and 0.478% (VSS) against the 0.6% share. The reload fix of commit 112c44e is in the top's
-RTL. Run AA lays the top out again on the new grid. Its first pass reached the last global route
-(first route with no overflow; setup -80.6 ps after repair, on the gather query into slice 7,
-whose broadcast inverter the rebuilt trees had placed at the south end of the I/O column, 180 um
-from the slice's pins). With loads now placed by their pins (commit 4077ffc) the second pass
-reads setup +3.5 ps at placement and +20.3 ps after the tree (hold -53.0 ps, left to the
-global-route repair), and its first global route has no overflow (setup -53.6 ps, hold -58.8 ps
-before repair). The repair stage and everything after it remain; the top is not routed in detail
-on the new grid.
+passed`, last on the slice rebuilt from RTL on a replaced machine (flow of commit e489404, views
+of af3997d, sign-off configuration of f4c3ea6; [runs/run_aa.rst](runs/run_aa.rst)), which
+repeated run Z's figures: setup +15.0 ps, hold +2.4 ps and 36.139 mW, which are estimates because
+every SRAM arc in them comes from the typical view only. Its sign-off times `scan_en` in the
+`shift` mode and feeds its IR check at the vias of the top's grid, whose M7 straps are centred on
+the slices: 0.527% (VDD) and 0.478% (VSS) against the 0.6% share. The reload fix of commit
+112c44e is in the top's RTL. Run AA lays the top out again on the new grid, with the enable and
+broadcast trees' inverters placed by their loads' pins (commit 4077ffc) and, from commit 159f57c,
+a hold repair after the last full global route and hold buffers in the top's ECO. On the rebuilt slice its last global route (`5_groute`) has no
+overflow, setup -39.4 ps (TNS -106.7 ps, acknowledgment returns behind a hold buffer that the
+repair stage put at their register) and hold +9.2 ps, on global-route parasitics. Its detailed route (12
+threads) did not end before this commit, so the top is not yet routed in detail on the new grid.
 
 The top (`kv_write_scheduler`) has been routed twice: run T (flow of commit 0ef324f, a full
 sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
@@ -60,7 +58,8 @@ Closed:
 - The self-checking testbench passes all twelve runs on the RTL at both levels, with the throughput and gather-latency goals met (CI on commit 1bcc3f1). The runs from random and all-ones start states on the RTL and the synthesized netlists were last made with the eleven runs before `reload_race` ([doc/verification.rst](doc/verification.rst)).
 - Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20), again in CI on commit 1bcc3f1.
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
-- The slice's sign-off (`SIGNOFF PASS kv_slice`, run Z's slice with the feed points of run AA):
+- The slice's sign-off (`SIGNOFF PASS kv_slice`, run Z's slice with the feed points of run AA, and
+  again on the same slice rebuilt from RTL on a replaced machine):
   timing in both modes with `scan_en` free in `shift` (setup +15.0 ps, hold +2.4 ps, 36.139 mW,
   estimates because the SRAM arcs come from the typical view only; no slew or capacitance miss),
   IR 0.527% and 0.478%, DRC and LVS. Its ECO
@@ -74,10 +73,10 @@ Closed:
   placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
-- Run AA's top (new grid, trees placed by their loads' pins) from its global-route repair on: the
-  repair stage, the last global route, detailed route, ECO, finish, GDS and the top's sign-off.
-  On this machine the chain before the detailed route took about 3 h 20 min at 4 threads, and the
-  top's stages now run at 8 threads and its detailed route at 12.
+- Run AA's top from its detailed route on: ECO (now with hold buffers, not yet run on a routed
+  top), finish, GDS and the top's sign-off. The setup misses of its last global route are left to
+  the ECO's setup swaps. The top's stages run at 8 threads and its detailed route at 12; on the
+  replaced machine the chain from link to the last global route took 1 h 29 min.
 - `scan_en` is timed in `shift` at the slice
   (setup +3,740 ps, hold +7.3 ps at FF) but on no routed top yet, and flat timing has not been
   run with it free. Its slice tree takes 2.1 ns, so it meets the 10 ns shift period only.
