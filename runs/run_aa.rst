@@ -251,6 +251,12 @@ so it let this design through. It was left so, since a change to the script woul
 again from the start; the setup misses are left to the ECO, whose setup swaps take each path's
 cells, the hold buffer included, up to two flavours faster.
 
-The detailed route (``make top-route``, 12 threads) started from this database: 28,243
-violations after iteration 0 (run W: 25,809), at 16 to 19.5 GB. It had not ended when the records
-of this commit were written.
+The detailed route (``make top-route``, 12 threads) started from this database at 16 to 19.5 GB.
+Violations after each iteration, read in ``6_route.log``: 28,243 after iteration 0 (run W:
+25,809), then 10,019, 10,173, 2,509, 1,583, 1,246, 1,066, 877 and 659 after iteration 8, about
+90 minutes in; run W's had fallen to 40 by then. Of the 659 markers of iteration 8
+(``6_route_drc.rpt-8.rpt``), 629 lie in the center band at y = 820 to 840 um and x = 50 to 80 um,
+on M2 to M4 (287 end-of-line keep-outs, 204 shorts): the crossbar's hot spot between slices 3
+and 4 (``runs/top_hot_spot.rst``). The route had not ended when the session's runs stopped, and
+runs again from ``5_groute.odb``; at the 20 iterations that the stage allows it may leave
+markers in that spot.
