@@ -56,12 +56,14 @@ top-image: top-place
 
 .PHONY: top-cts top-groute top-route top-eco top-finish top-gds top-layout-image
 
-top-cts top-groute top-eco top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
+top-cts top-groute top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) density $(TOP_PLACE_DENSITY)
 
 # detailed routing is most of the top's run time and nothing of the top runs beside it, so it gets
 # 12 of the machine's 15 cores (run W's took 2 h 02 min at 8)
 TOP_ROUTE_THREADS := 12
 top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
+# the ECO's detailed route (in flow/top_eco_hold.tcl) gets the route's thread count as well
+top-eco: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) route_threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_cts.tcl \
@@ -87,8 +89,8 @@ SLICE_FINAL_VIEWS := $(SLICE_ABSTRACT)
 TOP_FINAL_RUN := $(TOP_RUN)
 
 # hold, slew and then setup repair on the routed top by threshold-voltage swaps, which change no
-# wire, then hold buffers for what the swaps leave, with the changed nets routed again, and the
-# swaps once more on the parasitics of the new routes
+# wire, then hold buffers for what the swaps leave, with the changed nets and the nets of the
+# route's last markers routed again, and the swaps once more on the parasitics of the new routes
 top-eco: top-route slice-views
 	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/top_net_names.tcl flow/extract.tcl \
 	  flow/eco.tcl flow/top_eco_setup.tcl flow/top_common.tcl flow/top_layer_rc.tcl flow/top_eco_hold.tcl,\
@@ -96,7 +98,8 @@ top-eco: top-route slice-views
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco_setup $(OPENROAD) flow/top_eco_setup.tcl && \
-	  ECO_IN=6_eco_setup ECO_SPEF=6_eco_hold ECO_OUT=6_eco_buf $(OPENROAD) flow/top_eco_hold.tcl && \
+	  ECO_IN=6_eco_setup ECO_SPEF=6_eco_hold ECO_OUT=6_eco_buf ROUTE_DRC=6_route_drc.rpt \
+	  NUM_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_eco_hold.tcl && \
 	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=6_eco_vt2 ECO_SPEF=6_eco_vt2 ECO_OUT=6_eco $(OPENROAD) flow/top_eco_setup.tcl')

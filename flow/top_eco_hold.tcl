@@ -7,8 +7,16 @@
 #
 # Each buffer goes to its load pin, moved out of a slice to the channel or column that the pin
 # faces, and only the new buffers are legalized. The wires of the nets whose pins changed are
-# destroyed and routed again by the incremental global router and the detailed router. A design
-# with no endpoint under the margin is written unchanged.
+# destroyed and routed again by the incremental global router and the detailed router.
+#
+# The same detailed route takes the markers that the top's route left at its 20-iteration cap:
+# every net named in the route's marker file (ROUTE_DRC) loses its wires and is routed again with
+# the rest. On run AA the route fell slowly in the center band's crossbar hot spot (x 50 to 80 um,
+# y 820 to 840 um, M2 to M4), where the cells stand at about half the band's density but many
+# short crossbar nets cross. The detailed router takes a routed design as long as a first route
+# (the slice's ECO route: 44 min against 55 min), so the route runs once, for both. A design with
+# no endpoint under the margin and no marker is written unchanged; a missing marker file is an
+# error.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_common.tcl
@@ -62,9 +70,43 @@ proc off_slices {x y} {
   return [list $x $y]
 }
 
+# nets named in the route's markers; flow/top_net_names.tcl may have renamed one to NAME_net
+set report $out/$::env(ROUTE_DRC)
+if {![file exists $report]} {
+  error "no marker file $report"
+}
+set markers 0
+set marker_nets [dict create]
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+  if {[string match "*srcs:*" $line]} {
+    foreach token [lrange [split [string trim $line]] 1 end] {
+      if {![string match "net:*" $token]} {
+        continue
+      }
+      set name [string range $token 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet ${name}_net]
+      }
+      if {$net eq "NULL"} {
+        error "net $name of $report is not in the design"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set marker_nets [$net getName] 1
+      }
+    }
+  }
+}
+close $stream
+puts "route markers in $report: $markers, signal nets named in them: [dict size $marker_nets]"
+
 set ends [endpoints_under $hold_margin]
 puts "hold endpoints under $hold_margin ps before buffering: [llength $ends]"
-if {![llength $ends]} {
+if {![llength $ends] && !$markers} {
   write_db $out/$::env(ECO_OUT).odb
   exit
 }
@@ -141,6 +183,17 @@ foreach name $inserted {
     }
   }
 }
+# a marker's net changes no pin, so one of its pins is disconnected and connected again to have
+# the incremental global router route it again as well
+foreach name [dict keys $marker_nets] {
+  dict set touched $name 1
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -153,7 +206,8 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "buffers: [llength $inserted], nets to route again: [dict size $touched] ($destroyed wires destroyed)"
+puts "buffers: [llength $inserted], nets to route again: [dict size $touched] ($destroyed wires destroyed,\
+  [dict size $marker_nets] of them named in the route's markers)"
 
 $slice_master setType CORE
 global_route -end_incremental -allow_congestion -congestion_report_file $out/$::env(ECO_OUT)_congestion.rpt
