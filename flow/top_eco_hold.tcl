@@ -143,7 +143,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     lappend inserted eco_hold_$index
-    dict set touched eco_hold_net_$index 1
     incr count
   }
   puts "round $round: $count buffers"
@@ -156,6 +155,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
 }
+
+# insert_buffer adds a number to the names that it is given (eco_hold_0 became eco_hold_019406),
+# so the new buffers are found by their prefix, and must be as many as were inserted
+set new_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match eco_hold_* [$inst getName]]} {
+    lappend new_buffers [$inst getName]
+  }
+}
+if {[llength $new_buffers] != [llength $inserted]} {
+  error "[llength $inserted] buffers inserted, but [llength $new_buffers] instances are named eco_hold_*"
+}
+set inserted $new_buffers
 
 # only the new buffers move
 set locked {}
