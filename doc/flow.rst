@@ -465,7 +465,8 @@ the cell; up to three rounds, listed in ``6_eco_setup.setup_swaps`` (``6_eco_set
 changed nets again (``6_eco_buf.odb``). The same route takes the markers that the top's detailed
 route leaves at its 20-iteration cap: every signal net named in ``6_route_drc.rpt`` loses its
 wires, one of its pins is disconnected and connected again so that the incremental global router
-takes it, and it is routed again with the buffers' nets, on the route's 12 threads. The detailed
+takes it, and it is routed again with the buffers' nets, at 8 threads (at 12 its 'stubborn tiles' iteration
+outgrew the machine's memory on run AA), with the markers written after every iteration. The detailed
 router takes about as long on a routed design as on a first route (the slice's ECO route: 44 min
 against 55 min), so one route serves both. Then the extraction, the swaps and the setup swaps run once
 more on the new routes (``6_eco.odb``). ``top-finish`` adds fill, writes the final netlist, DEF

@@ -62,8 +62,11 @@ top-cts top-groute top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS
 # 12 of the machine's 15 cores (run W's took 2 h 02 min at 8)
 TOP_ROUTE_THREADS := 12
 top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
-# the ECO's detailed route (in flow/top_eco_hold.tcl) gets the route's thread count as well
-top-eco: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) route_threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
+# The ECO's detailed route (in flow/top_eco_hold.tcl) runs at 8 threads. At 12, on run AA, it stood
+# at 52 violations after its fourth iteration, and its fifth, a 'stubborn tiles' iteration, grew to
+# 49 GB and was killed by the machine's 47 GB.
+TOP_ECO_ROUTE_THREADS := 8
+top-eco: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) route_threads $(TOP_ECO_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
 top-cts: top-place
 	$(call stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb.key flow/top_common.tcl flow/top_layer_rc.tcl flow/top_cts.tcl \
@@ -99,7 +102,7 @@ top-eco: top-route slice-views
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco_setup $(OPENROAD) flow/top_eco_setup.tcl && \
 	  ECO_IN=6_eco_setup ECO_SPEF=6_eco_hold ECO_OUT=6_eco_buf ROUTE_DRC=6_route_drc.rpt \
-	  NUM_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_eco_hold.tcl && \
+	  NUM_THREADS=$(TOP_ECO_ROUTE_THREADS) $(OPENROAD) flow/top_eco_hold.tcl && \
 	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=6_eco_vt2 ECO_SPEF=6_eco_vt2 ECO_OUT=6_eco $(OPENROAD) flow/top_eco_setup.tcl')

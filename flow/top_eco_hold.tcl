@@ -224,5 +224,5 @@ puts "buffers: [llength $inserted], nets to route again: [dict size $touched] ($
 $slice_master setType CORE
 global_route -end_incremental -allow_congestion -congestion_report_file $out/$::env(ECO_OUT)_congestion.rpt
 $slice_master setType BLOCK
-detailed_route -output_drc $out/$::env(ECO_OUT)_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $out/$::env(ECO_OUT)_drc.rpt -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
 write_db $out/$::env(ECO_OUT).odb
