@@ -251,12 +251,70 @@ so it let this design through. It was left so, since a change to the script woul
 again from the start; the setup misses are left to the ECO, whose setup swaps take each path's
 cells, the hold buffer included, up to two flavours faster.
 
-The detailed route (``make top-route``, 12 threads) started from this database at 16 to 19.5 GB.
-Violations after each iteration, read in ``6_route.log``: 28,243 after iteration 0 (run W:
-25,809), then 10,019, 10,173, 2,509, 1,583, 1,246, 1,066, 877 and 659 after iteration 8, about
-90 minutes in; run W's had fallen to 40 by then. Of the 659 markers of iteration 8
-(``6_route_drc.rpt-8.rpt``), 629 lie in the center band at y = 820 to 840 um and x = 50 to 80 um,
-on M2 to M4 (287 end-of-line keep-outs, 204 shorts): the crossbar's hot spot between slices 3
-and 4 (``runs/top_hot_spot.rst``). The route had not ended when the session's runs stopped, and
-runs again from ``5_groute.odb``; at the 20 iterations that the stage allows it may leave
-markers in that spot.
+The detailed route (``make top-route``, 12 threads) ran first in a session whose runs stopped
+after its eighth iteration, and then again from ``5_groute.odb`` to its end, with the same counts
+at every iteration that both reached. Violations after each iteration, read in ``6_route.log``:
+28,243 after iteration 0 (run W: 25,809), then 10,019, 10,173, 2,509, 1,583, 1,246, 1,066, 877,
+659, 537, 288, 222, 125, 117, 113, 87, 63, 78, 60, 51 and 31 after iteration 19, the last that
+the stage allows. It took 2 h 44 min (9,871 s) at a peak of 30.9 GB, and left 1,219,121 um of
+wire and 767,023 vias. Of the 659 markers of iteration 8 (``6_route_drc.rpt-8.rpt``), 629 lay in
+the center band at y = 820 to 840 um and x = 50 to 80 um, on M2 to M4 (287 end-of-line
+keep-outs, 204 shorts): the crossbar's hot spot between slices 3 and 4
+(``runs/top_hot_spot.rst``). Of the last 31 (``6_route_drc.rpt``), 12 are in that spot (M2 to
+M6), and 19 belong to six nets that cross slices on M7 and reach them on M6: shorts and spacing
+to the M7 supply straps over the slices and to the slices' M6 obstruction at their edges
+(slices 0, 1, 3 and 4). The stage's own report on the extracted routes (the platform's layer
+values, the routed slice's views) reads setup +10.3 ps and hold +11.3 ps.
+
+The ECO's detailed route takes these markers: every signal net named in ``6_route_drc.rpt`` loses
+its wires and is routed again with the hold buffers' nets (commit 880fbcc).
+
+ECO
+---
+
+``make top-eco`` (flow of commit 880fbcc, 8 threads), read in ``6_eco.log`` and the stage reports
+(slow corner unless named). The routed top was extracted in a session of its own, and the SPEF
+read at both corners with the routed slice's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - read in its log or report
+   * - extraction before the ECO
+     - setup -162.3 ps (TNS -2,550.5 ps), hold -15.2 ps
+   * - hold and slew swaps
+     - 165 hold endpoints under 3 ps, 161 cells slowed, 107 left; 439 and then 376 drivers of pins
+       over 320 ps; 862 cells swapped in all: setup -146.8 ps (TNS -2,071.0 ps), hold -12.9 ps
+   * - setup swaps
+     - 40, 3 and 2 endpoints under 2 ps, 447 cells made faster and 3 swaps undone for hold:
+       -146.8 ps to -30.4 and -22.8 ps (TNS -43.5 ps); hold -12.9 ps (``6_eco_setup``)
+
+The route stage's own report had read +10.3 ps on the same wires. The two disagree on the
+acknowledgment returns' long nets: the net from ``wire18980`` to ``wire18979``, on the path from
+``u_ack_return.held_tag[2]`` to ``slice_ack_entry[98]``, reads 31.9 fF and 160.4 ps in the
+route stage's report (extraction in the routing session, after its global-route estimate) and
+43.2 fF and 294.4 ps in the ECO's (the SPEF written and read again, as the finish, flat timing
+and sign-off read it). The cause is not traced; the ECO's figure is the one that the later stages
+see. The worst paths are those acknowledgment returns: from ``u_ack_return.held_tag`` in the center
+band to ``slice_ack_entry`` registers in the channels, 65 ps of clock skew against them and two
+wire-buffer stages of 43 fF that take 294 and 205 ps.
+
+Hold buffers (``flow/top_eco_hold.tcl``), three tries on ``6_eco_setup.odb``:
+
+- First: the 149 buffers went in (107 endpoints, then 42 more in a second round, none left
+  under 3 ps by the stage's own reading), but the stage's list of new buffers matched no
+  instance, since ``insert_buffer`` adds a number to the name that it is given
+  (``eco_hold_0`` became ``eco_hold_019406``); every cell was locked and the legalizer's check
+  stopped the stage (DPL-0033). Commit a590e9c finds them by prefix.
+- Second, at 12 threads: the 149 buffers legalized with at most 24.9 um of displacement; 281
+  nets were routed again, 25 of them the signal nets of the route's 31 markers. The detailed
+  route went 1,998, 606, 95, 52 and 52 violations after iterations 0 to 4, and its fifth, a
+  'stubborn tiles' iteration, grew to 49 GB and was killed by the machine's 47 GB (OOM kill in
+  the kernel log). Commit 1f66dda runs it at 8 threads and writes its markers after every
+  iteration.
+- Third, at 8 threads: see below.
+
+The chain was carried on by hand from ``6_eco_setup.odb`` with the stage's own commands after the
+first two tries (the steps before it are unchanged by the two commits), and the stage's key
+written as the Makefile computes it.

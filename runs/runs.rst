@@ -717,6 +717,26 @@ excludes taps and macros.
      - not run
      - 10,394.5
      - `run_aa`_
+   * - ``kv_write_scheduler`` run AA on the rebuilt slice, detailed route (stage report: in-session extraction)
+     - 112c44e
+     - 6_route
+     - +10.3
+     - 0.0
+     - +11.3
+     - 0
+     - 31 route markers
+     - 10,394.5
+     - `run_aa`_
+   * - ``kv_write_scheduler`` run AA on the rebuilt slice, ECO swaps (SPEF written and read again)
+     - 112c44e
+     - 6_eco_setup
+     - -22.8
+     - -43.5
+     - -12.9
+     - 0
+     - 31 route markers
+     - 10,394.5
+     - `run_aa`_
 
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst

@@ -30,7 +30,14 @@ broadcast trees' inverters placed by their loads' pins (commit 4077ffc) and, fro
 a hold repair after the last full global route and hold buffers in the top's ECO. On the rebuilt slice its last global route (`5_groute`) has no
 overflow, setup -39.4 ps (TNS -106.7 ps, acknowledgment returns behind a hold buffer that the
 repair stage put at their register) and hold +9.2 ps, on global-route parasitics. Its detailed route (12
-threads) did not end before this commit, so the top is not yet routed in detail on the new grid.
+threads, 2 h 44 min) ended its 20 iterations with 31 violations: 12 in the center band's crossbar
+hot spot and 19 on six nets that cross slices on M7 and reach them on M6. Its ECO, on the SPEF
+written and read again, found setup -162.3 ps and hold -15.2 ps, and its swaps took them to
+-22.8 ps (TNS -43.5 ps) and -12.9 ps (`6_eco_setup`); the worst paths are acknowledgment returns
+whose wire buffers drive 200 um runs in the I/O column (187 um of one on M3, 294 ps). The ECO's
+hold buffers (149) and the reroute of the route's marker nets had not ended at this commit: at 12
+threads the reroute's detailed route stood at 52 violations after four iterations and ran out of
+memory in the fifth; it now runs at 8 threads ([runs/run_aa.rst](runs/run_aa.rst)).
 
 The top (`kv_write_scheduler`) has been routed twice: run T (flow of commit 0ef324f, a full
 sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
@@ -73,10 +80,13 @@ Closed:
   placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
-- Run AA's top from its detailed route on: ECO (now with hold buffers, not yet run on a routed
-  top), finish, GDS and the top's sign-off. The setup misses of its last global route are left to
-  the ECO's setup swaps. The top's stages run at 8 threads and its detailed route at 12; on the
-  replaced machine the chain from link to the last global route took 1 h 29 min.
+- Run AA's top from its ECO's hold buffers on: the reroute (31 route markers left at the
+  route's 20-iteration cap, then 52 in the ECO's reroute), the second pass of swaps, finish, GDS
+  and the top's sign-off. Setup after the first swaps is -22.8 ps, on acknowledgment returns
+  whose wire buffers stand 200 um apart in the I/O column (why the repair stages left them so
+  far apart has not been traced). The top's stages run at 8 threads, its detailed route at 12 and the
+  ECO's reroute at 8; on the replaced machine the chain from link to the last global route took
+  1 h 29 min and the route 2 h 44 min.
 - `scan_en` is timed in `shift` at the slice
   (setup +3,740 ps, hold +7.3 ps at FF) but on no routed top yet, and flat timing has not been
   run with it free. Its slice tree takes 2.1 ns, so it meets the 10 ns shift period only.
