@@ -313,7 +313,14 @@ Hold buffers (``flow/top_eco_hold.tcl``), three tries on ``6_eco_setup.odb``:
   'stubborn tiles' iteration, grew to 49 GB and was killed by the machine's 47 GB (OOM kill in
   the kernel log). Commit 1f66dda runs it at 8 threads and writes its markers after every
   iteration.
-- Third, at 8 threads: see below.
+- Third, at 8 threads (commit 1f66dda): the same counts, 1,998, 606, 95, 52 and 52 after
+  iterations 0 to 4, most of the 52 again in the crossbar hot spot (x 50 to 80 um, y 820 to
+  840 um, M2 to M6; ``6_eco_buf_drc.rpt-3.rpt``) and the rest where nets cross slices on M7. Its
+  memory, sampled every 20 s, reached 45.3 GiB in iteration 4, and its fifth, 'stubborn tiles'
+  iteration stood at 39 violations halfway, at 43.7 GiB, when the session's runs were stopped for
+  this record. Eight threads therefore leave the route at the edge of the machine's memory, and
+  the markers in the hot spot outlast both the route and this reroute: the spot needs relief at
+  placement or global route (``runs/top_hot_spot.rst``) before the top can route clean.
 
 The chain was carried on by hand from ``6_eco_setup.odb`` with the stage's own commands after the
 first two tries (the steps before it are unchanged by the two commits), and the stage's key

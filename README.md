@@ -29,17 +29,20 @@ the slices: 0.527% (VDD) and 0.478% (VSS) against the 0.6% share. The reload fix
 broadcast trees' inverters placed by their loads' pins (commit 4077ffc) and, from commit 159f57c,
 a hold repair after the last full global route and hold buffers in the top's ECO. On the rebuilt slice its last global route (`5_groute`) has no
 overflow, setup -39.4 ps (TNS -106.7 ps, acknowledgment returns behind a hold buffer that the
-repair stage put at their register) and hold +9.2 ps, on global-route parasitics. Its detailed route (12
+repair stage put at their register) and hold +9.2 ps, on global-route parasitics. Its detailed route (flow of commit 159f57c, 12
 threads, 2 h 44 min) ended its 20 iterations with 31 violations: 12 in the center band's crossbar
-hot spot and 19 on six nets that cross slices on M7 and reach them on M6. Its ECO, on the SPEF
+hot spot and 19 on six nets that cross slices on M7 and reach them on M6. Its ECO (flow of commit 880fbcc), on the SPEF
 written and read again, found setup -162.3 ps and hold -15.2 ps, and its swaps took them to
 -22.8 ps (TNS -43.5 ps) and -12.9 ps (`6_eco_setup`); the worst paths are acknowledgment returns
 whose wire buffers drive 200 um runs in the I/O column (187 um of one on M3, 294 ps). The ECO's
 hold buffers (149) and the reroute of the route's marker nets had not ended at this commit: at 12
 threads the reroute's detailed route stood at 52 violations after four iterations and ran out of
-memory in the fifth; it now runs at 8 threads ([runs/run_aa.rst](runs/run_aa.rst)).
+memory in the fifth; at 8 threads it repeated those counts, reached 45.3 GiB of the machine's 47,
+and was stopped halfway through its fifth iteration (39 violations) to land this record. Most of
+the markers stay in the crossbar hot spot, which needs relief at placement or global route
+([runs/run_aa.rst](runs/run_aa.rst), [runs/top_hot_spot.rst](runs/top_hot_spot.rst)).
 
-The top (`kv_write_scheduler`) has been routed twice: run T (flow of commit 0ef324f, a full
+Before run AA, the top (`kv_write_scheduler`) had been routed twice: run T (flow of commit 0ef324f, a full
 sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
 (flow of commit 0651d62 to the route and 24ae82e from the ECO: the detailed route ended with no
 violation, then ECO, fill and GDS; [runs/run_w.rst](runs/run_w.rst)). Run W's sign-off was cut
@@ -81,7 +84,8 @@ Closed:
 
 Open:
 - Run AA's top from its ECO's hold buffers on: the reroute (31 route markers left at the
-  route's 20-iteration cap, then 52 in the ECO's reroute), the second pass of swaps, finish, GDS
+  route's 20-iteration cap, then 52 in the ECO's reroute, most in the crossbar hot spot, with the
+  router near the machine's memory at 8 threads), the second pass of swaps, finish, GDS
   and the top's sign-off. Setup after the first swaps is -22.8 ps, on acknowledgment returns
   whose wire buffers stand 200 um apart in the I/O column (why the repair stages left them so
   far apart has not been traced). The top's stages run at 8 threads, its detailed route at 12 and the
@@ -126,8 +130,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
-| hold at SS and FF | slice +2.4 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
+| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -22.8 ps routed, after the ECO's first swaps (run AA, ECO not ended), -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
+| hold at SS and FF | slice +2.4 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -12.9 ps after the ECO's first swaps (run AA, ECO not ended), -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
