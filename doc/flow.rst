@@ -461,13 +461,18 @@ own and repairs hold and slew by threshold-voltage swaps, as the slice's ECO doe
 and makes its cells, the launching flop included and the capturing flop left out, one flavour
 faster, reads the parasitics again, and undoes each swap that leaves a hold slack under 3 ps at
 the cell; up to three rounds, listed in ``6_eco_setup.setup_swaps`` (``6_eco_setup.odb``).
-``flow/top_eco_hold.tcl`` buffers the hold endpoints that are still under 3 ps and routes the
-changed nets again (``6_eco_buf.odb``). The same route takes the markers that the top's detailed
-route leaves at its 20-iteration cap: every signal net named in ``6_route_drc.rpt`` loses its
-wires, one of its pins is disconnected and connected again so that the incremental global router
-takes it, and it is routed again with the buffers' nets, at 8 threads (at 12 its 'stubborn tiles' iteration
-outgrew the machine's memory on run AA), with the markers written after every iteration. The detailed
-router takes about as long on a routed design as on a first route (the slice's ECO route: 44 min
-against 55 min), so one route serves both. Then the extraction, the swaps and the setup swaps run once
-more on the new routes (``6_eco.odb``). ``top-finish`` adds fill, writes the final netlist, DEF
+``flow/top_eco_hold.tcl`` buffers the hold endpoints that are still under 3 ps, destroys the
+wires of the changed nets and routes them with the incremental global router
+(``6_eco_groute.odb``). The same reroute takes the markers that the top's detailed route leaves
+at its 20-iteration cap: every signal net named in ``6_route_drc.rpt`` loses its wires, and one
+of its pins is disconnected and connected again so that the incremental global router takes it.
+``flow/top_eco_droute.tcl`` then routes those nets in detail in a session of its own, which reads
+the design with its guides and holds no timing data (``6_eco_buf.odb``), at 8 threads, with the
+markers written after every iteration. On run AA the detailed route ran in the hold stage's
+session, with both corners' SPEF loaded, and its 'stubborn tiles' iteration reached 45.3 GiB of
+the machine's 47 at 8 threads and outgrew it at 12. The detailed router takes about as long on a
+routed design as on a first route (the slice's ECO route: 44 min against 55 min), so one route
+serves both. Then the extraction, the swaps and the setup swaps run once more on the new routes
+(``6_eco.odb``). Each of these four steps writes its database and runs again only when its
+inputs change. ``top-finish`` adds fill, writes the final netlist, DEF
 and SPEF, and reports timing at both corners from ``6_eco.odb``.

@@ -62,9 +62,10 @@ top-cts top-groute top-finish: private SETTINGS = $(TOOLS) threads $(TOP_THREADS
 # 12 of the machine's 15 cores (run W's took 2 h 02 min at 8)
 TOP_ROUTE_THREADS := 12
 top-route: private SETTINGS = $(TOOLS) threads $(TOP_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
-# The ECO's detailed route (in flow/top_eco_hold.tcl) runs at 8 threads. At 12, on run AA, it stood
-# at 52 violations after its fourth iteration, and its fifth, a 'stubborn tiles' iteration, grew to
-# 49 GB and was killed by the machine's 47 GB.
+# The ECO's detailed route (flow/top_eco_droute.tcl) runs at 8 threads. At 12, on run AA, in the
+# hold stage's session with both corners' SPEF loaded, it stood at 52 violations after its fourth
+# iteration, and its fifth, a 'stubborn tiles' iteration, grew to 49 GB and was killed by the
+# machine's 47 GB.
 TOP_ECO_ROUTE_THREADS := 8
 top-eco: private SETTINGS = $(TOOLS) threads $(TOP_THREADS) route_threads $(TOP_ECO_ROUTE_THREADS) density $(TOP_PLACE_DENSITY)
 
@@ -93,17 +94,24 @@ TOP_FINAL_RUN := $(TOP_RUN)
 
 # hold, slew and then setup repair on the routed top by threshold-voltage swaps, which change no
 # wire, then hold buffers for what the swaps leave, with the changed nets and the nets of the
-# route's last markers routed again, and the swaps once more on the parasitics of the new routes
+# route's last markers routed again, and the swaps once more on the parasitics of the new routes.
+# Each step writes a database of its own and runs again only when its inputs change.
 top-eco: top-route slice-views
-	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/top_net_names.tcl flow/extract.tcl \
-	  flow/eco.tcl flow/top_eco_setup.tcl flow/top_common.tcl flow/top_layer_rc.tcl flow/top_eco_hold.tcl,\
+	$(call stage,$(TOP_DIR)/6_eco_setup.odb,$(TOP_DIR)/6_route.odb.key $(SLICE_FINAL_VIEWS) flow/top_net_names.tcl \
+	  flow/extract.tcl flow/eco.tcl flow/top_eco_setup.tcl,\
 	  $(TOP_FINAL_RUN) sh -c 'ECO_IN=6_route ECO_OUT=6_route_named $(OPENROAD) flow/top_net_names.tcl && \
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=6_route_named ECO_OUT=6_eco_hold $(OPENROAD) flow/eco.tcl && \
-	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco_setup $(OPENROAD) flow/top_eco_setup.tcl && \
-	  ECO_IN=6_eco_setup ECO_SPEF=6_eco_hold ECO_OUT=6_eco_buf ROUTE_DRC=6_route_drc.rpt \
-	  NUM_THREADS=$(TOP_ECO_ROUTE_THREADS) $(OPENROAD) flow/top_eco_hold.tcl && \
-	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/extract.tcl && \
+	  ECO_IN=6_eco_hold ECO_SPEF=6_eco_hold ECO_OUT=6_eco_setup $(OPENROAD) flow/top_eco_setup.tcl')
+	$(call stage,$(TOP_DIR)/6_eco_groute.odb,$(TOP_DIR)/6_eco_setup.odb.key flow/top_common.tcl flow/top_layer_rc.tcl \
+	  flow/top_eco_hold.tcl,\
+	  $(TOP_FINAL_RUN) ECO_IN=6_eco_setup ECO_SPEF=6_eco_hold ECO_OUT=6_eco_groute ROUTE_DRC=6_route_drc.rpt \
+	  $(OPENROAD) flow/top_eco_hold.tcl)
+	$(call stage,$(TOP_DIR)/6_eco_buf.odb,$(TOP_DIR)/6_eco_groute.odb.key flow/top_eco_droute.tcl,\
+	  $(TOP_FINAL_RUN) ECO_IN=6_eco_groute ECO_OUT=6_eco_buf NUM_THREADS=$(TOP_ECO_ROUTE_THREADS) \
+	  $(OPENROAD) flow/top_eco_droute.tcl)
+	$(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_eco_buf.odb.key flow/extract.tcl flow/eco.tcl flow/top_eco_setup.tcl,\
+	  $(TOP_FINAL_RUN) sh -c 'ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/extract.tcl && \
 	  ECO_IN=6_eco_buf ECO_OUT=6_eco_vt2 $(OPENROAD) flow/eco.tcl && \
 	  ECO_IN=6_eco_vt2 ECO_SPEF=6_eco_vt2 ECO_OUT=6_eco $(OPENROAD) flow/top_eco_setup.tcl')
 

@@ -9,7 +9,7 @@
 # faces, and only the new buffers are legalized. The wires of the nets whose pins changed are
 # destroyed and routed again by the incremental global router and the detailed router.
 #
-# The same detailed route takes the markers that the top's route left at its 20-iteration cap:
+# The same reroute takes the markers that the top's route left at its 20-iteration cap:
 # every net named in the route's marker file (ROUTE_DRC) loses its wires and is routed again with
 # the rest. On run AA the route fell slowly in the center band's crossbar hot spot (x 50 to 80 um,
 # y 820 to 840 um, M2 to M4), where the cells stand at about half the band's density but many
@@ -17,6 +17,11 @@
 # (the slice's ECO route: 44 min against 55 min), so the route runs once, for both. A design with
 # no endpoint under the margin and no marker is written unchanged; a missing marker file is an
 # error.
+#
+# This session ends with the incremental global route and writes the design with its guides; the
+# detailed route runs in flow/top_eco_droute.tcl, a session that holds no timing data. On run AA
+# the detailed route in this session, with both corners' SPEF loaded, reached 45.3 GiB of the
+# machine's 47 at 8 threads, and 49 GB at 12, where the OOM killer stopped it.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/top_common.tcl
@@ -224,5 +229,5 @@ puts "buffers: [llength $inserted], nets to route again: [dict size $touched] ($
 $slice_master setType CORE
 global_route -end_incremental -allow_congestion -congestion_report_file $out/$::env(ECO_OUT)_congestion.rpt
 $slice_master setType BLOCK
-detailed_route -output_drc $out/$::env(ECO_OUT)_drc.rpt -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
+# the guides are stored with the design, and flow/top_eco_droute.tcl routes in a session of its own
 write_db $out/$::env(ECO_OUT).odb
