@@ -26,6 +26,15 @@ detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_route_maze.l
   -drc_report_iter_step 4 -droute_end_iter 20 -verbose 1
 write_db $out/6_route.odb
 
+# extract_parasitics does not annotate the timing corners by itself: the stage's report read the
+# estimate made before the route (run AA: +10.3 ps here, -162.3 ps on the SPEF that the ECO read).
+# On run AB's routed slice, a session that extracted without an estimate read one net at 0.5 fF,
+# its pins alone, and the SPEF read back 0.7 fF, with the wire's 0.197 fF. The SPEF is
+# written and read back at both corners, as the ECO and the finish read it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/6_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_route.spef
+}
 report_stage $out/6_route
