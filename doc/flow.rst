@@ -385,7 +385,10 @@ since it is the only layer over the slices), detailed route, fill and extraction
 detailed route ends after 20 iterations: on run S's layout it fell to 93 violations by its
 fourteenth and then stood at 71 to 84 under one M7 strap pair of the hot spot through its
 nineteenth, at 3 to 9 minutes an iteration, so later iterations would not fit a session. What is
-left stands in ``6_route_drc.rpt`` and in sign-off's DRC. The top's
+left stands in ``6_route_drc.rpt`` and in sign-off's DRC. The route stage then extracts the
+routes, writes ``6_route.spef`` and reads it back at both corners for its report:
+``extract_parasitics`` does not annotate the timing corners by itself, and a report in the
+extracting session reads whatever estimate was made before (``runs/run_ab.rst``). The top's
 GDS takes each slice's cell from the slice's own GDS.
 
 The global router blocks every routing layer over a block instance, whatever the block's abstract

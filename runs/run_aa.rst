@@ -295,8 +295,9 @@ acknowledgment returns' long nets: the net from ``wire18980`` to ``wire18979``, 
 ``u_ack_return.held_tag[2]`` to ``slice_ack_entry[98]``, reads 31.9 fF and 160.4 ps in the
 route stage's report (extraction in the routing session, after its global-route estimate) and
 43.2 fF and 294.4 ps in the ECO's (the SPEF written and read again, as the finish, flat timing
-and sign-off read it). The cause is not traced; the ECO's figure is the one that the later stages
-see. The worst paths are those acknowledgment returns: from ``u_ack_return.held_tag`` in the center
+and sign-off read it). Run AB found the cause (``runs/run_ab.rst``): the extraction does not
+annotate the timing corners, so the route stage's report read the global route's estimate; the
+ECO's figure is the one that the later stages see. The worst paths are those acknowledgment returns: from ``u_ack_return.held_tag`` in the center
 band to ``slice_ack_entry`` registers in the channels, 65 ps of clock skew against them and two
 wire-buffer stages of 43 fF that take 294 and 205 ps.
 

@@ -717,7 +717,7 @@ excludes taps and macros.
      - not run
      - 10,394.5
      - `run_aa`_
-   * - ``kv_write_scheduler`` run AA on the rebuilt slice, detailed route (stage report: in-session extraction)
+   * - ``kv_write_scheduler`` run AA on the rebuilt slice, detailed route (stage report: read on the estimate made before the route, not on the extraction; run_ab)
      - 112c44e
      - 6_route
      - +10.3
@@ -738,6 +738,37 @@ excludes taps and macros.
      - 10,394.5
      - `run_aa`_
 
+   * - ``kv_slice`` run AB, rebuilt from RTL on a replaced machine (``8_final``, the flow's report)
+     - 112c44e
+     - 8_final
+     - +28.5
+     - 0
+     - -4.3
+     - 0
+     - 0 route markers
+     - not read
+     - `run_ab`_
+   * - ``kv_write_scheduler`` run AB, first global route
+     - 112c44e
+     - 5_groute_before
+     - -53.6
+     - -468.1
+     - -58.8
+     - 0
+     - not run
+     - not read
+     - `run_ab`_
+   * - ``kv_write_scheduler`` run AB, last global route with hold repair
+     - 112c44e
+     - 5_groute
+     - -38.8
+     - -77.3
+     - -9.4
+     - 0
+     - not run
+     - 10,397.5
+     - `run_ab`_
+
 .. _kv_slice_first_placement: kv_slice_first_placement.rst
 .. _top_place_estimate: top_place_estimate.rst
 .. _top_place_slice_views: top_place_slice_views.rst
@@ -755,3 +786,4 @@ excludes taps and macros.
 .. _run_x: run_x.rst
 .. _run_z: run_z.rst
 .. _run_aa: run_aa.rst
+.. _run_ab: run_ab.rst

@@ -18,40 +18,60 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off as a whole. The slice (`kv_slice`) is signed off: `SIGNOFF PASS kv_slice: 28
-passed`, last on the slice rebuilt from RTL on a replaced machine (flow of commit e489404, views
-of af3997d, sign-off configuration of f4c3ea6; [runs/run_aa.rst](runs/run_aa.rst)), which
-repeated run Z's figures: setup +15.0 ps, hold +2.4 ps and 36.139 mW, which are estimates because
-every SRAM arc in them comes from the typical view only. Its sign-off times `scan_en` in the
-`shift` mode and feeds its IR check at the vias of the top's grid, whose M7 straps are centred on
-the slices: 0.527% (VDD) and 0.478% (VSS) against the 0.6% share. The reload fix of commit
-112c44e is in the top's RTL. Run AA lays the top out again on the new grid, with the enable and
-broadcast trees' inverters placed by their loads' pins (commit 4077ffc) and, from commit 159f57c,
-a hold repair after the last full global route and hold buffers in the top's ECO. On the rebuilt slice its last global route (`5_groute`) has no
-overflow, setup -39.4 ps (TNS -106.7 ps, acknowledgment returns behind a hold buffer that the
-repair stage put at their register) and hold +9.2 ps, on global-route parasitics. Its detailed route (flow of commit 159f57c, 12
-threads, 2 h 44 min) ended its 20 iterations with 31 violations: 12 in the center band's crossbar
-hot spot and 19 on six nets that cross slices on M7 and reach them on M6. Its ECO (flow of commit 880fbcc), on the SPEF
-written and read again, found setup -162.3 ps and hold -15.2 ps, and its swaps took them to
--22.8 ps (TNS -43.5 ps) and -12.9 ps (`6_eco_setup`); the worst paths are acknowledgment returns
-whose wire buffers drive 200 um runs in the I/O column (187 um of one on M3, 294 ps). The ECO's
-hold buffers (149) and the reroute of the route's marker nets had not ended at this commit: at 12
-threads the reroute's detailed route stood at 52 violations after four iterations and ran out of
-memory in the fifth; at 8 threads it repeated those counts, reached 45.3 GiB of the machine's 47,
-and was stopped halfway through its fifth iteration (39 violations) to land this record. Most of
-the markers stay in the crossbar hot spot, which needs relief at placement or global route
-([runs/run_aa.rst](runs/run_aa.rst), [runs/top_hot_spot.rst](runs/top_hot_spot.rst)).
+Not signed off as a whole. **The last finished layout of the top (routed, ECO, fill and GDS) is
+run W's, of RTL c6065ec, and it lacks the reload mend of commit 112c44e**: on it, a core reset
+asserted again shortly after a reload can end the next reload on a register transfer started
+before the release, so that `SCALE_BASE`, `STEP_BUDGET` and `STEP_PERIOD` written during that
+reset are not used (doc/interface.rst, *Core reset alone in mid-traffic*). No layout of the top
+from the mended RTL has been finished yet. Run W's databases were lost with its machine, and its
+sign-off was never read in full ([runs/run_w.rst](runs/run_w.rst)).
 
-Before run AA, the top (`kv_write_scheduler`) had been routed twice: run T (flow of commit 0ef324f, a full
-sign-off run, SIGNOFF FAIL, [runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)) and run W
-(flow of commit 0651d62 to the route and 24ae82e from the ECO: the detailed route ended with no
-violation, then ECO, fill and GDS; [runs/run_w.rst](runs/run_w.rst)). Run W's sign-off was cut
-short when the machine that held its build was replaced; only its figures recorded in runs/
-remain. Run X rebuilt both levels and took the top to global route against the routed slice's
-views; comparing flat and top-alone timing on it found that the slices' input pins had no
-transition limit in the top, and the top's SDC now sets one. Run Y, from that SDC, reached its
-last global route with no overflow, setup -67.6 ps (the far end of scan chain 35, whose chains
-now start and end beside their ports) and hold -9.0 ps; it has not been routed in detail. Figures
+The slice (`kv_slice`) is signed off: `SIGNOFF PASS kv_slice: 28 passed`, last on
+the slice rebuilt from RTL in run AB (flow of commit e489404, views of af3997d, sign-off
+configuration of f4c3ea6; `signoff run signoff/kv_slice.toml -j 6`, [runs/run_ab.rst](runs/run_ab.rst)),
+with the same setup, hold, power, IR drop and endpoint figures as runs Z and AA.
+Its figures are setup +15.0 ps, hold +2.4 ps and 36.139 mW, which are estimates because every
+SRAM arc in them comes from the typical view only. Its sign-off times `scan_en` in the `shift`
+mode and feeds its IR check at the vias of the top's grid, whose M7 straps are centred on the
+slices: 0.527% (VDD) and 0.478% (VSS) against the 0.6% share.
+
+The top from the mended RTL:
+
+- Run AA (flow of commit 159f57c to the route, 880fbcc to 1f66dda for the ECO;
+  [runs/run_aa.rst](runs/run_aa.rst)). Its last global route had no overflow, setup -39.4 ps
+  and hold +9.2 ps on global-route parasitics. Its detailed route (12 threads, 2 h 44 min) ended
+  its 20 iterations with 31 markers: 12 in the center band's crossbar hot spot and 19 on six nets
+  that cross slices on M7. On the extracted SPEF the ECO found setup -162.3 ps and hold -15.2 ps,
+  and its swaps took them to -22.8 ps (TNS -43.5 ps) and -12.9 ps. The worst paths are
+  acknowledgment returns whose wire buffers drive 200 um runs in the I/O column. The ECO's hold
+  buffers (149) and the reroute of the route's marker nets did not end: the reroute stood at 52
+  markers after four iterations and ran out of the machine's memory in its fifth.
+- Run AB (flow of commit 4da93c2; [runs/run_ab.rst](runs/run_ab.rst)) rebuilt both levels on a replaced
+  machine. The slice repeated its figures. The top reached its last global route (`5_groute`, flow of
+  commit 4da93c2) with no overflow, setup -38.8 ps (TNS -77.3 ps, the acknowledgment returns,
+  whose slowest repeater stages run 180 to 200 um down the I/O column, some of them on M3) and
+  hold -9.4 ps (one clock-gating check), on global-route parasitics.
+  The ECO's detailed route now runs in a session of its own with no timing data loaded (commit
+  a573bb7). In run AA it had shared a session with both corners' SPEF. The route stage's report
+  now reads its SPEF back: it had read the estimate made before the route (+10.3 ps where the
+  SPEF gave -162.3 ps; commit 4da93c2). Placement trials against the crossbar hot spot were run
+  (the placer's routability mode driven by the global router, partial placement blockages, and
+  padding), and none was taken into the flow. The top was not routed in run AB: the route
+  (2 h 44 min in run AA), the ECO, finish and sign-off need one uninterrupted run of about six
+  hours from the last global route.
+
+Before run AA, the top (`kv_write_scheduler`) was routed twice, both times from RTL without the
+reload mend:
+
+- Run T: flow of commit 0ef324f, a full sign-off run, SIGNOFF FAIL
+  ([runs/first_pass_signoff.rst](runs/first_pass_signoff.rst)).
+- Run W: RTL c6065ec, flow of commit 0651d62 to the route and 24ae82e from the ECO. The detailed
+  route ended with no violation, and ECO, fill and GDS followed.
+
+Run X rebuilt both levels and took the top to global route against the routed slice's views.
+Comparing flat and top-alone timing on it found that the slices' input pins had no transition
+limit in the top, and the top's SDC now sets one. Run Y, from that SDC, reached its last global
+route with no overflow, setup -67.6 ps and hold -9.0 ps; it was not routed in detail. Figures
 below name their run; the table further down names the runs of its other figures
 ([runs/runs.rst](runs/runs.rst)).
 
@@ -69,7 +89,7 @@ Closed:
 - Coverage (99.7% of lines at both levels) and mutants (slice 30 of 30, top 28 of 30; control 20 of 20 and 18 of 20), again in CI on commit 1bcc3f1.
 - CI (`make ci`): lock, design, bench and coverage at both levels, mutants at both levels, the slice through global placement with the floorplan check and its damaged case, and `signoff run --early` at both levels, side by side.
 - The slice's sign-off (`SIGNOFF PASS kv_slice`, run Z's slice with the feed points of run AA, and
-  again on the same slice rebuilt from RTL on a replaced machine):
+  again on the same slice rebuilt from RTL on replaced machines in runs AA and AB):
   timing in both modes with `scan_en` free in `shift` (setup +15.0 ps, hold +2.4 ps, 36.139 mW,
   estimates because the SRAM arcs come from the typical view only; no slew or capacitance miss),
   IR 0.527% and 0.478%, DRC and LVS. Its ECO
@@ -83,14 +103,18 @@ Closed:
   placement, structure, design, equiv, crossings and grid passed before the machine was replaced.
 
 Open:
-- Run AA's top from its ECO's hold buffers on: the reroute (31 route markers left at the
-  route's 20-iteration cap, then 52 in the ECO's reroute, most in the crossbar hot spot, with the
-  router near the machine's memory at 8 threads), the second pass of swaps, finish, GDS
-  and the top's sign-off. Setup after the first swaps is -22.8 ps, on acknowledgment returns
-  whose wire buffers stand 200 um apart in the I/O column (why the repair stages left them so
-  far apart has not been traced). The top's stages run at 8 threads, its detailed route at 12 and the
-  ECO's reroute at 8; on the replaced machine the chain from link to the last global route took
-  1 h 29 min and the route 2 h 44 min.
+- A finished top from the mended RTL: detailed route, ECO with no route marker left, fill, GDS
+  and the top's full sign-off. Run AB's top stands at its last global route; run AA's route
+  left 31 markers at the route's 20-iteration cap and its ECO's reroute stopped at 52, most of
+  them in the crossbar hot spot, which none of run AB's placement trials relieved without harm
+  elsewhere. The ECO's reroute now runs without timing data loaded, and has not yet run on a
+  routed top. Setup after run AA's first swaps was -22.8 ps on acknowledgment returns whose
+  wire buffers stand 200 um apart in the I/O column; swaps cannot mend such wires. The
+  last global route's estimate read the worst setup 123 ps better than the routed top's SPEF
+  (-39.4 ps against -162.3 ps, run AA).
+  The top's stages run at 8 threads, its detailed route at 12 and the ECO's reroute at 8. On a
+  replaced machine the chain from link to the last global route took about 1 h 30 min, and the
+  route 2 h 44 min.
 - `scan_en` is timed in `shift` at the slice
   (setup +3,740 ps, hold +7.3 ps at FF) but on no routed top yet, and flat timing has not been
   run with it free. Its slice tree takes 2.1 ns, so it meets the 10 ns shift period only.
@@ -130,8 +154,8 @@ uncertainty. Until detailed routing they rest on estimated parasitics, so they a
 
 | target (specification) | measured | from |
 |---|---|---|
-| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -22.8 ps routed, after the ECO's first swaps (run AA, ECO not ended), -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
-| hold at SS and FF | slice +2.4 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -12.9 ps after the ECO's first swaps (run AA, ECO not ended), -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
+| 850 MHz at SS, setup | slice +15.0 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -38.8 ps at the last global route from the mended RTL (run AB, global-route parasitics), -22.8 ps routed after the ECO's first swaps (run AA, ECO not ended), -53.9 ps routed in the flow's report (run W; sign-off not read), -256.2 ps in sign-off (run T); flat timing -253.2 ps (run W) | `signoff run` at both levels, the top's `7_final` reports, `make flat-timing` ([runs/run_w.rst](runs/run_w.rst)) |
+| hold at SS and FF | slice +2.4 ps in sign-off (runs U, X and Z, an estimate with SRAM arcs from the typical view only); top -9.4 ps at the last global route (run AB), -12.9 ps after the ECO's first swaps (run AA, ECO not ended), -35.1 ps at FF routed (run W), -13.9 ps at FF in sign-off (run T); flat timing -54.0 ps at SS and -46.8 ps at FF (functional mode), -106.7 ps at SS (shift mode) (run W) | same |
 | prefill, at least 990 beats per 1,000 cycles per slice | 997 | testbench `test=workload` |
 | gather answer, at most 5 cycles port to port | 5 | testbench `test=workload` |
 | back-to-back appends (0.31 bursts a cycle per slice) | 998 beats per 1,000 cycles | testbench `test=appends` |
